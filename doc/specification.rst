@@ -1,0 +1,134 @@
+Trona-VEX specification
+=======================
+
+Trona-VEX executes 128-bit vector operations for the scalar RV32 core of a microcontroller. The core sends each decoded operation over the issue port, and the block splits it into four 32-bit beats. Two operations run overlapped in two beat slots, so that the operand banks, the two beat ALUs and the shared multiplier are each busy on a different beat of a different operation. One SystemVerilog RTL is hardened on two kits as one flat level each.
+
+=============  ==========  ==================  ====================  =============  ================
+Level          Kit         Clock               Setup corner          Planned cells  Cell ceiling
+=============  ==========  ==================  ====================  =============  ================
+vex_asap7      ASAP7       900 MHz (1.111 ns)  SS, 0.63 V, 100 C     45,000         90,000
+vex_sg13g2     IHP SG13G2  180 MHz (5.555 ns)  slow, 1.08 V, 125 C   30,000         60,000
+=============  ==========  ==================  ====================  =============  ================
+
+The top module is ``trona_vex``. Its ports, the operation encoding, the architectural registers and the outcome of every conflict seen at the ports are given in the interface description (doc/interface.rst), which is part of this specification. The parameter ``MUL_SLICES`` (1 or 2) sets the number of multiplier slices.
+
+Units
+-----
+
+====================  ========================  ==========================================================
+Unit                  Module                    Content
+====================  ========================  ==========================================================
+Issue buffer          vex_issue_buffer          two entries of operation and scalar, registered issue_ready
+Decode                vex_decode                the next operation decoded, configuration register
+Sequencer             vex_sequencer             two beat slots, one-cycle issue decision, 32-bit
+                                                scoreboard, operand read select
+Operand banks         vex_beat_bank             one per beat: eight 32-bit words, three read and two
+                                                write ports
+Beat ALU              vex_beat_alu              one per slot
+Multiplier slice      vex_mul_slice             SIMD 33x33 multiplier, pipelined over M1 to M3
+Multiplier unit       vex_mul_unit              input and operand registers, scalar port, AC stage,
+                                                64-bit accumulator, vd bypass
+Memory unit           vex_memory_unit           four-entry request buffer, two-entry load buffer,
+                                                outstanding-read count
+Completion tracker    vex_completion_tracker    eight entries in issue order, registered completion port
+Clock gate            vex_clock_gate            the kit's integrated clock gate
+====================  ========================  ==========================================================
+
+Pipeline
+--------
+
+An operation passes the issue buffer, decode and a slot. A slot issues the operation's beats 0 to 3 in order, at most one a cycle. Each beat passes the stages below. A multiply beat takes five cycles from operand read to register write, within the seven that the requirements allow.
+
+=====  ==========================================  ===================================================
+Stage  ALU or memory beat                          Multiply beat
+=====  ==========================================  ===================================================
+IS     issue decision                              issue decision
+RD     bank read into the slot's operand           bank read into the multiplier's input registers
+       registers (store data into the request
+       buffer)
+EX     ALU, written to the bank at the cycle end   M1: partial products, first compression
+M2                                                 compression
+M3                                                 64-bit carry-propagate add
+AC                                                 low-half select and element accumulate, or 64-bit
+                                                   accumulate; written to the bank at the cycle end
+=====  ==========================================  ===================================================
+
+Decode holds the next operation decoded, with its width and saturation resolved from the configuration register. It hands the operation to a slot on the edge at which that slot's last beat issues, or to an empty slot, so a slot refills with no gap. A configuration operation takes no slot: a write updates the configuration register as it leaves decode, a read takes the register's value, and both complete through the tracker in order. An accumulator read takes a slot and issues one beat. Decode hands over an operation only when the completion tracker has a free entry, so a long TCM stall fills the issue buffer and drops ``issue_ready``.
+
+The second slot's operation may issue its beat 0 in the cycle in which the first issues its beat 2. Independent ALU operations therefore retire one every two cycles, and multiply-accumulates one every four cycles with an ALU operation overlapped.
+
+Issue decision
+~~~~~~~~~~~~~~
+
+The decision takes one cycle and uses registered state only. A slot's next beat ``b`` issues when all of these hold:
+
+- no source beat (vs1.b, vs2.b unless the scalar replaces it, vd.b for mac and store) and no destination beat vd.b is pending in the scoreboard;
+- the other slot holds an older operation that has already issued its beat ``b`` in an earlier cycle, or holds a younger one;
+- for a multiply beat, M1 will be free two cycles later: no scalar request stands in the scalar input register, and with one slice, the older slot does not issue a multiply beat in the same cycle;
+- for beat 0 of a memory operation, the request buffer has two free entries;
+- for accread, every beat of every older multiply operation has issued;
+- for a younger multiply beat, an older accread in the other slot has issued;
+- for beat 0 of a dot product with option 1, every beat of every older dot product has issued.
+
+The beat-order rule also keeps the two slots off one bank in one cycle, since beat ``b`` reads bank ``b``, so a beat needs at most three reads of its bank (vs1, vs2 and vd for mac or store data).
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard holds one pending bit for each register beat, 32 in all. A beat that writes vd.b sets vd.b at its IS. The bit clears in the cycle in which the beat is written, so a dependent beat can issue in that cycle and read the new value in RD. When the writer is a multiply beat, the bit is seen clear one cycle earlier by the vd operand of a mac, whose RD then meets the writer in AC and takes the value through a one-cycle bypass from AC. Chained multiply-accumulates into one vd so keep one operation every four cycles.
+
+Multiplier
+~~~~~~~~~~
+
+A slice multiplies two 33-bit signed operands as one 33x33, two 16x16 or four 8x8 signed products. Partial products that cross a lane are dropped and carries are cut at lane edges, so each lane's full product lies in its own field of the 64-bit result. AC keeps the low ``w`` bits of each lane for mul and mac, and for dot sign-extends each lane's full product and adds all of them to ``acc``. ``acc`` is updated in AC every cycle, so back-to-back dot products need no stall. The array's input registers are loaded only for a beat that enters M1 and are held at zero otherwise, with the enable taken from the same issue decision as their clock gate.
+
+A scalar request passes through the scalar input register and an operand register before the multiplier's input registers, so the issue decision sees it one cycle before a vector beat issued in that cycle would reach M1, and gives M1 to the scalar request. The extension bit of each 33-bit operand is its sign for a signed operand and zero for an unsigned one, as ``mul_op`` says. The 32-bit result leaves AC through the ``mul_result`` register, seven cycles after the request was accepted.
+
+With ``MUL_SLICES`` = 2 each slot has a slice of its own, the scalar request uses slice 0, and both slots can run multiply beats at once. AC then adds both slices' dot-product terms to ``acc`` in one cycle.
+
+Memory unit
+~~~~~~~~~~~
+
+A memory operation reserves two request-buffer entries at the IS of its beat 0. A store's first entry is filled at the RD of its beat 1 (with beat 0's data captured at its own RD), and its second at the RD of beat 3. A load's first entry becomes complete at the IS of its beat 1, and its second at the IS of beat 3, so a load cannot write a register beat that an older operation, held by the scalar multiplier or the scoreboard, has not read yet. The buffer sends its head only when the head is complete, which keeps program order at the TCM. The load buffer holds two 64-bit entries, and a read leaves only when a load-buffer entry is reserved for its data. Load data is written through write port B of two banks, after any multiply result for that bank in the same cycle, and clears the pending bits of its two beats.
+
+A store completes when the TCM has accepted its second write, so completion of a store means that the TCM holds its data.
+
+Completion tracker
+~~~~~~~~~~~~~~~~~~
+
+The tracker has eight entries, allocated in issue order as decode hands over an operation. An entry is marked done, with its data, by the event that the interface description lists for its class. The oldest done entry leaves through the registered completion port, one a cycle.
+
+Bank ports
+~~~~~~~~~~
+
+===========  ==============================================================================
+Port         Used by
+===========  ==============================================================================
+Read 0 to 2  the slot whose beat is in RD at that bank (vs1, vs2, vd or store data)
+Write A      ALU results of either slot, at most one a cycle by the beat-order rule
+Write B      multiply results first, then load data from the load buffer
+===========  ==============================================================================
+
+Reset
+-----
+
+Every control flop and every output register is reset synchronously from ``rst_n``. The clock-gate enable of every group that holds a flop with a reset value is forced on while ``rst_n`` is low, so that the reset reaches flops behind a closed gate. Operand and data registers that no output reads while their valid is low are not reset. The vector registers are not reset. The reset state is empty buffers, idle slots, a clear scoreboard, no outstanding read, 32-bit wrapping defaults and a zero accumulator.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk``, and two modes.
+
+=====  ===============  =============  =======  ==================  ==================
+Mode   ASAP7 period     IHP period     scan_en  Setup / hold unc.   Setup / hold unc.
+                                                ASAP7               IHP
+=====  ===============  =============  =======  ==================  ==================
+func   1.111 ns         5.555 ns       0        35 / 10 ps          170 / 50 ps
+shift  10 ns            40 ns          1        35 / 10 ps          170 / 50 ps
+=====  ===============  =============  =======  ==================  ==================
+
+Derates of 5% early and late apply to cells and nets. Port delays count from the mean clock arrival at the registers: inputs of the issue, completion and scalar-multiply groups and ``rst_n`` arrive at 45% of the period and their outputs are required at 50%; the TCM port takes 40% each way; the scan ports 35%. Every input is driven by BUFx4_ASAP7_75t_R or sg13g2_buf_4, and every output drives 4 fF (ASAP7) or 15 fF (IHP).
+
+Register groups are clocked through ``vex_clock_gate``, whose body is the kit's integrated clock gate (ICGx1_ASAP7_75t_R, sg13g2_slgcp_1) with its test enable on ``scan_en``. Gates are placed for each bank word (eight registers by four banks), the slots' operand and operation registers, each multiplier stage, the accumulator, the issue, load and request buffers and the completion tracker. Every register on a port path sits behind exactly one gate, the free-running ones behind an always-enabled gate, so that the port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of their mean.
+
+Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after global placement and balanced to one flop. The scan ports stand in the RTL with ``scan_out`` tied low until insertion, and ``scan_en`` is buffered as a tree.
