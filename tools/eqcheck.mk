@@ -1,0 +1,66 @@
+EQCHECK_TOOL ?= eqcheck
+EQCHECK_THREADS := 4
+EQCHECK_WALL_S := 3600
+EQCHECK_PNR ?= /usr/local/bin/laypnr
+EQCHECK_LEVELS := vex_asap7 vex_sg13g2
+
+eqcheck_platform_vex_asap7 := asap7
+eqcheck_platform_vex_sg13g2 := ihp-sg13g2
+eqcheck_ignored_vex_asap7 := 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL'
+eqcheck_ignored_vex_sg13g2 := 'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8'
+
+# The checker refuses paths through links, and build/ is one.
+eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck
+eqcheck_results = $(or $(EQCHECK_RESULTS),build/$(1)/orfs/results/$(eqcheck_platform_$(1))/$(1)/base)
+
+# The newest database of the flow up to placement is proved, or the synthesized netlist
+# where the flow has not run. A database older than the netlist fails, since it no
+# longer shows the RTL. EQCHECK_NETLIST names another netlist to prove.
+eqcheck_databases = $(foreach stage,3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp,$(call eqcheck_results,$(1))/$(stage).odb)
+
+define eqcheck_level
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): build/$(1)/synth/$(1).v
+	rm -rf $(call eqcheck_dir,$(1))
+	mkdir -p $(call eqcheck_dir,$(1))/in
+	cp -r build/$(1)/synth/stages $(call eqcheck_dir,$(1))/in/stages
+	@netlist=$(or $(EQCHECK_NETLIST),build/$(1)/synth/$(1).v); \
+	for database in $(if $(EQCHECK_NETLIST),,$$$$(ls -t $(call eqcheck_databases,$(1)) 2>/dev/null)); do \
+	  if [ ! $$$$database -nt build/$(1)/synth/$(1).v ]; then \
+	    echo "eqcheck: $$$$database is older than build/$(1)/synth/$(1).v"; exit 1; \
+	  fi; \
+	  echo "eqcheck: netlist from $$$$database"; \
+	  EQCHECK_ODB=$$$$database EQCHECK_VERILOG=$(call eqcheck_dir,$(1))/placed.v \
+	    $(EQCHECK_PNR) -no_init -exit tools/eqcheck/netlist.tcl > $(call eqcheck_dir,$(1))/netlist.log 2>&1 \
+	    || { tail $(call eqcheck_dir,$(1))/netlist.log; exit 1; }; \
+	  netlist=$(call eqcheck_dir,$(1))/placed.v; \
+	  break; \
+	done; \
+	echo "eqcheck: proving $$$$netlist"; \
+	python3 scripts/drop_output_port.py trona_vex scan_out $$$$netlist $(call eqcheck_dir,$(1))/in/netlist.v
+	gatesyn ref --top trona_vex \
+	  $$$$(sed 's/^/--lib /' build/$(1)/synth/liberty.txt) \
+	  -G MUL_SLICES=$$$$(awk '$$$$1 == "mul_slices" {print $$$$2}' build/$(1)/synth/counts.txt) \
+	  --remove-port scan_out \
+	  --findings $(call eqcheck_dir,$(1))/in/reference.findings \
+	  -o $(call eqcheck_dir,$(1))/in/reference.v \
+	  $(call synth_rtl,$(1)) > $(call eqcheck_dir,$(1))/reference.log 2>&1 \
+	  || { tail $(call eqcheck_dir,$(1))/reference.log; exit 1; }
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(call eqcheck_dir,$(1))/in/reference.findings; then \
+	  golden_x=dont_care; else golden_x=free; fi; \
+	echo "eqcheck: golden_x $$$$golden_x"; \
+	liberty=$$$$(sed "s/.*/'&'/" build/$(1)/synth/liberty.txt | paste -sd, | sed 's/,/, /g'); \
+	sed -e "s|@LIBERTY@|$$$$liberty|" \
+	    -e "s|@IGNORED@|$(eqcheck_ignored_$(1))|" \
+	    -e "s|@GOLDEN_X@|$$$$golden_x|" \
+	    -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+	    -e "s|@WALL@|$(EQCHECK_WALL_S)|" \
+	    tools/eqcheck/job.yaml > $(call eqcheck_dir,$(1))/job.yaml
+	@cd $(call eqcheck_dir,$(1)) && start=$$$$(date +%s); \
+	$(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	echo "eqcheck: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee time.txt; \
+	grep -h "Verdict" run.log | tail -1; \
+	exit $$$$status
+endef
+
+$(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))

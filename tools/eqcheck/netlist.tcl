@@ -1,0 +1,2 @@
+read_db $::env(EQCHECK_ODB)
+write_verilog $::env(EQCHECK_VERILOG)

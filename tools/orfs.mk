@@ -1,0 +1,59 @@
+PNR_EXE ?= /usr/local/bin/laypnr
+PICTURE_EXE ?= openroad
+PNR_THREADS := 4
+LAYOUT_LEVELS := vex_asap7 vex_sg13g2
+
+orfs_platform_vex_asap7 := asap7
+orfs_platform_vex_sg13g2 := ihp-sg13g2
+orfs_results = build/$(1)/orfs/results/$(orfs_platform_$(1))/$(1)/base
+
+# The netlist and SDC stand in for the flow's own synthesis: make is told that both are
+# old, so that it never runs yosys, and a new netlist removes 1_synth.odb instead.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(PNR_THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
+	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v \
+	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
+
+define layout_level
+$(call orfs_results,$(1))/1_2_yosys.v: $(call stamp,build/$(1)/orfs/inputs.sha,build/$(1)/synth/$(1).v constraints/$(1)_flow.sdc $(wildcard flow/$(1)/* flow/*.tcl flow/scan/*.tcl) tools/orfs.mk)
+	mkdir -p $$(@D)
+	cp build/$(1)/synth/$(1).v $$@
+	cp constraints/$(1)_flow.sdc $$(@D)/1_2_yosys.sdc
+	rm -f $$(@D)/1_synth.odb
+
+.PHONY: floorplan-$(1) globalplace-$(1) place-$(1) placed-def-$(1) placed-png-$(1) outline-$(1)
+
+floorplan-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) floorplan
+
+globalplace-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) 3_3_place_gp
+
+place-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) place
+
+# Restart one stage, for instance make orfs-vex_asap7 STAGE=do-3_3_place_gp.
+orfs-$(1):
+	$(call orfs,$(1)) $(STAGE)
+
+outline-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) synth
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl
+
+placed-def-$(1): build/$(1)/placed.def
+build/$(1)/placed.def: $(call orfs_results,$(1))/3_place.odb
+	ODB_FILE=$$< DEF_FILE=$$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+placed-png-$(1): build/$(1)/placed.png
+build/$(1)/placed.png: build/$(1)/placed.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(CURDIR)/$$< PICTURE=$(CURDIR)/$$@ \
+	  CONGESTION_PICTURE=$(CURDIR)/build/$(1)/congestion.png \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_LOG_NAME_STEM=picture
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))

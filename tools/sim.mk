@@ -1,0 +1,62 @@
+SIM_TOOL ?= poppy
+SIM_FLAGS := --threads 1
+RESET_X_DIR := build/reset_x
+RESET_X_LEVELS := vex_asap7 vex_sg13g2
+
+# kit cell models as the kits ship them
+asap7_cell_dir := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+asap7_cell_models := $(sort $(wildcard $(asap7_cell_dir)/asap7sc7p5t_*_RVT_*.v))
+sg13g2_cell_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+reset_x_cells_vex_asap7 := $(asap7_cell_models) $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
+reset_x_cells_vex_sg13g2 := $(sg13g2_cell_dir)/sg13g2_udp.v $(sg13g2_cell_dir)/sg13g2_stdcell.v
+reset_x_gate_vex_asap7 := rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v
+reset_x_gate_vex_sg13g2 := rtl/sg13g2/vex_clock_gate.sv sim/cells/sg13g2_slgcp_1.v
+reset_x_latency_vex_asap7 := 1
+reset_x_latency_vex_sg13g2 := 2
+
+# RESET_X_NETLIST points the netlist runs at another synthesis output
+reset_x_netlist = $(or $(RESET_X_NETLIST),build/$(1)/synth/$(1).v)
+
+# Runs the bench on the sources in $(2) for level $(1), with the log in $(3), prints the
+# head and the verdict of the log, and keeps the simulator's exit status.
+reset_x_run = mkdir -p $(dir $(3)); \
+	$(SIM_TOOL) sim $(SIM_FLAGS) $(2) --top vex_reset_x_tb +tcm_latency=$(reset_x_latency_$(1)) > $(3) 2>&1; \
+	status=$$?; \
+	grep -v ': warning:' $(3) | awk -v file=$(3) '{ line[NR] = $$0 } END { \
+	  for (i = 1; i <= NR; i++) if (NR <= 30 || i <= 20 || i > NR - 5) print line[i]; else if (i == 21) print "... (" NR - 25 " lines more in " file ")" }'; \
+	exit $$status
+
+.PHONY: reset-x reset-x-lost-reset
+.PHONY: $(addprefix reset-x-rtl-,$(RESET_X_LEVELS)) $(addprefix reset-x-netlist-,$(RESET_X_LEVELS))
+
+reset-x: $(addprefix reset-x-rtl-,$(RESET_X_LEVELS)) $(addprefix reset-x-netlist-,$(RESET_X_LEVELS)) reset-x-lost-reset
+
+# The ASAP7 models cover the regular Vt only. The low and super-low Vt cells share their
+# function, so each gets a copy with its own cell names.
+$(RESET_X_DIR)/cells/asap7_%.v: $(asap7_cell_models)
+	@test -n "$(asap7_cell_models)" || { echo "no ASAP7 cell models in $(asap7_cell_dir)"; exit 1; }
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(asap7_cell_models) > $@
+
+$(addprefix reset-x-rtl-,$(RESET_X_LEVELS)): reset-x-rtl-%:
+	@$(call reset_x_run,$*,tb/vex_reset_x_tb.sv $(sort $(wildcard rtl/*.sv)) $(reset_x_gate_$*),$(RESET_X_DIR)/rtl-$*.log)
+
+reset-x-netlist-vex_asap7: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
+
+$(addprefix reset-x-netlist-,$(RESET_X_LEVELS)): reset-x-netlist-%:
+	@test -f $(call reset_x_netlist,$*) || { echo "no netlist $(call reset_x_netlist,$*)"; exit 1; }
+	@$(call reset_x_run,$*,-nospecify tb/vex_reset_x_tb.sv $(call reset_x_netlist,$*) $(reset_x_cells_$*),$(RESET_X_DIR)/netlist-$*.log)
+
+# A copy of the RTL with one reset removed must fail the check with its own verdict.
+reset-x-lost-reset:
+	rm -rf $(RESET_X_DIR)/lost-reset
+	mkdir -p $(RESET_X_DIR)/lost-reset
+	cp -r rtl $(RESET_X_DIR)/lost-reset/
+	patch -s -p1 -d $(RESET_X_DIR)/lost-reset < tests/cases/reset_x_lost_reset.patch
+	@( $(call reset_x_run,vex_asap7,tb/vex_reset_x_tb.sv $(addprefix $(RESET_X_DIR)/lost-reset/,$(sort $(wildcard rtl/*.sv))) \
+	  $(RESET_X_DIR)/lost-reset/rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v,$(RESET_X_DIR)/lost-reset.log) ) \
+	  && { echo "the reset X check passed a design with a lost reset"; exit 1; } \
+	  || grep -q 'RESET X FAIL' $(RESET_X_DIR)/lost-reset.log \
+	  || { echo "the reset X check ended without its verdict"; exit 1; }
+	@echo "the reset X check failed on the lost reset, as it must"
