@@ -1,0 +1,498 @@
+set failures 0
+set checks 0
+
+proc result {name passed detail} {
+  global failures checks
+  incr checks
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc finish {} {
+  global failures checks
+  puts "floorplan check: $checks checks, $failures failed"
+  exit [expr {$failures > 0 ? 1 : 0}]
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# interior overlap of a box with the notch
+proc in_notch {box} {
+  global notch_x notch_y die
+  expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y && [$box xMin] < [$die xMax] && [$box yMin] < [$die yMax]}
+}
+
+proc is_repeater {master} {
+  regexp {^(BUF|INV|HB)|^sg13g2_(buf|inv|dlygate)} $master
+}
+
+proc is_inverter {master} {
+  regexp {^INV|^sg13g2_inv} $master
+}
+
+# Loads of a net that are reached through buffers and inverters: scan data pins and
+# scan outputs, each with the parity of the inverters on the way.
+proc scan_loads {net inverted} {
+  global scan_data_pin
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq $scan_data_pin} {
+      lappend found [list iterm $iterm $inverted]
+    } elseif {[is_repeater $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[scan_loads [$output getNet] [expr {$inverted ^ [is_inverter $master]}]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out\[*\]} [$bterm getName]]} {
+      lappend found [list port $bterm $inverted]
+    }
+  }
+  return $found
+}
+
+# inputs: the level, its placed DEF, its flow settings and its synthesis counts
+foreach {variable name} {level CHECK_LEVEL def_file CHECK_DEF config_file CHECK_CONFIG counts_file CHECK_COUNTS} {
+  if {![info exists ::env($name)]} {
+    result inputs 0 "$name is not set"
+    finish
+  }
+  set $variable $::env($name)
+}
+
+# settings by level
+set platforms $::env(FLOW_HOME)/platforms
+switch $level {
+  vex_asap7 {
+    set lefs [list $platforms/asap7/lef/asap7_tech_1x_201209.lef]
+    foreach vt {R L SL} {
+      lappend lefs $platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    set macro_lef $platforms/asap7/lef/fakeram7_128x64.lef
+    set tcm_macro fakeram7_128x64
+    set tcm_array 2
+    set tcm_halo 0.0
+    set top_signal_layer M6
+    set top_supply_layer M9
+    set scan_flop {^SDF[HL]x}
+    set plain_flop {^DFF}
+    set scan_data_pin SI
+    set scan_enable_pin SE
+  }
+  vex_sg13g2 {
+    set lefs [list $platforms/ihp-sg13g2/lef/sg13g2_tech.lef $platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
+    set macro_lef $platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+    set tcm_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+    set tcm_array 1
+    set tcm_halo 10.0
+    set top_signal_layer Metal5
+    set top_supply_layer TopMetal1
+    set scan_flop {^sg13g2_sdf}
+    set plain_flop {^sg13g2_df}
+    set scan_data_pin SCD
+    set scan_enable_pin SCE
+  }
+  default {
+    puts "FAIL inputs                 unknown level $level"
+    finish
+  }
+}
+set utilization_target 52.0
+set utilization_tolerance 1.0
+set chain_count 8
+
+# inputs
+if {[catch {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+  read_def $def_file
+} message]} {
+  result inputs 0 "cannot read $def_file: $message"
+  finish
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+  result inputs 0 "$def_file holds no placed design"
+  finish
+}
+result inputs 1 "$def_file, [llength [$block getInsts]] cells"
+
+set die [$block getDieArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+
+# utilization of the L
+set row_area 0.0
+set rows_in_notch 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+  if {[in_notch $box]} {
+    incr rows_in_notch
+  }
+}
+set cell_area 0.0
+set macros {}
+set cells_in_notch {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros [$inst getName]
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  if {[in_notch [$inst getBBox]]} {
+    lappend cells_in_notch [$inst getName]
+  }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+# The outline is sized from the synthesized cell area with every flop at its scan twin's
+# area, so that figure is held to the rows. Placement adds ties, port buffers, the scan
+# enable tree and repairs on top, which the line shows beside it.
+set synthesized_area ""
+if {![catch {open $counts_file} channel]} {
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^scan_area_um2\s+([0-9.]+)} $line -> value]} {
+      set synthesized_area $value
+    }
+  }
+  close $channel
+}
+if {$row_area <= 0} {
+  result utilization 0 "no rows"
+} elseif {$synthesized_area eq ""} {
+  result utilization 0 "no scan_area_um2 in $counts_file"
+} else {
+  set utilization [expr {100.0 * $synthesized_area / $row_area}]
+  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% (%.0f um2 of synthesized cells, scan flops counted, in %.0f um2 of rows), target %.0f%% +-%.0f, %.1f%% once placed" \
+      $utilization $synthesized_area $row_area $utilization_target $utilization_tolerance [expr {100.0 * $cell_area / $row_area}]]
+}
+result placement [expr {$unplaced == 0}] "$unplaced cells unplaced"
+result macros [expr {[llength $macros] == 0}] "[llength $macros] macros [lrange $macros 0 4]"
+
+# notch
+result notch_rows [expr {$rows_in_notch == 0}] "$rows_in_notch rows in the notch"
+result notch_cells [expr {[llength $cells_in_notch] == 0}] "[llength $cells_in_notch] cells in the notch [lrange $cells_in_notch 0 4]"
+set wires_in_notch {}
+set supply_shapes 0
+set supply_too_high {}
+set top_supply_level [[[ord::get_db_tech] findLayer $top_supply_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[in_notch $sbox]} {
+        lappend wires_in_notch [$net getName]
+      }
+      if {[$sbox isVia]} {
+        if {[$sbox getTechVia] ne "NULL"} {
+          set layer [[$sbox getTechVia] getTopLayer]
+        } else {
+          set layer [[$sbox getBlockVia] getTopLayer]
+        }
+      } else {
+        set layer [$sbox getTechLayer]
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        incr supply_shapes
+        if {[$layer getRoutingLevel] > $top_supply_level || [$layer getRoutingLevel] == 0} {
+          lappend supply_too_high "[$net getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    if {[catch {in_notch [$wire getBBox]} inside]} {
+      lappend wires_in_notch "[$net getName] (wire unreadable)"
+    } elseif {$inside} {
+      lappend wires_in_notch [$net getName]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[in_notch $box]} {
+        lappend wires_in_notch [$bterm getName]
+      }
+    }
+  }
+}
+set wires_in_notch [lsort -unique $wires_in_notch]
+result notch_wires [expr {[llength $wires_in_notch] == 0}] "[llength $wires_in_notch] nets or pins in the notch [lrange $wires_in_notch 0 4]"
+
+set macro [[ord::get_db] findMaster $tcm_macro]
+set need_x [expr {$tcm_array * [microns [$macro getWidth]] + 2 * $tcm_halo}]
+set need_y [expr {$tcm_array * [microns [$macro getHeight]] + 2 * $tcm_halo}]
+set notch_width [microns [expr {[$die xMax] - $notch_x}]]
+set notch_height [microns [expr {[$die yMax] - $notch_y}]]
+result notch_size [expr {$notch_width >= $need_x && $notch_height >= $need_y}] \
+  [format "%.2f x %.2f um, %d x %d %s with a %.0f um halo needs %.2f x %.2f um" \
+    $notch_width $notch_height $tcm_array $tcm_array $tcm_macro $tcm_halo $need_x $need_y]
+
+# supply straps
+if {$supply_shapes == 0} {
+  result supply_layers 0 "no supply shapes in $def_file"
+} else {
+  result supply_layers [expr {[llength $supply_too_high] == 0}] \
+    "[llength $supply_too_high] shapes above $top_supply_layer of $supply_shapes [lrange $supply_too_high 0 2]"
+}
+
+# routing layers in the flow settings
+set settings {}
+if {[catch {open $config_file} channel]} {
+  result routing_layers 0 "cannot read $config_file"
+} else {
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*\??=\s*(\S+)} $line -> key value]} {
+      dict set settings $key $value
+    }
+  }
+  close $channel
+  set top_signal_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+  if {![dict exists $settings MIN_ROUTING_LAYER] || ![dict exists $settings MAX_ROUTING_LAYER]} {
+    result routing_layers 0 "$config_file sets no MIN_ROUTING_LAYER and MAX_ROUTING_LAYER"
+  } else {
+    set low_layer [[ord::get_db_tech] findLayer [dict get $settings MIN_ROUTING_LAYER]]
+    set high_layer [[ord::get_db_tech] findLayer [dict get $settings MAX_ROUTING_LAYER]]
+    if {$low_layer eq "NULL" || $high_layer eq "NULL"} {
+      result routing_layers 0 "unknown layer in [dict values $settings]"
+    } else {
+      result routing_layers [expr {[$high_layer getRoutingLevel] <= $top_signal_level && [$low_layer getRoutingLevel] >= 1}] \
+        "[$low_layer getName] to [$high_layer getName], allowed up to $top_signal_layer"
+    }
+  }
+}
+
+# pin edges
+proc pin_edge {bterm} {
+  global die notch_x notch_y
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == [$die xMin]} {
+        lappend edges west
+      } elseif {[$box yMin] == [$die yMin]} {
+        lappend edges south
+      } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+        lappend edges notch_horizontal
+      } elseif {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
+        lappend edges notch_vertical
+      } else {
+        lappend edges other
+      }
+    }
+  }
+  return [lsort -unique $edges]
+}
+
+proc pin_y {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+set groups {
+  west {^(issue_|completion_|mul_)|^clk$|^rst_n$}
+  notch_horizontal {^tcm_req_(valid|write|addr|wdata|be)}
+  notch_vertical {^tcm_rsp_|^tcm_req_ready$}
+  south {^scan_}
+}
+set misplaced {}
+set west_pins {}
+set supply_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wanted ""
+  foreach {edge pattern} $groups {
+    if {[regexp $pattern $name]} {
+      set wanted $edge
+    }
+  }
+  set found [pin_edge $bterm]
+  if {$wanted eq "" || $found ne [list $wanted]} {
+    lappend misplaced "$name on [expr {$found eq "" ? "no pin" : $found}]"
+  }
+  if {$wanted eq "west"} {
+    lappend west_pins $bterm
+  }
+}
+result pin_edges [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 3]"
+
+# west order, north to south
+set bands {mul {^mul_} clock {^(clk|rst_n)$} issue {^issue_} completion {^completion_}}
+foreach {band pattern} $bands {
+  set band_low($band) {}
+  set band_high($band) {}
+  foreach bterm $west_pins {
+    if {[regexp $pattern [$bterm getName]] && [llength [$bterm getBPins]]} {
+      set y [pin_y $bterm]
+      if {$band_low($band) eq "" || $y < $band_low($band)} {
+        set band_low($band) $y
+      }
+      if {$band_high($band) eq "" || $y > $band_high($band)} {
+        set band_high($band) $y
+      }
+    }
+  }
+}
+set order_ok 1
+set previous ""
+foreach {band pattern} $bands {
+  if {$band_low($band) eq ""} {
+    set order_ok 0
+    continue
+  }
+  if {$previous ne "" && $band_high($band) >= $band_low($previous)} {
+    set order_ok 0
+  }
+  set previous $band
+}
+result west_order $order_ok "mul_*, clk and rst_n, issue_*, completion_* from north to south"
+set middle_tolerance [expr {[$die dy] / 20}]
+set centred [expr {$band_low(clock) ne "" && $band_low(clock) >= $notch_y - $middle_tolerance && $band_high(clock) <= $notch_y + $middle_tolerance}]
+result clock_reset_pins $centred [format "clk and rst_n within %.1f um of half height" [microns $middle_tolerance]]
+
+# scan flops
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp $scan_flop $master]} {
+    lappend scan_flops $inst
+  } elseif {[regexp $plain_flop $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+result scan_flops [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 2]"
+
+# chains
+set lengths {}
+set chain_faults {}
+set visited [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] unconnected"
+    continue
+  }
+  set net [$bterm getNet]
+  set inverted 0
+  set length 0
+  while {1} {
+    set loads [scan_loads $net $inverted]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $chain: [llength $loads] scan loads after $length flops"
+      break
+    }
+    lassign [lindex $loads 0] kind object inverted
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends at [$object getName]"
+      } elseif {$inverted} {
+        lappend chain_faults "chain $chain reaches scan_out inverted"
+      }
+      break
+    }
+    set inst [$object getInst]
+    if {![regexp $scan_flop [[$inst getMaster] getName]]} {
+      lappend chain_faults "chain $chain passes [$inst getName]"
+      break
+    }
+    if {[dict exists $visited [$inst getName]]} {
+      lappend chain_faults "chain $chain meets [$inst getName] again"
+      break
+    }
+    dict set visited [$inst getName] $chain
+    incr length
+    set output [$inst findITerm Q]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm QN]
+      set inverted [expr {!$inverted}]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      lappend chain_faults "chain $chain stops at [$inst getName]"
+      break
+    }
+  }
+  lappend lengths $length
+}
+set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
+if {[llength $lengths] == $chain_count} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+} else {
+  set spread -1
+}
+result scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
+  "lengths [join $lengths {, }], $unchained scan flops outside the chains [lrange $chain_faults 0 2]"
+result scan_balance [expr {$spread >= 0 && $spread <= 1}] "longest minus shortest chain: $spread flops"
+
+# scan enable
+set enable_faults 0
+set example ""
+foreach inst $scan_flops {
+  set iterm [$inst findITerm $scan_enable_pin]
+  set inverted 0
+  set reached 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    if {[llength [$net getBTerms]]} {
+      set reached [expr {[[lindex [$net getBTerms] 0] getName] eq "scan_en" && !$inverted}]
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater [[$driver getMaster] getName]]} {
+      break
+    }
+    set inverted [expr {$inverted ^ [is_inverter [[$driver getMaster] getName]]}]
+    set iterm ""
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set iterm $candidate
+      }
+    }
+  }
+  if {!$reached} {
+    incr enable_faults
+    set example [$inst getName]
+  }
+}
+result scan_enable [expr {$enable_faults == 0 && [llength $scan_flops] > 0}] \
+  "$enable_faults scan flops not driven from scan_en through buffers $example"
+
+finish
