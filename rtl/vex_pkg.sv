@@ -1,0 +1,26 @@
+package vex_pkg;
+
+  // operation classes
+  localparam logic [1:0] CLASS_ALU = 2'd0;
+  localparam logic [1:0] CLASS_MULTIPLY = 2'd1;
+  localparam logic [1:0] CLASS_MEMORY = 2'd2;
+  localparam logic [1:0] CLASS_CONFIG = 2'd3;
+
+  // multiply functions, function[1:0]
+  localparam logic [1:0] MULTIPLY_MUL = 2'd0;
+  localparam logic [1:0] MULTIPLY_MAC = 2'd1;
+  localparam logic [1:0] MULTIPLY_DOT = 2'd2;
+  localparam logic [1:0] MULTIPLY_ACCREAD = 2'd3;
+
+  // element width and saturation codes
+  localparam logic [1:0] WIDTH_DEFAULT = 2'd0;
+  localparam logic [1:0] WIDTH_32 = 2'd3;
+  localparam logic [1:0] SATURATE_WRAP = 2'd1;
+  localparam logic [1:0] SATURATE_SIGNED = 2'd2;
+
+  // scalar multiply operations
+  localparam logic [1:0] SCALAR_MUL = 2'd0;
+  localparam logic [1:0] SCALAR_MULH = 2'd1;
+  localparam logic [1:0] SCALAR_MULHSU = 2'd2;
+
+endpackage
