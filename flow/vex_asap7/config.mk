@@ -1,0 +1,27 @@
+export PLATFORM = asap7
+export DESIGN_NAME = trona_vex
+export DESIGN_NICKNAME = vex_asap7
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# synthesis
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vex_asap7_flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# floorplan
+export DIE_AREA = 0 0 91.260 91.260
+export CORE_AREA = 1.080 1.080 90.180 90.180
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/notch.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/vex_asap7/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl

@@ -1,0 +1,27 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = trona_vex
+export DESIGN_NICKNAME = vex_sg13g2
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# synthesis
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vex_sg13g2_flow.sdc
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# floorplan
+export DIE_AREA = 0 0 1699.200 756.000
+export CORE_AREA = 7.680 7.560 1691.520 748.440
+export CORE_MARGIN = 7.56 7.56 7.68 7.68
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/notch.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/vex_sg13g2/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl

@@ -1,0 +1,12 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the chip.
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1}
+
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 13.6
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
