@@ -60,3 +60,67 @@ reset-x-lost-reset:
 	  || grep -q 'RESET X FAIL' $(RESET_X_DIR)/lost-reset.log \
 	  || { echo "the reset X check ended without its verdict"; exit 1; }
 	@echo "the reset X check failed on the lost reset, as it must"
+
+SCAN_SHIFT_DIR := build/scan_shift
+SCAN_SHIFT_LEVELS := vex_asap7 vex_sg13g2
+SCAN_SHIFT_PNR ?= /usr/local/bin/laypnr
+SCAN_SHIFT_BROKEN_CHAIN := 3
+
+scan_shift_platform_vex_asap7 := asap7
+scan_shift_platform_vex_sg13g2 := ihp-sg13g2
+scan_shift_results = build/$(1)/orfs/results/$(scan_shift_platform_$(1))/$(1)/base
+
+# The chains are stitched in global placement, so only its database and later ones hold them.
+scan_shift_databases = $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp,$(call scan_shift_results,$(1))/$(stage).odb)
+
+# placed netlists also hold tap cells, which have no function
+scan_shift_cells_vex_asap7 := $(reset_x_cells_vex_asap7) $(asap7_cell_dir)/empty.v
+scan_shift_cells_vex_sg13g2 := $(reset_x_cells_vex_sg13g2)
+scan_shift_scan_flop := ^ *(SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL)|sg13g2_sdf[a-z0-9_]+)[[:space:]]
+scan_shift_plain_flop := ^ *(DFF[HL]Q[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)|sg13g2_df[a-z0-9_]+)[[:space:]]
+
+# Writes the netlist of the newest stitched database of level $(1) to $(2). A database
+# older than the synthesized netlist fails, since it no longer shows the RTL.
+scan_shift_netlist = mkdir -p $(dir $(2)); \
+	database=$$(ls -t $(call scan_shift_databases,$(1)) 2>/dev/null | head -n 1); \
+	test -n "$$database" || { echo "scan shift: no stitched database of $(1)"; exit 1; }; \
+	test "$$database" -nt build/$(1)/synth/$(1).v || { echo "scan shift: $$database is older than build/$(1)/synth/$(1).v"; exit 1; }; \
+	echo "scan shift: netlist from $$database"; \
+	EQCHECK_ODB=$$database EQCHECK_VERILOG=$(2) \
+	  $(SCAN_SHIFT_PNR) -no_init -exit tools/eqcheck/netlist.tcl > $(2).log 2>&1 \
+	  || { tail -n 10 $(2).log; exit 1; }
+
+# Runs the bench for level $(1) on netlist $(2), with the log in $(3), prints the chain
+# lines and the verdict, and keeps the simulator's exit status.
+scan_shift_run = mkdir -p $(dir $(3)); \
+	scan_flops=$$(grep -cE '$(scan_shift_scan_flop)' $(2)); \
+	plain_flops=$$(grep -cE '$(scan_shift_plain_flop)' $(2)); \
+	start=$$(date +%s); \
+	$(SIM_TOOL) sim $(SIM_FLAGS) -nospecify tb/vex_scan_tb.sv $(2) $(scan_shift_cells_$(1)) --top vex_scan_tb \
+	  +scan_flops=$$scan_flops +plain_flops=$$plain_flops > $(3) 2>&1; \
+	status=$$?; \
+	grep -v ': warning:' $(3) | tail -n 25; \
+	echo "scan shift $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+.PHONY: scan-shift scan-shift-bad-input $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS))
+
+scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) scan-shift-bad-input
+
+scan-shift-vex_asap7 scan-shift-bad-input: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
+
+$(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
+	@$(call scan_shift_netlist,$*,$(SCAN_SHIFT_DIR)/$*/placed.v)
+	@$(call scan_shift_run,$*,$(SCAN_SHIFT_DIR)/$*/placed.v,$(SCAN_SHIFT_DIR)/$*/scan_shift.log)
+
+# A copy of the ASAP7 netlist with one chain cut must fail on that chain alone.
+scan-shift-bad-input:
+	@$(call scan_shift_netlist,vex_asap7,$(SCAN_SHIFT_DIR)/bad-input/placed.v)
+	python3 tests/cases/scan_break_chain.py $(SCAN_SHIFT_DIR)/bad-input/placed.v \
+	  $(SCAN_SHIFT_DIR)/bad-input/broken.v $(SCAN_SHIFT_BROKEN_CHAIN)
+	@( $(call scan_shift_run,vex_asap7,$(SCAN_SHIFT_DIR)/bad-input/broken.v,$(SCAN_SHIFT_DIR)/bad-input/scan_shift.log) ) \
+	  && { echo "the scan shift check passed a netlist with a broken chain"; exit 1; } \
+	  || { grep -q 'SCAN SHIFT FAIL' $(SCAN_SHIFT_DIR)/bad-input/scan_shift.log \
+	       && test "$$(grep -E '^chain [0-7]: .*FAIL$$' $(SCAN_SHIFT_DIR)/bad-input/scan_shift.log | cut -d: -f1)" = "chain $(SCAN_SHIFT_BROKEN_CHAIN)"; } \
+	  || { echo "the scan shift check did not fail on chain $(SCAN_SHIFT_BROKEN_CHAIN) alone"; exit 1; }
+	@echo "the scan shift check failed on the broken chain, as it must"
