@@ -124,3 +124,29 @@ scan-shift-bad-input:
 	       && test "$$(grep -E '^chain [0-7]: .*FAIL$$' $(SCAN_SHIFT_DIR)/bad-input/scan_shift.log | cut -d: -f1)" = "chain $(SCAN_SHIFT_BROKEN_CHAIN)"; } \
 	  || { echo "the scan shift check did not fail on chain $(SCAN_SHIFT_BROKEN_CHAIN) alone"; exit 1; }
 	@echo "the scan shift check failed on the broken chain, as it must"
+
+# every run of the testbench in the four-state simulator, which exits 0 on a mismatch,
+# so each run's last line decides
+BENCH_4STATE_DIR := build/bench_4state
+bench_4state_gate_vex_asap7 := rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v
+bench_4state_gate_vex_sg13g2 := rtl/sg13g2/vex_clock_gate.sv sim/cells/sg13g2_slgcp_1.v
+
+.PHONY: bench-4state $(addprefix bench-4state-,$(RESET_X_LEVELS))
+bench-4state: $(addprefix bench-4state-,$(RESET_X_LEVELS))
+
+$(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
+	@mkdir -p $(BENCH_4STATE_DIR)/$*
+	@failed=0; passed=0; \
+	for run in $(call bench_runs,$*); do \
+	  args=$${run//%20/ }; \
+	  log=$(BENCH_4STATE_DIR)/$*/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  $(SIM_TOOL) sim $(SIM_FLAGS) tb/vex_model.sv tb/vex_tb.sv $(sort $(wildcard rtl/*.sv)) $(bench_4state_gate_$*) \
+	    --top vex_tb $$args +period_ns=$(call bench_period,$*) > $$log 2>&1; \
+	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$args  $$log"; \
+	  fi; \
+	done; \
+	echo "$* four-state bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
