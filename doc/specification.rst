@@ -53,7 +53,7 @@ AC                                                 low-half select and element a
                                                    accumulate; written to the bank at the cycle end
 =====  ==========================================  ===================================================
 
-Decode holds the next operation decoded, with its width and saturation resolved from the configuration register. It hands the operation to a slot on the edge at which that slot's last beat issues, or to an empty slot, so a slot refills with no gap. A configuration operation takes no slot: a write updates the configuration register as it leaves decode, a read takes the register's value, and both complete through the tracker in order. An accumulator read takes a slot and issues one beat. Decode hands over an operation only when the completion tracker has a free entry, so a long TCM stall fills the issue buffer and drops ``issue_ready``.
+Decode holds the next operation decoded, with its width and saturation resolved from the configuration register. It hands the operation to a slot on the edge at which that slot's last beat issues, or to an empty slot, so a slot refills with no gap. A configuration operation takes no slot: a write updates the configuration register as it leaves decode, a read takes the register's value, and both complete through the tracker in order. An accumulator read takes a slot and issues one beat. Decode hands over an operation only when the completion tracker has a free entry, so a long TCM stall fills the issue buffer and drops ``issue_ready``. When both slots are free, slot 0 is filled first. The scalar field is ignored by memory operations and accumulator reads, and a configuration write completes with data 0.
 
 The second slot's operation may issue its beat 0 in the cycle in which the first issues its beat 2. Independent ALU operations therefore retire one every two cycles, and multiply-accumulates one every four cycles with an ALU operation overlapped.
 
@@ -70,26 +70,26 @@ The decision takes one cycle and uses registered state only. A slot's next beat 
 - for a younger multiply beat, an older accread in the other slot has issued;
 - for beat 0 of a dot product with option 1, every beat of every older dot product has issued.
 
-The beat-order rule also keeps the two slots off one bank in one cycle, since beat ``b`` reads bank ``b``, so a beat needs at most three reads of its bank (vs1, vs2 and vd for mac or store data).
+A younger operation may therefore issue its beat 0 as soon as the older one has issued its own. The beat-order rule also keeps the two slots off one bank in one cycle, since beat ``b`` reads bank ``b``, so a beat needs at most three reads of its bank (vs1, vs2 and vd for mac or store data).
 
 Scoreboard
 ~~~~~~~~~~
 
-The scoreboard holds one pending bit for each register beat, 32 in all. A beat that writes vd.b sets vd.b at its IS. The bit clears in the cycle in which the beat is written, so a dependent beat can issue in that cycle and read the new value in RD. When the writer is a multiply beat, the bit is seen clear one cycle earlier by the vd operand of a mac, whose RD then meets the writer in AC and takes the value through a one-cycle bypass from AC. Chained multiply-accumulates into one vd so keep one operation every four cycles.
+The scoreboard holds one pending bit for each register beat, 32 in all. A beat that writes vd.b sets vd.b at its IS. The bit clears in the cycle in which the beat is written, so a dependent beat can issue in that cycle and read the new value in RD. When the writer is a multiply beat, the bit is seen clear one cycle earlier by the vd operand of a mac, whose RD then meets the writer in AC and takes the value through a one-cycle bypass from AC. Chained multiply-accumulates into one vd so keep one operation every four cycles. Destination checks of every beat see a multiply beat in M3 as written, and an owner flag on each pending bit keeps the older writer's clear from releasing a younger writer's bit.
 
 Multiplier
 ~~~~~~~~~~
 
-A slice multiplies two 33-bit signed operands as one 33x33, two 16x16 or four 8x8 signed products. Partial products that cross a lane are dropped and carries are cut at lane edges, so each lane's full product lies in its own field of the 64-bit result. AC keeps the low ``w`` bits of each lane for mul and mac, and for dot sign-extends each lane's full product and adds all of them to ``acc``. ``acc`` is updated in AC every cycle, so back-to-back dot products need no stall. The array's input registers are loaded only for a beat that enters M1 and are held at zero otherwise, with the enable taken from the same issue decision as their clock gate.
+A slice multiplies two 33-bit signed operands as one 33x33, two 16x16 or four 8x8 signed products. Partial products that cross a lane are dropped and carries are cut at lane edges, so each lane's full product lies in its own field of the 64-bit result. AC keeps the low ``w`` bits of each lane for mul and mac, and for dot sign-extends each lane's full product and adds all of them to ``acc``. ``acc`` is updated in AC every cycle and held in carry-save form, so back-to-back dot products need no stall. An accumulator read resolves the carry-save pair in the cycle after AC and completes then. A clearing dot product clears ``acc`` at its beat 0. The array's input registers are loaded only for a beat that enters M1 and are held at zero otherwise, with the enable taken from the same issue decision as their clock gate.
 
 A scalar request passes through the scalar input register and an operand register before the multiplier's input registers, so the issue decision sees it one cycle before a vector beat issued in that cycle would reach M1, and gives M1 to the scalar request. The extension bit of each 33-bit operand is its sign for a signed operand and zero for an unsigned one, as ``mul_op`` says. The 32-bit result leaves AC through the ``mul_result`` register, seven cycles after the request was accepted.
 
-With ``MUL_SLICES`` = 2 each slot has a slice of its own, the scalar request uses slice 0, and both slots can run multiply beats at once. AC then adds both slices' dot-product terms to ``acc`` in one cycle.
+With ``MUL_SLICES`` = 2 each slot has a slice of its own, the scalar request uses slice 0 and holds back only slot 0, and both slots can run multiply beats at once. AC then adds both slices' dot-product terms to ``acc`` in one cycle.
 
 Memory unit
 ~~~~~~~~~~~
 
-A memory operation reserves two request-buffer entries at the IS of its beat 0. A store's first entry is filled at the RD of its beat 1 (with beat 0's data captured at its own RD), and its second at the RD of beat 3. A load's first entry becomes complete at the IS of its beat 1, and its second at the IS of beat 3, so a load cannot write a register beat that an older operation, held by the scalar multiplier or the scoreboard, has not read yet. The buffer sends its head only when the head is complete, which keeps program order at the TCM. The load buffer holds two 64-bit entries, and a read leaves only when a load-buffer entry is reserved for its data. Load data is written through write port B of two banks, after any multiply result for that bank in the same cycle, and clears the pending bits of its two beats.
+A memory operation reserves two request-buffer entries at the IS of its beat 0. A store's first entry is filled at the RD of its beat 1 (beat 0's data is held in the slot's operand register from its own RD), and its second at the RD of beat 3. A load's first entry becomes complete at the IS of its beat 1, and its second at the IS of beat 3, so a load cannot write a register beat that an older operation, held by the scalar multiplier or the scoreboard, has not read yet. The buffer moves its head into the TCM port register only when the head is complete, which keeps program order at the TCM, and the port register is a fifth request position that ``tcm_req_ready`` empties in its own cycle. The load buffer holds two 64-bit entries, and a read moves into the port register only when it can reserve a load-buffer entry for its data. Load data is written one beat a cycle through write port B, and a beat waits while a multiply result is written to its bank in that cycle. Each beat's write clears its pending bit.
 
 A store completes when the TCM has accepted its second write, so completion of a store means that the TCM holds its data.
 
@@ -112,7 +112,7 @@ Write B      multiply results first, then load data from the load buffer
 Reset
 -----
 
-Every control flop and every output register is reset synchronously from ``rst_n``. The clock-gate enable of every group that holds a flop with a reset value is forced on while ``rst_n`` is low, so that the reset reaches flops behind a closed gate. Operand and data registers that no output reads while their valid is low are not reset. The vector registers are not reset. The reset state is empty buffers, idle slots, a clear scoreboard, no outstanding read, 32-bit wrapping defaults and a zero accumulator.
+Every control flop and every output register is reset synchronously from ``rst_n``. Every flop of the block sits behind exactly one clock gate, the free-running ones behind an always-enabled gate in each unit. The clock-gate enable of every group that holds a flop with a reset value is forced on while ``rst_n`` is low, so that the reset reaches flops behind a closed gate. Operand and data registers that no output reads while their valid is low are not reset. The vector registers are not reset. The reset state is empty buffers, idle slots, a clear scoreboard, no outstanding read, 32-bit wrapping defaults and a zero accumulator.
 
 Clocks and modes
 ----------------

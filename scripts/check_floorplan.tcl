@@ -261,6 +261,23 @@ if {$supply_shapes == 0} {
     "[llength $supply_too_high] shapes above $top_supply_layer of $supply_shapes [lrange $supply_too_high 0 2]"
 }
 
+# supply pins of every cell
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supply_pins [expr {[llength $unconnected] == 0}] \
+  "[llength $unconnected] supply pins off their supply net [lrange $unconnected 0 3]"
+
 # routing layers in the flow settings
 set settings {}
 if {[catch {open $config_file} channel]} {

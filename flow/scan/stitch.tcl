@@ -278,6 +278,9 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 }
 [lindex $nodes 0 0] connect [$enable_port getNet]
 
+# the new buffers and output repeaters join the supply nets
+global_connect
+
 puts "scan stitch: $flop_count flops in $chain_count chains, scan_en through $buffer_count buffers in $level levels"
 foreach chain $report {
   lassign $chain index length inverted

@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+LEVELS := vex_asap7 vex_sg13g2
+BUILD := build
+
+# A stamp's date moves only when the content of its inputs changes, so that a fresh
+# checkout over a kept build folder redoes only the stages whose inputs differ.
+stamp = $(shell mkdir -p $(dir $(1)); \
+	sum=$$(cat $(2) | sha1sum | cut -c1-40); \
+	test -f $(1) && test "$$(cat $(1))" = "$$sum" || echo "$$sum" > $(1); \
+	echo $(1))
+
+include tools/synth.mk
+include tools/orfs.mk
+include tools/eqcheck.mk
+include tools/sim.mk
+
+.PHONY: help
+help:
+	@echo "make ci                 what CI runs on every landing"
+	@echo "make bench              every run of the testbench in Verilator"
+	@echo "make lint               Verilator lint of the RTL"
+	@echo "make synth              synthesis of both levels"
+	@echo "make place              layout of both levels through placement"
+	@echo "make eqcheck            equivalence of the placed netlists with the RTL"
+	@echo "make check-floorplan    floorplan and scan targets on the placed layouts"
+	@echo "make early              sign-off of constraints and taps on the placed layouts"
+	@echo "make signoff-function   sign-off of the lock, design, bench and mutants"
+	@echo "make own-checks         own scripts: reset X, scan shift, gated flops, Vt mix"
+	@echo "make bench-4state       every run of the testbench in the four-state simulator"
+
+# bench
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_THREADS := 4
+bench_sources = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+bench_runs = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print("\n".join(a.replace(" ", "%20") for a in d["bench"]["plusargs"]))')
+bench_period = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(d["clocks"][0]["period_ns"])')
+bench_gate_model_vex_asap7 := sim/cells/ICGx1_ASAP7_75t_R.v
+bench_gate_model_vex_sg13g2 := sim/cells/sg13g2_slgcp_1.v
+
+define bench_level
+$(BENCH_DIR)/$(1)/Vvex_tb: $(call stamp,$(BENCH_DIR)/$(1)/inputs.sha,$(call bench_sources,$(1)) $(bench_gate_model_$(1)) designs/$(1).json)
+	rm -rf $(BENCH_DIR)/$(1)/obj
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module vex_tb -Mdir $(BENCH_DIR)/$(1)/obj -o ../Vvex_tb \
+	  $(call bench_sources,$(1)) $(bench_gate_model_$(1)) > $(BENCH_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/$(1)/build.log; exit 1; }
+
+.PHONY: bench-$(1)
+bench-$(1): $(BENCH_DIR)/$(1)/Vvex_tb
+	@failed=0; passed=0; \
+	for run in $(call bench_runs,$(1)); do \
+	  args=$$$${run//%20/ }; \
+	  log=$(BENCH_DIR)/$(1)/$$$$(echo "$$$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  start=$$$$(date +%s.%N); \
+	  timeout 120 $(BENCH_DIR)/$(1)/Vvex_tb $$$$args +period_ns=$(call bench_period,$(1)) > $$$$log 2>&1; \
+	  status=$$$$?; \
+	  seconds=$$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc); \
+	  if [ $$$$status -eq 0 ] && [ "$$$$(tail -1 $$$$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$$$log; then \
+	    passed=$$$$((passed + 1)); printf "pass  %-40s %5.1f s\n" "$$$$args" $$$$seconds; \
+	  else \
+	    failed=$$$$((failed + 1)); printf "FAIL  %-40s %5.1f s  %s\n" "$$$$args" $$$$seconds $$$$log; \
+	  fi; \
+	  grep -h "^FIGURE" $$$$log | sed 's/^/      /'; \
+	done; \
+	echo "$(1) bench: $$$$passed passed, $$$$failed failed"; \
+	test $$$$failed -eq 0
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call bench_level,$(level))))
+
+.PHONY: bench
+bench: $(addprefix bench-,$(LEVELS))
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module trona_vex \
+	  $(filter-out %/vex_clock_gate.sv,$(call bench_sources,vex_asap7)) rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v
+
+# implementation
+
+.PHONY: synth place eqcheck
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+
+.PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/placed.def
+	CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/placed.def CHECK_CONFIG=flow/$*/config.mk \
+	  CHECK_COUNTS=$(BUILD)/$*/synth/counts.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-bad-input
+check-floorplan-bad-input: $(BUILD)/vex_sg13g2/placed.def
+	python3 tests/cases/pin_off_edge.py $(BUILD)/vex_sg13g2/placed.def $(BUILD)/check_bad/pin_off_edge.def
+	! CHECK_LEVEL=vex_sg13g2 CHECK_DEF=$(BUILD)/check_bad/pin_off_edge.def CHECK_CONFIG=flow/vex_sg13g2/config.mk \
+	  CHECK_COUNTS=$(BUILD)/vex_sg13g2/synth/counts.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+	@echo "the floorplan check failed on a pin moved off its edge, as it must"
+
+# sign-off
+
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/placed.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(BUILD)/signoff/$*.early
+
+.PHONY: signoff-function $(addprefix signoff-function-,$(LEVELS))
+signoff-function: $(addprefix signoff-function-,$(LEVELS))
+$(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$*.function
+
+# own checks
+
+.PHONY: own-checks gated-flops vt-mix
+own-checks: reset-x scan-shift gated-flops vt-mix
+gated-flops: synth
+	for level in $(LEVELS); do \
+	  NETLIST=$(BUILD)/$$level/synth/$$level.v LIBERTY="$$(cat $(BUILD)/$$level/synth/liberty.txt)" \
+	    sta -no_init -no_splash -exit scripts/gated_flops.tcl || exit 1; \
+	done
+vt-mix: synth-vex_asap7
+	NETLIST=$(BUILD)/vex_asap7/synth/vex_asap7.v LIBERTY="$$(cat $(BUILD)/vex_asap7/synth/liberty.txt)" \
+	  sta -no_init -no_splash -exit scripts/vt_mix.tcl
+
+# continuous integration
+
+.PHONY: ci
+ci:
+	$(MAKE) signoff-function
+	$(MAKE) -j 2 synth
+	$(MAKE) -j 2 place
+	$(MAKE) eqcheck
+	$(MAKE) check-floorplan check-floorplan-bad-input
+	$(MAKE) early
+	@echo "ci: 6 passed, 0 failed"

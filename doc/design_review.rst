@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding, and its state in the commit that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slot refilled only after its last beat issued, so ALU operations started at cycles 0, 2, 5, 7 (2.5 cycles each, 5 per multiply-accumulate).
+     - high
+     - Decode holds the next operation decoded and loads it into the slot on the edge that issues the slot's last beat.
+     - bench run ``test=workload``: ``alu_cycles_per_op`` over 100 operations and ``mac_cycles_per_op``
+   * - R2
+     - A store to [p] and a younger load from [p+8] in the other slot: the load's read entered the request buffer between the store's two writes and read stale bytes.
+     - high
+     - Request-buffer entries are reserved in program order at the IS of a memory operation's beat 0; a store entry fills at RD; the head leaves only when complete.
+     - bench run ``test=memory``: store then load to the same and overlapping addresses, with and without back-pressure
+   * - R3
+     - Multiply-accumulates chained into one vd waited for the vd write, one every 5 cycles.
+     - high
+     - One-cycle bypass from AC into the vd operand, with the pending bit released one cycle early for that operand.
+     - bench run ``test=workload``, chained phase of ``mac_cycles_per_op``; random runs check the values
+   * - R4
+     - A synchronous reset did not reach flops behind a closed clock gate: after a dot product and reset, an accumulator read returned the old sum.
+     - high
+     - The gate of every group holding a reset flop is forced open while rst_n is low.
+     - bench run ``test=reset``: reset after a dot product, then accread reads zero; gate-level runs from random starts
+   * - R5
+     - IHP SRAMs return data 5.15 to 8.99 ns after the clock, so a one-cycle TCM read with a 40% input budget cannot be met.
+     - high
+     - Responses arrive in order one or more cycles after acceptance; reads are counted with load-buffer space reserved.
+     - bench runs at TCM read latencies of 1, 2 and 3 cycles
+   * - R6
+     - At a square 1,100 um outline the IHP notch is 550 um wide, and every 64-bit IHP SRAM is 784.48 um wide.
+     - high
+     - The IHP aspect ratio comes from a RM_IHPSG13_1P_1024x64 with a 10 um halo; ASAP7 stays square.
+     - floorplan check in CI (notch against the macro with halo)
+   * - R7
+     - With a completion port that cannot stall, a load held by tcm_req_ready let about 48 operations wait in a tracker of fixed size after 100 cycles.
+     - high
+     - Decode waits for a free tracker entry, so issue_ready falls instead.
+     - bench run ``test=backpressure``: tcm_req_ready low for 100 cycles behind a load with ALU operations queued
+   * - R8
+     - A registered tcm_req_ready popped the request buffer a cycle late, so each request was accepted twice.
+     - high
+     - tcm_req_ready is the one unregistered input and pops the buffer in its own cycle.
+     - every bench run checks each TCM handshake; placed timing of the tcm_req_ready path
+   * - R9
+     - An older multiply's beat 3, held by scalar multiplies, issued with a younger load's beat 3 to the same register, and the multiply's later write overwrote the load data.
+     - high
+     - A younger operation's beat b issues only in a later cycle than the older operation's beat b.
+     - random runs with scalar-multiply bursts against vector multiplies and loads to shared registers
+   * - R10
+     - A scalar request registered at the end of cycle 0 was invisible to the IS decision in cycle 0, whose vector beat reached M1 in cycle 2 with it.
+     - medium
+     - Input and operand registers ahead of the multiplier; IS reserves M1 when it sees the input register; the scalar latency of 7 cycles counts both.
+     - bench run ``test=scalar``: scalar multiplies every cycle against a MAC stream, checking each result at its fixed latency
+   * - R11
+     - An accumulator read checked only dot-product beats in flight, so an older unissued beat or a younger clearing dot product changed the value read.
+     - medium
+     - accread passes down the multiplier pipeline as a beat, after every beat of every older multiply operation, and younger beats follow it.
+     - bench run ``test=ordering``: dot, accread, clearing dot, accread with scalar stalls between
+   * - R12
+     - With two slices, beats of two dot products reached AC in one cycle and one term was lost.
+     - medium
+     - AC adds both slices' terms in one cycle; a clearing dot product waits at IS for every beat of every older dot product.
+     - synthesis counts decide MUL_SLICES; the bench's dot-product runs cover two slices only if that value is chosen
+   * - R13
+     - The 32x32 mode as a signed multiply gave wrong high halves: MULHU 0xFFFFFFFF x 2 gave 0xFFFFFFFF, not 1.
+     - medium
+     - 33x33 signed multiply with extension bits from mul_op.
+     - bench run ``test=scalar``: MULH, MULHSU and MULHU at the extreme operands
+   * - R14
+     - Output data registers were not reset, so after reset from a random start the data outputs showed random values while their valid was low.
+     - medium
+     - Output registers are reset, and each data output is zero while its valid is low.
+     - every bench run checks every output in every cycle; gate-level runs from random starts
+   * - R15
+     - The outline was sized before scan flops, so utilization came out at 55% and 57%, not 52%.
+     - medium
+     - The L-core area is 52% utilization of the cell area with scan flops.
+     - floorplan check in CI (utilization of the L after the scan swap)
+   * - R16
+     - Port registers at different clock-gate depths arrived about 95 ps apart on ASAP7.
+     - medium
+     - Every port register sits exactly one gate deep, and the tree is balanced through the gates.
+     - own skew script on port registers after the clock tree; sign-off's clocks check
+   * - R17
+     - The west-edge order put 199 pins in the north half and the issue pins beside the multiplier.
+     - medium
+     - North to south: mul_*, clk and rst_n at half height, issue_*, completion_*.
+     - floorplan check in CI (pin sides and order)
+   * - S1
+     - A load into v1 overtook an older mac that reads v1 and was held by scalar multiplies: both load reads were complete at once, the TCM data was written before the mac's beat 3 read v1.
+     - high
+     - A load's first request becomes complete at the IS of its beat 1, the second at the IS of its beat 3, so the beat-order and scoreboard rules cover the write.
+     - bench run ``test=ordering``: mac held by scalar multiplies, younger load into its source
+   * - S2
+     - With one slice, a clearing dot product issued while an older dot product's beat 3 waited for its source, so the older term landed after the clear.
+     - medium
+     - The clear rule applies for every MUL_SLICES value.
+     - bench run ``test=ordering``: clearing dot after a dot whose last beat waits
+   * - S3
+     - A store completed once its data was buffered, while tcm_req_ready was low, so the core could read old data from the TCM after the completion.
+     - medium
+     - A store completes only after the TCM has accepted both of its writes.
+     - bench run ``test=backpressure``: store completion held while tcm_req_ready is low

@@ -1,0 +1,82 @@
+Floorplan, clocking and budgets
+===============================
+
+Each kit is one flat level. The outline is a bounding box of width W and height H whose northeast quarter is a notch for the chip's data TCM SRAM. Rows, cells, straps and signal wires are kept out of the notch on every layer, so the block's core is the L formed by the other three quarters.
+
+Outline
+-------
+
+The L core is sized at 52% utilization of the synthesized cell area, with every flop counted at the area of its scan twin. The flow's outline step computes the box from the netlist and rounds it to the row and site grid. The figures below are from the first synthesis of the complete RTL (runs: first synthesis cell counts), and will be taken again at RTL freeze.
+
+==========================================  ==================  ==========================
+Figure                                      vex_asap7           vex_sg13g2
+==========================================  ==================  ==========================
+Cell area with scan flops                   3,025 um2           479,777 um2
+L core needed at 52%                        5,817 um2           922,648 um2
+Core margin                                 1.08 um             7.56 um (y), 7.68 um (x)
+Bounding box W x H                          91.26 x 91.26 um    1,699.20 x 756.00 um
+Notch W/2 x H/2                             45.63 x 45.63 um    849.60 x 378.00 um
+Row area of the L                           5,857 um2           926,375 um2
+Utilization of the L                        51.7%               51.8%
+==========================================  ==================  ==========================
+
+On IHP the notch must hold one RM_IHPSG13_1P_1024x64 (784.48 by 336.46 um) with a 10 um halo, which needs 804.48 by 356.46 um. The box therefore keeps the aspect ratio of that macro with its halo, and 52% utilization gives a box 1.05 times the smallest one that holds it. On ASAP7 the box is square. Its notch holds the chip's two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 6.1 um to spare on each side in x and 1.2 um in y, which is less than the 10 um halo of the IHP case. A 10 um halo on ASAP7 would need a box of at least 106.9 by 126.4 um and a utilization of about 30%, so 52% is kept, and the chip floorplan must allow for the narrower gap.
+
+Pins
+----
+
+======================================================  =========================  ====================================
+Pins                                                    Edge                       Order
+======================================================  =========================  ====================================
+mul_*                                                   west, north of half height first from the north
+clk, rst_n                                              west                       at half the height
+issue_*, completion_*                                   west, south half           issue_* above completion_*
+tcm_req_valid, tcm_req_write, tcm_req_addr,             inner horizontal notch     from the inner corner eastwards
+tcm_req_wdata, tcm_req_be                               edge (y = H/2)
+tcm_rsp_valid, tcm_rsp_data, tcm_req_ready              inner vertical notch       from the inner corner northwards
+                                                        edge (x = W/2)
+scan_en, scan_in, scan_out                              south
+======================================================  =========================  ====================================
+
+The west edge carries 234 pins, 103 in its north half and 131 in its south half, the notch edges 103 and 66, and the south edge 17. On ASAP7 the south half of the west edge gives 0.35 um a pin against an M4 pitch of 0.048 um, and on IHP 2.9 um.
+
+Placement guides
+----------------
+
+The operand banks sit in the southwest quarter against the inner corner, where their read multiplexers reach the multiplier to the north, the ALUs to the east and the memory unit at the corner by the shortest wires. The multiplier fills the northwest quarter beside the mul_* pins, with its accumulator on its south side. The issue buffer, decode, sequencer and completion tracker take the west third of the southwest quarter beside their pins. The guides are soft: the flow starts each unit in its box and lets the placer move every cell. On the wide IHP outline the datapath boxes keep their distance from the inner corner in units of the height.
+
+Power grid
+----------
+
+================  ===========================================  ===============================================
+Kit               Layers                                       Block supply pins
+================  ===========================================  ===============================================
+ASAP7             M1 and M2 rails, M5 and M6 straps at 5.4 um,  M8 and M9 straps, 1.6 um wide at a 21.6 um
+                  M7 straps at 10.8 um, M8 and M9 straps        pitch, which meet the chip's M8 and M9 grid
+IHP SG13G2        Metal1 rails, TopMetal1 straps                TopMetal1 straps, 2.2 um wide at a 75.6 um
+                                                               pitch; TopMetal2 is left to the chip
+================  ===========================================  ===============================================
+
+No strap crosses the notch. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 and 0.114 um to keep the cut spacing of the ASAP7 rules. Static IR drop must stay within 3% of the supply on each rail (21 mV of 0.7 V on ASAP7, 36 mV of 1.2 V on IHP), judged with feed points where the chip's grid meets the block's top straps.
+
+Clocking
+--------
+
+The clock enters on the west edge at half the height. Register groups are clocked through 83 clock gates. The tree is built below the gates and balanced through them, and each gate is placed beside its registers. Every register on a port path sits exactly one gate deep, so that the port registers can be brought within 25 ps (ASAP7) or 100 ps (IHP) of their mean arrival, inside the sign-off window of 5% of the period or 30 ps on ASAP7 and 2% or 300 ps on IHP.
+
+Budgets
+-------
+
+A stage has the period less the setup uncertainty, divided by the 5% late derate. A port path has the share of the period that the outside leaves, less the uncertainty.
+
+=====================================================  =====================  =====================
+Budget                                                 ASAP7 (1,111 ps)       IHP (5,555 ps)
+=====================================================  =====================  =====================
+Stage, after uncertainty and derate                    1,025 ps               5,129 ps
+Input path, issue and scalar-multiply ports (55%)      576 ps                 2,885 ps
+Input path, TCM ports (60%)                            632 ps                 3,163 ps
+Output path, west ports (50%)                          520 ps                 2,608 ps
+Output path, TCM ports (60%)                           632 ps                 3,163 ps
+Port-register arrival from the mean                    25 ps                  100 ps
+TCM read latency, cycles after acceptance              1                      2 (3 for a 2048x64)
+=====================================================  =====================  =====================
