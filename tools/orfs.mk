@@ -9,7 +9,7 @@ orfs_results = build/$(1)/orfs/results/$(orfs_platform_$(1))/$(1)/base
 
 # The netlist and SDC stand in for the flow's own synthesis: make is told that both are
 # old, so that it never runs yosys, and a new netlist removes 1_synth.odb instead.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -45,6 +45,9 @@ outline-$(1): $(call orfs_results,$(1))/1_2_yosys.v
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl
 
 placed-def-$(1): build/$(1)/placed.def
+$(call orfs_results,$(1))/3_place.odb: $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) place
+
 build/$(1)/placed.def: $(call orfs_results,$(1))/3_place.odb
 	ODB_FILE=$$< DEF_FILE=$$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 
