@@ -96,6 +96,7 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/placed.de
 
 .PHONY: check-floorplan-bad-input
 check-floorplan-bad-input: $(BUILD)/vex_sg13g2/placed.def
+	mkdir -p $(BUILD)/check_bad
 	python3 tests/cases/pin_off_edge.py $(BUILD)/vex_sg13g2/placed.def $(BUILD)/check_bad/pin_off_edge.def
 	! CHECK_LEVEL=vex_sg13g2 CHECK_DEF=$(BUILD)/check_bad/pin_off_edge.def CHECK_CONFIG=flow/vex_sg13g2/config.mk \
 	  CHECK_COUNTS=$(BUILD)/vex_sg13g2/synth/counts.txt \
