@@ -1,0 +1,86 @@
+VIEWS_EXE ?= $(PNR_EXE)
+VIEWS_CHECK_EXE ?= openroad
+VIEWS_LEVELS := vex_asap7 vex_sg13g2
+
+# corners as the kits name them, with the Liberty variable of the platform and the scale
+# of the extracted capacitance for each
+views_corners_vex_asap7 := SS TT FF
+views_liberty_vex_asap7_SS := WC_NLDM_LIB_FILES
+views_liberty_vex_asap7_TT := TC_NLDM_LIB_FILES
+views_liberty_vex_asap7_FF := BC_NLDM_LIB_FILES
+views_scale_vex_asap7_SS := 1
+views_scale_vex_asap7_TT := 1
+views_scale_vex_asap7_FF := 1
+
+views_corners_vex_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+views_liberty_vex_sg13g2_slow_1p08V_125C := SLOW_LIB_FILES
+views_liberty_vex_sg13g2_typ_1p20V_25C := TYP_LIB_FILES
+views_liberty_vex_sg13g2_fast_1p32V_m40C := FAST_LIB_FILES
+views_scale_vex_sg13g2_slow_1p08V_125C := 1.12
+views_scale_vex_sg13g2_typ_1p20V_25C := 1
+views_scale_vex_sg13g2_fast_1p32V_m40C := 0.88
+
+views_dir = build/$(1)/views
+views_odb = $(call orfs_results,$(1))/6_final.odb
+
+# The routed database is the flow's; make has no rule for it here, so a missing one stops
+# the views instead of starting the layout.
+define views_corner
+$(call views_dir,$(1))/$(1)_$(2).lib: $(call views_odb,$(1)) constraints/$(1)_views.sdc flow/views.tcl tools/views.mk
+	mkdir -p $$(@D)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl OPENROAD_EXE=$(VIEWS_EXE) OR_ARGS= \
+	  RUN_LOG_NAME_STEM=views_$(2) VIEWS_CORNER=$(2) VIEWS_DIR=$(CURDIR)/$$(@D) \
+	  VIEWS_ODB=$(CURDIR)/$(call views_odb,$(1)) VIEWS_SDC=$(CURDIR)/constraints/$(1)_views.sdc \
+	  VIEWS_LIBERTY=$(views_liberty_$(1)_$(2)) VIEWS_CAPACITANCE_SCALE=$(views_scale_$(1)_$(2)) \
+	  > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
+	grep '^views:' $$(@D)/$(1)_$(2).log
+endef
+
+define views_level
+$(foreach corner,$(views_corners_$(1)),$(eval $(call views_corner,$(1),$(corner))))
+
+$(call views_dir,$(1))/$(1).lef: $(call views_odb,$(1)) flow/abstract.tcl
+	mkdir -p $$(@D)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl OPENROAD_EXE=$(VIEWS_EXE) OR_ARGS= \
+	  RUN_LOG_NAME_STEM=views_abstract VIEWS_DIR=$(CURDIR)/$$(@D) VIEWS_ODB=$(CURDIR)/$(call views_odb,$(1)) \
+	  > $$(@D)/$(1)_abstract.log 2>&1 || { tail -20 $$(@D)/$(1)_abstract.log; exit 1; }
+	grep '^views:' $$(@D)/$(1)_abstract.log
+
+$(call views_dir,$(1))/$(1).gds: $(call orfs_results,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call views_dir,$(1))/$(1)_%.sdc: constraints/$(1)_%.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+views_files_$(1) := $(foreach corner,$(views_corners_$(1)),$(call views_dir,$(1))/$(1)_$(corner).lib) \
+	$(call views_dir,$(1))/$(1).lef $(call views_dir,$(1))/$(1).gds \
+	$(call views_dir,$(1))/$(1)_func.sdc $(call views_dir,$(1))/$(1)_shift.sdc
+
+.PHONY: views-$(1) check-views-$(1)
+views-$(1): $$(views_files_$(1))
+	$(call views_check,$(1),$(call views_dir,$(1))/$(1)_$(firstword $(views_corners_$(1))).lib)
+
+check-views-$(1):
+	$(call views_check,$(1),$(call views_dir,$(1))/$(1)_$(firstword $(views_corners_$(1))).lib)
+endef
+
+# The check reads the views in a session of the open OpenROAD, with nothing of the block
+# loaded before. Its second argument is the Liberty file that stands for the slow corner.
+views_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl OPENROAD_EXE=$(VIEWS_CHECK_EXE) OR_ARGS= \
+	RUN_LOG_NAME_STEM=check_views CHECK_VIEWS=$(CURDIR)/$(call views_dir,$(1)) \
+	CHECK_DEF=$(CURDIR)/$(call orfs_results,$(1))/6_final.def \
+	CHECK_CORNERS="$(views_corners_$(1))" CHECK_SLOW_LIBERTY=$(CURDIR)/$(2)
+
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
+
+.PHONY: views check-views-bad-input
+views: $(addprefix views-,$(VIEWS_LEVELS))
+
+check-views-bad-input: views-vex_asap7
+	mkdir -p build/views_bad
+	tclsh tests/cases/liberty_drop_port.tcl build/vex_asap7/views/vex_asap7_SS.lib mul_ready build/views_bad/vex_asap7_SS.lib
+	! $(call views_check,vex_asap7,build/views_bad/vex_asap7_SS.lib) > build/views_bad/check.log 2>&1
+	grep -q '^FAIL  liberty SS: no pin mul_ready' build/views_bad/check.log
+	@echo "the views check failed on a Liberty without mul_ready, as it must"
