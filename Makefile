@@ -16,6 +16,7 @@ include tools/synth.mk
 include tools/orfs.mk
 include tools/eqcheck.mk
 include tools/sim.mk
+include tools/views.mk
 
 .PHONY: help
 help:
@@ -30,6 +31,7 @@ help:
 	@echo "make signoff-function   sign-off of the lock, design, bench and mutants"
 	@echo "make own-checks         own scripts: reset X, scan shift, gated flops, Vt mix"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
+	@echo "make views              hand-off views of both levels from the routed layouts"
 
 # bench
 
@@ -59,7 +61,7 @@ bench-$(1): $(BENCH_DIR)/$(1)/Vvex_tb
 	  timeout 120 $(BENCH_DIR)/$(1)/Vvex_tb $$$$args +period_ns=$(call bench_period,$(1)) > $$$$log 2>&1; \
 	  status=$$$$?; \
 	  seconds=$$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc); \
-	  if [ $$$$status -eq 0 ] && [ "$$$$(tail -1 $$$$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$$$log; then \
+	  if [ $$$$status -eq 0 ] && [ "$$$$(grep -v '^- ' $$$$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$$$log; then \
 	    passed=$$$$((passed + 1)); printf "pass  %-40s %5.1f s\n" "$$$$args" $$$$seconds; \
 	  else \
 	    failed=$$$$((failed + 1)); printf "FAIL  %-40s %5.1f s  %s\n" "$$$$args" $$$$seconds $$$$log; \

@@ -15,13 +15,14 @@ module vex_beat_bank (
   input  logic [31:0] write_b_data
 );
 
-  logic [31:0] word [8];
+  logic [7:0][31:0] word;
 
   for (genvar index = 0; index < 8; index++) begin : g_word
     logic write_a_hit;
     logic write_b_hit;
     logic word_clk;
     logic [31:0] word_next;
+    logic [31:0] word_q;
 
     assign write_a_hit = write_a_enable && (write_a_addr == index);
     assign write_b_hit = write_b_enable && (write_b_addr == index);
@@ -37,8 +38,10 @@ module vex_beat_bank (
     );
 
     always_ff @(posedge word_clk) begin
-      word[index] <= word_next;
+      word_q <= word_next;
     end
+
+    assign word[index] = word_q;
   end
 
   // read ports

@@ -1,0 +1,181 @@
+Trona-VEX integration notes
+===========================
+
+Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
+
+The figures below are read from the hand-off views written from the routed database (``build/<level>/views``) and from the layout configuration (``flow/<level>/config.mk``), unless another source is named.
+
+Outline
+-------
+
+The block is an L: the bounding box less its northeast quarter. The die is the bounding box, with its origin at the southwest corner.
+
+==========================  =============================  ===============================
+Figure                      vex_asap7                      vex_sg13g2
+==========================  =============================  ===============================
+Bounding box W x H          91.260 x 91.260 um             1,699.200 x 756.000 um
+Notch                       (45.630, 45.630) to            (849.600, 378.000) to
+                            (91.260, 91.260)               (1,699.200, 756.000)
+Area of the L               6,246.29 um2                   963,446.40 um2
+Core margin                 1.08 um                        7.56 um (y), 7.68 um (x)
+Signal routing layers       M2 to M6                       Metal2 to Metal5
+Supply pin layers           M8, M9                         TopMetal1
+Layers left to the chip     Pad                            TopMetal2
+==========================  =============================  ===============================
+
+The LEF abstract gives the bounding box as its size and obstructs exactly the L on every routing layer up to the supply pin layer (M1 to M9 on ASAP7, Metal1 to TopMetal1 on IHP), with the pins cut out as usual. Nothing in the abstract covers the notch, so the chip may use the notch on every layer. On IHP the L is also drawn on the technology's OVERLAP layer, so that the placer sees the block's true outline. The ASAP7 technology LEF of the platform has no OVERLAP layer, so on ASAP7 the notch is marked only by the absence of obstructions, and the chip's floorplan script must allow the SRAMs to overlap the block's bounding box there. The Liberty models give the bounding box as the block's area (8,328.39 um2 and 1,284,595.20 um2), notch included.
+
+Inside the block, rows, cells, straps and wires keep out of the notch, and the block's own notch obstructions start one wide-metal spacing inside it, so a chip shape that keeps its spacing from the notch edge cannot short to the block. On ASAP7 the notch holds the two-by-two array of fakeram7_128x64 with 6.1 um to spare in x and 1.2 um in y on each side, which is narrower than the 10 um halo used on IHP (floorplan document, Outline).
+
+Pins
+----
+
+Signal pins lie on the block edge, except the TCM pins, which lie on the two inner edges of the notch. The counts below are taken from the LEF abstract.
+
+========================================  ===============================  ======  ==========  ===========
+Pins                                      Edge                             Count   ASAP7       IHP
+========================================  ===============================  ======  ==========  ===========
+clk, rst_n, issue_*, completion_*,        west                             234     M4          Metal3
+mul_*
+tcm_req_valid, tcm_req_write,             inner horizontal notch edge      103     M5          Metal2
+tcm_req_addr, tcm_req_wdata, tcm_req_be   (y = H/2), from the inner
+                                          corner eastwards
+tcm_rsp_valid, tcm_rsp_data,              inner vertical notch edge        66      M4          Metal3
+tcm_req_ready                             (x = W/2), from the inner
+                                          corner northwards
+scan_en, scan_in, scan_out                south                            17      M5          Metal2
+========================================  ===============================  ======  ==========  ===========
+
+On the west edge the mul_* pins take the north half, clk and rst_n sit at half the height, and issue_* above completion_* take the south half (floorplan document, Pins). The ASAP7 abstract carries no antenna figures, so the chip's antenna repair must treat every block input as a gate of unknown area. The IHP abstract carries them.
+
+Supply
+------
+
+The block has one supply, VDD, and one ground, VSS, both pins of the abstract. The chip's grid meets them on the block's top straps.
+
+==========  ======================================================================================
+Kit         Supply pins and the chip's connection
+==========  ======================================================================================
+ASAP7       Straps 1.6 um wide at a 21.6 um pitch on M9 (vertical) and M8 (horizontal), four of
+            each net on each layer. VDD is centred at 17.28 + 21.6 k um and VSS at
+            6.48 + 21.6 k um, in x on M9 and in y on M8. The straps of the east half end at the
+            notch (y = 44.67 um on M9, x = 44.67 um on M8). The chip's M8 and M9 grid must
+            continue these straps at the same pitch and offset, since the block obstructs M8 and
+            M9 elsewhere over the L.
+IHP SG13G2  Vertical straps on TopMetal1, 2.2 um wide at a 75.6 um pitch: 22 of VDD centred at
+            59.08 + 75.6 k um and 23 of VSS at 21.28 + 75.6 k um. The straps east of the notch
+            edge end at y = 378.0 um. The chip's TopMetal2 grid crosses them and joins them with
+            TopVia2 at every crossing.
+==========  ======================================================================================
+
+The static drop limit of 3% a rail is shared between the chip and the block, since the drops add. The block's own drop is judged with feed points where the chip's grid meets its top straps (floorplan document, Power grid), so the chip must leave the block its share.
+
+Clock and reset
+---------------
+
+``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 83 clock gates and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
+
+===================================  =======================  ===========================
+Figure                               vex_asap7                vex_sg13g2
+===================================  =======================  ===========================
+Functional clock                     900 MHz (1,111 ps)       180 MHz (5.555 ns)
+Scan shift clock                     100 MHz (10 ns)          25 MHz (40 ns)
+Setup / hold uncertainty             35 / 10 ps               170 / 50 ps
+Insertion delay, slow corner         196 to 231 ps            0.943 to 1.101 ns
+Insertion delay, typical corner      138 to 160 ps            0.594 to 0.693 ns
+Insertion delay, fast corner         103 to 123 ps            0.400 to 0.468 ns
+Minimum period, slow corner          1,082 ps                 5.116 ns
+===================================  =======================  ===========================
+
+The minimum period of the models includes the setup uncertainty. It leaves a slack of +29 ps on ASAP7 and +0.439 ns on IHP, against +34 ps and +0.436 ns in the sign-off timing of the same layouts at the slow corner.
+
+``rst_n`` is a synchronous, active-low reset with no synchronizer inside the block. The chip must drive it from a flop on ``clk`` (the output of its reset synchronizer for this clock domain), and it is timed like the other west inputs. It must be held low for at least four cycles of ``clk``, which is longer than the slowest TCM read, so that a response to a read accepted before reset arrives while no read is outstanding. The edge that first samples ``rst_n`` low discards the transfers offered at it and every operation and scalar request in flight, and withdraws a TCM request that was waiting. From the cycle after that edge, ``issue_ready``, ``mul_ready``, ``completion_valid``, ``mul_result_valid`` and ``tcm_req_valid`` are low. At the first edge that samples ``rst_n`` high, ``issue_ready`` and ``mul_ready`` rise, so a transfer offered in the next cycle is accepted. The vector registers are not reset (interface description, Reset).
+
+TCM
+---
+
+The block needs no setting for the TCM's latency, because it counts its outstanding reads and keeps load-buffer space for each, and it takes a response in any cycle. The chip must configure its TCM to return read data with the latency below, after the edge that accepted the read. These are the latencies that the block's budgets and its reset rule are built on (floorplan document, Budgets).
+
+=================================  ======================
+TCM                                Read latency (cycles)
+=================================  ======================
+ASAP7, fakeram7_128x64 array       1
+IHP, RM_IHPSG13_1P_1024x64         2
+IHP, RM_IHPSG13_1P_2048x64         3
+=================================  ======================
+
+A latency longer than three cycles breaks the four-cycle reset rule.
+
+Port timing
+-----------
+
+Port delays are counted from the mean clock arrival at the block's registers. The chip's side has the share of the period below. Every input is driven by BUFx4_ASAP7_75t_R or sg13g2_buf_4, and every output drives 4 fF (ASAP7) or 15 fF (IHP).
+
+============================  ===========  ===================  ===================  ======================
+Ports                         Edge         Input delay          Output delay         Both kits, share of
+                                           (ASAP7 / IHP)        (ASAP7 / IHP)        the period
+============================  ===========  ===================  ===================  ======================
+issue_*, completion_*,        west         500.0 ps / 2.500 ns  555.5 ps / 2.778 ns  45% in, 50% out
+mul_*, rst_n
+tcm_*                         notch        444.4 ps / 2.222 ns  444.4 ps / 2.222 ns  40% in, 40% out
+scan_en, scan_in, scan_out    south        388.9 ps / 1.944 ns  388.9 ps / 1.944 ns  35% in, 35% out
+============================  ===========  ===================  ===================  ======================
+
+The delays are given at the functional period. In the shift mode the same shares apply to the shift period. The minimum input and output delays are zero, so every hold check counts from the mean arrival too. The SDC of each mode sets these budgets and holds ``scan_en`` by case analysis.
+
+The port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of the mean, so the chip can time the block from the Liberty models as given. The block's own arcs carry its 5% early and late derates, and the chip should not derate the block's cell again.
+
+Scan
+----
+
+The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. The chains hold 3,741 scan flops, five of 468 and three of 467, and each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches the 3,741 flops and 83 clock gates through a buffer tree inside the block. The chain figures are from the scan stitching step of the layout log.
+
+Views
+-----
+
+``make views`` builds the views of both levels from the routed database (``make views-vex_asap7``, ``make views-vex_sg13g2`` for one) and reads them back. Each Liberty model is written in a session of its own with only its corner loaded, from a constraint file without a driving cell and with ``scan_en`` left free (``constraints/<level>_views.sdc``).
+
+======================  ==================================  ===========================================================
+View                    vex_asap7                           vex_sg13g2
+======================  ==================================  ===========================================================
+GDS                     vex_asap7.gds                       vex_sg13g2.gds
+LEF abstract            vex_asap7.lef                       vex_sg13g2.lef
+Netlist with scan       vex_asap7.v                         vex_sg13g2.v
+Liberty, slow           vex_asap7_SS.lib                    vex_sg13g2_slow_1p08V_125C.lib
+Liberty, typical        vex_asap7_TT.lib                    vex_sg13g2_typ_1p20V_25C.lib
+Liberty, fast           vex_asap7_FF.lib                    vex_sg13g2_fast_1p32V_m40C.lib
+SPEF, slow              vex_asap7_SS.spef                   vex_sg13g2_slow_1p08V_125C.spef
+SPEF, typical           vex_asap7_TT.spef                   vex_sg13g2_typ_1p20V_25C.spef
+SPEF, fast              vex_asap7_FF.spef                   vex_sg13g2_fast_1p32V_m40C.spef
+SDC, functional         vex_asap7_func.sdc                  vex_sg13g2_func.sdc
+SDC, scan shift         vex_asap7_shift.sdc                 vex_sg13g2_shift.sdc
+======================  ==================================  ===========================================================
+
+The netlist leaves out the cells with no signal pin (taps, fill and decap cells) and has no supply connections. The Liberty library of each model is named after the level and the corner (for example ``vex_asap7_SS``), and its cell is ``trona_vex``. ASAP7 times are in ps and capacitances in fF, IHP times in ns and capacitances in pF. The SDC files source the sign-off command's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which a chip flow without it must replace by its own reference to the block's mean register clock arrival.
+
+The check (``scripts/check_views.tcl``) reads the LEF and the three Liberty models in a fresh OpenROAD session and compares them with the ports of the netlist. It requires the same pins with the same directions, a setup and a hold arc from ``clk`` on every input that a cell reads, a clock-to-output arc on every output, an area equal to the die's, a clock-to-output delay that falls from the slow to the fast corner, the L obstructed on every layer up to the supply pins and nothing over the notch or above those pins. It also reads the port section of each SPEF. ``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``) and passes only when the check fails on it.
+
+Both levels passed the check on the current layouts.
+
+========================================  =============  ============
+Read back                                 vex_asap7      vex_sg13g2
+========================================  =============  ============
+Port bits (netlist, LEF, Liberty, SPEF)   420            420
+Inputs with setup and hold arcs           213            213
+Outputs with clock-to-output arcs         179            179
+Inputs read by no cell                    27             27
+Nets in each SPEF                         22,565         35,299
+========================================  =============  ============
+
+The 27 inputs that no cell reads are ``issue_op[63:37]``, which the operation encoding ignores, so they have no arc.
+
+Not characterized
+-----------------
+
+- Power. The Liberty models hold no leakage or internal power. The block's power is measured on its own layout with the testbench's activity.
+- Corners of the RC. ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics. IHP has one set too, and its slow and fast SPEF files scale the extracted capacitance by 1.12 and 0.88 through the SPEF's capacitance unit, as sign-off does.
+- Via resistance. The extraction takes it from the technology LEF. On ASAP7 that LEF has none for V9, which the extractor estimates from the via's size. Sign-off sets its own via resistances, so its parasitics differ slightly from these.
+- Crosstalk. The SPEF files keep the coupling capacitances, but the models were timed with them grounded, and no noise model is written.
+- Modes. The models are written with ``scan_en`` free, so they hold the functional and the shift arcs together. No model is written for one mode alone.
+- The GDS is the routed layout as streamed by the flow. Its DRC and LVS belong to the block's sign-off, not to this step, and the views step only read its top cell and bounding box back.
+- The TCM SRAM is not part of the block, and none of its timing is in these views.
