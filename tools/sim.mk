@@ -150,3 +150,162 @@ $(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
 	done; \
 	echo "$* four-state bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# standard-cell power of the idle and partial-load windows over the full-load window
+POWER_DIR := build/power
+POWER_LEVELS := vex_asap7 vex_sg13g2
+POWER_RUNS := workload idle partial
+POWER_PNR ?= /usr/local/bin/laypnr
+POWER_STA ?= openroad
+
+power_window_workload := full_load
+power_window_idle := idle
+power_window_partial := partial
+power_activity_workload := FULL_ACTIVITY
+power_activity_idle := IDLE_ACTIVITY
+power_activity_partial := PARTIAL_ACTIVITY
+
+asap7_platform := $(FLOW_HOME)/platforms/asap7
+sg13g2_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The CLK to GCLK arcs of the ASAP7 clock gates carry a when condition on ENA and SE, and
+# with ENA held at 1 the timer gives the registers behind an always-enabled gate no clock.
+# Copies of the sequential Liberty files without that condition on those arcs are read
+# instead, at every corner, as the sign-off command does.
+ASAP7_LIBERTY_DIR := build/liberty/asap7
+asap7_gate_liberty := $(foreach corner,TT SS FF,$(foreach vt,RVT LVT SLVT,\
+	$(ASAP7_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+.PHONY: asap7-gate-liberty
+asap7-gate-liberty: $(asap7_gate_liberty)
+$(ASAP7_LIBERTY_DIR)/%.lib: $(asap7_platform)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk '/^ *timing *\(\)/ { combinational = 0 } \
+	  /^ *timing_type *: *combinational/ { combinational = 1 } \
+	  /^ *internal_power *\(\)/ { combinational = 0 } \
+	  combinational && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ { sub(/when.*/, ""); removed++ } \
+	  { print } \
+	  END { if (removed == 0) exit 1 }' $< > $@ || { rm -f $@; echo "no gate condition in $<"; exit 1; }
+
+power_liberty_vex_asap7 := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+	$(wildcard $(asap7_platform)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
+	$(filter %_TT_nldm_220123.lib,$(asap7_gate_liberty))
+power_liberty_vex_sg13g2 := $(sg13g2_platform)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+power_lef_vex_asap7 := $(asap7_platform)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(asap7_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+power_lef_vex_sg13g2 := $(sg13g2_platform)/lef/sg13g2_tech.lef $(sg13g2_platform)/lef/sg13g2_stdcell.lef
+power_rc_vex_asap7 := $(asap7_platform)/setRC.tcl
+power_rc_vex_sg13g2 := $(sg13g2_platform)/setRC.tcl
+power_corner_vex_asap7 := TT
+power_corner_vex_sg13g2 := typ_1p20V_25C
+
+# The routed layout counts once the sign-off command has extracted it: its report must
+# name the final DEF as it stands, and the flow's own copy must equal that DEF.
+# POWER_STAGE=placed or routed forces one.
+power_spef = $(shell python3 -c 'import glob, hashlib, json, os, sys; \
+	  level, corner = sys.argv[1:]; \
+	  design = f"build/{level}/final.def"; \
+	  digest = hashlib.sha256(open(design, "rb").read()).hexdigest() if os.path.exists(design) else ""; \
+	  found = sorted(glob.glob(f"build/signoff/{level}*/parasitics/{corner}.spef"), key=os.path.getmtime, reverse=True); \
+	  report = lambda spef: os.path.join(os.path.dirname(os.path.dirname(spef)), "report.json"); \
+	  done = [spef for spef in found if os.path.exists(report(spef)) and os.path.getmtime(report(spef)) > os.path.getmtime(spef) \
+	    and json.load(open(report(spef))).get("inputs", {}).get(design) == digest]; \
+	  print(done[0] if done and digest else "")' $(1) $(power_corner_$(1)))
+power_routed = $(if $(call power_spef,$(1)),routed)
+power_stage = $(or $(POWER_STAGE),$(call power_routed,$(1)),placed)
+
+# Writes the DEF and netlist of level $(1) into $(POWER_DIR)/$(1), with parasitics.txt
+# naming the SPEF, or empty for the placement estimate.
+power_design = mkdir -p $(POWER_DIR)/$(1); \
+	stage=$(call power_stage,$(1)); \
+	if [ "$$stage" = routed ]; then \
+	  database=$(call scan_shift_results,$(1))/6_final.odb; \
+	  spef=$(call power_spef,$(1)); \
+	  test -n "$$spef" || { echo "power: no extracted SPEF of $(1)"; exit 1; }; \
+	  cmp -s build/$(1)/final.def $(call scan_shift_results,$(1))/6_final.def \
+	    || { echo "power: build/$(1)/final.def is not the flow's 6_final.def"; exit 1; }; \
+	  cp build/$(1)/final.def $(POWER_DIR)/$(1)/design.def; \
+	else \
+	  database=$(call scan_shift_results,$(1))/3_place.odb; \
+	  spef=; \
+	  test -f $$database || { echo "power: no placed database of $(1)"; exit 1; }; \
+	  test $$database -nt build/$(1)/synth/$(1).v || { echo "power: $$database is older than build/$(1)/synth/$(1).v"; exit 1; }; \
+	  ODB_FILE=$$database DEF_FILE=$(POWER_DIR)/$(1)/design.def \
+	    $(POWER_PNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(POWER_DIR)/$(1)/design.def.log 2>&1 \
+	    || { tail -n 10 $(POWER_DIR)/$(1)/design.def.log; exit 1; }; \
+	fi; \
+	echo "power $(1): $$stage layout, netlist from $$database"; \
+	EQCHECK_ODB=$$database EQCHECK_VERILOG=$(POWER_DIR)/$(1)/design.v \
+	  $(POWER_PNR) -no_init -exit tools/eqcheck/netlist.tcl > $(POWER_DIR)/$(1)/design.v.log 2>&1 \
+	  || { tail -n 10 $(POWER_DIR)/$(1)/design.v.log; exit 1; }; \
+	echo "$$spef" > $(POWER_DIR)/$(1)/parasitics.txt
+
+# Runs bench run $(2) on the netlist of level $(1) twice: once whole, for its verdict and
+# window, and once stopped at the window's end with the activity of the window written.
+# The simulator ends a stopped run with exit 1, so the length of the activity file decides.
+power_simulate = log=$(POWER_DIR)/$(1)/$(2); \
+	$(SIM_TOOL) sim $(SIM_FLAGS) -nospecify tb/vex_model.sv tb/vex_tb.sv $(POWER_DIR)/$(1)/design.v \
+	  $(power_cells_$(1)) --top vex_tb +test=$(2) +period_ns=$(call bench_period,$(1)) > $$log.log 2>&1; \
+	status=$$?; \
+	test $$status -eq 0 && test "$$(tail -n 1 $$log.log)" = "BENCH PASS" \
+	  || { grep -v ': warning:' $$log.log | tail -n 10; echo "power $(1): $(2) does not pass on the netlist"; exit 1; }; \
+	start=$$(sed -n 's/^FIGURE $(power_window_$(2))_start_ns \([0-9]*\)$$/\1/p' $$log.log); \
+	end=$$(sed -n 's/^FIGURE $(power_window_$(2))_end_ns \([0-9]*\)$$/\1/p' $$log.log); \
+	test -n "$$start" && test -n "$$end" && test $$end -gt $$start \
+	  || { echo "power $(1): no $(power_window_$(2)) window in $$log.log"; exit 1; }; \
+	rm -f $$log.saif; \
+	$(SIM_TOOL) sim $(SIM_FLAGS) -nospecify tb/vex_model.sv tb/vex_tb.sv $(POWER_DIR)/$(1)/design.v \
+	  $(power_cells_$(1)) --top vex_tb +test=$(2) +period_ns=$(call bench_period,$(1)) \
+	  --activity $$log.saif --activity-scope vex_tb.dut --activity-from $${start}000 -timeout $${end}000 \
+	  > $$log.window.log 2>&1; \
+	duration=$$(sed -n 's/^(DURATION \([0-9]*\))$$/\1/p' $$log.saif 2>/dev/null); \
+	grep -qx '(TIMESCALE 1 ps)' $$log.saif 2>/dev/null && test -n "$$duration" \
+	  && test $$(( (end - start) * 1000 - duration )) -le $$(echo "$(call bench_period,$(1)) * 1000 / 1" | bc) \
+	  || { tail -n 5 $$log.window.log; echo "power $(1): $$log.saif does not cover $$start to $$end ns"; exit 1; }; \
+	echo "power $(1): $(2) window $$start to $$end ns, activity in $$log.saif"
+
+.PHONY: power-ratio power-ratio-bad-input
+.PHONY: $(addprefix power-activity-,$(POWER_LEVELS)) $(addprefix power-ratio-,$(POWER_LEVELS))
+
+power-ratio: $(addprefix power-ratio-,$(POWER_LEVELS)) power-ratio-bad-input
+
+# A routed ASAP7 netlist also holds low and super-low Vt fill and decap cells.
+power_cells_vex_asap7 := $(scan_shift_cells_vex_asap7) $(POWER_DIR)/cells/asap7_empty_L.v $(POWER_DIR)/cells/asap7_empty_SL.v
+power_cells_vex_sg13g2 := $(scan_shift_cells_vex_sg13g2)
+$(POWER_DIR)/cells/asap7_empty_%.v: $(asap7_cell_dir)/empty.v
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
+
+power-activity-vex_asap7: $(filter-out $(asap7_cell_dir)/%,$(power_cells_vex_asap7))
+power-ratio-vex_asap7 power-ratio-bad-input: $(asap7_gate_liberty)
+
+$(addprefix power-activity-,$(POWER_LEVELS)): power-activity-%:
+	@$(call power_design,$*)
+	@$(foreach run,$(POWER_RUNS),( $(call power_simulate,$*,$(run)) ) || exit 1;)
+
+# power_ratio runs the three windows on the layout of power-activity; ACTIVITY_DIR points
+# it at other activity files of the same netlist.
+power_ratio_run = LEVEL=$(1) DEF=$(POWER_DIR)/$(1)/design.def LEF="$(power_lef_$(1))" \
+	LIBERTY="$(power_liberty_$(1))" SDC=constraints/$(1)_func.sdc RC=$(power_rc_$(1)) \
+	SPEF="$$(cat $(POWER_DIR)/$(1)/parasitics.txt)" \
+	$(foreach run,$(POWER_RUNS),$(power_activity_$(run))=$(2)/$(run).saif) \
+	$(POWER_STA) -no_init -exit scripts/power_ratio.tcl > $(3) 2>&1; \
+	status=$$?; \
+	grep -v 'STA-1212\|ODB-0' $(3) | tail -n 22; \
+	exit $$status
+
+$(addprefix power-ratio-,$(POWER_LEVELS)): power-ratio-%: power-activity-%
+	@$(call power_ratio_run,$*,$(POWER_DIR)/$*,$(POWER_DIR)/$*/power_ratio.log)
+
+# The ASAP7 idle activity without the nets below the clock gates must stop the script
+# before it gives a ratio.
+power-ratio-bad-input: power-activity-vex_asap7
+	mkdir -p $(POWER_DIR)/bad-input
+	cp $(POWER_DIR)/vex_asap7/workload.saif $(POWER_DIR)/vex_asap7/partial.saif $(POWER_DIR)/bad-input/
+	python3 tests/cases/saif_drop_gated_clocks.py $(POWER_DIR)/vex_asap7/design.v \
+	  $(POWER_DIR)/vex_asap7/idle.saif $(POWER_DIR)/bad-input/idle.saif
+	@( $(call power_ratio_run,vex_asap7,$(POWER_DIR)/bad-input,$(POWER_DIR)/bad-input/power_ratio.log) ) \
+	  && { echo "the power ratio passed an activity file without gated clocks"; exit 1; } \
+	  || grep -q 'gated clock pins without simulated activity' $(POWER_DIR)/bad-input/power_ratio.log \
+	  || { echo "the power ratio did not fail on the gated clocks"; exit 1; }
+	@echo "the power ratio failed on the activity without gated clocks, as it must"
