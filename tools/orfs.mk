@@ -5,6 +5,12 @@ LAYOUT_LEVELS := vex_asap7 vex_sg13g2
 
 orfs_platform_vex_asap7 := asap7
 orfs_platform_vex_sg13g2 := ihp-sg13g2
+
+# The ALU stage on IHP is about forty gates deep and missed by 0.13 ns at global routing
+# on the normal effort, which leaves its setup repair too little room.
+orfs_effort_vex_asap7 := normal
+orfs_effort_vex_sg13g2 := high
+
 orfs_results = build/$(1)/orfs/results/$(orfs_platform_$(1))/$(1)/base
 
 # The netlist and SDC stand in for the flow's own synthesis: make is told that both are
@@ -14,6 +20,7 @@ orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(PNR_THREADS) \
+	OR_ARGS="-effort $(orfs_effort_$(1))" \
 	SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
 	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.v \
 	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
@@ -26,6 +33,7 @@ $(call orfs_results,$(1))/1_2_yosys.v: $(call stamp,build/$(1)/orfs/inputs.sha,b
 	rm -f $$(@D)/1_synth.odb
 
 .PHONY: floorplan-$(1) globalplace-$(1) place-$(1) placed-def-$(1) placed-png-$(1) outline-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 
 floorplan-$(1): $(call orfs_results,$(1))/1_2_yosys.v
 	$(call orfs,$(1)) floorplan
@@ -35,6 +43,25 @@ globalplace-$(1): $(call orfs_results,$(1))/1_2_yosys.v
 
 place-$(1): $(call orfs_results,$(1))/1_2_yosys.v
 	$(call orfs,$(1)) place
+
+cts-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) cts
+
+grt-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) grt
+
+route-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) route
+
+# The GDS is streamed by the flow from its own results folder, where the layer file finds
+# the LEFs that hold the vias, and only then copied.
+final-$(1): $(call orfs_results,$(1))/1_2_yosys.v
+	$(call orfs,$(1)) finish
+	cp $(call orfs_results,$(1))/6_final.def build/$(1)/final.def
+	cp $(call orfs_results,$(1))/6_final.gds build/$(1)/final.gds
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(CURDIR)/build/$(1)/final.def PICTURE=$(CURDIR)/build/$(1)/final.png \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+	  OR_ARGS= RUN_LOG_NAME_STEM=route_picture
 
 # Restart one stage, for instance make orfs-vex_asap7 STAGE=do-3_3_place_gp.
 orfs-$(1):
@@ -56,7 +83,7 @@ build/$(1)/placed.png: build/$(1)/placed.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(CURDIR)/$$< PICTURE=$(CURDIR)/$$@ \
 	  CONGESTION_PICTURE=$(CURDIR)/build/$(1)/congestion.png \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
-	  RUN_LOG_NAME_STEM=picture
+	  OR_ARGS= RUN_LOG_NAME_STEM=picture
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
