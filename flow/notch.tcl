@@ -32,10 +32,11 @@ foreach row [$block getRows] {
 create_blockage -region [list [expr {double($keep_x) / $unit}] [expr {double($keep_y) / $unit}] $width $height]
 
 # The obstructions stand one spacing inside the notch, so that a wire or pin can reach
-# the notch edge and none can cross it.
+# the notch edge and none can cross it. The router takes an obstruction as wide metal,
+# which on ASAP7's M4 to M7 needs three times the least spacing.
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  set spacing [$layer getSpacing]
+  set spacing [$layer getSpacing [expr {[$die xMax] / 2}] 0]
   set notch [list [expr {double($notch_x + $spacing) / $unit}] [expr {double($notch_y + $spacing) / $unit}] $width $height]
   create_obstruction -region $notch -layer [$layer getName]
 }

@@ -233,7 +233,9 @@ foreach order $stripes chain $chain_of_stripe {
   lappend report [list $chain [llength $order] $inverted [lmap flop $order {[lindex $flop 0] getName}]]
 }
 
-# scan_en tree, cut from the chains' own order so that each buffer's loads lie together
+# scan_en tree, cut from the chains' own order so that each buffer's loads lie together.
+# Its buffers are marked dont_touch, because repair otherwise takes them for its own and
+# merges leaves to forty loads and more on ASAP7, whose Liberty sets no fanout limit.
 set nodes {}
 foreach order $stripes {
   foreach flop $order {
@@ -242,6 +244,7 @@ foreach order $stripes {
   }
 }
 set tree_master [$db findMaster $tree_buffer]
+set tree_buffers {}
 set level 0
 set buffer_count 0
 while {1} {
@@ -258,6 +261,7 @@ while {1} {
     set y [expr {$y_sum / [llength $group]}]
     set name "scan_enable_${level}_[llength $parents]"
     set buffer [scan_cell $block $tree_master "${name}_buffer" $x $y]
+    lappend tree_buffers $buffer
     set net [scan_net $block $name]
     [scan_pin $buffer output] connect $net
     foreach node $group {
@@ -277,6 +281,9 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
   error "scan stitch: scan_en has no net"
 }
 [lindex $nodes 0 0] connect [$enable_port getNet]
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # the new buffers and output repeaters join the supply nets
 global_connect

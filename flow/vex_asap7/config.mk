@@ -8,6 +8,12 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/vex_asap7_flow.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TIMING_SDC = $(SDC_FILE)
+
 # floorplan
 export DIE_AREA = 0 0 91.260 91.260
 export CORE_AREA = 1.080 1.080 90.180 90.180
@@ -25,3 +31,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/gates.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/vex_asap7/final.tcl

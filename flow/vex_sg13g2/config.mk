@@ -7,12 +7,19 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vex_sg13g2_flow.sdc
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# timing corners, with the platform's slow and fast Liberty
+export CORNERS = slow fast
+export TIMING_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/vex_sg13g2/wire_rc.tcl
+
 # floorplan
 export DIE_AREA = 0 0 1699.200 756.000
 export CORE_AREA = 7.680 7.560 1691.520 748.440
 export CORE_MARGIN = 7.56 7.56 7.68 7.68
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/notch.tcl
 export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/vex_sg13g2/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/vex_sg13g2/fastroute.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -25,3 +32,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl
+
+# clock tree, leaves at the Liberty's fanout limit of 8
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/gates.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15 -useful_skew 0.15 -max_slew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vex_sg13g2/fastroute.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scan_enable.tcl
