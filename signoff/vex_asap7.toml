@@ -30,3 +30,7 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+# Feed points: the chip's M8 and M9 grid runs at the block's own 21.6 um pitch, so it lands on
+# every crossing of a net's M8 and M9 straps, twelve a net in the L.
+sources.VDD = [["M9", 17.280, 17.280], ["M9", 17.280, 38.880], ["M9", 17.280, 60.480], ["M9", 17.280, 82.080], ["M9", 38.880, 17.280], ["M9", 38.880, 38.880], ["M9", 38.880, 60.480], ["M9", 38.880, 82.080], ["M9", 60.480, 17.280], ["M9", 60.480, 38.880], ["M9", 82.080, 17.280], ["M9", 82.080, 38.880]]
+sources.VSS = [["M9", 6.480, 6.480], ["M9", 6.480, 28.080], ["M9", 6.480, 49.680], ["M9", 6.480, 71.280], ["M9", 28.080, 6.480], ["M9", 28.080, 28.080], ["M9", 28.080, 49.680], ["M9", 28.080, 71.280], ["M9", 49.680, 6.480], ["M9", 49.680, 28.080], ["M9", 71.280, 6.480], ["M9", 71.280, 28.080]]
