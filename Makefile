@@ -30,6 +30,7 @@ help:
 	@echo "make early              sign-off of constraints and taps on the placed layouts"
 	@echo "make signoff-function   sign-off of the lock, design, bench and mutants"
 	@echo "make own-checks         own scripts: reset X, scan shift, gated flops, Vt mix"
+	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
 	@echo "make views              hand-off views of both levels from the routed layouts"
 
@@ -129,6 +130,51 @@ gated-flops: synth
 vt-mix: synth-vex_asap7
 	NETLIST=$(BUILD)/vex_asap7/synth/vex_asap7.v LIBERTY="$$(cat $(BUILD)/vex_asap7/synth/liberty.txt)" \
 	  sta -no_init -no_splash -exit scripts/vt_mix.tcl
+
+# clock tree on the routed layout, one corner a session, with the sign-off extraction
+
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SG13G2_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+clock_tree_corners_vex_asap7 := SS FF
+clock_tree_corners_vex_sg13g2 := slow_1p08V_125C fast_1p32V_m40C
+clock_tree_lef_vex_asap7 = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)
+clock_tree_lef_vex_sg13g2 = $(SG13G2_PLATFORM)/lef/sg13g2_tech.lef $(SG13G2_PLATFORM)/lef/sg13g2_stdcell.lef
+clock_tree_liberty_vex_asap7 = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) \
+	$(wildcard $(BUILD)/liberty/asap7/*_$(1)_*.lib)
+clock_tree_liberty_vex_sg13g2 = $(SG13G2_PLATFORM)/lib/sg13g2_stdcell_$(1).lib
+
+.PHONY: clock-tree $(addprefix clock-tree-,$(LEVELS))
+clock-tree: $(addprefix clock-tree-,$(LEVELS))
+clock-tree-vex_asap7: asap7-gate-liberty
+$(addprefix clock-tree-,$(LEVELS)): clock-tree-%:
+	$(foreach corner,$(clock_tree_corners_$*),\
+	  LEVEL=$* CORNER=$(corner) DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" \
+	    LIBERTY="$(call clock_tree_liberty_$*,$(corner))" SDC=constraints/$*_func.sdc \
+	    SPEF=$(BUILD)/signoff/$*/parasitics/$(corner).spef \
+	    openroad -no_init -exit scripts/clock_tree.tcl &&) true
+
+# gating and Vt mix of the routed layout
+.PHONY: final-mix $(addprefix final-mix-,$(LEVELS))
+final-mix: $(addprefix final-mix-,$(LEVELS))
+$(addprefix final-mix-,$(LEVELS)): final-mix-%:
+	DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" LIBERTY="$$(cat $(BUILD)/$*/synth/liberty.txt)" \
+	  openroad -no_init -exit scripts/gated_flops.tcl
+	DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" LIBERTY="$$(cat $(BUILD)/$*/synth/liberty.txt)" \
+	  openroad -no_init -exit scripts/vt_mix.tcl
+
+# whole sign-off: every level from the RTL to GDS, the command, then the own scripts
+
+.PHONY: signoff
+signoff:
+	$(MAKE) -j 2 synth
+	$(MAKE) -j 2 final-vex_asap7 final-vex_sg13g2
+	$(MAKE) -j 2 place
+	signoff run signoff/vex_asap7.toml
+	signoff run signoff/vex_sg13g2.toml
+	$(MAKE) check-floorplan reset-x scan-shift clock-tree final-mix
+	$(MAKE) power-ratio-vex_asap7 power-ratio-vex_sg13g2
+	$(MAKE) views check-views-vex_asap7 check-views-vex_sg13g2
 
 # continuous integration
 

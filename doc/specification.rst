@@ -132,3 +132,15 @@ Derates of 5% early and late apply to cells and nets. Port delays count from the
 Register groups are clocked through ``vex_clock_gate``, whose body is the kit's integrated clock gate (ICGx1_ASAP7_75t_R, sg13g2_slgcp_1) with its test enable on ``scan_en``. Gates are placed for each bank word (eight registers by four banks), the slots' operand and operation registers, each multiplier stage, the accumulator, the issue, load and request buffers and the completion tracker. Every register on a port path sits behind exactly one gate, the free-running ones behind an always-enabled gate, so that the port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of their mean.
 
 Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after global placement and balanced to one flop. The scan ports stand in the RTL with ``scan_out`` tied low until insertion, and ``scan_en`` is buffered as a tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit af5236d, the last change that a report called for (the bank's words as plain registers, from the first whole sign-off run). From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline was computed from 52% starting utilization of the L-shaped core at the frozen RTL's synthesis and stays as the floorplan document gives it:
+
+==========  ==================  ==========================
+Level       Die W x H           die_area_um2
+==========  ==================  ==========================
+vex_asap7   91.26 x 91.26 um    8,328.39
+vex_sg13g2  1,699.20 x 756.00   1,284,595.20
+==========  ==================  ==========================
