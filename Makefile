@@ -61,7 +61,7 @@ bench-$(1): $(BENCH_DIR)/$(1)/Vvex_tb
 	  start=$$$$(date +%s.%N); \
 	  timeout 120 $(BENCH_DIR)/$(1)/Vvex_tb $$$$args +period_ns=$(call bench_period,$(1)) > $$$$log 2>&1; \
 	  status=$$$$?; \
-	  seconds=$$$$(echo "$$$$(date +%s.%N) - $$$$start" | bc); \
+	  seconds=$$$$(awk -v start=$$$$start -v end=$$$$(date +%s.%N) 'BEGIN { print end - start }'); \
 	  if [ $$$$status -eq 0 ] && [ "$$$$(grep -v '^- ' $$$$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$$$log; then \
 	    passed=$$$$((passed + 1)); printf "pass  %-40s %5.1f s\n" "$$$$args" $$$$seconds; \
 	  else \
