@@ -1,6 +1,7 @@
 SIM_TOOL ?= poppy
 SIM_FLAGS := --threads 1
 RESET_X_DIR := build/reset_x
+POWER_DIR := build/power
 RESET_X_LEVELS := vex_asap7 vex_sg13g2
 
 # kit cell models as the kits ship them
@@ -73,8 +74,10 @@ scan_shift_results = build/$(1)/orfs/results/$(scan_shift_platform_$(1))/$(1)/ba
 # The chains are stitched in global placement, so only its database and later ones hold them.
 scan_shift_databases = $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp,$(call scan_shift_results,$(1))/$(stage).odb)
 
-# placed netlists also hold tap cells, which have no function
-scan_shift_cells_vex_asap7 := $(reset_x_cells_vex_asap7) $(asap7_cell_dir)/empty.v
+# placed netlists also hold tap cells, and routed ones fill and decap cells of every Vt,
+# none of which has a function
+scan_shift_cells_vex_asap7 = $(reset_x_cells_vex_asap7) $(asap7_cell_dir)/empty.v \
+	$(POWER_DIR)/cells/asap7_empty_L.v $(POWER_DIR)/cells/asap7_empty_SL.v
 scan_shift_cells_vex_sg13g2 := $(reset_x_cells_vex_sg13g2)
 scan_shift_scan_flop := ^ *(SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL)|sg13g2_sdf[a-z0-9_]+)[[:space:]]
 scan_shift_plain_flop := ^ *(DFF[HL]Q[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)|sg13g2_df[a-z0-9_]+)[[:space:]]
@@ -107,7 +110,8 @@ scan_shift_run = mkdir -p $(dir $(3)); \
 
 scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) scan-shift-bad-input
 
-scan-shift-vex_asap7 scan-shift-bad-input: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
+scan-shift-vex_asap7 scan-shift-bad-input: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v \
+	$(POWER_DIR)/cells/asap7_empty_L.v $(POWER_DIR)/cells/asap7_empty_SL.v
 
 $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
 	@$(call scan_shift_netlist,$*,$(SCAN_SHIFT_DIR)/$*/placed.v)
@@ -152,7 +156,6 @@ $(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
 	test $$failed -eq 0
 
 # standard-cell power of the idle and partial-load windows over the full-load window
-POWER_DIR := build/power
 POWER_LEVELS := vex_asap7 vex_sg13g2
 POWER_RUNS := workload idle partial
 POWER_PNR ?= /usr/local/bin/laypnr
@@ -270,7 +273,7 @@ power_simulate = log=$(POWER_DIR)/$(1)/$(2); \
 power-ratio: $(addprefix power-ratio-,$(POWER_LEVELS)) power-ratio-bad-input
 
 # A routed ASAP7 netlist also holds low and super-low Vt fill and decap cells.
-power_cells_vex_asap7 := $(scan_shift_cells_vex_asap7) $(POWER_DIR)/cells/asap7_empty_L.v $(POWER_DIR)/cells/asap7_empty_SL.v
+power_cells_vex_asap7 = $(scan_shift_cells_vex_asap7)
 power_cells_vex_sg13g2 := $(scan_shift_cells_vex_sg13g2)
 $(POWER_DIR)/cells/asap7_empty_%.v: $(asap7_cell_dir)/empty.v
 	mkdir -p $(@D)
