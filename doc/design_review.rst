@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way. Items marked as not yet run are open.
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - A synchronous reset did not reach flops behind a closed clock gate: after a dot product and reset, an accumulator read returned the old sum.
      - high
      - The gate of every group holding a reset flop is forced open while rst_n is low.
-     - bench run ``test=reset``: reset after a dot product, then accread reads zero; the sign-off gate-level runs from random starts are not yet run
+     - bench run ``test=reset``: reset after a dot product, then accread reads zero; the sign-off gate-level runs from three random starts and all ones, on the synthesized and final netlists
    * - R5
      - IHP SRAMs return data 5.15 to 8.99 ns after the clock, so a one-cycle TCM read with a 40% input budget cannot be met.
      - high
@@ -51,7 +51,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - A registered tcm_req_ready popped the request buffer a cycle late, so each request was accepted twice.
      - high
      - tcm_req_ready is the one unregistered input and pops the buffer in its own cycle.
-     - every bench run checks each TCM handshake; the tcm_req_ready path met timing after placement on both kits
+     - every bench run checks each TCM handshake; the tcm_req_ready path met timing after placement and at sign-off on both kits
    * - R9
      - An older multiply's beat 3, held by scalar multiplies, issued with a younger load's beat 3 to the same register, and the multiply's later write overwrote the load data.
      - high
@@ -81,7 +81,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - Output data registers were not reset, so after reset from a random start the data outputs showed random values while their valid was low.
      - medium
      - Output registers are reset, and each data output is zero while its valid is low.
-     - every bench run checks every output in every cycle; the own reset X check on the RTL and the synthesized netlists; the sign-off gate-level runs are not yet run
+     - every bench run checks every output in every cycle; the own reset X check on the RTL and the synthesized netlists; the sign-off gate-level runs from random starts
    * - R15
      - The outline was sized before scan flops, so utilization came out at 55% and 57%, not 52%.
      - medium
@@ -91,7 +91,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - Port registers at different clock-gate depths arrived about 95 ps apart on ASAP7.
      - medium
      - Every port register sits exactly one gate deep, and the tree is balanced through the gates.
-     - sign-off's clocks check after the clock tree (not yet run)
+     - the own clock-tree check (7.3 ps on ASAP7, 89.7 ps on IHP) and sign-off's clocks check on the routed layouts
    * - R17
      - The west-edge order put 199 pins in the north half and the issue pins beside the multiplier.
      - medium

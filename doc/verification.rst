@@ -33,7 +33,7 @@ The runs are short (under one second together in Verilator) and also pass in the
 Coverage and mutants
 --------------------
 
-The runs cover 100% of the RTL's lines and branches (691 lines, 265 branches), and catch 30 of 30 mutants drawn over all modules and 18 of 20 in control logic. The two survivors change no output under any input, by the argument below, which was made by reading the RTL and was not proved formally (the sign-off prover did not attempt them).
+The runs cover 100% of the RTL's lines and branches (690 lines, 265 branches), and catch 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. Two control mutants of the first draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them. Before the bank's words became plain registers the prover could not model the design, and both had stood as survivors with the argument below.
 
 =======  ==========================================================  ===========================================================
 Mutant   Change                                                      Why no output can differ

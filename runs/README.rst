@@ -11,17 +11,20 @@ the flow's extraction, and sign-off figures the sign-off command's extraction.
 Run (record)                          Commit          Level       Stage reached       WNS       TNS       Hold      Overflow  DRC  Area (um2)  Result
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 first synthesis (synthesis_counts)    56e3ad6         vex_asap7   synthesis                                                        2,753       18,847 cells
-first synthesis (synthesis_counts)                    vex_sg13g2  synthesis                                                        424,909     29,280 cells
+first synthesis (synthesis_counts)    56e3ad6         vex_sg13g2  synthesis                                                        424,909     29,280 cells
 first placement (placement_first)     ee428e1         vex_asap7   detailed placement  +53.6 ps  0                   0              3,145       met
-first placement (placement_first)                     vex_sg13g2  global placement    -425 ps   -74.0 ns                                       missed
-first placement (placement_first)                     vex_sg13g2  detailed placement  +313 ps   0                   0              515,991     met after repair
+first placement (placement_first)     ee428e1         vex_sg13g2  global placement    -425 ps   -74.0 ns                                       missed
+first placement (placement_first)     ee428e1         vex_sg13g2  detailed placement  +313 ps   0                   0              515,991     met after repair
 route run 1 (route_asap7)             before fac9967  vex_asap7   detailed route      +24.4 ps  0         +10.7 ps  0         169              notch spacing
 route run 1 (route_sg13g2)            before fac9967  vex_sg13g2  sign-off timing     -787 ps   -7.08 ns  -8 ps     0         0                wire RC
-route run 5 (both routing records)    fac9967         vex_asap7   sign-off timing     +33.8 ps  0         +9.5 ps   0         0    3,292       passed
-route run 5 (both routing records)                    vex_sg13g2  sign-off timing     +436 ps   0         +42 ps    0         0    537,801     passed
+route run 5 (routing records)         fac9967         vex_asap7   sign-off timing     +33.8 ps  0         +9.5 ps   0         0    3,292       passed
+route run 5 (routing records)         fac9967         vex_sg13g2  sign-off timing     +436 ps   0         +42 ps    0         0    537,801     passed
 first whole sign-off (signoff_first)  fac9967         both        whole sign-off      as run 5                                0                FAIL: rtl, structure, record
+final sign-off (signoff_vex_asap7)    e4340e9         vex_asap7   whole sign-off      +33.8 ps  0         +9.5 ps   0         0    3,292       SIGNOFF PASS
+final sign-off (signoff_vex_sg13g2)   e4340e9         vex_sg13g2  whole sign-off      +436 ps   0         +41.8 ps  0         0    537,801     SIGNOFF PASS
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
-the commit named. The later rows are listed in the README's table of results with the commit of
-their figures.
+the commit named. The final sign-off runs rebuilt both levels from synthesis in a fresh
+clone of the commit named, whose RTL is the frozen one, and wrote runs/signoff.csv with
+``--record``; their report excerpts are signoff_vex_asap7.txt and signoff_vex_sg13g2.txt.
