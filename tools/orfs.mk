@@ -87,3 +87,12 @@ build/$(1)/placed.png: build/$(1)/placed.def
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# The risk paths timed by name on the placed layout, in the flow's own session.
+define named_paths_level
+.PHONY: named-paths-$(1)
+named-paths-$(1): $(call orfs_results,$(1))/3_place.odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/named_paths.tcl RUN_LOG_NAME_STEM=named_paths
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call named_paths_level,$(level))))
