@@ -6,7 +6,7 @@ Each kit is one flat level. The outline is a bounding box of width W and height 
 Outline
 -------
 
-The L core is sized at 52% utilization of the synthesized cell area, with every flop counted at the area of its scan twin. The flow's outline step computes the box from the netlist and rounds it to the row and site grid. The figures below are from the first synthesis of the complete RTL (runs: first synthesis cell counts), and will be taken again at RTL freeze.
+The L core is sized at 52% utilization of the synthesized cell area, with every flop counted at the area of its scan twin. The flow's outline step computes the box from the netlist and rounds it to the row and site grid. The figures below are from the first synthesis of the complete RTL (runs: first synthesis cell counts). The synthesis of the frozen RTL gave the same cell counts and areas, so the outline stands as computed.
 
 ==========================================  ==================  ==========================
 Figure                                      vex_asap7           vex_sg13g2
@@ -57,7 +57,7 @@ IHP SG13G2        Metal1 rails, TopMetal1 straps                TopMetal1 straps
                                                                pitch; TopMetal2 is left to the chip
 ================  ===========================================  ===============================================
 
-No strap crosses the notch. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 and 0.114 um to keep the cut spacing of the ASAP7 rules. Static IR drop must stay within 3% of the supply on each rail (21 mV of 0.7 V on ASAP7, 36 mV of 1.2 V on IHP), judged with feed points where the chip's grid meets the block's top straps.
+No strap crosses the notch. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 and 0.114 um to keep the cut spacing of the ASAP7 rules. Static IR drop must stay within 3% of the supply on each rail (21 mV of 0.7 V on ASAP7, 36 mV of 1.2 V on IHP), judged with feed points where the chip's grid meets the block's top straps. On ASAP7 the chip's M8 and M9 grid is taken at the block's own 21.6 um pitch, so it meets every crossing of a net's M8 and M9 straps, twelve points a net in the L. On IHP the chip's TopMetal2 straps are taken at 75.6 um, crossing the block's TopMetal1 straps at 165 points for VDD and 147 for VSS. At these points sign-off measured 0.70% (4.9 mV) on ASAP7 and 0.19% (2.3 mV) on IHP (runs: final sign-off). The drops of the chip and the block add, so the chip's own grid must stay within the rest of the 3%.
 
 Clocking
 --------
