@@ -12,9 +12,12 @@ stamp = $(shell mkdir -p $(dir $(1)); \
 	test -f $(1) && test "$$(cat $(1))" = "$$sum" || echo "$$sum" > $(1); \
 	echo $(1))
 
+# the multiplier slice count of a level, from the define in its design file
+mul_slices = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["VEX_MUL_SLICES"])' designs/$(1).json)
+
 include tools/synth.mk
 include tools/orfs.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/sim.mk
 include tools/views.mk
 
@@ -22,10 +25,11 @@ include tools/views.mk
 help:
 	@echo "make ci                 what CI runs on every landing"
 	@echo "make bench              every run of the testbench in Verilator"
-	@echo "make lint               Verilator lint of the RTL"
+	@echo "make lint               Verilator lint of the RTL of both levels, warnings printed"
 	@echo "make synth              synthesis of both levels"
 	@echo "make place              layout of both levels through placement"
-	@echo "make eqcheck            equivalence of the placed netlists with the RTL"
+	@echo "make placed-units       placed cells of both levels coloured by unit"
+	@echo "make equivalence        equivalence of the placed netlists with the RTL"
 	@echo "make check-floorplan    floorplan and scan targets on the placed layouts"
 	@echo "make early              sign-off of constraints and taps on the placed layouts"
 	@echo "make signoff-function   sign-off of the lock, design, bench and mutants"
@@ -39,7 +43,6 @@ help:
 BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS := 4
 bench_sources = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-bench_runs = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print("\n".join(a.replace(" ", "%20") for a in d["bench"]["plusargs"]))')
 bench_period = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(d["clocks"][0]["period_ns"])')
 bench_gate_model_vex_asap7 := sim/cells/ICGx1_ASAP7_75t_R.v
 bench_gate_model_vex_sg13g2 := sim/cells/sg13g2_slgcp_1.v
@@ -48,29 +51,14 @@ define bench_level
 $(BENCH_DIR)/$(1)/Vvex_tb: $(call stamp,$(BENCH_DIR)/$(1)/inputs.sha,$(call bench_sources,$(1)) $(bench_gate_model_$(1)) designs/$(1).json)
 	rm -rf $(BENCH_DIR)/$(1)/obj
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  +define+VEX_MUL_SLICES=$(call mul_slices,$(1)) \
 	  --top-module vex_tb -Mdir $(BENCH_DIR)/$(1)/obj -o ../Vvex_tb \
 	  $(call bench_sources,$(1)) $(bench_gate_model_$(1)) > $(BENCH_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/$(1)/build.log; exit 1; }
 
 .PHONY: bench-$(1)
 bench-$(1): $(BENCH_DIR)/$(1)/Vvex_tb
-	@failed=0; passed=0; \
-	for run in $(call bench_runs,$(1)); do \
-	  args=$$$${run//%20/ }; \
-	  log=$(BENCH_DIR)/$(1)/$$$$(echo "$$$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
-	  start=$$$$(date +%s.%N); \
-	  timeout 120 $(BENCH_DIR)/$(1)/Vvex_tb $$$$args +period_ns=$(call bench_period,$(1)) > $$$$log 2>&1; \
-	  status=$$$$?; \
-	  seconds=$$$$(awk -v start=$$$$start -v end=$$$$(date +%s.%N) 'BEGIN { print end - start }'); \
-	  if [ $$$$status -eq 0 ] && [ "$$$$(grep -v '^- ' $$$$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$$$log; then \
-	    passed=$$$$((passed + 1)); printf "pass  %-40s %5.1f s\n" "$$$$args" $$$$seconds; \
-	  else \
-	    failed=$$$$((failed + 1)); printf "FAIL  %-40s %5.1f s  %s\n" "$$$$args" $$$$seconds $$$$log; \
-	  fi; \
-	  grep -h "^FIGURE" $$$$log | sed 's/^/      /'; \
-	done; \
-	echo "$(1) bench: $$$$passed passed, $$$$failed failed"; \
-	test $$$$failed -eq 0
+	scripts/run_bench.sh $(1) $(BENCH_DIR)/$(1)/Vvex_tb $(BENCH_DIR)/$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call bench_level,$(level))))
@@ -78,17 +66,26 @@ $(foreach level,$(LEVELS),$(eval $(call bench_level,$(level))))
 .PHONY: bench
 bench: $(addprefix bench-,$(LEVELS))
 
-.PHONY: lint
+lint_sources = $(filter-out tb/%,$(call bench_sources,$(1))) $(bench_gate_model_$(1))
+
+.PHONY: lint illegal-slices
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module trona_vex \
-	  $(filter-out %/vex_clock_gate.sv,$(call bench_sources,vex_asap7)) rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v
+	$(foreach level,$(LEVELS),verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module trona_vex \
+	  +define+VEX_MUL_SLICES=$(call mul_slices,$(level)) $(call lint_sources,$(level)) &&) true
+
+# a slice count other than 1 or 2 must stop elaboration
+illegal-slices:
+	! verilator --lint-only -Wno-lint -Wno-style --top-module trona_vex +define+VEX_MUL_SLICES=3 \
+	  $(call lint_sources,vex_asap7) > $(BUILD)/illegal_slices.log 2>&1
+	grep 'only 1 or 2 slices are built' $(BUILD)/illegal_slices.log
+	@echo "elaboration stopped at three slices, as it must"
 
 # implementation
 
-.PHONY: synth place eqcheck
+.PHONY: synth place equivalence
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
 
 .PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
@@ -105,6 +102,27 @@ check-floorplan-bad-input: $(BUILD)/vex_sg13g2/placed.def
 	  CHECK_COUNTS=$(BUILD)/vex_sg13g2/synth/counts.txt \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	@echo "the floorplan check failed on a pin moved off its edge, as it must"
+
+# placed cells coloured by unit
+unit_picture_lef_vex_asap7 = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+unit_picture_lef_vex_sg13g2 = $(SG13G2_PLATFORM)/lef/sg13g2_stdcell.lef
+
+.PHONY: placed-units $(addprefix placed-units-,$(LEVELS))
+placed-units: $(addprefix placed-units-,$(LEVELS))
+$(addprefix placed-units-,$(LEVELS)): placed-units-%: $(BUILD)/%/placed.def
+	$(PYTHON_EXE) flow/unit_picture.py $< $(BUILD)/$*/placed_units.png $(unit_picture_lef_$*)
+
+# feed points of the drop check, from the final layout, for the [power] table of the
+# sign-off configuration
+feed_points_vex_asap7 := FEED_MODE=crossings FEED_LOWER=M8 FEED_UPPER=M9
+feed_points_vex_sg13g2 := FEED_MODE=chip_straps FEED_UPPER=TopMetal1 FEED_PITCH=75.6 \
+	FEED_OFFSET_VDD=37.8 FEED_OFFSET_VSS=75.6 FEED_END_GAP=1.1
+
+.PHONY: $(addprefix feed-points-,$(LEVELS))
+$(addprefix feed-points-,$(LEVELS)): feed-points-%: $(BUILD)/%/final.def
+	$(feed_points_$*) DEF=$< LEF="$(clock_tree_lef_$*)" FEED_OUT=$(BUILD)/$*/feed_points.toml \
+	  openroad -no_init -exit scripts/feed_points.tcl
+	@cat $(BUILD)/$*/feed_points.toml | cut -c1-200
 
 # sign-off
 
@@ -183,7 +201,7 @@ ci:
 	$(MAKE) signoff-function
 	$(MAKE) -j 2 synth
 	$(MAKE) -j 2 place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) check-floorplan check-floorplan-bad-input
 	$(MAKE) early
 	@echo "ci: 6 passed, 0 failed"

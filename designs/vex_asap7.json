@@ -16,6 +16,9 @@
     "rtl/trona_vex.sv"
   ],
   "inc": [],
+  "defines": {
+    "VEX_MUL_SLICES": 2
+  },
   "clocks": [
     {
       "port": "clk",

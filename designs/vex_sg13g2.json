@@ -16,6 +16,9 @@
     "rtl/trona_vex.sv"
   ],
   "inc": [],
+  "defines": {
+    "VEX_MUL_SLICES": 1
+  },
   "clocks": [
     {
       "port": "clk",

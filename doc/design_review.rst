@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, and a reading of the change to two multiplier slices on ASAP7 added C1 to C3. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,18 @@ The plan was read against the requirements by reviewers with no part in it, each
      - medium
      - A store completes only after the TCM has accepted both of its writes.
      - bench run ``test=backpressure``: store completion held while tcm_req_ready is low
+   * - C1
+     - At two slices the ASAP7 cell area with scan flops is 3,813 um2, so the 91.26 um box frozen at one slice would start at 65.1% utilization.
+     - high
+     - The ASAP7 outline is derived again at 52% from the two-slice netlist (102.06 x 102.06 um), and its die-area goal, flow settings, floorplan check, views and integration notes follow.
+     - floorplan check in CI (52% of the L on the new outline); die-area goal in the sign-off configuration
+   * - C2
+     - The sign-off command reads the top with its default parameters, so a two-slice ASAP7 netlist was compared with one-slice RTL, and coverage and mutants never saw the two-slice code.
+     - high
+     - One source per level: the design file gives ``VEX_MUL_SLICES`` as a define for the design and the testbench, and the top takes it as the default of ``MUL_SLICES``.
+     - sign-off rtl and equiv checks on vex_asap7; the testbench's two-cycle multiply-accumulate assertion on the two-slice level (``test=workload``); coverage counting the two-slice code
+   * - C3
+     - The multiplier unit built one slice for any value other than 2 while the sequencer tested for 1, so a value of 0 or 3 granted two multiply beats and dropped one.
+     - low
+     - Both modules derive the slice count from one local parameter, and any other value than 1 or 2 stops elaboration.
+     - ``make illegal-slices`` (elaboration at three slices stops, and the target passes only then)

@@ -3,14 +3,16 @@ Trona-VEX specification
 
 Trona-VEX executes 128-bit vector operations for the scalar RV32 core of a microcontroller. The core sends each decoded operation over the issue port, and the block splits it into four 32-bit beats. Two operations run overlapped in two beat slots, so that the operand banks, the two beat ALUs and the shared multiplier are each busy on a different beat of a different operation. One SystemVerilog RTL is hardened on two kits as one flat level each.
 
-=============  ==========  ==================  ====================  =============  ================
-Level          Kit         Clock               Setup corner          Planned cells  Cell ceiling
-=============  ==========  ==================  ====================  =============  ================
-vex_asap7      ASAP7       900 MHz (1.111 ns)  SS, 0.63 V, 100 C     45,000         90,000
-vex_sg13g2     IHP SG13G2  180 MHz (5.555 ns)  slow, 1.08 V, 125 C   30,000         60,000
-=============  ==========  ==================  ====================  =============  ================
+=============  ==========  ==================  ====================  ==========  =============  ================
+Level          Kit         Clock               Setup corner          MUL_SLICES  Planned cells  Cell ceiling
+=============  ==========  ==================  ====================  ==========  =============  ================
+vex_asap7      ASAP7       900 MHz (1.111 ns)  SS, 0.63 V, 100 C     2           24,000         48,000
+vex_sg13g2     IHP SG13G2  180 MHz (5.555 ns)  slow, 1.08 V, 125 C   1           30,000         60,000
+=============  ==========  ==================  ====================  ==========  =============  ================
 
-The top module is ``trona_vex``. Its ports, the operation encoding, the architectural registers and the outcome of every conflict seen at the ports are given in the interface description (doc/interface.rst), which is part of this specification. The parameter ``MUL_SLICES`` (1 or 2) sets the number of multiplier slices.
+The top module is ``trona_vex``. Its ports, the operation encoding, the architectural registers and the outcome of every conflict seen at the ports are given in the interface description (doc/interface.rst), which is part of this specification.
+
+The parameter ``MUL_SLICES`` sets the number of multiplier slices, 1 or 2. It is chosen for each level as the value whose synthesized cell count lies nearest that level's planned size. The first synthesis of the complete RTL gave 18,847 cells at one slice and 24,141 at two on ASAP7, and 29,280 and 37,606 on IHP (runs: synthesis cell counts), so ASAP7 takes two slices and IHP one. The ASAP7 planned size was first estimated at 45,000 cells and is now the 24,000 measured at two slices. The RTL source is the same for both levels. Each level's design file (``designs/<level>.json``) gives the value as the define ``VEX_MUL_SLICES`` for the design and the testbench, and the top takes it as the default of ``MUL_SLICES``, so synthesis, layout, equivalence, the testbench and every sign-off check read one value per level. The RTL has no default for the define, so a tool that is not given it stops. The sequencer and the multiplier unit each derive their slice count from one local parameter, and any other value than 1 or 2 stops elaboration.
 
 Units
 -----
@@ -84,7 +86,7 @@ A slice multiplies two 33-bit signed operands as one 33x33, two 16x16 or four 8x
 
 A scalar request passes through the scalar input register and an operand register before the multiplier's input registers, so the issue decision sees it one cycle before a vector beat issued in that cycle would reach M1, and gives M1 to the scalar request. The extension bit of each 33-bit operand is its sign for a signed operand and zero for an unsigned one, as ``mul_op`` says. The 32-bit result leaves AC through the ``mul_result`` register, seven cycles after the request was accepted.
 
-With ``MUL_SLICES`` = 2 each slot has a slice of its own, the scalar request uses slice 0 and holds back only slot 0, and both slots can run multiply beats at once. AC then adds both slices' dot-product terms to ``acc`` in one cycle.
+With ``MUL_SLICES`` = 2 each slot has a slice of its own, the scalar request uses slice 0 and holds back only slot 0, and both slots can run multiply beats at once. AC then adds both slices' dot-product terms to ``acc`` in one cycle. A stream of independent multiply-accumulates, and a stream of dot products, then retires one operation every two cycles, against one every four with one slice. Multiply-accumulates chained into one vd still retire one every four cycles, since each waits for the bypass from the one before.
 
 Memory unit
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
 module trona_vex #(
-  parameter int MUL_SLICES = 1
+  parameter int MUL_SLICES = `VEX_MUL_SLICES
 ) (
   input  logic        clk,
   input  logic        rst_n,

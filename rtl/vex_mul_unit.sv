@@ -52,7 +52,11 @@ module vex_mul_unit
   output logic [31:0]  accread_data
 );
 
-  localparam int SLICES = (MUL_SLICES == 2) ? 2 : 1;
+  localparam int SLICES = MUL_SLICES;
+
+  if (SLICES != 1 && SLICES != 2) begin : g_illegal_slices
+    $fatal(1, "MUL_SLICES is %0d, and only 1 or 2 slices are built", SLICES);
+  end
 
   // side-band fields that travel with a beat
   localparam int SIDE_SCALAR = 0;

@@ -82,6 +82,12 @@ module vex_sequencer #(
   output logic [2:0]   alu_done_index
 );
 
+  localparam int SLICES = MUL_SLICES;
+
+  if (SLICES != 1 && SLICES != 2) begin : g_illegal_slices
+    $fatal(1, "MUL_SLICES is %0d, and only 1 or 2 slices are built", SLICES);
+  end
+
   logic             control_clk;
   logic             scoreboard_clk;
 
@@ -228,7 +234,7 @@ module vex_sequencer #(
                   | (slot_writes[s] & pending_destination[{slot_vd[s], beat}]);
     assign other_older[s] = slot_valid_q[OTHER] & (oldest_q == 1'(OTHER));
     assign order_ok = ~other_older[s] | (slot_beat_q[OTHER] > beat);
-    assign scalar_block = slot_mulpipe[s] & scalar_pending & ((MUL_SLICES == 1) | (s == 0));
+    assign scalar_block = slot_mulpipe[s] & scalar_pending & ((SLICES == 1) | (s == 0));
     assign memory_block = slot_memory[s] & (beat == 2'd0) & ~reserve_room;
     assign accread_block = slot_accread[s] & other_older[s] & slot_mulpipe[OTHER];
     assign clear_block = slot_dot[s] & slot_option[s] & (beat == 2'd0) & other_older[s] & slot_dot[OTHER];
@@ -246,7 +252,7 @@ module vex_sequencer #(
   end
 
   // one slice takes one multiply beat a cycle, the older slot first
-  assign multiply_conflict = (MUL_SLICES == 1) & ready[0] & ready[1] & slot_mulpipe[0] & slot_mulpipe[1];
+  assign multiply_conflict = (SLICES == 1) & ready[0] & ready[1] & slot_mulpipe[0] & slot_mulpipe[1];
   assign grant[0] = ready[0] & ~(multiply_conflict & other_older[0]);
   assign grant[1] = ready[1] & ~(multiply_conflict & other_older[1]);
   assign last_grant = grant & last_beat;
