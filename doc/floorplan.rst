@@ -6,21 +6,24 @@ Each kit is one flat level. The outline is a bounding box of width W and height 
 Outline
 -------
 
-The L core is sized at 52% utilization of the synthesized cell area, with every flop counted at the area of its scan twin. The flow's outline step computes the box from the netlist and rounds it to the row and site grid. The figures below are from the first synthesis of the complete RTL (runs: first synthesis cell counts). The synthesis of the frozen RTL gave the same cell counts and areas, so the outline stands as computed.
+The L core is sized at 52% utilization of the synthesized cell area, with every flop counted at the area of its scan twin. The flow's outline step (``make outline-<level>``) computes the box from the netlist and rounds it to the row and site grid. For a box of W x H with core margins mx and my, the L core is (W - 2 mx)(H - 2 my) - WH/4, and the step solves for the box that gives the area needed. The IHP figures are from the first synthesis of the complete RTL at one slice (runs: synthesis cell counts), which the frozen RTL reproduces. The ASAP7 figures are from the synthesis at two slices, the count chosen for that level after the first synthesis, which replaced the outline of 91.26 x 91.26 um frozen at one slice.
 
 ==========================================  ==================  ==========================
 Figure                                      vex_asap7           vex_sg13g2
 ==========================================  ==================  ==========================
-Cell area with scan flops                   3,025 um2           479,777 um2
-L core needed at 52%                        5,817 um2           922,648 um2
+Multiplier slices                           2                   1
+Cells at synthesis                          24,141              29,280
+Cell area with scan flops                   3,813 um2           479,777 um2
+L core needed at 52%                        7,332 um2           922,648 um2
 Core margin                                 1.08 um             7.56 um (y), 7.68 um (x)
-Bounding box W x H                          91.26 x 91.26 um    1,699.20 x 756.00 um
-Notch W/2 x H/2                             45.63 x 45.63 um    849.60 x 378.00 um
-Row area of the L                           5,857 um2           926,375 um2
+Bounding box W x H                          102.06 x 102.06 um  1,699.20 x 756.00 um
+Die area                                    10,416.24 um2       1,284,595.20 um2
+Notch W/2 x H/2                             51.03 x 51.03 um    849.60 x 378.00 um
+Row area of the L                           7,376 um2           926,375 um2
 Utilization of the L                        51.7%               51.8%
 ==========================================  ==================  ==========================
 
-On IHP the notch must hold one RM_IHPSG13_1P_1024x64 (784.48 by 336.46 um) with a 10 um halo, which needs 804.48 by 356.46 um. The box therefore keeps the aspect ratio of that macro with its halo, and 52% utilization gives a box 1.05 times the smallest one that holds it. On ASAP7 the box is square. Its notch holds the chip's two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 6.1 um to spare on each side in x and 1.2 um in y, which is less than the 10 um halo of the IHP case. A 10 um halo on ASAP7 would need a box of at least 106.9 by 126.4 um and a utilization of about 30%, so 52% is kept, and the chip floorplan must allow for the narrower gap.
+On IHP the notch must hold one RM_IHPSG13_1P_1024x64 (784.48 by 336.46 um) with a 10 um halo, which needs 804.48 by 356.46 um. The box therefore keeps the aspect ratio of that macro with its halo, and 52% utilization gives a box 1.05 times the smallest one that holds it. On ASAP7 the box is square. Its notch holds the chip's two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 8.80 um to spare on each side in x and 3.92 um in y, which is less than the 10 um halo of the IHP case. A 10 um halo on ASAP7 would need a notch of 53.44 by 63.20 um, a box of 106.88 by 126.40 um and a utilization of about 40%, so 52% is kept, and the chip floorplan must allow for the narrower gap.
 
 Pins
 ----
@@ -38,12 +41,20 @@ tcm_rsp_valid, tcm_rsp_data, tcm_req_ready              inner vertical notch    
 scan_en, scan_in, scan_out                              south
 ======================================================  =========================  ====================================
 
-The west edge carries 234 pins, 103 in its north half and 131 in its south half, the notch edges 103 and 66, and the south edge 17. On ASAP7 the south half of the west edge gives 0.35 um a pin against an M4 pitch of 0.048 um, and on IHP 2.9 um.
+The west edge carries 234 pins, 103 in its north half and 131 in its south half, the notch edges 103 and 66, and the south edge 17. On ASAP7 the south half of the west edge gives 0.39 um a pin against an M4 pitch of 0.048 um, and on IHP 2.9 um.
 
 Placement guides
 ----------------
 
-The operand banks sit in the southwest quarter against the inner corner, where their read multiplexers reach the multiplier to the north, the ALUs to the east and the memory unit at the corner by the shortest wires. The multiplier fills the northwest quarter beside the mul_* pins, with its accumulator on its south side. The issue buffer, decode, sequencer and completion tracker take the west third of the southwest quarter beside their pins. The guides are soft: the flow starts each unit in its box and lets the placer move every cell. On the wide IHP outline the datapath boxes keep their distance from the inner corner in units of the height.
+The operand banks sit in the southwest quarter against the inner corner, where their read multiplexers reach the multiplier to the north, the ALUs to the east and the memory unit at the corner by the shortest wires. The multiplier fills the northwest quarter beside the mul_* pins, with its accumulator on its south side. With two slices (ASAP7), slice 0 takes the west half of that quarter and slice 1 the east half. Slice 0 serves slot 0 and the scalar multiplies, whose requests and results use the mul_* pins on the west edge. Slice 1 serves slot 1 alone, so it sits nearer the banks' centre and the inner corner. Both slices end in the accumulator below them, which adds both slices' dot-product terms in one cycle, so the accumulator spans the width of both. With one slice (IHP) the slice takes the whole quarter. The issue buffer, decode, sequencer and completion tracker take the west third of the southwest quarter beside their pins. The guides are soft: the flow starts each unit in its box and lets the placer move every cell. On the wide IHP outline the datapath boxes keep their distance from the inner corner in units of the height.
+
+The pictures below show the placed cells of each level coloured by unit (``make placed-units``). The flat netlist names only registers and clock gates after their unit, so the logic between them is drawn in light grey. Colours: banks blue, ALU slots orange and light orange, memory unit green, issue buffer and decode purple, sequencer lilac, completion tracker brown, accumulator red, multiplier slice 0 pink, slice 1 cyan, the rest of the multiplier olive.
+
+.. image:: ../runs/vex_asap7_placed_units.png
+   :width: 45%
+
+.. image:: ../runs/vex_sg13g2_placed_units.png
+   :width: 90%
 
 Power grid
 ----------

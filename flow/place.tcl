@@ -21,10 +21,33 @@ set guides {
   sequencer    {(^|[./])u_sequencer[./]}     edge   {0.00 0.12 0.17 0.25}
   tracker      {(^|[./])u_tracker[./]}       edge   {0.00 0.00 0.17 0.12}
   accumulator  {(^|[./])u_mul[./].*accumulator} edge {0.00 0.50 0.50 0.60}
+  slice0       {(^|[./])u_mul[./](u_slice0|g_lane\\?\[0\\?\])[./]}  edge  {0.00 0.60 0.25 1.00}
+  slice1       {(^|[./])u_mul[./](g_second|g_lane\\?\[1\\?\])[./]}  edge  {0.25 0.60 0.50 1.00}
   multiplier   {(^|[./])u_mul[./]}           edge   {0.00 0.60 0.50 1.00}
 }
 
 set block [ord::get_db_block]
+
+# With two slices, slice 0 takes the west half of the multiplier's quarter, beside the
+# mul_* pins whose requests it serves, and slice 1 the east half, nearer the banks and
+# slot 1. One slice keeps the whole quarter.
+set second_slice 0
+foreach inst [$block getInsts] {
+  if {[regexp {(^|[./])u_mul[./]g_second[./]} [$inst getName]]} {
+    set second_slice 1
+    break
+  }
+}
+if {!$second_slice} {
+  set kept {}
+  foreach {unit pattern anchor box} $guides {
+    if {$unit ni {slice0 slice1}} {
+      lappend kept $unit $pattern $anchor $box
+    }
+  }
+  set guides $kept
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [$die dx]

@@ -15,8 +15,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TIMING_SDC = $(SDC_FILE)
 
 # floorplan
-export DIE_AREA = 0 0 91.260 91.260
-export CORE_AREA = 1.080 1.080 90.180 90.180
+export DIE_AREA = 0 0 102.060 102.060
+export CORE_AREA = 1.080 1.080 100.980 100.980
 export CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/notch.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl

@@ -1,0 +1,133 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set out_dir $::env(ECO_RESULTS)
+set summary [open $out_dir/eco_summary.txt w]
+proc say {text} {
+  global summary
+  puts "eco: $text"
+  puts $summary $text
+  flush $summary
+}
+
+# the sign-off constraints, with the tree built
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# routed extraction for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/eco_before.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $out_dir/eco_before.spef
+}
+
+proc figures {} {
+  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+proc report_figures {when figures} {
+  lassign $figures setup hold slew capacitance fanout
+  say [format "%-6s setup %s, hold %s, slew violations %d, capacitance violations %d, fanout violations %d" \
+    $when [sta::format_time $setup 4] [sta::format_time $hold 4] $slew $capacitance $fanout]
+}
+
+set block [ord::get_db_block]
+set before [figures]
+report_figures before $before
+report_checks -path_delay max -group_path_count 3 -format end > $out_dir/eco_setup_before.rpt
+report_checks -path_delay min -group_path_count 3 -format end > $out_dir/eco_hold_before.rpt
+
+# cells before the repair, fill aside
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair at the routed extraction, with the flow's margins
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# what the repair changed
+set added {}
+set resized {}
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } else {
+    lappend kept $inst
+  }
+}
+set removed [expr {[dict size $masters] - [llength $kept] - [llength $resized]}]
+say "[llength $added] cells added, [llength $resized] resized, $removed removed"
+foreach inst [concat $added $resized] {
+  puts $summary "  [$inst getName] [[$inst getMaster] getName]"
+}
+
+# Only new and resized cells move in legalization, so that the rest of the routing stands.
+set changed [concat $added $resized]
+if {[llength $changed] || $removed} {
+  foreach inst $kept {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # every net on a changed cell is routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  say "[dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+} else {
+  global_route -end_incremental
+  say "nothing to repair, the routing stands as it was"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# the repaired layout at the same extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out_dir/eco_after.spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $out_dir/eco_after.spef
+}
+report_figures after [figures]
+report_checks -path_delay max -group_path_count 3 -format end > $out_dir/eco_setup_after.rpt
+report_checks -path_delay min -group_path_count 3 -format end > $out_dir/eco_hold_after.rpt
+close $summary
+
+write_db $out_dir/6_1_fill.odb
+write_sdc -no_timestamp $out_dir/6_1_fill.sdc
