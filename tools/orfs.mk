@@ -13,6 +13,10 @@ orfs_effort_vex_sg13g2 := high
 
 orfs_results = build/$(1)/orfs/results/$(orfs_platform_$(1))/$(1)/base
 
+# The post-route repair writes its database into a flow variant of its own, where the
+# flow's final report and GDS merge run again on it.
+orfs_final = build/$(1)/orfs/results/$(orfs_platform_$(1))/$(1)/eco
+
 # The netlist and SDC stand in for the flow's own synthesis: make is told that both are
 # old, so that it never runs yosys, and a new netlist removes 1_synth.odb instead.
 orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -57,8 +61,12 @@ route-$(1): $(call orfs_results,$(1))/1_2_yosys.v
 # the LEFs that hold the vias, and only then copied.
 final-$(1): $(call orfs_results,$(1))/1_2_yosys.v
 	$(call orfs,$(1)) finish
-	cp $(call orfs_results,$(1))/6_final.def build/$(1)/final.def
-	cp $(call orfs_results,$(1))/6_final.gds build/$(1)/final.gds
+	mkdir -p $(call orfs_final,$(1))
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_RESULTS=$(CURDIR)/$(call orfs_final,$(1)) \
+	  RUN_LOG_NAME_STEM=eco
+	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(call orfs_final,$(1))/6_final.def build/$(1)/final.def
+	cp $(call orfs_final,$(1))/6_final.gds build/$(1)/final.gds
 	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(CURDIR)/build/$(1)/final.def PICTURE=$(CURDIR)/build/$(1)/final.png \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/route_picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
 	  OR_ARGS= RUN_LOG_NAME_STEM=route_picture

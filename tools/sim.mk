@@ -1,5 +1,6 @@
 SIM_TOOL ?= poppy
 SIM_FLAGS := --threads 1
+sim_defines = -D VEX_MUL_SLICES=$(call mul_slices,$(1))
 RESET_X_DIR := build/reset_x
 POWER_DIR := build/power
 RESET_X_LEVELS := vex_asap7 vex_sg13g2
@@ -22,7 +23,7 @@ reset_x_netlist = $(or $(RESET_X_NETLIST),build/$(1)/synth/$(1).v)
 # Runs the bench on the sources in $(2) for level $(1), with the log in $(3), prints the
 # head and the verdict of the log, and keeps the simulator's exit status.
 reset_x_run = mkdir -p $(dir $(3)); \
-	$(SIM_TOOL) sim $(SIM_FLAGS) $(2) --top vex_reset_x_tb +tcm_latency=$(reset_x_latency_$(1)) > $(3) 2>&1; \
+	$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$(1)) $(2) --top vex_reset_x_tb +tcm_latency=$(reset_x_latency_$(1)) > $(3) 2>&1; \
 	status=$$?; \
 	grep -v ': warning:' $(3) | awk -v file=$(3) '{ line[NR] = $$0 } END { \
 	  for (i = 1; i <= NR; i++) if (NR <= 30 || i <= 20 || i > NR - 5) print line[i]; else if (i == 21) print "... (" NR - 25 " lines more in " file ")" }'; \
@@ -72,7 +73,7 @@ scan_shift_platform_vex_sg13g2 := ihp-sg13g2
 scan_shift_results = build/$(1)/orfs/results/$(scan_shift_platform_$(1))/$(1)/base
 
 # The chains are stitched in global placement, so only its database and later ones hold them.
-scan_shift_databases = $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp,$(call scan_shift_results,$(1))/$(stage).odb)
+scan_shift_databases = $(call orfs_final,$(1))/6_final.odb $(foreach stage,6_final 5_route 5_1_grt 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp,$(call scan_shift_results,$(1))/$(stage).odb)
 
 # placed netlists also hold tap cells, and routed ones fill and decap cells of every Vt,
 # none of which has a function
@@ -99,7 +100,7 @@ scan_shift_run = mkdir -p $(dir $(3)); \
 	scan_flops=$$(grep -cE '$(scan_shift_scan_flop)' $(2)); \
 	plain_flops=$$(grep -cE '$(scan_shift_plain_flop)' $(2)); \
 	start=$$(date +%s); \
-	$(SIM_TOOL) sim $(SIM_FLAGS) -nospecify tb/vex_scan_tb.sv $(2) $(scan_shift_cells_$(1)) --top vex_scan_tb \
+	$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$(1)) -nospecify tb/vex_scan_tb.sv $(2) $(scan_shift_cells_$(1)) --top vex_scan_tb \
 	  +scan_flops=$$scan_flops +plain_flops=$$plain_flops > $(3) 2>&1; \
 	status=$$?; \
 	grep -v ': warning:' $(3) | tail -n 25; \
@@ -144,7 +145,7 @@ $(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
 	for run in $(call bench_runs,$*); do \
 	  args=$${run//%20/ }; \
 	  log=$(BENCH_4STATE_DIR)/$*/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
-	  $(SIM_TOOL) sim $(SIM_FLAGS) tb/vex_model.sv tb/vex_tb.sv $(sort $(wildcard rtl/*.sv)) $(bench_4state_gate_$*) \
+	  $(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$*) tb/vex_model.sv tb/vex_tb.sv $(sort $(wildcard rtl/*.sv)) $(bench_4state_gate_$*) \
 	    --top vex_tb $$args +period_ns=$(call bench_period,$*) > $$log 2>&1; \
 	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $$args"; \
@@ -222,10 +223,10 @@ power_stage = $(or $(POWER_STAGE),$(call power_routed,$(1)),placed)
 power_design = mkdir -p $(POWER_DIR)/$(1); \
 	stage=$(call power_stage,$(1)); \
 	if [ "$$stage" = routed ]; then \
-	  database=$(call scan_shift_results,$(1))/6_final.odb; \
+	  database=$(call orfs_final,$(1))/6_final.odb; \
 	  spef=$(call power_spef,$(1)); \
 	  test -n "$$spef" || { echo "power: no extracted SPEF of $(1)"; exit 1; }; \
-	  cmp -s build/$(1)/final.def $(call scan_shift_results,$(1))/6_final.def \
+	  cmp -s build/$(1)/final.def $(call orfs_final,$(1))/6_final.def \
 	    || { echo "power: build/$(1)/final.def is not the flow's 6_final.def"; exit 1; }; \
 	  cp build/$(1)/final.def $(POWER_DIR)/$(1)/design.def; \
 	else \
@@ -247,7 +248,7 @@ power_design = mkdir -p $(POWER_DIR)/$(1); \
 # window, and once stopped at the window's end with the activity of the window written.
 # The simulator ends a stopped run with exit 1, so the length of the activity file decides.
 power_simulate = log=$(POWER_DIR)/$(1)/$(2); \
-	$(SIM_TOOL) sim $(SIM_FLAGS) -nospecify tb/vex_model.sv tb/vex_tb.sv $(POWER_DIR)/$(1)/design.v \
+	$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$(1)) -nospecify tb/vex_model.sv tb/vex_tb.sv $(POWER_DIR)/$(1)/design.v \
 	  $(power_cells_$(1)) --top vex_tb +test=$(2) +period_ns=$(call bench_period,$(1)) > $$log.log 2>&1; \
 	status=$$?; \
 	test $$status -eq 0 && test "$$(tail -n 1 $$log.log)" = "BENCH PASS" \
@@ -257,7 +258,7 @@ power_simulate = log=$(POWER_DIR)/$(1)/$(2); \
 	test -n "$$start" && test -n "$$end" && test $$end -gt $$start \
 	  || { echo "power $(1): no $(power_window_$(2)) window in $$log.log"; exit 1; }; \
 	rm -f $$log.saif; \
-	$(SIM_TOOL) sim $(SIM_FLAGS) -nospecify tb/vex_model.sv tb/vex_tb.sv $(POWER_DIR)/$(1)/design.v \
+	$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$(1)) -nospecify tb/vex_model.sv tb/vex_tb.sv $(POWER_DIR)/$(1)/design.v \
 	  $(power_cells_$(1)) --top vex_tb +test=$(2) +period_ns=$(call bench_period,$(1)) \
 	  --activity $$log.saif --activity-scope vex_tb.dut --activity-from $${start}000 -timeout $${end}000 \
 	  > $$log.window.log 2>&1; \

@@ -48,7 +48,9 @@ read_liberty $libs
 set_dont_use $dont_use
 read_lef $lefs
 
-read_rtl -top trona_vex -parameter MUL_SLICES=$mul_slices $rtl_files
+# the level's slice count comes in as the define that the top takes as its default
+puts "mul_slices $mul_slices"
+read_rtl -top trona_vex -define VEX_MUL_SLICES=$mul_slices $rtl_files
 
 # registers as written
 set_reset_inputs rst_n

@@ -19,8 +19,8 @@ eqcheck_results = $(or $(EQCHECK_RESULTS),build/$(1)/orfs/results/$(eqcheck_plat
 eqcheck_databases = $(foreach stage,3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp,$(call eqcheck_results,$(1))/$(stage).odb)
 
 define eqcheck_level
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): build/$(1)/synth/$(1).v
+.PHONY: equivalence-$(1)
+equivalence-$(1): build/$(1)/synth/$(1).v
 	rm -rf $(call eqcheck_dir,$(1))
 	mkdir -p $(call eqcheck_dir,$(1))/in
 	cp -r build/$(1)/synth/stages $(call eqcheck_dir,$(1))/in/stages
@@ -40,7 +40,7 @@ eqcheck-$(1): build/$(1)/synth/$(1).v
 	python3 scripts/drop_output_port.py trona_vex scan_out $$$$netlist $(call eqcheck_dir,$(1))/in/netlist.v
 	gatesyn ref --top trona_vex \
 	  $$$$(sed 's/^/--lib /' build/$(1)/synth/liberty.txt) \
-	  -G MUL_SLICES=$$$$(awk '$$$$1 == "mul_slices" {print $$$$2}' build/$(1)/synth/counts.txt) \
+	  -D VEX_MUL_SLICES=$(call mul_slices,$(1)) \
 	  --remove-port scan_out \
 	  --findings $(call eqcheck_dir,$(1))/in/reference.findings \
 	  -o $(call eqcheck_dir,$(1))/in/reference.v \
