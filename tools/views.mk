@@ -21,16 +21,23 @@ views_scale_vex_sg13g2_typ_1p20V_25C := 1
 views_scale_vex_sg13g2_fast_1p32V_m40C := 0.88
 
 views_dir = build/$(1)/views
-views_odb = $(call orfs_results,$(1))/6_final.odb
+views_odb = $(call orfs_final,$(1))/6_final.odb
+
+# the sign-off modes, each handed off as one SDC a corner with its port delays as numbers
+VIEWS_MODES := func shift
+views_mode_sdc = $(foreach mode,$(VIEWS_MODES),constraints/$(1)_$(mode).sdc)
+views_handoff_sdc = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(views_corners_$(1)),$(call views_dir,$(1))/$(1)_$(mode)_$(corner).sdc))
 
 # The routed database is the flow's; make has no rule for it here, so a missing one stops
 # the views instead of starting the layout.
 define views_corner
-$(call views_dir,$(1))/$(1)_$(2).lib: $(call views_odb,$(1)) constraints/$(1)_views.sdc flow/views.tcl tools/views.mk
+$(call views_dir,$(1))/$(1)_$(2).lib $(foreach mode,$(VIEWS_MODES),$(call views_dir,$(1))/$(1)_$(mode)_$(2).sdc) &: \
+	  $(call views_odb,$(1)) constraints/$(1)_views.sdc $(call views_mode_sdc,$(1)) flow/views.tcl tools/views.mk
 	mkdir -p $$(@D)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl OPENROAD_EXE=$(VIEWS_EXE) OR_ARGS= \
 	  RUN_LOG_NAME_STEM=views_$(2) VIEWS_CORNER=$(2) VIEWS_DIR=$(CURDIR)/$$(@D) \
 	  VIEWS_ODB=$(CURDIR)/$(call views_odb,$(1)) VIEWS_SDC=$(CURDIR)/constraints/$(1)_views.sdc \
+	  VIEWS_MODE_SDC="$(addprefix $(CURDIR)/,$(call views_mode_sdc,$(1)))" \
 	  VIEWS_LIBERTY=$(views_liberty_$(1)_$(2)) VIEWS_CAPACITANCE_SCALE=$(views_scale_$(1)_$(2)) \
 	  > $$(@D)/$(1)_$(2).log 2>&1 || { tail -20 $$(@D)/$(1)_$(2).log; exit 1; }
 	grep '^views:' $$(@D)/$(1)_$(2).log
@@ -46,32 +53,41 @@ $(call views_dir,$(1))/$(1).lef: $(call views_odb,$(1)) flow/abstract.tcl
 	  > $$(@D)/$(1)_abstract.log 2>&1 || { tail -20 $$(@D)/$(1)_abstract.log; exit 1; }
 	grep '^views:' $$(@D)/$(1)_abstract.log
 
-$(call views_dir,$(1))/$(1).gds: $(call orfs_results,$(1))/6_final.gds
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-$(call views_dir,$(1))/$(1)_%.sdc: constraints/$(1)_%.sdc
+$(call views_dir,$(1))/$(1).gds: $(call orfs_final,$(1))/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
 views_files_$(1) := $(foreach corner,$(views_corners_$(1)),$(call views_dir,$(1))/$(1)_$(corner).lib) \
 	$(call views_dir,$(1))/$(1).lef $(call views_dir,$(1))/$(1).gds \
-	$(call views_dir,$(1))/$(1)_func.sdc $(call views_dir,$(1))/$(1)_shift.sdc
+	$(call views_handoff_sdc,$(1))
 
 .PHONY: views-$(1) check-views-$(1)
 views-$(1): $$(views_files_$(1))
 	$(call views_check,$(1),$(call views_dir,$(1))/$(1)_$(firstword $(views_corners_$(1))).lib)
+	@$(call views_sdc_checks,$(1))
 
 check-views-$(1):
 	$(call views_check,$(1),$(call views_dir,$(1))/$(1)_$(firstword $(views_corners_$(1))).lib)
+	@$(call views_sdc_checks,$(1))
 endef
 
 # The check reads the views in a session of the open OpenROAD, with nothing of the block
 # loaded before. Its second argument is the Liberty file that stands for the slow corner.
 views_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl OPENROAD_EXE=$(VIEWS_CHECK_EXE) OR_ARGS= \
 	RUN_LOG_NAME_STEM=check_views CHECK_VIEWS=$(CURDIR)/$(call views_dir,$(1)) \
-	CHECK_DEF=$(CURDIR)/$(call orfs_results,$(1))/6_final.def \
+	CHECK_DEF=$(CURDIR)/$(call orfs_final,$(1))/6_final.def \
 	CHECK_CORNERS="$(views_corners_$(1))" CHECK_SLOW_LIBERTY=$(CURDIR)/$(2)
+
+# Each hand-off SDC is read by the timer alone, in a session of its own with only the netlist,
+# the kit's cell Liberty and the SPEF of its corner. The arguments are the level, the SDC and
+# the corner. Only the check's own lines are shown, the rest stays in the run's log.
+VIEWS_SDC_CHECK_EXE ?= sta
+views_sdc_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_views_sdc.tcl OPENROAD_EXE=$(VIEWS_SDC_CHECK_EXE) OR_ARGS= \
+	RUN_LOG_NAME_STEM=check_$(basename $(notdir $(2))) CHECK_SDC=$(CURDIR)/$(2) CHECK_NETLIST=$(CURDIR)/$(call views_dir,$(1))/$(1).v \
+	CHECK_SPEF=$(CURDIR)/$(call views_dir,$(1))/$(1)_$(3).spef CHECK_LIBERTY=$(views_liberty_$(1)_$(3)) \
+	2>&1 | grep -E '^(FAIL|sdc |Error)'
+views_sdc_checks = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(views_corners_$(1)),\
+	$(call views_sdc_check,$(1),$(call views_dir,$(1))/$(1)_$(mode)_$(corner).sdc,$(corner)) &&)) true
 
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 
@@ -84,3 +100,9 @@ check-views-bad-input: views-vex_asap7
 	! $(call views_check,vex_asap7,build/views_bad/vex_asap7_SS.lib) > build/views_bad/check.log 2>&1
 	grep -q '^FAIL  liberty SS: no pin mul_ready' build/views_bad/check.log
 	@echo "the views check failed on a Liberty without mul_ready, as it must"
+	tclsh tests/cases/sdc_source_missing.tcl build/vex_asap7/views/vex_asap7_func_SS.sdc \
+	  $(CURDIR)/build/views_bad/missing/clock_arrival.tcl build/views_bad/vex_asap7_func_SS.sdc
+	! $(call views_sdc_check,vex_asap7,build/views_bad/vex_asap7_func_SS.sdc,SS) > build/views_bad/check_sdc.log 2>&1
+	grep -q '^FAIL  sdc func SS: line [0-9]* sources ' build/views_bad/check_sdc.log
+	grep -q '^FAIL  sdc func SS: read_sdc stopped' build/views_bad/check_sdc.log
+	@echo "the SDC check failed on a hand-off SDC that sources a missing file, as it must"
