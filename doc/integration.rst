@@ -147,13 +147,25 @@ Liberty, fast           vex_asap7_FF.lib                    vex_sg13g2_fast_1p32
 SPEF, slow              vex_asap7_SS.spef                   vex_sg13g2_slow_1p08V_125C.spef
 SPEF, typical           vex_asap7_TT.spef                   vex_sg13g2_typ_1p20V_25C.spef
 SPEF, fast              vex_asap7_FF.spef                   vex_sg13g2_fast_1p32V_m40C.spef
-SDC, functional         vex_asap7_func.sdc                  vex_sg13g2_func.sdc
-SDC, scan shift         vex_asap7_shift.sdc                 vex_sg13g2_shift.sdc
+SDC, functional, slow   vex_asap7_func_SS.sdc               vex_sg13g2_func_slow_1p08V_125C.sdc
+SDC, functional, typ.   vex_asap7_func_TT.sdc               vex_sg13g2_func_typ_1p20V_25C.sdc
+SDC, functional, fast   vex_asap7_func_FF.sdc               vex_sg13g2_func_fast_1p32V_m40C.sdc
+SDC, shift, slow        vex_asap7_shift_SS.sdc              vex_sg13g2_shift_slow_1p08V_125C.sdc
+SDC, shift, typical     vex_asap7_shift_TT.sdc              vex_sg13g2_shift_typ_1p20V_25C.sdc
+SDC, shift, fast        vex_asap7_shift_FF.sdc              vex_sg13g2_shift_fast_1p32V_m40C.sdc
 ======================  ==================================  ===========================================================
 
-The netlist leaves out the cells with no signal pin (taps, fill and decap cells) and has no supply connections. The Liberty library of each model is named after the level and the corner (for example ``vex_asap7_SS``), and its cell is ``trona_vex``. ASAP7 times are in ps and capacitances in fF, IHP times in ns and capacitances in pF. The SDC files source the sign-off command's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which a chip flow without it must replace by its own reference to the block's mean register clock arrival.
+The netlist leaves out the cells with no signal pin (taps, fill and decap cells) and has no supply connections. The Liberty library of each model is named after the level and the corner (for example ``vex_asap7_SS``), and its cell is ``trona_vex``. ASAP7 times are in ps and capacitances in fF, IHP times in ns and capacitances in pF.
 
-The check (``scripts/check_views.tcl``) reads the LEF and the three Liberty models in a fresh OpenROAD session and compares them with the ports of the netlist. It requires the same pins with the same directions, a setup and a hold arc from ``clk`` on every input that a cell reads, a clock-to-output arc on every output, an area equal to the die's, a clock-to-output delay that falls from the slow to the fast corner, the L obstructed on every layer up to the supply pins and nothing over the notch or above those pins. It also reads the port section of each SPEF. ``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``) and passes only when the check fails on it.
+There is one SDC file for each mode and corner. Each is written in the same session as the Liberty model of its corner from the mode's constraint file (``constraints/<level>_func.sdc`` or ``constraints/<level>_shift.sdc``), whose clock, uncertainties, derates, case analysis on ``scan_en``, driving cell and load it keeps as they stand. The port delays are written as numbers, with the shares of the period given under Port timing, against a virtual clock ``clk_virtual`` of the mode's period, which carries the same uncertainties as ``clk``. The files source nothing and name no file.
+
+The early and late source latencies of ``clk_virtual`` are the mean early and the mean late clock arrival at the block's registers in the routed layout at that corner, over every rising-edge flop. They are measured with propagated clocks on the corner's SPEF and cell Liberty alone, under the mode's case analysis and driving cell and the 5% derates. Sign-off counts the budgets from one register whose arrival lies nearest the mean and takes its early and late arrivals for the hold and setup checks, so the two agree to within the spread of that register from the mean. The latency is set with ``-source`` because a chip flow that propagates every clock drops the network latency of a virtual clock. Once the chip's clock tree stands, the chip must replace the latencies in each file by its own figures, the mean early and late clock arrival at its registers on the far side of the ports, counted from the same edge at the block's ``clk`` pin. The latencies that were written are printed in the log of each corner (``build/<level>/views/<level>_<corner>.log``).
+
+The check (``scripts/check_views.tcl``) reads the LEF and the three Liberty models in a fresh OpenROAD session and compares them with the ports of the netlist. It requires the same pins with the same directions, a setup and a hold arc from ``clk`` on every input that a cell reads, a clock-to-output arc on every output, an area equal to the die's, a clock-to-output delay that falls from the slow to the fast corner, the L obstructed on every layer up to the supply pins and nothing over the notch or above those pins. It also reads the port section of each SPEF.
+
+A second check (``scripts/check_views_sdc.tcl``) reads each SDC file in a fresh session of the OpenROAD timer with only the netlist, the kit's cell Liberty of the file's corner and the file's SPEF. It fails on a command other than the plain SDC commands of these files, on a ``source`` or any other file name, on an error while the file is read, on an input or output without its delay (``clk`` aside) and on a port delay against a clock without a source latency. For each file it reports the clocks, the latency and the number of ports with input and output delays, as the timer holds them. A missing file fails either check.
+
+``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``), then inserts a ``source`` of a file that does not exist into a copy of ``vex_asap7_func_SS.sdc`` (``tests/cases/sdc_source_missing.tcl``). It passes only when each check fails on its bad input.
 
 Both levels passed the check on the current layouts.
 

@@ -49,3 +49,122 @@ set channel [open $stem.lib w]
 puts -nonewline $channel $text
 close $channel
 puts "views: $stem.lib and $stem.spef at $corner, capacitance times $scale, area [format %.4f $die_area] um2"
+
+# hand-off constraints, one file a mode
+# Each mode's constraint file is replayed in a safe interpreter and written back as plain
+# commands, so that the hand-off keeps its clock, margins, case analysis, drive and load.
+# The port delays count from a virtual clock in place of the sign-off helper's register,
+# with the mean register arrival of this corner as its source latency. A latency without
+# -source is dropped once a chip flow propagates every clock.
+proc query_text {args} {
+  return "\[[list {*}$args]\]"
+}
+
+proc record {command args} {
+  set words [list $command]
+  foreach word $args {
+    if {[string is double -strict $word]} {
+      set word [format %.6g $word]
+    }
+    lappend words $word
+  }
+  set line [join $words]
+  if {$command eq "set_clock_uncertainty"} {
+    regsub {\[get_clocks (\w+)\]} $line {[get_clocks {\1 \1_virtual}]} line
+  }
+  lappend ::handoff $line
+
+  if {$command eq "create_clock" && [string match {*\[get_ports *} $line]} {
+    set ::handoff_clock [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
+    set period [lindex $words [expr {[lsearch -exact $words -period] + 1}]]
+    lappend ::handoff "" \
+      "# ports count from ${::handoff_clock}_virtual. Its early and late source latencies are the mean clock" \
+      "# arrivals at this layout's registers at $::corner, which the chip replaces by its own figures once its" \
+      "# clock tree stands." \
+      "create_clock -name ${::handoff_clock}_virtual -period $period"
+    set ::latency_line [llength $::handoff]
+    lappend ::handoff "set_clock_latency -source 0 \[get_clocks ${::handoff_clock}_virtual\]"
+  }
+}
+
+proc mean_reference {clock} {
+  return [list -clock ${clock}_virtual]
+}
+
+proc skip_helper {path} {
+  if {![string match */signoff/sdc.tcl $path]} {
+    error "views: the constraints source $path, which the hand-off can't carry"
+  }
+}
+
+foreach sdc $::env(VIEWS_MODE_SDC) {
+  regexp {([^_]+)\.sdc$} [file tail $sdc] -> mode
+  set handoff {}
+  set handoff_clock ""
+  set replay [interp create -safe]
+  foreach query {get_ports get_clocks all_inputs all_outputs} {
+    $replay alias $query query_text $query
+  }
+  foreach command {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell set_load set_input_delay set_output_delay} {
+    $replay alias $command record $command
+  }
+  $replay alias at_mean_arrival mean_reference
+  $replay alias source skip_helper
+
+  set channel [open $sdc]
+  set command ""
+  while {[gets $channel line] >= 0} {
+    append command $line \n
+    if {![info complete $command]} continue
+    set text [string trim $command]
+    set command ""
+    if {$text eq "" || [string match #* $text]} {
+      lappend handoff $text
+    } else {
+      $replay eval $text
+    }
+  }
+  close $channel
+  interp delete $replay
+  if {$handoff_clock eq ""} {
+    error "views: no clock on a port in $sdc"
+  }
+
+  # mean arrival under the mode's own case analysis and drive
+  foreach line $handoff {
+    if {$line ne "" && ![string match #* $line]} {
+      eval $line
+    }
+  }
+  set_propagated_clock [get_clocks $handoff_clock]
+  set registers [all_registers -rise_clock $handoff_clock -edge_triggered -clock_pins]
+  set sum_early 0.0
+  set sum_late 0.0
+  set counted 0
+  foreach pin $registers {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    set sum_early [expr {$sum_early + $early}]
+    set sum_late [expr {$sum_late + $late}]
+    incr counted
+  }
+  if {!$counted} {
+    error "views: no register arrival of $handoff_clock in mode $mode"
+  }
+
+  # Inputs are timed for setup against the early arrival and for hold against the late
+  # one, so the mean of each stands in for the register that sign-off takes at the mean.
+  set early [format %.6g [expr {$sum_early / $counted}]]
+  set late [format %.6g [expr {$sum_late / $counted}]]
+  set latency "$early to $late"
+  lset handoff $latency_line [join [list \
+    "set_clock_latency -source -early $early \[get_clocks ${handoff_clock}_virtual\]" \
+    "set_clock_latency -source -late $late \[get_clocks ${handoff_clock}_virtual\]"] \n]
+
+  set path $::env(VIEWS_DIR)/$::env(DESIGN_NICKNAME)_${mode}_$corner.sdc
+  set channel [open $path w]
+  puts $channel [regsub -all {\n{3,}} [string trim [join $handoff \n]] "\n\n"]
+  close $channel
+  puts "views: $path, latency $latency from $counted of [llength $registers] registers"
+}
