@@ -35,6 +35,7 @@ help:
 	@echo "make signoff-function   sign-off of the lock, design, bench and mutants"
 	@echo "make own-checks         own scripts: reset X, scan shift, gated flops, Vt mix"
 	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
+	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
 	@echo "make views              hand-off views of both levels from the routed layouts"
 
@@ -181,27 +182,50 @@ $(addprefix final-mix-,$(LEVELS)): final-mix-%:
 	DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" LIBERTY="$$(cat $(BUILD)/$*/synth/liberty.txt)" \
 	  openroad -no_init -exit scripts/vt_mix.tcl
 
-# whole sign-off: every level from the RTL to GDS, the command, then the own scripts
+# whole sign-off: every level from the RTL to GDS, the post-route repair included, the
+# command on both levels side by side, then the own scripts. SIGNOFF_FLAGS passes --record
+# or --release to the command. A failed verdict does not stop the own scripts, and the
+# target fails at the end unless both levels gave SIGNOFF PASS.
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff $(addprefix signoff-run-,$(LEVELS))
 signoff:
 	$(MAKE) -j 2 synth
 	$(MAKE) -j 2 final-vex_asap7 final-vex_sg13g2
 	$(MAKE) -j 2 place
-	signoff run signoff/vex_asap7.toml
-	signoff run signoff/vex_sg13g2.toml
-	$(MAKE) check-floorplan reset-x scan-shift clock-tree final-mix
-	$(MAKE) power-ratio-vex_asap7 power-ratio-vex_sg13g2
-	$(MAKE) views check-views-vex_asap7 check-views-vex_sg13g2
+	-$(MAKE) -j 2 $(addprefix signoff-run-,$(LEVELS))
+	$(MAKE) check-floorplan check-floorplan-bad-input reset-x scan-shift clock-tree final-mix
+	$(MAKE) named-paths-vex_asap7 named-paths-vex_sg13g2
+	$(MAKE) power-ratio
+	$(MAKE) views check-views-bad-input
+	$(foreach level,$(LEVELS),grep -H '^SIGNOFF' $(BUILD)/signoff_$(level).log &&) true
+	$(foreach level,$(LEVELS),grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$(level).log &&) true
+
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
+
+# further draws of the ASAP7 deck's windows on the final GDS, and the windows that all the
+# draws together checked
+DRC_SEEDS ?= 1 2 3 4 5 6
+
+.PHONY: drc-windows
+drc-windows:
+	$(foreach seed,$(DRC_SEEDS),signoff run signoff/vex_asap7.toml --only drc --seed $(seed) -j 2 \
+	  --out $(BUILD)/signoff/vex_asap7.drc$(seed) > $(BUILD)/signoff/drc$(seed).log 2>&1 &) wait
+	$(foreach seed,$(DRC_SEEDS),tail -n 4 $(BUILD)/signoff/drc$(seed).log | grep -E 'drc|markers|windows' &&) true
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/vex_asap7/final.def 10 $(BUILD)/signoff/vex_asap7 \
+	  $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/vex_asap7.drc$(seed))
 
 # continuous integration
 
 .PHONY: ci
 ci:
 	$(MAKE) signoff-function
+	$(MAKE) illegal-slices
 	$(MAKE) -j 2 synth
 	$(MAKE) -j 2 place
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan check-floorplan-bad-input
 	$(MAKE) early
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"

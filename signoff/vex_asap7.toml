@@ -20,10 +20,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL holds the scan ports with scan_out tied low"
 
-# the outline frozen with the RTL, 91.26 x 91.26 um
+# the outline frozen with the RTL at two slices, 102.06 x 102.06 um
 [[goal]]
 figure = "die_area_um2"
-max = 8328.4
+max = 10416.3
 
 [[allow]]
 what = "unread_input"
@@ -36,6 +36,8 @@ workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 # Feed points: the chip's M8 and M9 grid runs at the block's own 21.6 um pitch, so it lands on
-# every crossing of a net's M8 and M9 straps, twelve a net in the L.
+# every crossing of a net's M8 and M9 straps in the L, 12 for VDD and 17 for VSS. The two
+# lines below are written by make feed-points-vex_asap7 (scripts/feed_points.tcl) from the
+# final layout.
 sources.VDD = [["M9", 17.280, 17.280], ["M9", 17.280, 38.880], ["M9", 17.280, 60.480], ["M9", 17.280, 82.080], ["M9", 38.880, 17.280], ["M9", 38.880, 38.880], ["M9", 38.880, 60.480], ["M9", 38.880, 82.080], ["M9", 60.480, 17.280], ["M9", 60.480, 38.880], ["M9", 82.080, 17.280], ["M9", 82.080, 38.880]]
-sources.VSS = [["M9", 6.480, 6.480], ["M9", 6.480, 28.080], ["M9", 6.480, 49.680], ["M9", 6.480, 71.280], ["M9", 28.080, 6.480], ["M9", 28.080, 28.080], ["M9", 28.080, 49.680], ["M9", 28.080, 71.280], ["M9", 49.680, 6.480], ["M9", 49.680, 28.080], ["M9", 71.280, 6.480], ["M9", 71.280, 28.080]]
+sources.VSS = [["M9", 6.480, 6.480], ["M9", 6.480, 28.080], ["M9", 6.480, 49.680], ["M9", 6.480, 71.280], ["M9", 6.480, 92.880], ["M9", 28.080, 6.480], ["M9", 28.080, 28.080], ["M9", 28.080, 49.680], ["M9", 28.080, 71.280], ["M9", 28.080, 92.880], ["M9", 49.680, 6.480], ["M9", 49.680, 28.080], ["M9", 49.680, 49.680], ["M9", 71.280, 6.480], ["M9", 71.280, 28.080], ["M9", 92.880, 6.480], ["M9", 92.880, 28.080]]

@@ -31,6 +31,8 @@ workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 # Feed points: the chip's TopMetal2 straps are taken at the block's own 75.6 um pitch, crossing
-# the block's TopMetal1 straps; points within 1.1 um of a strap's end are left out.
+# the block's TopMetal1 straps; points within 1.1 um of a strap's end are left out. The two
+# lines below are written by make feed-points-vex_sg13g2 (scripts/feed_points.tcl) from the
+# final layout.
 sources.VDD = [["TopMetal1", 59.080, 37.800], ["TopMetal1", 59.080, 113.400], ["TopMetal1", 59.080, 189.000], ["TopMetal1", 59.080, 264.600], ["TopMetal1", 59.080, 340.200], ["TopMetal1", 59.080, 415.800], ["TopMetal1", 59.080, 491.400], ["TopMetal1", 59.080, 567.000], ["TopMetal1", 59.080, 642.600], ["TopMetal1", 59.080, 718.200], ["TopMetal1", 134.680, 37.800], ["TopMetal1", 134.680, 113.400], ["TopMetal1", 134.680, 189.000], ["TopMetal1", 134.680, 264.600], ["TopMetal1", 134.680, 340.200], ["TopMetal1", 134.680, 415.800], ["TopMetal1", 134.680, 491.400], ["TopMetal1", 134.680, 567.000], ["TopMetal1", 134.680, 642.600], ["TopMetal1", 134.680, 718.200], ["TopMetal1", 210.280, 37.800], ["TopMetal1", 210.280, 113.400], ["TopMetal1", 210.280, 189.000], ["TopMetal1", 210.280, 264.600], ["TopMetal1", 210.280, 340.200], ["TopMetal1", 210.280, 415.800], ["TopMetal1", 210.280, 491.400], ["TopMetal1", 210.280, 567.000], ["TopMetal1", 210.280, 642.600], ["TopMetal1", 210.280, 718.200], ["TopMetal1", 285.880, 37.800], ["TopMetal1", 285.880, 113.400], ["TopMetal1", 285.880, 189.000], ["TopMetal1", 285.880, 264.600], ["TopMetal1", 285.880, 340.200], ["TopMetal1", 285.880, 415.800], ["TopMetal1", 285.880, 491.400], ["TopMetal1", 285.880, 567.000], ["TopMetal1", 285.880, 642.600], ["TopMetal1", 285.880, 718.200], ["TopMetal1", 361.480, 37.800], ["TopMetal1", 361.480, 113.400], ["TopMetal1", 361.480, 189.000], ["TopMetal1", 361.480, 264.600], ["TopMetal1", 361.480, 340.200], ["TopMetal1", 361.480, 415.800], ["TopMetal1", 361.480, 491.400], ["TopMetal1", 361.480, 567.000], ["TopMetal1", 361.480, 642.600], ["TopMetal1", 361.480, 718.200], ["TopMetal1", 437.080, 37.800], ["TopMetal1", 437.080, 113.400], ["TopMetal1", 437.080, 189.000], ["TopMetal1", 437.080, 264.600], ["TopMetal1", 437.080, 340.200], ["TopMetal1", 437.080, 415.800], ["TopMetal1", 437.080, 491.400], ["TopMetal1", 437.080, 567.000], ["TopMetal1", 437.080, 642.600], ["TopMetal1", 437.080, 718.200], ["TopMetal1", 512.680, 37.800], ["TopMetal1", 512.680, 113.400], ["TopMetal1", 512.680, 189.000], ["TopMetal1", 512.680, 264.600], ["TopMetal1", 512.680, 340.200], ["TopMetal1", 512.680, 415.800], ["TopMetal1", 512.680, 491.400], ["TopMetal1", 512.680, 567.000], ["TopMetal1", 512.680, 642.600], ["TopMetal1", 512.680, 718.200], ["TopMetal1", 588.280, 37.800], ["TopMetal1", 588.280, 113.400], ["TopMetal1", 588.280, 189.000], ["TopMetal1", 588.280, 264.600], ["TopMetal1", 588.280, 340.200], ["TopMetal1", 588.280, 415.800], ["TopMetal1", 588.280, 491.400], ["TopMetal1", 588.280, 567.000], ["TopMetal1", 588.280, 642.600], ["TopMetal1", 588.280, 718.200], ["TopMetal1", 663.880, 37.800], ["TopMetal1", 663.880, 113.400], ["TopMetal1", 663.880, 189.000], ["TopMetal1", 663.880, 264.600], ["TopMetal1", 663.880, 340.200], ["TopMetal1", 663.880, 415.800], ["TopMetal1", 663.880, 491.400], ["TopMetal1", 663.880, 567.000], ["TopMetal1", 663.880, 642.600], ["TopMetal1", 663.880, 718.200], ["TopMetal1", 739.480, 37.800], ["TopMetal1", 739.480, 113.400], ["TopMetal1", 739.480, 189.000], ["TopMetal1", 739.480, 264.600], ["TopMetal1", 739.480, 340.200], ["TopMetal1", 739.480, 415.800], ["TopMetal1", 739.480, 491.400], ["TopMetal1", 739.480, 567.000], ["TopMetal1", 739.480, 642.600], ["TopMetal1", 739.480, 718.200], ["TopMetal1", 815.080, 37.800], ["TopMetal1", 815.080, 113.400], ["TopMetal1", 815.080, 189.000], ["TopMetal1", 815.080, 264.600], ["TopMetal1", 815.080, 340.200], ["TopMetal1", 815.080, 415.800], ["TopMetal1", 815.080, 491.400], ["TopMetal1", 815.080, 567.000], ["TopMetal1", 815.080, 642.600], ["TopMetal1", 815.080, 718.200], ["TopMetal1", 890.680, 37.800], ["TopMetal1", 890.680, 113.400], ["TopMetal1", 890.680, 189.000], ["TopMetal1", 890.680, 264.600], ["TopMetal1", 890.680, 340.200], ["TopMetal1", 966.280, 37.800], ["TopMetal1", 966.280, 113.400], ["TopMetal1", 966.280, 189.000], ["TopMetal1", 966.280, 264.600], ["TopMetal1", 966.280, 340.200], ["TopMetal1", 1041.880, 37.800], ["TopMetal1", 1041.880, 113.400], ["TopMetal1", 1041.880, 189.000], ["TopMetal1", 1041.880, 264.600], ["TopMetal1", 1041.880, 340.200], ["TopMetal1", 1117.480, 37.800], ["TopMetal1", 1117.480, 113.400], ["TopMetal1", 1117.480, 189.000], ["TopMetal1", 1117.480, 264.600], ["TopMetal1", 1117.480, 340.200], ["TopMetal1", 1193.080, 37.800], ["TopMetal1", 1193.080, 113.400], ["TopMetal1", 1193.080, 189.000], ["TopMetal1", 1193.080, 264.600], ["TopMetal1", 1193.080, 340.200], ["TopMetal1", 1268.680, 37.800], ["TopMetal1", 1268.680, 113.400], ["TopMetal1", 1268.680, 189.000], ["TopMetal1", 1268.680, 264.600], ["TopMetal1", 1268.680, 340.200], ["TopMetal1", 1344.280, 37.800], ["TopMetal1", 1344.280, 113.400], ["TopMetal1", 1344.280, 189.000], ["TopMetal1", 1344.280, 264.600], ["TopMetal1", 1344.280, 340.200], ["TopMetal1", 1419.880, 37.800], ["TopMetal1", 1419.880, 113.400], ["TopMetal1", 1419.880, 189.000], ["TopMetal1", 1419.880, 264.600], ["TopMetal1", 1419.880, 340.200], ["TopMetal1", 1495.480, 37.800], ["TopMetal1", 1495.480, 113.400], ["TopMetal1", 1495.480, 189.000], ["TopMetal1", 1495.480, 264.600], ["TopMetal1", 1495.480, 340.200], ["TopMetal1", 1571.080, 37.800], ["TopMetal1", 1571.080, 113.400], ["TopMetal1", 1571.080, 189.000], ["TopMetal1", 1571.080, 264.600], ["TopMetal1", 1571.080, 340.200], ["TopMetal1", 1646.680, 37.800], ["TopMetal1", 1646.680, 113.400], ["TopMetal1", 1646.680, 189.000], ["TopMetal1", 1646.680, 264.600], ["TopMetal1", 1646.680, 340.200]]
 sources.VSS = [["TopMetal1", 21.280, 75.600], ["TopMetal1", 21.280, 151.200], ["TopMetal1", 21.280, 226.800], ["TopMetal1", 21.280, 302.400], ["TopMetal1", 21.280, 378.000], ["TopMetal1", 21.280, 453.600], ["TopMetal1", 21.280, 529.200], ["TopMetal1", 21.280, 604.800], ["TopMetal1", 21.280, 680.400], ["TopMetal1", 96.880, 75.600], ["TopMetal1", 96.880, 151.200], ["TopMetal1", 96.880, 226.800], ["TopMetal1", 96.880, 302.400], ["TopMetal1", 96.880, 378.000], ["TopMetal1", 96.880, 453.600], ["TopMetal1", 96.880, 529.200], ["TopMetal1", 96.880, 604.800], ["TopMetal1", 96.880, 680.400], ["TopMetal1", 172.480, 75.600], ["TopMetal1", 172.480, 151.200], ["TopMetal1", 172.480, 226.800], ["TopMetal1", 172.480, 302.400], ["TopMetal1", 172.480, 378.000], ["TopMetal1", 172.480, 453.600], ["TopMetal1", 172.480, 529.200], ["TopMetal1", 172.480, 604.800], ["TopMetal1", 172.480, 680.400], ["TopMetal1", 248.080, 75.600], ["TopMetal1", 248.080, 151.200], ["TopMetal1", 248.080, 226.800], ["TopMetal1", 248.080, 302.400], ["TopMetal1", 248.080, 378.000], ["TopMetal1", 248.080, 453.600], ["TopMetal1", 248.080, 529.200], ["TopMetal1", 248.080, 604.800], ["TopMetal1", 248.080, 680.400], ["TopMetal1", 323.680, 75.600], ["TopMetal1", 323.680, 151.200], ["TopMetal1", 323.680, 226.800], ["TopMetal1", 323.680, 302.400], ["TopMetal1", 323.680, 378.000], ["TopMetal1", 323.680, 453.600], ["TopMetal1", 323.680, 529.200], ["TopMetal1", 323.680, 604.800], ["TopMetal1", 323.680, 680.400], ["TopMetal1", 399.280, 75.600], ["TopMetal1", 399.280, 151.200], ["TopMetal1", 399.280, 226.800], ["TopMetal1", 399.280, 302.400], ["TopMetal1", 399.280, 378.000], ["TopMetal1", 399.280, 453.600], ["TopMetal1", 399.280, 529.200], ["TopMetal1", 399.280, 604.800], ["TopMetal1", 399.280, 680.400], ["TopMetal1", 474.880, 75.600], ["TopMetal1", 474.880, 151.200], ["TopMetal1", 474.880, 226.800], ["TopMetal1", 474.880, 302.400], ["TopMetal1", 474.880, 378.000], ["TopMetal1", 474.880, 453.600], ["TopMetal1", 474.880, 529.200], ["TopMetal1", 474.880, 604.800], ["TopMetal1", 474.880, 680.400], ["TopMetal1", 550.480, 75.600], ["TopMetal1", 550.480, 151.200], ["TopMetal1", 550.480, 226.800], ["TopMetal1", 550.480, 302.400], ["TopMetal1", 550.480, 378.000], ["TopMetal1", 550.480, 453.600], ["TopMetal1", 550.480, 529.200], ["TopMetal1", 550.480, 604.800], ["TopMetal1", 550.480, 680.400], ["TopMetal1", 626.080, 75.600], ["TopMetal1", 626.080, 151.200], ["TopMetal1", 626.080, 226.800], ["TopMetal1", 626.080, 302.400], ["TopMetal1", 626.080, 378.000], ["TopMetal1", 626.080, 453.600], ["TopMetal1", 626.080, 529.200], ["TopMetal1", 626.080, 604.800], ["TopMetal1", 626.080, 680.400], ["TopMetal1", 701.680, 75.600], ["TopMetal1", 701.680, 151.200], ["TopMetal1", 701.680, 226.800], ["TopMetal1", 701.680, 302.400], ["TopMetal1", 701.680, 378.000], ["TopMetal1", 701.680, 453.600], ["TopMetal1", 701.680, 529.200], ["TopMetal1", 701.680, 604.800], ["TopMetal1", 701.680, 680.400], ["TopMetal1", 777.280, 75.600], ["TopMetal1", 777.280, 151.200], ["TopMetal1", 777.280, 226.800], ["TopMetal1", 777.280, 302.400], ["TopMetal1", 777.280, 378.000], ["TopMetal1", 777.280, 453.600], ["TopMetal1", 777.280, 529.200], ["TopMetal1", 777.280, 604.800], ["TopMetal1", 777.280, 680.400], ["TopMetal1", 852.880, 75.600], ["TopMetal1", 852.880, 151.200], ["TopMetal1", 852.880, 226.800], ["TopMetal1", 852.880, 302.400], ["TopMetal1", 928.480, 75.600], ["TopMetal1", 928.480, 151.200], ["TopMetal1", 928.480, 226.800], ["TopMetal1", 928.480, 302.400], ["TopMetal1", 1004.080, 75.600], ["TopMetal1", 1004.080, 151.200], ["TopMetal1", 1004.080, 226.800], ["TopMetal1", 1004.080, 302.400], ["TopMetal1", 1079.680, 75.600], ["TopMetal1", 1079.680, 151.200], ["TopMetal1", 1079.680, 226.800], ["TopMetal1", 1079.680, 302.400], ["TopMetal1", 1155.280, 75.600], ["TopMetal1", 1155.280, 151.200], ["TopMetal1", 1155.280, 226.800], ["TopMetal1", 1155.280, 302.400], ["TopMetal1", 1230.880, 75.600], ["TopMetal1", 1230.880, 151.200], ["TopMetal1", 1230.880, 226.800], ["TopMetal1", 1230.880, 302.400], ["TopMetal1", 1306.480, 75.600], ["TopMetal1", 1306.480, 151.200], ["TopMetal1", 1306.480, 226.800], ["TopMetal1", 1306.480, 302.400], ["TopMetal1", 1382.080, 75.600], ["TopMetal1", 1382.080, 151.200], ["TopMetal1", 1382.080, 226.800], ["TopMetal1", 1382.080, 302.400], ["TopMetal1", 1457.680, 75.600], ["TopMetal1", 1457.680, 151.200], ["TopMetal1", 1457.680, 226.800], ["TopMetal1", 1457.680, 302.400], ["TopMetal1", 1533.280, 75.600], ["TopMetal1", 1533.280, 151.200], ["TopMetal1", 1533.280, 226.800], ["TopMetal1", 1533.280, 302.400], ["TopMetal1", 1608.880, 75.600], ["TopMetal1", 1608.880, 151.200], ["TopMetal1", 1608.880, 226.800], ["TopMetal1", 1608.880, 302.400], ["TopMetal1", 1684.480, 75.600], ["TopMetal1", 1684.480, 151.200], ["TopMetal1", 1684.480, 226.800], ["TopMetal1", 1684.480, 302.400]]
