@@ -71,7 +71,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - With two slices, beats of two dot products reached AC in one cycle and one term was lost.
      - medium
      - AC adds both slices' terms in one cycle; a clearing dot product waits at IS for every beat of every older dot product.
-     - the first synthesis counts chose MUL_SLICES = 1, so the bench runs one slice; the twelve runs also passed on a copy of the bench set to two slices
+     - vex_asap7 runs two slices: bench run ``test=edges`` (terms of both slots in one cycle) and ``test=ordering`` (clearing dot product behind older dot products in both slots)
    * - R13
      - The 32x32 mode as a signed multiply gave wrong high halves: MULHU 0xFFFFFFFF x 2 gave 0xFFFFFFFF, not 1.
      - medium
@@ -121,7 +121,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - The sign-off command reads the top with its default parameters, so a two-slice ASAP7 netlist was compared with one-slice RTL, and coverage and mutants never saw the two-slice code.
      - high
      - One source per level: the design file gives ``VEX_MUL_SLICES`` as a define for the design and the testbench, and the top takes it as the default of ``MUL_SLICES``.
-     - sign-off rtl and equiv checks on vex_asap7; the testbench's two-cycle multiply-accumulate assertion on the two-slice level (``test=workload``); coverage counting the two-slice code
+     - sign-off rtl and equiv checks on vex_asap7; the two-cycle multiply-accumulate assertion of bench run ``test=workload``, which failed on a copy of the design forced to one slice; directed two-slice cases in ``test=ordering`` and ``test=edges``; coverage counting the two-slice code
    * - C3
      - The multiplier unit built one slice for any value other than 2 while the sequencer tested for 1, so a value of 0 or 3 granted two multiply beats and dropped one.
      - low

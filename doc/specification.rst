@@ -138,11 +138,11 @@ Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched
 RTL freeze
 ----------
 
-The RTL is frozen at commit af5236d, the last change that a report called for (the bank's words as plain registers, from the first whole sign-off run). From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline was computed from 52% starting utilization of the L-shaped core at the frozen RTL's synthesis and stays as the floorplan document gives it:
+The RTL was first frozen at commit af5236d with one slice on both levels. It is frozen again at commit be0595a, which takes the slice count of each level from its design file (design review rows C2 and C3), so that vex_asap7 runs two slices and vex_sg13g2 one. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline of each level was computed from 52% starting utilization of the L-shaped core at that level's synthesis of the frozen RTL, and stays as the floorplan document gives it. The ASAP7 outline was derived again at two slices (design review row C1).
 
-==========  ==================  ==========================
-Level       Die W x H           die_area_um2
-==========  ==================  ==========================
-vex_asap7   91.26 x 91.26 um    8,328.39
-vex_sg13g2  1,699.20 x 756.00   1,284,595.20
-==========  ==================  ==========================
+==========  ==========  ==================  ==========================
+Level       MUL_SLICES  Die W x H (um)      die_area_um2
+==========  ==========  ==================  ==========================
+vex_asap7   2           102.06 x 102.06     10,416.24
+vex_sg13g2  1           1,699.20 x 756.00   1,284,595.20
+==========  ==========  ==================  ==========================

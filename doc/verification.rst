@@ -9,7 +9,9 @@ Runs
 ==============  ==============================================================================
 Run             Content
 ==============  ==============================================================================
-workload        sustained full load; prints the three throughput figures and the full-load window
+workload        sustained full load, then streams of independent multiply-accumulates and of dot
+                products; prints the three throughput figures, the slice count and the full-load
+                window, and fails on a figure above its bound
 idle            clock running, no operations; prints its window
 partial         one ALU operation every eight cycles, multiplier idle; prints its window
 random (1..3)   random mixes with dependences across slots, every class, width and saturation,
@@ -22,18 +24,30 @@ backpressure    tcm_req_ready low for 100 cycles behind a load with ALU operatio
                 store completion held until both writes are accepted
 reset           reset in mid-traffic, a transfer in the first cycle after reset on each port,
                 accumulator read after reset, scan_en high inside a reset
-edges           saturation, compare and rounding-shift edge values at every width, configuration
-                changes with operations in flight
-ordering        the cases of the interface description's table of requests that meet, and the
-                review's cases S1, S2 and R11
+edges           saturation, compare and rounding-shift edge values at every width, saturating shifts
+                in both slots, dot products over edge values with both slots' terms in one cycle,
+                configuration changes with operations in flight
+ordering        the cases of the interface description's table of requests that meet, the review's
+                cases S1, S2 and R11, and the two-slice cases: multiplies in both slots at once,
+                scalar requests while both slices are busy, a clearing dot product and accumulator
+                reads behind older dot products in both slots, macs chained through both slices
 ==============  ==============================================================================
 
-The runs are short (under one second together in Verilator) and also pass in the four-state simulator (``make bench-4state``). Each run has a watchdog.
+Each level builds the testbench with its own ``VEX_MUL_SLICES`` define, as it builds the design, so the same runs exercise two slices on vex_asap7 and one on vex_sg13g2. The multiplier cases pass on both. On two slices a port-only count shows that both slots multiplied in one cycle: a group's multiply beats outnumber the cycles from its first acceptance to its last completion. The runs are short (under one second together in Verilator) and also pass in the four-state simulator (``make bench-4state``). Each run has a watchdog.
 
 Coverage and mutants
 --------------------
 
-The runs cover 100% of the RTL's lines and branches (690 lines, 265 branches), and catch 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. Two control mutants of the first draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them. Before the bank's words became plain registers the prover could not model the design, and both had stood as survivors with the argument below.
+The sign-off command measures coverage and mutants on each level with that level's slice count, so the two-slice code counts on vex_asap7.
+
+==========  =================  ==================  ================  ===================
+Level       Lines              Branches            Mutants, all      Mutants, control
+==========  =================  ==================  ================  ===================
+vex_asap7   100% (690 of 690)  100% (266 of 266)   30 of 30          18 of 20
+vex_sg13g2  100% (690 of 690)  100% (265 of 265)   30 of 30          20 of 20
+==========  =================  ==================  ================  ===================
+
+The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic. On vex_sg13g2 two control mutants of the first draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them (95 and 98 below). On vex_asap7 two control mutants survive (96 and 99 below). Each only loads slice 1's registers in cycles in which nothing reads them, since slice 1's result reaches the banks, the bypass or the accumulator only for a valid multiply beat in its last stage. No test was found that tells them apart from the design, and the prover did not settle them, so they stand as survivors.
 
 =======  ==========================================================  ===========================================================
 Mutant   Change                                                      Why no output can differ
@@ -43,6 +57,10 @@ Mutant   Change                                                      Why no outp
                                                                      and the mutant load the same values
 98       the reset term of tracker entry 4's clock-gate enable       in every extra cycle the entry's next state equals its
          stuck at 1                                                  present state, so the gate only spends clock power
+96       an accumulator read in slot 1 loads slice 1's input         slice 1's stages carry no valid beat for the read, so its
+         registers (vex_asap7, survivor)                             product is never written or accumulated
+99       slice 1 marked as always holding a product (vex_asap7,      the product is used only with a valid multiply,
+         survivor)                                                   multiply-accumulate or dot beat in slice 1's last stage
 =======  ==========================================================  ===========================================================
 
 Own checks
