@@ -1,5 +1,8 @@
-First synthesis cell counts
-===========================
+Synthesis cell counts
+=====================
+
+First synthesis
+---------------
 
 Both levels were synthesized from the complete RTL (every unit and the top body) at
 ``MUL_SLICES`` = 1 and 2, with ``make synth-vex_asap7`` and ``make synth-vex_sg13g2``,
@@ -40,3 +43,32 @@ them, which are not in this table.
 The RTL was still being edited while these runs were made. Two ASAP7 runs at one slice
 some ten minutes apart gave 18,729 and 18,847 cells, so the figures move by about 1% as
 the RTL settles, and they should be taken again at RTL freeze.
+
+Frozen RTL
+----------
+
+The RTL frozen again at be0595a, which takes the slice count from each level's design file,
+was synthesized at both values on both kits: the level's own value with ``make synth``, the
+other with ``make synth-<level> MUL_SLICES=N``, which writes to ``build/<level>/synth-mulN``.
+Each log prints the count that synthesis read. The counts equal those of the first
+synthesis in every column, and the estimate's worst setup slack is +25 ps (ASAP7, two
+slices), +28 ps (ASAP7, one), +0.015 ns (IHP, one) and +0.015 ns (IHP, two).
+
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 ASAP7, 1     ASAP7, 2     IHP, 1       IHP, 2
+=====================================  ===========  ===========  ===========  ===========
+Cells                                  18,847       24,141       29,280       37,606
+Cells without buffers and ties         18,837       24,131       27,847       36,449
+Area with scan flops (um2)             3,025        3,813        479,777      597,950
+Flops                                  3,741        4,416        3,741        4,416
+Clock gates                            83           96           83           96
+Planned cells                          24,000       24,000       30,000       30,000
+Cells against the plan                 79%          101%         98%          125%
+=====================================  ===========  ===========  ===========  ===========
+
+The plan now sets the count per level, to the value whose cell count lies nearest that
+level's planned size. On IHP that is one slice, 2% under the planned 30,000 cells against
+25% over at two. On ASAP7 neither value reached 55% of the first estimate of 45,000, so
+the planned size was corrected to the 24,000 cells of two slices, and vex_asap7 takes two
+slices. The comparison of the summed deviations in the section above is kept as it was
+made, for one value on both levels.
