@@ -44,6 +44,7 @@ help:
 BENCH_DIR := $(BUILD)/bench
 BENCH_THREADS := 4
 bench_sources = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+bench_runs = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print("\n".join(a.replace(" ", "%20") for a in d["bench"]["plusargs"]))')
 bench_period = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(d["clocks"][0]["period_ns"])')
 bench_gate_model_vex_asap7 := sim/cells/ICGx1_ASAP7_75t_R.v
 bench_gate_model_vex_sg13g2 := sim/cells/sg13g2_slgcp_1.v
