@@ -154,7 +154,7 @@ $(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
 	  fi; \
 	done; \
 	echo "$* four-state bench: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -gt 0
 
 # standard-cell power of the idle and partial-load windows over the full-load window
 POWER_LEVELS := vex_asap7 vex_sg13g2
