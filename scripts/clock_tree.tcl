@@ -51,30 +51,7 @@ set clock_port [lindex [get_property $clocks sources] 0]
 set period_ns [get_property $clocks period]
 
 if {$spef_file ne ""} {
-  if {[catch {read_spef $spef_file} message]} {
-    fail "the SPEF does not read: $message"
-  }
-  # a driver without loads, such as an unused input bit, has no wire to annotate
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-    fail "no parasitic annotation report"
-  }
-  set unannotated {}
-  foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set net [get_nets -quiet [expr {[get_ports -quiet $name] ne "" ? $name : [get_full_name [get_nets -of_objects [get_pins $name]]]}]]
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-      lappend unannotated $name
-    }
-  }
-  if {[llength $unannotated] > 0} {
-    fail "[llength $unannotated] loaded drivers have no parasitics in $spef_file, first [lindex $unannotated 0]"
-  }
+  read_extracted $spef_file
   set parasitics "extracted, $spef_file"
 } else {
   source $rc_file

@@ -58,3 +58,38 @@ if {[catch {
   fail "the design does not load: $message"
 }
 puts "read $design_file with [llength $liberty_files] Liberty and [llength $lef_files] LEF files"
+
+# Reads the SPEF and fails when a driver that has a load lacks parasitics. A driver without
+# loads, such as an unused input bit or an unconnected adder output, has no wire to annotate.
+proc read_extracted {spef_file} {
+  if {[catch {read_spef $spef_file} message]} {
+    fail "the SPEF does not read: $message"
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    fail "no parasitic annotation report"
+  }
+  set unannotated {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    }
+    if {$net in {"" NULL}} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend unannotated $name
+    }
+  }
+  if {[llength $unannotated] > 0} {
+    fail "[llength $unannotated] loaded drivers have no parasitics in $spef_file, first [lindex $unannotated 0]"
+  }
+}
