@@ -4,40 +4,42 @@ vex_asap7,bench_full_load_end_ns,837
 vex_asap7,bench_full_load_start_ns,380
 vex_asap7,bench_idle_end_ns,539
 vex_asap7,bench_idle_start_ns,95
-vex_asap7,bench_mac_cycles_per_op,4
+vex_asap7,bench_mac_cycles_per_op,1.99
+vex_asap7,bench_mul_slices,2
 vex_asap7,bench_overlap_alu_cycles_per_op,4
 vex_asap7,bench_partial_end_ns,594
 vex_asap7,bench_partial_start_ns,97
-vex_asap7,cell_area_um2,3291.84
-vex_asap7,core_area_um2,7938.81
-vex_asap7,die_area_um2,8328.39
+vex_asap7,cell_area_um2,4148.84
+vex_asap7,core_area_um2,9980.01
+vex_asap7,die_area_um2,10416.2
 vex_asap7,excepted_endpoints,0
 vex_asap7,exceptions,2
-vex_asap7,hold_slack_ns,0.009484
+vex_asap7,hold_slack_ns,0.011127
 vex_asap7,period_ns,1.111
-vex_asap7,power_mw,6.57004
-vex_asap7,setup_slack_ns,0.033788
-vex_asap7,synth_cells,18847
-vex_asap7,timed_endpoints,15464
-vex_asap7,wire_length_um,134339
+vex_asap7,power_mw,6.89746
+vex_asap7,setup_slack_ns,0.036791
+vex_asap7,synth_cells,24141
+vex_asap7,timed_endpoints,18184
+vex_asap7,wire_length_um,165211
 vex_sg13g2,bench_alu_cycles_per_op,1.99
 vex_sg13g2,bench_full_load_end_ns,4183
 vex_sg13g2,bench_full_load_start_ns,1895
 vex_sg13g2,bench_idle_end_ns,2694
 vex_sg13g2,bench_idle_start_ns,473
 vex_sg13g2,bench_mac_cycles_per_op,4
+vex_sg13g2,bench_mul_slices,1
 vex_sg13g2,bench_overlap_alu_cycles_per_op,4
 vex_sg13g2,bench_partial_end_ns,2972
 vex_sg13g2,bench_partial_start_ns,484
-vex_sg13g2,cell_area_um2,537801
+vex_sg13g2,cell_area_um2,539833
 vex_sg13g2,core_area_um2,1.24752e+06
 vex_sg13g2,die_area_um2,1.2846e+06
 vex_sg13g2,excepted_endpoints,0
 vex_sg13g2,exceptions,2
-vex_sg13g2,hold_slack_ns,0.041773
+vex_sg13g2,hold_slack_ns,0.08166
 vex_sg13g2,period_ns,5.555
-vex_sg13g2,power_mw,35.322
-vex_sg13g2,setup_slack_ns,0.435779
+vex_sg13g2,power_mw,35.4904
+vex_sg13g2,setup_slack_ns,0.435764
 vex_sg13g2,synth_cells,29280
 vex_sg13g2,timed_endpoints,15464
-vex_sg13g2,wire_length_um,1.88361e+06
+vex_sg13g2,wire_length_um,1.88502e+06
