@@ -68,12 +68,12 @@ IHP SG13G2        Metal1 rails, TopMetal1 straps                TopMetal1 straps
                                                                pitch; TopMetal2 is left to the chip
 ================  ===========================================  ===============================================
 
-No strap crosses the notch. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 and 0.114 um to keep the cut spacing of the ASAP7 rules. Static IR drop must stay within 3% of the supply on each rail (21 mV of 0.7 V on ASAP7, 36 mV of 1.2 V on IHP), judged with feed points where the chip's grid meets the block's top straps. On ASAP7 the chip's M8 and M9 grid is taken at the block's own 21.6 um pitch, so it meets every crossing of a net's M8 and M9 straps, twelve points a net in the L. On IHP the chip's TopMetal2 straps are taken at 75.6 um, crossing the block's TopMetal1 straps at 165 points for VDD and 147 for VSS. At these points sign-off measured 0.70% (4.9 mV) on ASAP7 and 0.19% (2.3 mV) on IHP (runs: final sign-off). The drops of the chip and the block add, so the chip's own grid must stay within the rest of the 3%.
+No strap crosses the notch. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 and 0.114 um to keep the cut spacing of the ASAP7 rules. Static IR drop must stay within 3% of the supply on each rail (21 mV of 0.7 V on ASAP7, 36 mV of 1.2 V on IHP), judged with feed points where the chip's grid meets the block's top straps. On ASAP7 the chip's M8 and M9 grid is taken at the block's own 21.6 um pitch, so it meets every crossing of a net's M8 and M9 straps in the L, 12 points for VDD and 17 for VSS. On IHP the chip's TopMetal2 straps are taken at 75.6 um, crossing the block's TopMetal1 straps at 165 points for VDD and 147 for VSS. ``make feed-points-<level>`` writes the points from the final layout (scripts/feed_points.tcl). At these points sign-off measured 0.65% (4.5 mV) on ASAP7 and 0.19% (2.3 mV) on IHP (runs: record run). The drops of the chip and the block add, so the chip's own grid must stay within the rest of the 3%.
 
 Clocking
 --------
 
-The clock enters on the west edge at half the height. Register groups are clocked through 83 clock gates. The tree is built below the gates and balanced through them, and each gate is placed beside its registers. Every register on a port path sits exactly one gate deep, so that the port registers can be brought within 25 ps (ASAP7) or 100 ps (IHP) of their mean arrival, inside the sign-off window of 5% of the period or 30 ps on ASAP7 and 2% or 300 ps on IHP.
+The clock enters on the west edge at half the height. Register groups are clocked through 96 clock gates on ASAP7 (two slices) and 83 on IHP. The tree is built below the gates and balanced through them, and each gate is placed beside its registers. Every register on a port path sits exactly one gate deep, so that the port registers can be brought within 25 ps (ASAP7) or 100 ps (IHP) of their mean arrival, inside the sign-off window of 5% of the period or 30 ps on ASAP7 and 2% or 300 ps on IHP.
 
 Budgets
 -------

@@ -3,7 +3,30 @@ Trona-VEX integration notes
 
 Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
 
-The figures below are read from the hand-off views written from the routed database (``build/<level>/views``) and from the layout configuration (``flow/<level>/config.mk``), unless another source is named.
+The layouts are those that gave SIGNOFF PASS in the record run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 7fc8fef, with vex_asap7 at two multiplier slices and vex_sg13g2 at one (runs/README.rst). The figures below are read from the hand-off views written from those routed databases (``build/<level>/views``) and from the layout configuration (``flow/<level>/config.mk``), unless another source is named.
+
+Figures of the signed-off layouts
+---------------------------------
+
+=============================================  ==========================  ==========================  ===================================
+Figure                                         vex_asap7                   vex_sg13g2                  Run and source
+=============================================  ==========================  ==========================  ===================================
+Setup slack, slow corner, func                 +36.8 ps                    +0.436 ns                   record run, sign-off slack
+Hold slack, fast corner, func and shift        +11.1 ps                    +0.082 ns                   record run, sign-off slack
+Clock insertion delay, mean at the registers   226 ps (slow)               1.149 ns (slow)             record run, sign-off clocks
+Clock skew over all registers                  16.9 ps                     177 ps                      record run, sign-off clocks
+Port registers from their mean arrival,        9.5 ps / 8.2 ps             89.8 ps / 72.2 ps           record run, own clock-tree script
+slow / fast corner
+Static drop, worst rail                        0.65% (4.5 mV)              0.19% (2.3 mV)              record run, sign-off ir
+Share of the 3% drop limit used by the block   22%                         6%                          from the line above
+Full-load power, typical corner                6.89 mW                     35.33 mW                    record run, own power-ratio script
+Idle power over full load                      12.9% (0.89 mW)             10.6% (3.75 mW)             record run, own power-ratio script
+Partial-load power over full load              27.1% (1.87 mW)             27.2% (9.62 mW)             record run, own power-ratio script
+Scan chains                                    8 of 552 flops              5 of 468, 3 of 467          layout log, scan stitching
+Cell area (without fill), placed cells         4,149 um2, 27,676           539,833 um2, 35,370         record run, sign-off size
+=============================================  ==========================  ==========================  ===================================
+
+The sign-off power figure of the same layouts at the typical corner is 6.90 mW and 35.49 mW (sign-off power). The chip's own grid must keep its drop within the rest of the 3% limit on each rail, since the two drops add. The feed points of the block's figure are the crossings of the chip's grid with the block's top straps (Supply, below).
 
 Outline
 -------
@@ -13,19 +36,19 @@ The block is an L: the bounding box less its northeast quarter. The die is the b
 ==========================  =============================  ===============================
 Figure                      vex_asap7                      vex_sg13g2
 ==========================  =============================  ===============================
-Bounding box W x H          91.260 x 91.260 um             1,699.200 x 756.000 um
-Notch                       (45.630, 45.630) to            (849.600, 378.000) to
-                            (91.260, 91.260)               (1,699.200, 756.000)
-Area of the L               6,246.29 um2                   963,446.40 um2
+Bounding box W x H          102.060 x 102.060 um           1,699.200 x 756.000 um
+Notch                       (51.030, 51.030) to            (849.600, 378.000) to
+                            (102.060, 102.060)             (1,699.200, 756.000)
+Area of the L               7,812.18 um2                   963,446.40 um2
 Core margin                 1.08 um                        7.56 um (y), 7.68 um (x)
 Signal routing layers       M2 to M6                       Metal2 to Metal5
 Supply pin layers           M8, M9                         TopMetal1
 Layers left to the chip     Pad                            TopMetal2
 ==========================  =============================  ===============================
 
-The LEF abstract gives the bounding box as its size and obstructs exactly the L on every routing layer up to the supply pin layer (M1 to M9 on ASAP7, Metal1 to TopMetal1 on IHP), with the pins cut out as usual. Nothing in the abstract covers the notch, so the chip may use the notch on every layer. On IHP the L is also drawn on the technology's OVERLAP layer, so that the placer sees the block's true outline. The ASAP7 technology LEF of the platform has no OVERLAP layer, so on ASAP7 the notch is marked only by the absence of obstructions, and the chip's floorplan script must allow the SRAMs to overlap the block's bounding box there. The Liberty models give the bounding box as the block's area (8,328.39 um2 and 1,284,595.20 um2), notch included.
+The LEF abstract gives the bounding box as its size and obstructs exactly the L on every routing layer up to the supply pin layer (M1 to M9 on ASAP7, Metal1 to TopMetal1 on IHP), with the pins cut out as usual. Nothing in the abstract covers the notch, so the chip may use the notch on every layer. On IHP the L is also drawn on the technology's OVERLAP layer, so that the placer sees the block's true outline. The ASAP7 technology LEF of the platform has no OVERLAP layer, so on ASAP7 the notch is marked only by the absence of obstructions, and the chip's floorplan script must allow the SRAMs to overlap the block's bounding box there. The Liberty models give the bounding box as the block's area (10,416.24 um2 and 1,284,595.20 um2), notch included.
 
-Inside the block, rows, cells, straps and wires keep out of the notch, and the block's own notch obstructions start one wide-metal spacing inside it, so a chip shape that keeps its spacing from the notch edge cannot short to the block. On ASAP7 the notch holds the two-by-two array of fakeram7_128x64 with 6.1 um to spare in x and 1.2 um in y on each side, which is narrower than the 10 um halo used on IHP (floorplan document, Outline).
+Inside the block, rows, cells, straps and wires keep out of the notch, and the block's own notch obstructions start one wide-metal spacing inside it, so a chip shape that keeps its spacing from the notch edge cannot short to the block. On ASAP7 the notch holds the two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 8.80 um to spare in x and 3.92 um in y on each side, which is narrower than the 10 um halo used on IHP (floorplan document, Outline). On IHP it holds one RM_IHPSG13_1P_1024x64 with at least 10 um on every side.
 
 Pins
 ----
@@ -57,11 +80,11 @@ The block has one supply, VDD, and one ground, VSS, both pins of the abstract. T
 Kit         Supply pins and the chip's connection
 ==========  ======================================================================================
 ASAP7       Straps 1.6 um wide at a 21.6 um pitch on M9 (vertical) and M8 (horizontal), four of
-            each net on each layer. VDD is centred at 17.28 + 21.6 k um and VSS at
-            6.48 + 21.6 k um, in x on M9 and in y on M8. The straps of the east half end at the
-            notch (y = 44.67 um on M9, x = 44.67 um on M8). The chip's M8 and M9 grid must
-            continue these straps at the same pitch and offset, since the block obstructs M8 and
-            M9 elsewhere over the L.
+            VDD and five of VSS on each layer. VDD is centred at 17.28 + 21.6 k um and VSS at
+            6.48 + 21.6 k um, in x on M9 and in y on M8. The straps of the east and north halves
+            end short of the notch, at 50.07 um (50.48 um for the VSS strap at 49.68 um). The
+            chip's M8 and M9 grid must continue these straps at the same pitch and offset, since
+            the block obstructs M8 and M9 elsewhere over the L.
 IHP SG13G2  Vertical straps on TopMetal1, 2.2 um wide at a 75.6 um pitch: 22 of VDD centred at
             59.08 + 75.6 k um and 23 of VSS at 21.28 + 75.6 k um. The straps east of the notch
             edge end at y = 378.0 um. The chip's TopMetal2 grid crosses them and joins them with
@@ -73,7 +96,7 @@ The static drop limit of 3% a rail is shared between the chip and the block, sin
 Clock and reset
 ---------------
 
-``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 83 clock gates and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
+``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 96 clock gates on ASAP7 (two multiplier slices) and 83 on IHP, and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
 
 ===================================  =======================  ===========================
 Figure                               vex_asap7                vex_sg13g2
@@ -81,13 +104,12 @@ Figure                               vex_asap7                vex_sg13g2
 Functional clock                     900 MHz (1,111 ps)       180 MHz (5.555 ns)
 Scan shift clock                     100 MHz (10 ns)          25 MHz (40 ns)
 Setup / hold uncertainty             35 / 10 ps               170 / 50 ps
-Insertion delay, slow corner         196 to 231 ps            0.943 to 1.101 ns
-Insertion delay, typical corner      138 to 160 ps            0.594 to 0.693 ns
-Insertion delay, fast corner         103 to 123 ps            0.400 to 0.468 ns
-Minimum period, slow corner          1,082 ps                 5.116 ns
+Insertion delay, slow corner         192 to 226 ps            0.943 to 1.101 ns
+Insertion delay, typical corner      137 to 162 ps            0.594 to 0.693 ns
+Insertion delay, fast corner         104 to 126 ps            0.400 to 0.468 ns
 ===================================  =======================  ===========================
 
-The minimum period of the models includes the setup uncertainty. It leaves a slack of +29 ps on ASAP7 and +0.439 ns on IHP, against +34 ps and +0.436 ns in the sign-off timing of the same layouts at the slow corner.
+The insertion delays are the rising-edge minimum and maximum clock tree paths of the Liberty models at zero input slew.
 
 ``rst_n`` is a synchronous, active-low reset with no synchronizer inside the block. The chip must drive it from a flop on ``clk`` (the output of its reset synchronizer for this clock domain), and it is timed like the other west inputs. It must be held low for at least four cycles of ``clk``, which is longer than the slowest TCM read, so that a response to a read accepted before reset arrives while no read is outstanding. The edge that first samples ``rst_n`` low discards the transfers offered at it and every operation and scalar request in flight, and withdraws a TCM request that was waiting. From the cycle after that edge, ``issue_ready``, ``mul_ready``, ``completion_valid``, ``mul_result_valid`` and ``tcm_req_valid`` are low. At the first edge that samples ``rst_n`` high, ``issue_ready`` and ``mul_ready`` rise, so a transfer offered in the next cycle is accepted. The vector registers are not reset (interface description, Reset).
 
@@ -128,7 +150,7 @@ The port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of the mean, so t
 Scan
 ----
 
-The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. The chains hold 3,741 scan flops, five of 468 and three of 467, and each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches the 3,741 flops and 83 clock gates through a buffer tree inside the block. The chain figures are from the scan stitching step of the layout log.
+The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On ASAP7 the chains hold 4,416 scan flops, eight of 552, and on IHP 3,741, five of 468 and three of 467. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 297 buffers on ASAP7 and 536 on IHP in four levels. The chain figures are from the scan stitching step of the layout log.
 
 Views
 -----
@@ -167,7 +189,7 @@ A second check (``scripts/check_views_sdc.tcl``) reads each SDC file in a fresh 
 
 ``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``), then inserts a ``source`` of a file that does not exist into a copy of ``vex_asap7_func_SS.sdc`` (``tests/cases/sdc_source_missing.tcl``). It passes only when each check fails on its bad input.
 
-Both levels passed the check on the current layouts.
+Both levels passed the check on the views of the record run's layouts.
 
 ========================================  =============  ============
 Read back                                 vex_asap7      vex_sg13g2
@@ -176,7 +198,7 @@ Port bits (netlist, LEF, Liberty, SPEF)   420            420
 Inputs with setup and hold arcs           213            213
 Outputs with clock-to-output arcs         179            179
 Inputs read by no cell                    27             27
-Nets in each SPEF                         22,565         35,299
+Nets in each SPEF                         29,345         35,577
 ========================================  =============  ============
 
 The 27 inputs that no cell reads are ``issue_op[63:37]``, which the operation encoding ignores, so they have no arc.
@@ -185,6 +207,8 @@ Not characterized
 -----------------
 
 - Power. The Liberty models hold no leakage or internal power. The block's power is measured on its own layout with the testbench's activity.
+- The clock reference of the hand-off SDC files. Their latencies are the block's own mean register arrivals at each corner, which stand in for the chip's registers until the chip's tree is built (Views).
+- DRC of the whole ASAP7 die. The sign-off deck runs on sampled windows of 10 x 10 um, and ten draws together checked 89 of the 121 windows, every window outside the notch but seven sparse ones (runs: ASAP7 DRC window draws). The 25 windows in the notch hold none of the block's shapes and were never drawn. IHP's deck ran on the whole GDS.
 - Corners of the RC. ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics. IHP has one set too, and its slow and fast SPEF files scale the extracted capacitance by 1.12 and 0.88 through the SPEF's capacitance unit, as sign-off does.
 - Via resistance. The extraction takes it from the technology LEF. On ASAP7 that LEF has none for V9, which the extractor estimates from the via's size. Sign-off sets its own via resistances, so its parasitics differ slightly from these.
 - Crosstalk. The SPEF files keep the coupling capacitances, but the models were timed with them grounded, and no noise model is written.

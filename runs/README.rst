@@ -22,9 +22,20 @@ route run 5 (routing records)         fac9967         vex_sg13g2  sign-off timin
 first whole sign-off (signoff_first)  fac9967         both        whole sign-off      as run 5                                0                FAIL: rtl, structure, record
 final sign-off (signoff_vex_asap7)    e4340e9         vex_asap7   whole sign-off      +33.8 ps  0         +9.5 ps   0         0    3,292       SIGNOFF PASS
 final sign-off (signoff_vex_sg13g2)   e4340e9         vex_sg13g2  whole sign-off      +436 ps   0         +41.8 ps  0         0    537,801     SIGNOFF PASS
+two slices (closure_two_slices)       893e8be         vex_asap7   sign-off timing     +36.8 ps  0         +11.1 ps  0         0    4,149       met at the first attempt
+two slices (closure_two_slices)       893e8be         vex_sg13g2  sign-off timing     +436 ps   0         +81.7 ps  0              539,833     met
+DRC window draws (drc_windows)        7fc8fef         vex_asap7   drc, 10 draws                                               0                89 of 121 windows
+record run (signoff_vex_asap7)        7fc8fef         vex_asap7   whole sign-off      +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
+record run (signoff_vex_sg13g2)       7fc8fef         vex_sg13g2  whole sign-off      +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
-the commit named. The final sign-off runs rebuilt both levels from synthesis in a fresh
-clone of the commit named, whose RTL is the frozen one, and wrote runs/signoff.csv with
-``--record``; their report excerpts are signoff_vex_asap7.txt and signoff_vex_sg13g2.txt.
+the commit named. The final sign-off runs of e4340e9 signed off both levels at one slice;
+their report excerpts were replaced by those of the record run. The two-slice runs of
+893e8be judged the layouts of the two-slice ASAP7 netlist and the IHP netlist with every
+check but the testbench ones (closure_two_slices). The record run rebuilt both levels from
+synthesis in a fresh clone of 7fc8fef with ``make signoff SIGNOFF_FLAGS=--record`` and wrote
+runs/signoff.csv; its report excerpts are signoff_vex_asap7.txt and signoff_vex_sg13g2.txt.
+Its own scripts stopped at the clock-tree check, which failed to read the two-slice
+extraction, and were run again on the same layouts with the fix of 3d674d1, where all
+passed. The DRC window draws read the final ASAP7 GDS of the same layout (drc_windows).

@@ -1,0 +1,44 @@
+ASAP7 DRC window draws
+======================
+
+The sign-off command runs the ASAP7 deck on windows of 10 x 10 um cut out of the final GDS.
+The 102.06 um die has 121 windows, and each run draws 36 of them, weighted towards the
+windows that hold the most signal wires; ``--seed`` draws others. The final GDS of
+vex_asap7 (the layout of the record run, whose DEF the draws below read unchanged) was
+checked with the default draw and nine further seeds, each ``signoff run
+signoff/vex_asap7.toml --only drc --seed N``, as ``make drc-windows`` runs them.
+``scripts/drc_windows.py`` placed each run's window files on the grid and counted the
+windows that all draws together checked.
+
+=====  ========  ================  ===========================  ==========
+Seed   Verdict   Judged markers    Stock markers (rules)        Windows
+                                                                 so far
+=====  ========  ================  ===========================  ==========
+0      PASS      0                 20,429 (13)                  36
+1      PASS      0                 21,706 (14)                  59
+2      PASS      0                 21,341 (13)                  69
+3      PASS      0                 19,661 (14)                  74
+4      PASS      0                 19,740 (14)                  78
+5      PASS      0                 20,509 (14)                  80
+6      PASS      0                 19,928 (14)                  83
+7      PASS      0                 19,979 (15)                  85
+8      PASS      0                 21,388 (13)                  89
+9      PASS      0                 21,881 (13)                  89
+=====  ========  ================  ===========================  ==========
+
+Every draw passed, with no marker in a rule that sign-off judges. The stock markers lie in
+rules that the kit's own blocks break too, and sign-off does not judge them.
+
+Together the ten draws checked 89 of the 121 windows (73.6%), short of the 95% asked for.
+The 25 windows that lie wholly in the notch hold no shape of the block, so the draw, which
+weights a window by its signal wires, gives each of them about a hundredth of the weight
+of a full window, and none was drawn in ten runs. Of the 96 windows outside the notch, 89
+were checked (92.7%). The seven left are sparse windows on the south edge and the notch's
+inner edges::
+
+  not checked (column, row from the southwest):
+  3,5 6,5 9,0 10,0 10,1 10,3 10,4, and 6..10 x 6..10 in the notch
+
+Each draw took 25 to 31 minutes on two cores. Further draws add fewer windows each time
+(none in the last), so the 95% of all windows is not reachable in this way, and the item
+stays open.
