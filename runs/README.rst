@@ -27,6 +27,8 @@ two slices (closure_two_slices)       893e8be         vex_sg13g2  sign-off timin
 DRC window draws (drc_windows)        7fc8fef         vex_asap7   drc, 10 draws                                               0                89 of 121 windows
 record run (signoff_vex_asap7)        7fc8fef         vex_asap7   whole sign-off      +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
 record run (signoff_vex_sg13g2)       7fc8fef         vex_sg13g2  whole sign-off      +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
+release run (release_vex_asap7)       94e6826         vex_asap7   release sign-off    +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
+release run (release_vex_sg13g2)      94e6826         vex_sg13g2  release sign-off    +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -39,3 +41,6 @@ runs/signoff.csv; its report excerpts are signoff_vex_asap7.txt and signoff_vex_
 Its own scripts stopped at the clock-tree check, which failed to read the two-slice
 extraction, and were run again on the same layouts with the fix of 3d674d1, where all
 passed. The DRC window draws read the final ASAP7 GDS of the same layout (drc_windows).
+The release run of 94e6826, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an
+empty HOME, rebuilt the same layouts, met the record's figures and passed every own script;
+its report excerpts are release_vex_asap7.txt and release_vex_sg13g2.txt.
