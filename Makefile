@@ -208,7 +208,7 @@ $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 
 # further draws of the ASAP7 deck's windows on the final GDS, and the windows that all the
 # draws together checked
-DRC_SEEDS ?= 1 2 3 4 5 6
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9
 
 .PHONY: drc-windows
 drc-windows:

@@ -4,10 +4,10 @@ ASAP7 DRC window draws
 The sign-off command runs the ASAP7 deck on windows of 10 x 10 um cut out of the final GDS.
 The 102.06 um die has 121 windows, and each run draws 36 of them, weighted towards the
 windows that hold the most signal wires; ``--seed`` draws others. The final GDS of
-vex_asap7 (the layout of the record and release runs, whose final DEF had the same SHA-1,
-9f59c2c, in the build that the draws read) was
-checked with the default draw and nine further seeds, each ``signoff run
-signoff/vex_asap7.toml --only drc --seed N``, as ``make drc-windows`` runs them.
+vex_asap7 was checked with the default draw and nine further seeds, each ``signoff run
+signoff/vex_asap7.toml --only drc --seed N``, as ``make drc-windows`` runs them. The draws
+read a build of the same layout as the record and release runs, whose final DEF had the
+same SHA-1 (9f59c2c).
 ``scripts/drc_windows.py`` placed each run's window files on the grid and counted the
 windows that all draws together checked.
 
