@@ -2,11 +2,13 @@ EQCHECK_TOOL ?= eqcheck
 EQCHECK_THREADS := 4
 EQCHECK_WALL_S := 3600
 EQCHECK_PNR ?= /usr/local/bin/laypnr
-EQCHECK_LEVELS := vex_asap7 vex_sg13g2
+EQCHECK_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 
 eqcheck_platform_vex_asap7 := asap7
 eqcheck_platform_vex_sg13g2 := ihp-sg13g2
+eqcheck_platform_vex_asap7_1ghz := asap7
 eqcheck_ignored_vex_asap7 := 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL'
+eqcheck_ignored_vex_asap7_1ghz = $(eqcheck_ignored_vex_asap7)
 eqcheck_ignored_vex_sg13g2 := 'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8'
 
 # The checker refuses paths through links, and build/ is one.

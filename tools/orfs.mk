@@ -1,15 +1,20 @@
 PNR_EXE ?= /usr/local/bin/laypnr
 PICTURE_EXE ?= openroad
 PNR_THREADS := 4
-LAYOUT_LEVELS := vex_asap7 vex_sg13g2
+LAYOUT_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 
 orfs_platform_vex_asap7 := asap7
 orfs_platform_vex_sg13g2 := ihp-sg13g2
+orfs_platform_vex_asap7_1ghz := asap7
+
+# The 1 GHz grade takes the settings of the 900 MHz level, whose files are its inputs too.
+orfs_inputs_vex_asap7_1ghz = $(wildcard flow/vex_asap7/*)
 
 # The ALU stage on IHP is about forty gates deep and missed by 0.13 ns at global routing
 # on the normal effort, which leaves its setup repair too little room.
 orfs_effort_vex_asap7 := normal
 orfs_effort_vex_sg13g2 := high
+orfs_effort_vex_asap7_1ghz := normal
 
 orfs_results = build/$(1)/orfs/results/$(orfs_platform_$(1))/$(1)/base
 
@@ -30,7 +35,7 @@ orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(CURDIR)/$(call orfs_results,$(1))/1_2_yosys.sdc
 
 define layout_level
-$(call orfs_results,$(1))/1_2_yosys.v: $(call stamp,build/$(1)/orfs/inputs.sha,build/$(1)/synth/$(1).v constraints/$(1)_flow.sdc $(wildcard flow/$(1)/* flow/*.tcl flow/scan/*.tcl) tools/orfs.mk)
+$(call orfs_results,$(1))/1_2_yosys.v: $(call stamp,build/$(1)/orfs/inputs.sha,build/$(1)/synth/$(1).v constraints/$(1)_flow.sdc $(wildcard flow/$(1)/* flow/*.tcl flow/scan/*.tcl) $(orfs_inputs_$(1)) tools/orfs.mk)
 	mkdir -p $$(@D)
 	cp build/$(1)/synth/$(1).v $$@
 	cp constraints/$(1)_flow.sdc $$(@D)/1_2_yosys.sdc

@@ -3,7 +3,7 @@ SIM_FLAGS := --threads 1
 sim_defines = -D VEX_MUL_SLICES=$(call mul_slices,$(1))
 RESET_X_DIR := build/reset_x
 POWER_DIR := build/power
-RESET_X_LEVELS := vex_asap7 vex_sg13g2
+RESET_X_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 
 # kit cell models as the kits ship them
 asap7_cell_dir := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -16,6 +16,11 @@ reset_x_gate_vex_asap7 := rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_
 reset_x_gate_vex_sg13g2 := rtl/sg13g2/vex_clock_gate.sv sim/cells/sg13g2_slgcp_1.v
 reset_x_latency_vex_asap7 := 1
 reset_x_latency_vex_sg13g2 := 2
+
+# the 1 GHz grade runs on the cells and settings of the 900 MHz level
+reset_x_cells_vex_asap7_1ghz = $(reset_x_cells_vex_asap7)
+reset_x_gate_vex_asap7_1ghz = $(reset_x_gate_vex_asap7)
+reset_x_latency_vex_asap7_1ghz = $(reset_x_latency_vex_asap7)
 
 # RESET_X_NETLIST points the netlist runs at another synthesis output
 reset_x_netlist = $(or $(RESET_X_NETLIST),build/$(1)/synth/$(1).v)
@@ -44,7 +49,7 @@ $(RESET_X_DIR)/cells/asap7_%.v: $(asap7_cell_models)
 $(addprefix reset-x-rtl-,$(RESET_X_LEVELS)): reset-x-rtl-%:
 	@$(call reset_x_run,$*,tb/vex_reset_x_tb.sv $(sort $(wildcard rtl/*.sv)) $(reset_x_gate_$*),$(RESET_X_DIR)/rtl-$*.log)
 
-reset-x-netlist-vex_asap7: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
+reset-x-netlist-vex_asap7 reset-x-netlist-vex_asap7_1ghz: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
 
 $(addprefix reset-x-netlist-,$(RESET_X_LEVELS)): reset-x-netlist-%:
 	@test -f $(call reset_x_netlist,$*) || { echo "no netlist $(call reset_x_netlist,$*)"; exit 1; }
@@ -64,12 +69,13 @@ reset-x-lost-reset:
 	@echo "the reset X check failed on the lost reset, as it must"
 
 SCAN_SHIFT_DIR := build/scan_shift
-SCAN_SHIFT_LEVELS := vex_asap7 vex_sg13g2
+SCAN_SHIFT_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 SCAN_SHIFT_PNR ?= /usr/local/bin/laypnr
 SCAN_SHIFT_BROKEN_CHAIN := 3
 
 scan_shift_platform_vex_asap7 := asap7
 scan_shift_platform_vex_sg13g2 := ihp-sg13g2
+scan_shift_platform_vex_asap7_1ghz := asap7
 scan_shift_results = build/$(1)/orfs/results/$(scan_shift_platform_$(1))/$(1)/base
 
 # The chains are stitched in global placement, so only its database and later ones hold them.
@@ -80,6 +86,7 @@ scan_shift_databases = $(call orfs_final,$(1))/6_final.odb $(foreach stage,6_fin
 scan_shift_cells_vex_asap7 = $(reset_x_cells_vex_asap7) $(asap7_cell_dir)/empty.v \
 	$(POWER_DIR)/cells/asap7_empty_L.v $(POWER_DIR)/cells/asap7_empty_SL.v
 scan_shift_cells_vex_sg13g2 := $(reset_x_cells_vex_sg13g2)
+scan_shift_cells_vex_asap7_1ghz = $(scan_shift_cells_vex_asap7)
 scan_shift_scan_flop := ^ *(SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL)|sg13g2_sdf[a-z0-9_]+)[[:space:]]
 scan_shift_plain_flop := ^ *(DFF[HL]Q[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)|sg13g2_df[a-z0-9_]+)[[:space:]]
 
@@ -111,7 +118,7 @@ scan_shift_run = mkdir -p $(dir $(3)); \
 
 scan-shift: $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)) scan-shift-bad-input
 
-scan-shift-vex_asap7 scan-shift-bad-input: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v \
+scan-shift-vex_asap7 scan-shift-vex_asap7_1ghz scan-shift-bad-input: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v \
 	$(POWER_DIR)/cells/asap7_empty_L.v $(POWER_DIR)/cells/asap7_empty_SL.v
 
 $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
@@ -135,6 +142,7 @@ scan-shift-bad-input:
 BENCH_4STATE_DIR := build/bench_4state
 bench_4state_gate_vex_asap7 := rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v
 bench_4state_gate_vex_sg13g2 := rtl/sg13g2/vex_clock_gate.sv sim/cells/sg13g2_slgcp_1.v
+bench_4state_gate_vex_asap7_1ghz = $(bench_4state_gate_vex_asap7)
 
 .PHONY: bench-4state $(addprefix bench-4state-,$(RESET_X_LEVELS))
 bench-4state: $(addprefix bench-4state-,$(RESET_X_LEVELS))
@@ -157,7 +165,7 @@ $(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
 	test $$failed -eq 0 && test $$passed -gt 0
 
 # standard-cell power of the idle and partial-load windows over the full-load window
-POWER_LEVELS := vex_asap7 vex_sg13g2
+POWER_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 POWER_RUNS := workload idle partial
 POWER_PNR ?= /usr/local/bin/laypnr
 POWER_STA ?= openroad
@@ -202,6 +210,7 @@ power_rc_vex_asap7 := $(asap7_platform)/setRC.tcl
 power_rc_vex_sg13g2 := $(sg13g2_platform)/setRC.tcl
 power_corner_vex_asap7 := TT
 power_corner_vex_sg13g2 := typ_1p20V_25C
+$(foreach setting,liberty lef rc corner,$(eval power_$(setting)_vex_asap7_1ghz = $$(power_$(setting)_vex_asap7)))
 
 # The routed layout counts once the sign-off command has extracted it: its report must
 # name the final DEF as it stands, and the flow's own copy must equal that DEF.
@@ -276,12 +285,13 @@ power-ratio: $(addprefix power-ratio-,$(POWER_LEVELS)) power-ratio-bad-input
 # A routed ASAP7 netlist also holds low and super-low Vt fill and decap cells.
 power_cells_vex_asap7 = $(scan_shift_cells_vex_asap7)
 power_cells_vex_sg13g2 := $(scan_shift_cells_vex_sg13g2)
+power_cells_vex_asap7_1ghz = $(power_cells_vex_asap7)
 $(POWER_DIR)/cells/asap7_empty_%.v: $(asap7_cell_dir)/empty.v
 	mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
 
-power-activity-vex_asap7: $(filter-out $(asap7_cell_dir)/%,$(power_cells_vex_asap7))
-power-ratio-vex_asap7 power-ratio-bad-input: $(asap7_gate_liberty)
+power-activity-vex_asap7 power-activity-vex_asap7_1ghz: $(filter-out $(asap7_cell_dir)/%,$(power_cells_vex_asap7))
+power-ratio-vex_asap7 power-ratio-vex_asap7_1ghz power-ratio-bad-input: $(asap7_gate_liberty)
 
 $(addprefix power-activity-,$(POWER_LEVELS)): power-activity-%:
 	@$(call power_design,$*)

@@ -1,4 +1,5 @@
 set level $env(SYNTH_LEVEL)
+set kit $env(SYNTH_KIT)
 set out_dir $env(SYNTH_OUT)
 set sdc_file $env(SYNTH_SDC)
 set rtl_files $env(SYNTH_RTL)
@@ -7,8 +8,8 @@ set threads $env(SYNTH_THREADS)
 set platforms $env(FLOW_HOME)/platforms
 
 # kit libraries and cell classes
-switch $level {
-  vex_asap7 {
+switch $kit {
+  asap7 {
     set lib_dir $platforms/asap7/lib/NLDM
     set libs {}
     foreach vt {RVT LVT SLVT} {
@@ -29,7 +30,7 @@ switch $level {
     set slvt_pattern {_SL$}
     set twin_map {{^DFFHQN(x[0-9])_} {SDFH\1_} {^DFFLQN(x[0-9])_} {SDFL\1_}}
   }
-  vex_sg13g2 {
+  sg13g2 {
     set libs [list $platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
     set lefs [list $platforms/ihp-sg13g2/lef/sg13g2_tech.lef $platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
     set dont_use {sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*}
@@ -40,7 +41,7 @@ switch $level {
     set twin_map {{^sg13g2_dfrbp_} {sg13g2_sdfrbp_} {^sg13g2_dfrbpq_} {sg13g2_sdfrbpq_}}
   }
   default {
-    error "unknown level $level"
+    error "unknown kit $kit of level $level"
   }
 }
 

@@ -1,6 +1,6 @@
 VIEWS_EXE ?= $(PNR_EXE)
 VIEWS_CHECK_EXE ?= openroad
-VIEWS_LEVELS := vex_asap7 vex_sg13g2
+VIEWS_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 
 # corners as the kits name them, with the Liberty variable of the platform and the scale
 # of the extracted capacitance for each
@@ -11,6 +11,10 @@ views_liberty_vex_asap7_FF := BC_NLDM_LIB_FILES
 views_scale_vex_asap7_SS := 1
 views_scale_vex_asap7_TT := 1
 views_scale_vex_asap7_FF := 1
+
+# the 1 GHz grade as the 900 MHz level
+views_corners_vex_asap7_1ghz := $(views_corners_vex_asap7)
+$(foreach corner,$(views_corners_vex_asap7),$(eval views_liberty_vex_asap7_1ghz_$(corner) := $(views_liberty_vex_asap7_$(corner)))$(eval views_scale_vex_asap7_1ghz_$(corner) := $(views_scale_vex_asap7_$(corner))))
 
 views_corners_vex_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views_liberty_vex_sg13g2_slow_1p08V_125C := SLOW_LIB_FILES
