@@ -2,9 +2,15 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
-LEVELS := vex_asap7 vex_sg13g2
+LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 BUILD := build
 
+# the kit of each level: vex_asap7_1ghz is the 1 GHz grade of vex_asap7, on the same kit,
+# outline and settings
+kit_vex_asap7 := asap7
+kit_vex_sg13g2 := sg13g2
+kit_vex_asap7_1ghz := asap7
+level_kit = $(kit_$(1))
 # A stamp's date moves only when the content of its inputs changes, so that a fresh
 # checkout over a kept build folder redoes only the stages whose inputs differ.
 stamp = $(shell mkdir -p $(dir $(1)); \
@@ -48,6 +54,7 @@ bench_runs = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).j
 bench_period = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(d["clocks"][0]["period_ns"])')
 bench_gate_model_vex_asap7 := sim/cells/ICGx1_ASAP7_75t_R.v
 bench_gate_model_vex_sg13g2 := sim/cells/sg13g2_slgcp_1.v
+bench_gate_model_vex_asap7_1ghz := $(bench_gate_model_vex_asap7)
 
 define bench_level
 $(BENCH_DIR)/$(1)/Vvex_tb: $(call stamp,$(BENCH_DIR)/$(1)/inputs.sha,$(call bench_sources,$(1)) $(bench_gate_model_$(1)) designs/$(1).json)
@@ -108,6 +115,7 @@ check-floorplan-bad-input: $(BUILD)/vex_sg13g2/placed.def
 # placed cells coloured by unit
 unit_picture_lef_vex_asap7 = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 unit_picture_lef_vex_sg13g2 = $(SG13G2_PLATFORM)/lef/sg13g2_stdcell.lef
+unit_picture_lef_vex_asap7_1ghz = $(unit_picture_lef_vex_asap7)
 
 .PHONY: placed-units $(addprefix placed-units-,$(LEVELS))
 placed-units: $(addprefix placed-units-,$(LEVELS))
@@ -119,6 +127,7 @@ $(addprefix placed-units-,$(LEVELS)): placed-units-%: $(BUILD)/%/placed.def
 feed_points_vex_asap7 := FEED_MODE=crossings FEED_LOWER=M8 FEED_UPPER=M9
 feed_points_vex_sg13g2 := FEED_MODE=chip_straps FEED_UPPER=TopMetal1 FEED_PITCH=75.6 \
 	FEED_OFFSET_VDD=37.8 FEED_OFFSET_VSS=75.6 FEED_END_GAP=1.1
+feed_points_vex_asap7_1ghz := $(feed_points_vex_asap7)
 
 .PHONY: $(addprefix feed-points-,$(LEVELS))
 $(addprefix feed-points-,$(LEVELS)): feed-points-%: $(BUILD)/%/final.def
@@ -147,9 +156,10 @@ gated-flops: synth
 	  NETLIST=$(BUILD)/$$level/synth/$$level.v LIBERTY="$$(cat $(BUILD)/$$level/synth/liberty.txt)" \
 	    sta -no_init -no_splash -exit scripts/gated_flops.tcl || exit 1; \
 	done
-vt-mix: synth-vex_asap7
-	NETLIST=$(BUILD)/vex_asap7/synth/vex_asap7.v LIBERTY="$$(cat $(BUILD)/vex_asap7/synth/liberty.txt)" \
-	  sta -no_init -no_splash -exit scripts/vt_mix.tcl
+vt-mix: synth-vex_asap7 synth-vex_asap7_1ghz
+	$(foreach level,vex_asap7 vex_asap7_1ghz,\
+	  NETLIST=$(BUILD)/$(level)/synth/$(level).v LIBERTY="$$(cat $(BUILD)/$(level)/synth/liberty.txt)" \
+	    sta -no_init -no_splash -exit scripts/vt_mix.tcl &&) true
 
 # clock tree on the routed layout, one corner a session, with the sign-off extraction
 
@@ -163,10 +173,13 @@ clock_tree_lef_vex_sg13g2 = $(SG13G2_PLATFORM)/lef/sg13g2_tech.lef $(SG13G2_PLAT
 clock_tree_liberty_vex_asap7 = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) \
 	$(wildcard $(BUILD)/liberty/asap7/*_$(1)_*.lib)
 clock_tree_liberty_vex_sg13g2 = $(SG13G2_PLATFORM)/lib/sg13g2_stdcell_$(1).lib
+clock_tree_corners_vex_asap7_1ghz := $(clock_tree_corners_vex_asap7)
+clock_tree_lef_vex_asap7_1ghz = $(clock_tree_lef_vex_asap7)
+clock_tree_liberty_vex_asap7_1ghz = $(call clock_tree_liberty_vex_asap7,$(1))
 
 .PHONY: clock-tree $(addprefix clock-tree-,$(LEVELS))
 clock-tree: $(addprefix clock-tree-,$(LEVELS))
-clock-tree-vex_asap7: asap7-gate-liberty
+clock-tree-vex_asap7 clock-tree-vex_asap7_1ghz: asap7-gate-liberty
 $(addprefix clock-tree-,$(LEVELS)): clock-tree-%:
 	$(foreach corner,$(clock_tree_corners_$*),\
 	  LEVEL=$* CORNER=$(corner) DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" \
@@ -191,12 +204,12 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff $(addprefix signoff-run-,$(LEVELS))
 signoff:
-	$(MAKE) -j 2 synth
-	$(MAKE) -j 2 final-vex_asap7 final-vex_sg13g2
-	$(MAKE) -j 2 place
-	-$(MAKE) -j 2 $(addprefix signoff-run-,$(LEVELS))
+	$(MAKE) -j 3 synth
+	$(MAKE) -j 3 $(addprefix final-,$(LEVELS))
+	$(MAKE) -j 3 place
+	-$(MAKE) -j 3 $(addprefix signoff-run-,$(LEVELS))
 	$(MAKE) check-floorplan check-floorplan-bad-input reset-x scan-shift clock-tree final-mix
-	$(MAKE) named-paths-vex_asap7 named-paths-vex_sg13g2
+	$(MAKE) $(addprefix named-paths-,$(LEVELS))
 	$(MAKE) power-ratio
 	$(MAKE) views check-views-bad-input
 	$(foreach level,$(LEVELS),grep -H '^SIGNOFF' $(BUILD)/signoff_$(level).log &&) true
@@ -206,17 +219,19 @@ $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1; \
 	  status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
 
-# further draws of the ASAP7 deck's windows on the final GDS, and the windows that all the
-# draws together checked
+# further draws of the ASAP7 deck's windows on the final GDS of each ASAP7 level, and the
+# windows that all the draws together checked
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9
+DRC_LEVELS := vex_asap7 vex_asap7_1ghz
 
-.PHONY: drc-windows
-drc-windows:
-	$(foreach seed,$(DRC_SEEDS),signoff run signoff/vex_asap7.toml --only drc --seed $(seed) -j 2 \
-	  --out $(BUILD)/signoff/vex_asap7.drc$(seed) > $(BUILD)/signoff/drc$(seed).log 2>&1 &) wait
-	$(foreach seed,$(DRC_SEEDS),tail -n 4 $(BUILD)/signoff/drc$(seed).log | grep -E 'drc|markers|windows' &&) true
-	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/vex_asap7/final.def 10 $(BUILD)/signoff/vex_asap7 \
-	  $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/vex_asap7.drc$(seed))
+.PHONY: drc-windows $(addprefix drc-windows-,$(DRC_LEVELS))
+drc-windows: $(addprefix drc-windows-,$(DRC_LEVELS))
+$(addprefix drc-windows-,$(DRC_LEVELS)): drc-windows-%:
+	$(foreach seed,$(DRC_SEEDS),signoff run signoff/$*.toml --only drc --seed $(seed) -j 2 \
+	  --out $(BUILD)/signoff/$*.drc$(seed) > $(BUILD)/signoff/$*.drc$(seed).log 2>&1 &) wait
+	$(foreach seed,$(DRC_SEEDS),tail -n 4 $(BUILD)/signoff/$*.drc$(seed).log | grep -E 'drc|markers|windows' &&) true
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/$*/final.def 10 $(BUILD)/signoff/$* \
+	  $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$*.drc$(seed))
 
 # continuous integration
 

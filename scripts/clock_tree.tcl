@@ -13,9 +13,9 @@ proc env_value {name {default ""}} {
 
 # port registers from the mean of their arrivals (ns)
 set level [env_value LEVEL]
-array set port_limit {vex_asap7 0.025 vex_sg13g2 0.100}
+array set port_limit {vex_asap7 0.025 vex_asap7_1ghz 0.025 vex_sg13g2 0.100}
 if {![info exists port_limit($level)]} {
-  fail "LEVEL must be vex_asap7 or vex_sg13g2, not '$level'"
+  fail "LEVEL must be vex_asap7, vex_asap7_1ghz or vex_sg13g2, not '$level'"
 }
 set corner [env_value CORNER]
 if {$corner eq ""} {

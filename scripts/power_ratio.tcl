@@ -13,10 +13,10 @@ proc env_value {name {default ""}} {
 
 # idle and partial load over full load
 set level [env_value LEVEL]
-array set idle_target {vex_asap7 0.20 vex_sg13g2 0.15}
-array set partial_target {vex_asap7 0.40 vex_sg13g2 0.40}
+array set idle_target {vex_asap7 0.20 vex_asap7_1ghz 0.20 vex_sg13g2 0.15}
+array set partial_target {vex_asap7 0.40 vex_asap7_1ghz 0.40 vex_sg13g2 0.40}
 if {![info exists idle_target($level)]} {
-  fail "LEVEL must be vex_asap7 or vex_sg13g2, not '$level'"
+  fail "LEVEL must be vex_asap7, vex_asap7_1ghz or vex_sg13g2, not '$level'"
 }
 set least_annotated_pct 95.0
 

@@ -1,0 +1,44 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan_en is held high for the whole shift, so the functional data inputs of the flops are left to the functional mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# port drive and load (ps, fF)
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set period 10000
+
+# issue, completion and scalar multiply, west edge
+set west_inputs [get_ports {rst_n issue_valid issue_op[*] issue_scalar[*] mul_valid mul_op[*] mul_a[*] mul_b[*]}]
+set west_outputs [get_ports {issue_ready completion_valid completion_data[*] mul_ready mul_result_valid mul_result[*]}]
+set_input_delay {*}$outside -max [expr {0.45 * $period}] $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max [expr {0.50 * $period}] $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
+
+# tcm request and response, notch edges
+set tcm_inputs [get_ports {tcm_req_ready tcm_rsp_valid tcm_rsp_data[*]}]
+set tcm_outputs [get_ports {tcm_req_valid tcm_req_write tcm_req_addr[*] tcm_req_wdata[*] tcm_req_be[*]}]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $tcm_inputs
+set_input_delay {*}$outside -min 0 $tcm_inputs
+set_output_delay {*}$outside -max [expr {0.40 * $period}] $tcm_outputs
+set_output_delay {*}$outside -min 0 $tcm_outputs
+
+# scan, south edge
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {0.35 * $period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.35 * $period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,17 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The timing model is written from this file. It has no driving cell, because the model
+# would count the driver's delay into every arc and the chip drives the ports with its own
+# cells. scan_en is left free, so that scan_en and scan_in keep their setup and hold arcs.
+# Port delays are left out, since the model's arcs do not depend on them.
+
+# port load (fF)
+set_load 4 [all_outputs]
