@@ -96,21 +96,35 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
+# the 1 GHz grade is held equal to the outline, pins and keep-outs of vex_asap7
+check_floorplan_reference_vex_asap7_1ghz := $(BUILD)/vex_asap7/placed.def
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
+	CHECK_COUNTS=$(BUILD)/$(1)/synth/counts.txt CHECK_REFERENCE_DEF=$(check_floorplan_reference_$(1)) \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
 .PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan-vex_asap7_1ghz: $(check_floorplan_reference_vex_asap7_1ghz)
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/placed.def
-	CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/placed.def CHECK_CONFIG=flow/$*/config.mk \
-	  CHECK_COUNTS=$(BUILD)/$*/synth/counts.txt \
-	  openroad -no_init -exit scripts/check_floorplan.tcl
+	$(call check_floorplan,$*,$(BUILD)/$*/placed.def)
 
+# every broken copy must fail on its own item
 .PHONY: check-floorplan-bad-input
-check-floorplan-bad-input: $(BUILD)/vex_sg13g2/placed.def
+check-floorplan-bad-input: $(addprefix $(BUILD)/,$(addsuffix /placed.def,$(LEVELS)))
 	mkdir -p $(BUILD)/check_bad
 	python3 tests/cases/pin_off_edge.py $(BUILD)/vex_sg13g2/placed.def $(BUILD)/check_bad/pin_off_edge.def
-	! CHECK_LEVEL=vex_sg13g2 CHECK_DEF=$(BUILD)/check_bad/pin_off_edge.def CHECK_CONFIG=flow/vex_sg13g2/config.mk \
-	  CHECK_COUNTS=$(BUILD)/vex_sg13g2/synth/counts.txt \
-	  openroad -no_init -exit scripts/check_floorplan.tcl
+	! $(call check_floorplan,vex_sg13g2,$(BUILD)/check_bad/pin_off_edge.def) | tee $(BUILD)/check_bad/pin_off_edge.log
+	grep '^FAIL pin_edges ' $(BUILD)/check_bad/pin_off_edge.log
 	@echo "the floorplan check failed on a pin moved off its edge, as it must"
+	python3 tests/cases/pin_along_edge.py $(BUILD)/vex_asap7_1ghz/placed.def $(BUILD)/check_bad/pin_along_edge.def
+	! $(call check_floorplan,vex_asap7_1ghz,$(BUILD)/check_bad/pin_along_edge.def) | tee $(BUILD)/check_bad/pin_along_edge.log
+	grep '^PASS pin_edges ' $(BUILD)/check_bad/pin_along_edge.log
+	grep '^FAIL same_pins ' $(BUILD)/check_bad/pin_along_edge.log
+	@echo "the floorplan check failed on a pin of vex_asap7_1ghz moved along its edge, as it must"
+	python3 tests/cases/notch_into_halo.py $(BUILD)/vex_asap7/placed.def $(BUILD)/check_bad/notch_into_halo.def
+	! $(call check_floorplan,vex_asap7,$(BUILD)/check_bad/notch_into_halo.def) | tee $(BUILD)/check_bad/notch_into_halo.log
+	grep '^FAIL notch_halo ' $(BUILD)/check_bad/notch_into_halo.log
+	@echo "the floorplan check failed on rows grown into the spare around the TCM array, as it must"
 
 # placed cells coloured by unit
 unit_picture_lef_vex_asap7 = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -245,3 +259,44 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad-input
 	$(MAKE) early
 	@echo "ci: 7 passed, 0 failed"
+
+# setup endpoints of a routed level that a shorter period by MARGIN (ns) would fail, by family,
+# at the slow corner with the sign-off extraction in SIGNOFF_OUT
+FAMILIES_MARGIN ?= 0
+FAMILIES_LIMIT ?= 0
+.PHONY: $(addprefix setup-families-,$(LEVELS))
+$(addprefix setup-families-,$(LEVELS)): setup-families-%: asap7-gate-liberty
+	MARGIN=$(FAMILIES_MARGIN) LIMIT=$(FAMILIES_LIMIT) DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" \
+	  LIBERTY="$(call clock_tree_liberty_$*,$(firstword $(clock_tree_corners_$*)))" SDC=constraints/$*_func.sdc \
+	  SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)/parasitics/$(firstword $(clock_tree_corners_$*)).spef \
+	  openroad -no_init -exit scripts/setup_families.tcl
+
+# the named families of the closure plan at the period, with propagated clocks: on the placed
+# layout with its tree (estimated wires), and on the routed one with the sign-off extraction
+$(BUILD)/vex_asap7_1ghz/cts.def: $(call orfs_results,vex_asap7_1ghz)/4_cts.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: family-paths-placed-vex_asap7_1ghz family-paths-routed-vex_asap7_1ghz
+family-paths-placed-vex_asap7_1ghz: $(BUILD)/vex_asap7_1ghz/cts.def asap7-gate-liberty
+	STAGE=placed DEF=$< LEF="$(clock_tree_lef_vex_asap7_1ghz)" RC=$(power_rc_vex_asap7) \
+	  LIBERTY="$(call clock_tree_liberty_vex_asap7_1ghz,SS)" SDC=constraints/vex_asap7_1ghz_func.sdc \
+	  openroad -no_init -exit scripts/family_paths.tcl | sed -n '/^family paths/,$$p'
+family-paths-routed-vex_asap7_1ghz: asap7-gate-liberty
+	STAGE=routed DEF=$(BUILD)/vex_asap7_1ghz/final.def LEF="$(clock_tree_lef_vex_asap7_1ghz)" \
+	  LIBERTY="$(call clock_tree_liberty_vex_asap7_1ghz,SS)" SDC=constraints/vex_asap7_1ghz_func.sdc \
+	  SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/vex_asap7_1ghz)/parasitics/SS.spef \
+	  openroad -no_init -exit scripts/family_paths.tcl | sed -n '/^family paths/,$$p'
+
+# The family paths must fail on the routed layout timed at a period 70 ps short.
+.PHONY: family-paths-bad-input
+family-paths-bad-input: asap7-gate-liberty
+	mkdir -p $(BUILD)/family_paths_bad
+	sed -e 's/-period 1000 /-period 930 /' -e 's/^set period 1000$$/set period 930/' \
+	  constraints/vex_asap7_1ghz_func.sdc > $(BUILD)/family_paths_bad/short_period.sdc
+	grep -q 'period 930' $(BUILD)/family_paths_bad/short_period.sdc
+	! STAGE=routed DEF=$(BUILD)/vex_asap7_1ghz/final.def LEF="$(clock_tree_lef_vex_asap7_1ghz)" \
+	  LIBERTY="$(call clock_tree_liberty_vex_asap7_1ghz,SS)" SDC=$(BUILD)/family_paths_bad/short_period.sdc \
+	  SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/vex_asap7_1ghz)/parasitics/SS.spef \
+	  openroad -no_init -exit scripts/family_paths.tcl > $(BUILD)/family_paths_bad/check.log 2>&1
+	grep '^FAIL family paths: [0-9]* families with negative setup slack' $(BUILD)/family_paths_bad/check.log
+	@echo "the family paths failed at a period 70 ps short, as they must"
