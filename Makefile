@@ -271,21 +271,26 @@ $(addprefix setup-families-,$(LEVELS)): setup-families-%: asap7-gate-liberty
 	  SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)/parasitics/$(firstword $(clock_tree_corners_$*)).spef \
 	  openroad -no_init -exit scripts/setup_families.tcl
 
-# the named families of the closure plan at the period, with propagated clocks: on the placed
-# layout with its tree (estimated wires), and on the routed one with the sign-off extraction
-$(BUILD)/vex_asap7_1ghz/cts.def: $(call orfs_results,vex_asap7_1ghz)/4_cts.odb
-	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+# the named families of the closure plan at the level's period, with propagated clocks: on
+# the placed layout with its tree (estimated wires), and on the routed one with the sign-off
+# extraction
+FAMILY_LEVELS := vex_asap7 vex_asap7_1ghz
+family_paths = LEF="$(clock_tree_lef_$(1))" LIBERTY="$(call clock_tree_liberty_$(1),SS)" SDC=constraints/$(1)_func.sdc \
+	openroad -no_init -exit scripts/family_paths.tcl | sed -n '/^family paths/,$$$$p'
 
-.PHONY: family-paths-placed-vex_asap7_1ghz family-paths-routed-vex_asap7_1ghz
-family-paths-placed-vex_asap7_1ghz: $(BUILD)/vex_asap7_1ghz/cts.def asap7-gate-liberty
-	STAGE=placed DEF=$< LEF="$(clock_tree_lef_vex_asap7_1ghz)" RC=$(power_rc_vex_asap7) \
-	  LIBERTY="$(call clock_tree_liberty_vex_asap7_1ghz,SS)" SDC=constraints/vex_asap7_1ghz_func.sdc \
-	  openroad -no_init -exit scripts/family_paths.tcl | sed -n '/^family paths/,$$p'
-family-paths-routed-vex_asap7_1ghz: asap7-gate-liberty
-	STAGE=routed DEF=$(BUILD)/vex_asap7_1ghz/final.def LEF="$(clock_tree_lef_vex_asap7_1ghz)" \
-	  LIBERTY="$(call clock_tree_liberty_vex_asap7_1ghz,SS)" SDC=constraints/vex_asap7_1ghz_func.sdc \
-	  SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/vex_asap7_1ghz)/parasitics/SS.spef \
-	  openroad -no_init -exit scripts/family_paths.tcl | sed -n '/^family paths/,$$p'
+define family_level
+$(BUILD)/$(1)/cts.def: $(call orfs_results,$(1))/4_cts.odb
+	ODB_FILE=$$< DEF_FILE=$$@ $(PNR_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+.PHONY: family-paths-placed-$(1) family-paths-routed-$(1)
+family-paths-placed-$(1): $(BUILD)/$(1)/cts.def asap7-gate-liberty
+	STAGE=placed DEF=$(BUILD)/$(1)/cts.def RC=$(power_rc_$(1)) $(call family_paths,$(1))
+family-paths-routed-$(1): asap7-gate-liberty
+	STAGE=routed DEF=$(BUILD)/$(1)/final.def SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$(1))/parasitics/SS.spef \
+	  $(call family_paths,$(1))
+endef
+
+$(foreach level,$(FAMILY_LEVELS),$(eval $(call family_level,$(level))))
 
 # The family paths must fail on the routed layout timed at a period 70 ps short.
 .PHONY: family-paths-bad-input
