@@ -48,7 +48,7 @@ Layers left to the chip     Pad                            TopMetal2
 
 The LEF abstract gives the bounding box as its size and obstructs exactly the L on every routing layer up to the supply pin layer (M1 to M9 on ASAP7, Metal1 to TopMetal1 on IHP), with the pins cut out as usual. Nothing in the abstract covers the notch, so the chip may use the notch on every layer. On IHP the L is also drawn on the technology's OVERLAP layer, so that the placer sees the block's true outline. The ASAP7 technology LEF of the platform has no OVERLAP layer, so on ASAP7 the notch is marked only by the absence of obstructions, and the chip's floorplan script must allow the SRAMs to overlap the block's bounding box there. The Liberty models give the bounding box as the block's area (10,416.24 um2 and 1,284,595.20 um2), notch included.
 
-Inside the block, rows, cells, straps and wires keep out of the notch, and the block's own notch obstructions start one wide-metal spacing inside it, so a chip shape that keeps its spacing from the notch edge cannot short to the block. On ASAP7 the notch holds the two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 8.80 um to spare in x and 3.92 um in y on each side, which is narrower than the 10 um halo used on IHP (floorplan document, Outline). On IHP it holds one RM_IHPSG13_1P_1024x64 with at least 10 um on every side.
+Inside the block, rows, cells, straps and wires keep out of the notch, and the block's own notch obstructions start one wide-metal spacing inside it, so a chip shape that keeps its spacing from the notch edge cannot short to the block. On ASAP7 the notch holds the two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 8.795 um to spare in x and 3.915 um in y on each side, which is narrower than the 10 um halo used on IHP (floorplan document, Outline). On IHP it holds one RM_IHPSG13_1P_1024x64 with at least 10 um on every side.
 
 Pins
 ----

@@ -10,6 +10,10 @@ proc result {name passed detail} {
   puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
 }
 
+proc report {name detail} {
+  puts [format "%-4s %-22s %s" INFO $name $detail]
+}
+
 proc finish {} {
   global failures checks
   puts "floorplan check: $checks checks, $failures failed"
@@ -24,6 +28,50 @@ proc microns {value} {
 proc in_notch {box} {
   global notch_x notch_y die
   expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y && [$box xMin] < [$die xMax] && [$box yMin] < [$die yMax]}
+}
+
+# Inner corner of the part of the notch that a block leaves free. Rows, cells, pins and
+# supply shapes that cross an edge of the notch push that edge outwards.
+proc free_notch {block} {
+  set die [$block getDieArea]
+  set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set boxes {}
+  foreach row [$block getRows] {
+    lappend boxes [$row getBBox]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      lappend boxes {*}[$swire getWires]
+    }
+  }
+
+  set free_x $notch_x
+  set free_y $notch_y
+  foreach box $boxes {
+    if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y} {
+      continue
+    }
+    if {[$box xMin] < $notch_x} {
+      set free_x [expr {max($free_x, [$box xMax])}]
+    } elseif {[$box yMin] < $notch_y} {
+      set free_y [expr {max($free_y, [$box yMax])}]
+    } else {
+      set free_x [expr {max($free_x, [$box xMax])}]
+      set free_y [expr {max($free_y, [$box yMax])}]
+    }
+  }
+  list $free_x $free_y
 }
 
 proc is_repeater {master} {
@@ -75,7 +123,7 @@ foreach {variable name} {level CHECK_LEVEL def_file CHECK_DEF config_file CHECK_
 # settings by level
 set platforms $::env(FLOW_HOME)/platforms
 switch $level {
-  vex_asap7 {
+  vex_asap7 - vex_asap7_1ghz {
     set lefs [list $platforms/asap7/lef/asap7_tech_1x_201209.lef]
     foreach vt {R L SL} {
       lappend lefs $platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -83,7 +131,8 @@ switch $level {
     set macro_lef $platforms/asap7/lef/fakeram7_128x64.lef
     set tcm_macro fakeram7_128x64
     set tcm_array 2
-    set tcm_halo 0.0
+    set tcm_halo_x 8.795
+    set tcm_halo_y 3.915
     set top_signal_layer M6
     set top_supply_layer M9
     set scan_flop {^SDF[HL]x}
@@ -96,7 +145,8 @@ switch $level {
     set macro_lef $platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
     set tcm_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
     set tcm_array 1
-    set tcm_halo 10.0
+    set tcm_halo_x 10.0
+    set tcm_halo_y 10.0
     set top_signal_layer Metal5
     set top_supply_layer TopMetal1
     set scan_flop {^sg13g2_sdf}
@@ -112,6 +162,18 @@ switch $level {
 set utilization_target 52.0
 set utilization_tolerance 1.0
 set chain_count 8
+
+# The 1 GHz grade takes the outline, pins and keep-outs of vex_asap7, so it is held equal
+# to that level's placed DEF, and its utilization follows from the outline.
+set reference_file ""
+if {$level eq "vex_asap7_1ghz"} {
+  set reference_level vex_asap7
+  if {![info exists ::env(CHECK_REFERENCE_DEF)] || $::env(CHECK_REFERENCE_DEF) eq ""} {
+    result reference 0 "CHECK_REFERENCE_DEF is not set, the placed DEF of $reference_level is needed"
+  } else {
+    set reference_file $::env(CHECK_REFERENCE_DEF)
+  }
+}
 
 # inputs
 if {[catch {
@@ -130,6 +192,27 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
   finish
 }
 result inputs 1 "$def_file, [llength [$block getInsts]] cells"
+
+# reference level, in a database of its own
+set reference_block NULL
+if {$reference_file ne ""} {
+  if {![file readable $reference_file]} {
+    result reference 0 "cannot read $reference_file"
+  } elseif {[catch {
+    set reference_db [odb::dbDatabase_create]
+    foreach lef [list {*}$lefs $macro_lef] {
+      odb::read_lef $reference_db $lef
+    }
+    set reference_chip [odb::read_def [$reference_db getTech] $reference_file]
+  } message]} {
+    result reference 0 "cannot read $reference_file: $message"
+  } elseif {$reference_chip eq "NULL" || [$reference_chip getBlock] eq "NULL" || [llength [[$reference_chip getBlock] getInsts]] == 0} {
+    result reference 0 "$reference_file holds no placed design"
+  } else {
+    set reference_block [$reference_chip getBlock]
+    result reference 1 "$reference_file of $reference_level, [llength [$reference_block getInsts]] cells"
+  }
+}
 
 set die [$block getDieArea]
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -184,6 +267,10 @@ if {$row_area <= 0} {
   result utilization 0 "no rows"
 } elseif {$synthesized_area eq ""} {
   result utilization 0 "no scan_area_um2 in $counts_file"
+} elseif {[info exists reference_level]} {
+  set utilization [expr {100.0 * $synthesized_area / $row_area}]
+  report utilization [format "%.1f%% (%.0f um2 of synthesized cells, scan flops counted, in %.0f um2 of rows) on the outline of %s, %.1f%% once placed" \
+    $utilization $synthesized_area $row_area $reference_level [expr {100.0 * $cell_area / $row_area}]]
 } else {
   set utilization [expr {100.0 * $synthesized_area / $row_area}]
   result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
@@ -244,14 +331,24 @@ foreach bterm [$block getBTerms] {
 set wires_in_notch [lsort -unique $wires_in_notch]
 result notch_wires [expr {[llength $wires_in_notch] == 0}] "[llength $wires_in_notch] nets or pins in the notch [lrange $wires_in_notch 0 4]"
 
+# TCM array and its spare
 set macro [[ord::get_db] findMaster $tcm_macro]
-set need_x [expr {$tcm_array * [microns [$macro getWidth]] + 2 * $tcm_halo}]
-set need_y [expr {$tcm_array * [microns [$macro getHeight]] + 2 * $tcm_halo}]
-set notch_width [microns [expr {[$die xMax] - $notch_x}]]
-set notch_height [microns [expr {[$die yMax] - $notch_y}]]
-result notch_size [expr {$notch_width >= $need_x && $notch_height >= $need_y}] \
-  [format "%.2f x %.2f um, %d x %d %s with a %.0f um halo needs %.2f x %.2f um" \
-    $notch_width $notch_height $tcm_array $tcm_array $tcm_macro $tcm_halo $need_x $need_y]
+set array_width [expr {$tcm_array * [$macro getWidth]}]
+set array_height [expr {$tcm_array * [$macro getHeight]}]
+lassign [free_notch $block] free_x free_y
+set free_width [expr {[$die xMax] - $free_x}]
+set free_height [expr {[$die yMax] - $free_y}]
+
+# both sides together, in database units, against twice the stated spare
+set unit [$block getDbUnitsPerMicron]
+set halo_ok [expr {$free_width - $array_width >= round(2 * $tcm_halo_x * $unit) \
+  && $free_height - $array_height >= round(2 * $tcm_halo_y * $unit)}]
+result notch_halo $halo_ok \
+  [format "free notch %.3f x %.3f um around %d x %d %s (%.2f x %.2f um) leaves %.3f um in x and %.3f um in y on each side, at least %.3f and %.3f" \
+    [microns $free_width] [microns $free_height] $tcm_array $tcm_array $tcm_macro \
+    [microns $array_width] [microns $array_height] \
+    [expr {[microns [expr {$free_width - $array_width}]] / 2}] [expr {[microns [expr {$free_height - $array_height}]] / 2}] \
+    $tcm_halo_x $tcm_halo_y]
 
 # supply straps
 if {$supply_shapes == 0} {
@@ -279,16 +376,29 @@ result supply_pins [expr {[llength $unconnected] == 0}] \
   "[llength $unconnected] supply pins off their supply net [lrange $unconnected 0 3]"
 
 # routing layers in the flow settings
-set settings {}
-if {[catch {open $config_file} channel]} {
-  result routing_layers 0 "cannot read $config_file"
-} else {
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*\??=\s*(\S+)} $line -> key value]} {
-      dict set settings $key $value
+proc routing_settings {file settings} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {[regexp {^\s*include\s+(.*\S)\s*$} $line -> path]} {
+      set path [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "[file dirname $file]/"] $path]
+      if {[string first {$(} $path] >= 0} {
+        error "cannot follow include $path"
+      }
+      set settings [routing_settings $path $settings]
+    } elseif {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*(\??=)\s*(\S+)} $line -> key operator value]} {
+      if {$operator eq "=" || ![dict exists $settings $key]} {
+        dict set settings $key $value
+      }
     }
   }
-  close $channel
+  return $settings
+}
+
+if {[catch {routing_settings $config_file {}} settings]} {
+  result routing_layers 0 "cannot read $config_file: $settings"
+} else {
   set top_signal_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
   if {![dict exists $settings MIN_ROUTING_LAYER] || ![dict exists $settings MAX_ROUTING_LAYER]} {
     result routing_layers 0 "$config_file sets no MIN_ROUTING_LAYER and MAX_ROUTING_LAYER"
@@ -306,7 +416,9 @@ if {[catch {open $config_file} channel]} {
 
 # pin edges
 proc pin_edge {bterm} {
-  global die notch_x notch_y
+  set die [[$bterm getBlock] getDieArea]
+  set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
   set edges {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -511,5 +623,131 @@ foreach inst $scan_flops {
 }
 result scan_enable [expr {$enable_faults == 0 && [llength $scan_flops] > 0}] \
   "$enable_faults scan flops not driven from scan_en through buffers $example"
+
+# equality with the reference level
+proc box_microns {box} {
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+proc floorplan_records {block} {
+  dict set records die [list [box_microns [$block getDieArea]]]
+  dict set records core [list [box_microns [$block getCoreArea]]]
+
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    lappend rows [list [microns $x] [microns $y] [$row getOrient] [[$row getSite] getName] \
+      [microns [$row getSpacing]] [$row getSiteCount] [$row getDirection]]
+  }
+  dict set records rows [lsort -real -index 1 [lsort -real -index 0 $rows]]
+
+  set pins {}
+  set supply_pins {}
+  set along {}
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] {*}[box_microns $box]]
+      }
+    }
+    set shapes [lsort $shapes]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      lappend supply_pins [list [$bterm getName] [$bterm getSigType] $shapes]
+      continue
+    }
+    set edge [pin_edge $bterm]
+    lappend pins [list [$bterm getName] $edge $shapes]
+    if {[llength $shapes]} {
+      lassign [lindex $shapes 0] layer x_low y_low x_high y_high
+      set x [expr {($x_low + $x_high) / 2}]
+      set y [expr {($y_low + $y_high) / 2}]
+      switch $edge {
+        west {
+          set position [expr {-$y}]
+        }
+        notch_vertical {
+          set position $y
+        }
+        default {
+          set position $x
+        }
+      }
+      dict lappend along $edge [list $position [$bterm getName]]
+    }
+  }
+  dict set records pins [lsort -index 0 $pins]
+  dict set records supply_pins [lsort -index 0 $supply_pins]
+  set order {}
+  foreach edge [lsort [dict keys $along]] {
+    set index 0
+    foreach entry [lsort -real -index 0 [dict get $along $edge]] {
+      lappend order [list $edge [incr index] [lindex $entry 1]]
+    }
+  }
+  dict set records pin_order $order
+
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    lappend blockages [list {*}[box_microns [$blockage getBBox]] [$blockage isSoft] [$blockage getMaxDensity]]
+  }
+  dict set records blockages [lsort $blockages]
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend obstructions [list [[$box getTechLayer] getName] {*}[box_microns $box] \
+      [$obstruction isSlotObstruction] [$obstruction isFillObstruction] [$obstruction isPushedDown] \
+      [expr {[$obstruction hasMinSpacing] ? [microns [$obstruction getMinSpacing]] : "-"}] \
+      [expr {[$obstruction hasEffectiveWidth] ? [microns [$obstruction getEffectiveWidth]] : "-"}]]
+  }
+  dict set records obstructions [lsort $obstructions]
+
+  set die [$block getDieArea]
+  lassign [free_notch $block] free_x free_y
+  dict set records notch [list [list [microns [expr {([$die xMin] + [$die xMax]) / 2}]] \
+    [microns [expr {([$die yMin] + [$die yMax]) / 2}]] [microns $free_x] [microns $free_y]]]
+  return $records
+}
+
+proc compare {name what records reference_records} {
+  global reference_level
+  set ours [dict get $records $name]
+  set theirs [dict get $reference_records $name]
+  set extra {}
+  foreach record $ours {
+    if {$record ni $theirs} {
+      lappend extra $record
+    }
+  }
+  set missing {}
+  foreach record $theirs {
+    if {$record ni $ours} {
+      lappend missing $record
+    }
+  }
+  if {![llength $extra] && ![llength $missing]} {
+    result same_$name 1 "$what equal to $reference_level, [llength $ours] compared"
+  } else {
+    result same_$name 0 "$what differ from $reference_level in [llength $extra] of [llength $ours]: [lrange $extra 0 1] where $reference_level has [lrange $missing 0 1]"
+  }
+}
+
+if {$reference_block ne "NULL"} {
+  set records [floorplan_records $block]
+  set reference_records [floorplan_records $reference_block]
+  compare die "die box" $records $reference_records
+  compare core "core box" $records $reference_records
+  compare rows "rows (origin, orientation, site, step, sites)" $records $reference_records
+  compare pins "pins (edge, layer, shapes)" $records $reference_records
+  compare pin_order "pin order along each edge" $records $reference_records
+  if {![llength [dict get $records supply_pins]] && ![llength [dict get $reference_records supply_pins]]} {
+    report same_supply_pins "neither DEF holds supply pins"
+  } else {
+    compare supply_pins "supply pins (shapes)" $records $reference_records
+  }
+  compare blockages "placement blockages" $records $reference_records
+  compare obstructions "routing obstructions" $records $reference_records
+  compare notch "notch (die centre and free corner)" $records $reference_records
+}
 
 finish

@@ -40,7 +40,7 @@ Open, or weaker than it looks:
 
 - ASAP7 DRC: the sign-off deck runs on sampled 10 um windows. Ten draws together checked 89 of the die's 121 windows (73.6%), short of the 95% asked for. The 25 windows in the notch hold none of the block's shapes, the draw weights windows by their wires and never took them, and seven sparse windows outside the notch were not drawn either (runs/drc_windows.rst). Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
 - Two control mutants survive on vex_asap7 (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them; no test was found that tells them apart (doc/verification.rst).
-- The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.80 um to spare in x and 3.92 um in y on each side, less than the 10 um halo of the IHP case; a 10 um halo would need about 40% utilization (doc/floorplan.rst).
+- The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case; a 10 um halo would need about 40% utilization (doc/floorplan.rst).
 - The ASAP7 outline is held by the project's own die_area_um2 goal; the locked limits do not carry it yet.
 - Margins that are small: IHP port-register spread 89.8 ps against the plan's 100 ps, ASAP7 hold +11.1 ps at FF and setup +36.8 ps at SS.
 - The IHP deck's density rules were not run, since the block carries no metal fill and the chip's fill must meet them, and the release run left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells; the record run ran them and passed.
