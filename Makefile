@@ -31,10 +31,10 @@ include tools/views.mk
 help:
 	@echo "make ci                 what CI runs on every landing"
 	@echo "make bench              every run of the testbench in Verilator"
-	@echo "make lint               Verilator lint of the RTL of both levels, warnings printed"
-	@echo "make synth              synthesis of both levels"
-	@echo "make place              layout of both levels through placement"
-	@echo "make placed-units       placed cells of both levels coloured by unit"
+	@echo "make lint               Verilator lint of the RTL of every level, warnings printed"
+	@echo "make synth              synthesis of every level"
+	@echo "make place              layout of every level through placement"
+	@echo "make placed-units       placed cells of every level coloured by unit"
 	@echo "make equivalence        equivalence of the placed netlists with the RTL"
 	@echo "make check-floorplan    floorplan and scan targets on the placed layouts"
 	@echo "make early              sign-off of constraints and taps on the placed layouts"
@@ -43,7 +43,9 @@ help:
 	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
 	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
-	@echo "make views              hand-off views of both levels from the routed layouts"
+	@echo "make views              hand-off views of every level from the routed layouts"
+	@echo "make family-paths-placed-vex_asap7_1ghz  closure families of the 1 GHz grade, placed, propagated clocks"
+	@echo "make family-paths-routed-vex_asap7_1ghz  the same on the routed layout with the sign-off extraction"
 
 # bench
 
@@ -224,6 +226,7 @@ signoff:
 	-$(MAKE) -j 3 $(addprefix signoff-run-,$(LEVELS))
 	$(MAKE) check-floorplan check-floorplan-bad-input reset-x scan-shift clock-tree final-mix
 	$(MAKE) $(addprefix named-paths-,$(LEVELS))
+	$(MAKE) family-paths-placed-vex_asap7_1ghz family-paths-routed-vex_asap7_1ghz family-paths-bad-input
 	$(MAKE) power-ratio
 	$(MAKE) views check-views-bad-input
 	$(foreach level,$(LEVELS),grep -H '^SIGNOFF' $(BUILD)/signoff_$(level).log &&) true
@@ -251,13 +254,13 @@ $(addprefix drc-windows-,$(DRC_LEVELS)): drc-windows-%:
 
 .PHONY: ci
 ci:
-	$(MAKE) signoff-function
+	$(MAKE) -j 3 signoff-function
 	$(MAKE) illegal-slices
-	$(MAKE) -j 2 synth
-	$(MAKE) -j 2 place
-	$(MAKE) equivalence
+	$(MAKE) -j 3 synth
+	$(MAKE) -j 3 place
+	$(MAKE) -j 3 equivalence
 	$(MAKE) check-floorplan check-floorplan-bad-input
-	$(MAKE) early
+	$(MAKE) -j 3 early
 	@echo "ci: 7 passed, 0 failed"
 
 # setup endpoints of a routed level that a shorter period by MARGIN (ns) would fail, by family,
