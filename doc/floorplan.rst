@@ -28,18 +28,18 @@ On IHP the notch must hold one RM_IHPSG13_1P_1024x64 (784.48 by 336.46 um) with 
 Pins
 ----
 
-======================================================  =========================  ====================================
-Pins                                                    Edge                       Order
-======================================================  =========================  ====================================
-mul_*                                                   west, north of half height first from the north
-clk, rst_n                                              west                       at half the height
-issue_*, completion_*                                   west, south half           issue_* above completion_*
-tcm_req_valid, tcm_req_write, tcm_req_addr,             inner horizontal notch     from the inner corner eastwards
+======================================================  ===========================  ====================================
+Pins                                                    Edge                         Order
+======================================================  ===========================  ====================================
+mul_*                                                   west, north of half height   first from the north
+clk, rst_n                                              west                         at half the height
+issue_*, completion_*                                   west, south half             issue_* above completion_*
+tcm_req_valid, tcm_req_write, tcm_req_addr,             inner horizontal notch       from the inner corner eastwards
 tcm_req_wdata, tcm_req_be                               edge (y = H/2)
-tcm_rsp_valid, tcm_rsp_data, tcm_req_ready              inner vertical notch       from the inner corner northwards
+tcm_rsp_valid, tcm_rsp_data, tcm_req_ready              inner vertical notch         from the inner corner northwards
                                                         edge (x = W/2)
 scan_en, scan_in, scan_out                              south
-======================================================  =========================  ====================================
+======================================================  ===========================  ====================================
 
 The west edge carries 234 pins, 103 in its north half and 131 in its south half, the notch edges 103 and 66, and the south edge 17. On ASAP7 the south half of the west edge gives 0.39 um a pin against an M4 pitch of 0.048 um, and on IHP 2.9 um.
 
@@ -59,14 +59,14 @@ The pictures below show the placed cells of each level coloured by unit (``make 
 Power grid
 ----------
 
-================  ===========================================  ===============================================
-Kit               Layers                                       Block supply pins
-================  ===========================================  ===============================================
-ASAP7             M1 and M2 rails, M5 and M6 straps at 5.4 um,  M8 and M9 straps, 1.6 um wide at a 21.6 um
-                  M7 straps at 10.8 um, M8 and M9 straps        pitch, which meet the chip's M8 and M9 grid
-IHP SG13G2        Metal1 rails, TopMetal1 straps                TopMetal1 straps, 2.2 um wide at a 75.6 um
-                                                               pitch; TopMetal2 is left to the chip
-================  ===========================================  ===============================================
+================  =============================================  ===============================================
+Kit               Layers                                         Block supply pins
+================  =============================================  ===============================================
+ASAP7             M1 and M2 rails, M5 and M6 straps at 5.4 um,   M8 and M9 straps, 1.6 um wide at a 21.6 um
+                  M7 straps at 10.8 um, M8 and M9 straps         pitch, which meet the chip's M8 and M9 grid
+IHP SG13G2        Metal1 rails, TopMetal1 straps                 TopMetal1 straps, 2.2 um wide at a 75.6 um
+                                                                 pitch; TopMetal2 is left to the chip
+================  =============================================  ===============================================
 
 No strap crosses the notch. The vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 and 0.114 um to keep the cut spacing of the ASAP7 rules. Static IR drop must stay within 3% of the supply on each rail (21 mV of 0.7 V on ASAP7, 36 mV of 1.2 V on IHP), judged with feed points where the chip's grid meets the block's top straps. On ASAP7 the chip's M8 and M9 grid is taken at the block's own 21.6 um pitch, so it meets every crossing of a net's M8 and M9 straps in the L, 12 points for VDD and 17 for VSS. On IHP the chip's TopMetal2 straps are taken at 75.6 um, crossing the block's TopMetal1 straps at 165 points for VDD and 147 for VSS. ``make feed-points-<level>`` writes the points from the final layout (scripts/feed_points.tcl). At these points sign-off measured 0.65% (4.5 mV) on ASAP7 and 0.19% (2.3 mV) on IHP (runs: record run). The drops of the chip and the block add, so the chip's own grid must stay within the rest of the 3%.
 
@@ -80,14 +80,73 @@ Budgets
 
 A stage has the period less the setup uncertainty, divided by the 5% late derate. A port path has the share of the period that the outside leaves, less the uncertainty.
 
-=====================================================  =====================  =====================
-Budget                                                 ASAP7 (1,111 ps)       IHP (5,555 ps)
-=====================================================  =====================  =====================
-Stage, after uncertainty and derate                    1,025 ps               5,129 ps
-Input path, issue and scalar-multiply ports (55%)      576 ps                 2,885 ps
-Input path, TCM ports (60%)                            632 ps                 3,163 ps
-Output path, west ports (50%)                          520 ps                 2,608 ps
-Output path, TCM ports (60%)                           632 ps                 3,163 ps
-Port-register arrival from the mean                    25 ps                  100 ps
-TCM read latency, cycles after acceptance              1                      2 (3 for a 2048x64)
-=====================================================  =====================  =====================
+=====================================================  =================  =================  =====================
+Budget                                                 ASAP7 (1,111 ps)   ASAP7 (1,000 ps)   IHP (5,555 ps)
+=====================================================  =================  =================  =====================
+Stage, after uncertainty and derate                    1,025 ps           919 ps             5,129 ps
+Input path, issue and scalar-multiply ports (55%)      576 ps             515 ps             2,885 ps
+Input path, TCM ports (60%)                            632 ps             565 ps             3,163 ps
+Output path, west ports (50%)                          520 ps             465 ps             2,608 ps
+Output path, TCM ports (60%)                           632 ps             565 ps             3,163 ps
+Port-register arrival from the mean                    25 ps              25 ps              100 ps
+TCM read latency, cycles after acceptance              1                  1                  2 (3 for a 2048x64)
+=====================================================  =================  =================  =====================
+
+Speed grade at 1 GHz
+--------------------
+
+vex_asap7_1ghz is vex_asap7 at a func period of 1.000 ns, built from the same frozen RTL with two slices. Its flow settings take those of vex_asap7 and change only the constraints, so the outline, core rows, notch, pins, supply straps, guides and hooks are the same. The floorplan check (``make check-floorplan-vex_asap7_1ghz``) holds the die and core boxes, the rows, every pin's edge, order, layer and position, the supply pins and the obstructions equal to those of the placed vex_asap7, and fails on a pin moved three tracks along its edge. Because the outline is inherited, the starting utilization is reported, not derived. The synthesis at 1.000 ns gives 24,560 cells and 3,844 um2 with scan flops, 52.1% of the L's rows against 51.7% at 900 MHz, and the placed layout holds 54.5%.
+
+The shorter period takes 111 ps from every register-to-register path, and 61, 56 and 67 ps from paths through the west inputs, the west outputs and the TCM ports, whose budgets stay at 45%, 50% and 40% of the period outside the block. The plan starts from every endpoint of the released vex_asap7 sign-off with less slack than that (``make setup-families-vex_asap7 FAMILIES_MARGIN=0.111``, SS, func, sign-off extraction of the released layout). 1,236 endpoints fall below, in eleven families. No port path is among them. The worst figures of the three unregistered inputs are given with them, because tcm_req_ready also drives the request port's clock-gate enable and rst_n reaches the scoreboard's gate enable.
+
+=====================  ==========================================  =========  =========  ======================================================
+Family                 Paths                                       Endpoints  Slack      Levers
+=====================  ==========================================  =========  =========  ======================================================
+slice0_accumulate      slice 0, 64-bit carry-propagate add into    14         36.8 ps    SLVT on the adder's cells, sizing; slice 0 guide in
+                       its AC register                                                   the west half of the multiplier's quarter
+slice1_accumulate      slice 1, two-term accumulate into its AC    12         43.4 ps    as slice 0, slice 1 guide in the east half
+                       register
+alu_bank               ALU slots into the bank words               1,007      42.4 ps    SLVT on the ALU cells; banks and ALUs against the inner
+                                                                                         corner
+accumulator_tracker    accumulator carry into the completion       53         43.2 ps    SLVT on the completion multiplexer, sizing
+                       tracker
+multiplier_bank        lane results into the bank words            17         55.2 ps    sizing; accumulator guide across both slices
+gate_enable            issue decision into the clock-gate          1          57.9 ps    SLVT on the decision logic; the gate sits beside its
+                       enables                                                           registers, which its own clock arrives before
+accumulator            AC registers into the 64-bit accumulator    63         65.7 ps    accumulator guide below both slices, sizing
+multiplier_array       operands into the M2 and M3 stages          48         80.2 ps    SLVT, sizing
+issue_memory           issue decision into the memory unit         13         85.7 ps    memory guide at the inner corner
+lane_pipeline          lane side bits into the next lane stage     7          91.3 ps    sizing
+memory_tracker         load tracking into the tracker count        1          107.0 ps   sizing
+tcm_req_ready          unregistered input, into the request        (none)     106.2 ps   request register, gate and head multiplexer at the
+                       register and the tracker gate enables                             inner corner beside the pin
+tcm_rsp_valid          unregistered input, into the load entries   (none)     274.4 ps   memory guide at the inner corner
+rst_n                  unregistered input, into the gate enables   (none)     73.0 ps    sizing; the reset pin sits at half the west edge
+=====================  ==========================================  =========  =========  ======================================================
+
+The endpoint counts and slacks are those of the 900 MHz sign-off (``make family-paths-routed-vex_asap7``). The slice 1 accumulate and the issue decision into the gate enables, whose gates see an earlier clock than their registers, are two families that a plan of the three worst paths alone would have missed.
+
+The Vt mix is the first lever. Synthesis at 1.000 ns and the flow's repair may use SLVT on every combinational cell, and the share is counted on the final netlist against the cap of 25%. Flops keep their released Vt where a faster flop would break a scan-chain hop at the fast corner. The flow's constraints leave scan_en free, so the hold repair sees the chain hops, and sign-off judges hold at FF in shift. The guides of vex_asap7 already place each family's ends near each other, and sizing in the repair after placement and after routing is the last lever. The idle ratio, hold at FF and the IR drop are watched at each step, because every faster cell adds leakage.
+
+The first attempt, with the inherited settings and guides at 1.000 ns, closed (runs: 1 GHz closure). Every family met setup with propagated clocks after placement with its tree and after routing, the worst being the slice 1 accumulate at +39.3 ps after routing.
+
+=====================  =====================  =====================  =====================
+Family                 900 MHz, routed        1 GHz, placed          1 GHz, routed
+=====================  =====================  =====================  =====================
+slice0_accumulate      +36.8 ps               +38.2 ps               +52.4 ps
+slice1_accumulate      +43.4 ps               +44.1 ps               +39.3 ps
+alu_bank               +42.4 ps               +37.5 ps               +52.9 ps
+accumulator_tracker    +43.2 ps               +39.8 ps               +58.5 ps
+multiplier_bank        +52.0 ps               +21.1 ps               +49.6 ps
+gate_enable            +57.9 ps               +46.0 ps               +75.3 ps
+accumulator            +65.7 ps               +30.7 ps               +42.4 ps
+multiplier_array       +80.2 ps               +43.2 ps               +60.7 ps
+issue_memory           +85.7 ps               +73.0 ps               +91.6 ps
+lane_pipeline          +91.3 ps               +73.6 ps               +60.6 ps
+memory_tracker         +107.0 ps              +64.4 ps               +104.1 ps
+tcm_req_ready          +106.2 ps              +96.7 ps               +120.2 ps
+tcm_rsp_valid          +274.4 ps              +192.2 ps              +164.0 ps
+rst_n                  +73.0 ps               +47.5 ps               +72.4 ps
+=====================  =====================  =====================  =====================
+
+Placed figures use the tree built at placement and estimated wires, routed ones the sign-off extraction, both at SS in func with propagated clocks (``make family-paths-placed-vex_asap7_1ghz``, ``make family-paths-routed-vex_asap7_1ghz``).

@@ -42,14 +42,14 @@ The repair stage ran on both routed databases at the flow's routed extraction, w
 flow's margins (10 ps on ASAP7, 0.05 ns on IHP). On both levels it found hold below the
 margin and added hold buffers. No slew, capacitance or fanout violation was found.
 
-==========  ===================  ===================  ======================================
-Level       Before (setup, hold) After (setup, hold)  Changes
-==========  ===================  ===================  ======================================
-vex_asap7   +31.9 ps, +8.2 ps    +31.7 ps, +11.6 ps   428 cells added, 101 resized,
-                                                      1,047 nets routed again
-vex_sg13g2  +0.509 ns, +0.032 ns +0.509 ns, +0.075 ns 278 cells added, 5 resized,
-                                                      504 nets routed again
-==========  ===================  ===================  ======================================
+==========  =====================  =====================  ======================================
+Level       Before (setup, hold)   After (setup, hold)    Changes
+==========  =====================  =====================  ======================================
+vex_asap7   +31.9 ps, +8.2 ps      +31.7 ps, +11.6 ps     428 cells added, 101 resized,
+                                                          1,047 nets routed again
+vex_sg13g2  +0.509 ns, +0.032 ns   +0.509 ns, +0.075 ns   278 cells added, 5 resized,
+                                                          504 nets routed again
+==========  =====================  =====================  ======================================
 
 Figures
 -------
