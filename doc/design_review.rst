@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, and a reading of the change to two multiplier slices on ASAP7 added C1 to C3. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, and a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - At two slices the ASAP7 cell area with scan flops is 3,813 um2, so the 91.26 um box frozen at one slice would start at 65.1% utilization.
      - high
      - The ASAP7 outline is derived again at 52% from the two-slice netlist (102.06 x 102.06 um), and its die-area goal, flow settings, floorplan check, views and integration notes follow.
-     - floorplan check in CI (52% of the L on the new outline); die-area goal in the sign-off configuration
+     - floorplan check in CI (52% of the L on the new outline); the die and core width and height goals of the locked limits
    * - C2
      - The sign-off command reads the top with its default parameters, so a two-slice ASAP7 netlist was compared with one-slice RTL, and coverage and mutants never saw the two-slice code.
      - high
@@ -127,3 +127,28 @@ The plan was read against the requirements by reviewers with no part in it, each
      - low
      - Both modules derive the slice count from one local parameter, and any other value than 1 or 2 stops elaboration.
      - ``make illegal-slices`` (elaboration at three slices stops, and the target passes only then)
+   * - D1
+     - A period of 1.000 ns takes 111 ps from every register-to-register path, and a plan of the three worst families missed others below that margin: the two-slice accumulate, and the issue decision into a tracker's clock-gate enable, whose gate sees an earlier clock than its registers.
+     - high
+     - The plan starts from every endpoint of the released 900 MHz sign-off below 111 ps (61, 56 and 67 ps through the west inputs, west outputs and TCM ports), grouped into eleven families, each with its levers (floorplan document, Speed grade at 1 GHz).
+     - ``make family-paths-placed-vex_asap7_1ghz`` and ``make family-paths-routed-vex_asap7_1ghz``: every family and unregistered input at 1.000 ns with propagated clocks, after placement with the tree and after routing, failing at a period 70 ps short (``make family-paths-bad-input``); sign-off slack of vex_asap7_1ghz
+   * - D2
+     - tcm_req_ready is unregistered and also drives the request port's clock-gate enable, so it loses 67 ps of its budget at 1 GHz, and tcm_rsp_valid and rst_n also reach logic without a first register.
+     - medium
+     - The three inputs are named in the plan and timed by name. The request register, its gate and the head multiplexer sit in the memory unit's guide at the inner corner beside the pin, where faster cells are allowed.
+     - ``make family-paths-routed-vex_asap7_1ghz``: tcm_req_ready, tcm_rsp_valid and rst_n timed by name at 1.000 ns; sign-off sdc and slack checks of the port budgets
+   * - D3
+     - The L has 7,376 um2 of rows, so a resynthesis at 1 GHz that grows the cell area starts above 52% on the inherited outline, and a 52% rule would fail.
+     - medium
+     - The outline is inherited from vex_asap7, so the starting utilization is reported, not derived, and the layout must still route in the L.
+     - ``make check-floorplan-vex_asap7_1ghz``: outline, rows, pins, supply pins and obstructions equal to vex_asap7's, utilization reported; sign-off routing check of vex_asap7_1ghz
+   * - D4
+     - The worst hold at FF is a scan-chain hop in slice 1's m3_sum register, and an SLVT flop there would take the hop below zero in shift.
+     - low
+     - SLVT goes on combinational cells of the failing families. Flops keep their released Vt where a faster flop would break a chain hop, and the flow's constraints leave scan_en free, so the hold repair sees the hops.
+     - sign-off hold at FF in shift mode of vex_asap7_1ghz; ``make scan-shift-vex_asap7_1ghz``
+   * - D5
+     - The locked limits held only a maximum die area, so another outline or other pins would have passed while the plan promised the same LEF abstract.
+     - low
+     - The lock holds the die and core width and height from both sides, and the floorplan check holds the pins and obstructions to those of vex_asap7.
+     - sign-off goals on die_width_um, die_height_um, core_width_um and core_height_um; ``make check-floorplan-bad-input``, in which a pin moved three tracks along its edge fails the comparison with vex_asap7
