@@ -12,7 +12,8 @@ views_scale_vex_asap7_SS := 1
 views_scale_vex_asap7_TT := 1
 views_scale_vex_asap7_FF := 1
 
-# the 1 GHz grade as the 900 MHz level
+# the 1 GHz grade as the 900 MHz level, whose abstract its own must equal
+views_reference_vex_asap7_1ghz := vex_asap7
 views_corners_vex_asap7_1ghz := $(views_corners_vex_asap7)
 $(foreach corner,$(views_corners_vex_asap7),$(eval views_liberty_vex_asap7_1ghz_$(corner) := $(views_liberty_vex_asap7_$(corner)))$(eval views_scale_vex_asap7_1ghz_$(corner) := $(views_scale_vex_asap7_$(corner))))
 
@@ -66,7 +67,7 @@ views_files_$(1) := $(foreach corner,$(views_corners_$(1)),$(call views_dir,$(1)
 	$(call views_handoff_sdc,$(1))
 
 .PHONY: views-$(1) check-views-$(1)
-views-$(1): $$(views_files_$(1))
+views-$(1): $$(views_files_$(1)) $(if $(views_reference_$(1)),$(call views_dir,$(views_reference_$(1)))/$(views_reference_$(1)).lef)
 	$(call views_check,$(1),$(call views_dir,$(1))/$(1)_$(firstword $(views_corners_$(1))).lib)
 	@$(call views_sdc_checks,$(1))
 
@@ -80,7 +81,8 @@ endef
 views_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl OPENROAD_EXE=$(VIEWS_CHECK_EXE) OR_ARGS= \
 	RUN_LOG_NAME_STEM=check_views CHECK_VIEWS=$(CURDIR)/$(call views_dir,$(1)) \
 	CHECK_DEF=$(CURDIR)/$(call orfs_final,$(1))/6_final.def \
-	CHECK_CORNERS="$(views_corners_$(1))" CHECK_SLOW_LIBERTY=$(CURDIR)/$(2)
+	CHECK_CORNERS="$(views_corners_$(1))" CHECK_SLOW_LIBERTY=$(CURDIR)/$(2) \
+	$(if $(views_reference_$(1)),CHECK_REFERENCE_LEF=$(CURDIR)/$(or $(3),$(call views_dir,$(views_reference_$(1)))/$(views_reference_$(1)).lef))
 
 # Each hand-off SDC is read by the timer alone, in a session of its own with only the netlist,
 # the kit's cell Liberty and the SPEF of its corner. The arguments are the level, the SDC and
@@ -98,7 +100,7 @@ $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 .PHONY: views check-views-bad-input
 views: $(addprefix views-,$(VIEWS_LEVELS))
 
-check-views-bad-input: views-vex_asap7
+check-views-bad-input: views-vex_asap7 views-vex_asap7_1ghz
 	mkdir -p build/views_bad
 	tclsh tests/cases/liberty_drop_port.tcl build/vex_asap7/views/vex_asap7_SS.lib mul_ready build/views_bad/vex_asap7_SS.lib
 	! $(call views_check,vex_asap7,build/views_bad/vex_asap7_SS.lib) > build/views_bad/check.log 2>&1
@@ -110,3 +112,8 @@ check-views-bad-input: views-vex_asap7
 	grep -q '^FAIL  sdc func SS: line [0-9]* sources ' build/views_bad/check_sdc.log
 	grep -q '^FAIL  sdc func SS: read_sdc stopped' build/views_bad/check_sdc.log
 	@echo "the SDC check failed on a hand-off SDC that sources a missing file, as it must"
+	python3 tests/cases/lef_pin_moved.py build/vex_asap7/views/vex_asap7.lef issue_valid build/views_bad/vex_asap7.lef
+	! $(call views_check,vex_asap7_1ghz,build/vex_asap7_1ghz/views/vex_asap7_1ghz_SS.lib,build/views_bad/vex_asap7.lef) \
+	  > build/views_bad/check_lef.log 2>&1
+	grep '^FAIL  lef: [0-9]* lines differ from vex_asap7.lef' build/views_bad/check_lef.log
+	@echo "the views check failed against a vex_asap7 abstract with a moved pin, as it must"
