@@ -156,6 +156,43 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 puts "lef: [dict size $lef_ports] signal pins, supplies [dict values $supplies], L obstructed on $layers_checked layers"
 
+# The 1 GHz grade must drop into the place of vex_asap7, so its abstract is held to that
+# level's: size, every pin's direction, use and shapes, and every obstruction.
+proc lef_macro {path top} {
+  set text [slurp $path]
+  if {![regexp -indices "(?:^|\n)MACRO $top\n" $text start] || ![regexp -indices -start [lindex $start 1] "\nEND $top\n" $text end]} {
+    error "views check: no macro $top in $path"
+  }
+  set shapes {}
+  set owner ""
+  set layer ""
+  foreach line [split [string range $text [lindex $start 1] [lindex $end 0]] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE - ORIGIN - CLASS - SYMMETRY - SITE { lappend shapes [list macro {*}$words] }
+      PIN { set owner "pin [lindex $words 1]" }
+      OBS { set owner obs }
+      DIRECTION - USE - SHAPE { lappend shapes [list $owner {*}$words] }
+      LAYER { set layer [lindex $words 1] }
+      RECT - POLYGON { lappend shapes [list $owner $layer {*}$words] }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+if {[info exists ::env(CHECK_REFERENCE_LEF)]} {
+  set reference $::env(CHECK_REFERENCE_LEF)
+  set own [lef_macro $views/$level.lef $top]
+  set theirs [lef_macro $reference $top]
+  set missing [lmap shape $theirs {if {$shape in $own} continue; set shape}]
+  set extra [lmap shape $own {if {$shape in $theirs} continue; set shape}]
+  if {[llength $missing] || [llength $extra]} {
+    fail "lef: [llength $extra] lines differ from [file tail $reference], first [lindex $extra 0], and [llength $missing] of its lines are missing, first [lindex $missing 0]"
+  } else {
+    puts "lef: equal to [file tail $reference] in size, [llength [lsearch -all -index 0 -glob $own {pin *}]] pin lines and [llength [lsearch -all -index 0 -exact $own obs]] obstruction lines"
+  }
+}
+
 # timing models, one a corner
 set clock_to_output {}
 foreach corner $corners {
