@@ -21,6 +21,28 @@ vex_asap7,setup_slack_ns,0.036791
 vex_asap7,synth_cells,24141
 vex_asap7,timed_endpoints,18184
 vex_asap7,wire_length_um,165211
+vex_asap7_1ghz,bench_alu_cycles_per_op,1.99
+vex_asap7_1ghz,bench_full_load_end_ns,753
+vex_asap7_1ghz,bench_full_load_start_ns,341
+vex_asap7_1ghz,bench_idle_end_ns,485
+vex_asap7_1ghz,bench_idle_start_ns,85
+vex_asap7_1ghz,bench_mac_cycles_per_op,1.99
+vex_asap7_1ghz,bench_mul_slices,2
+vex_asap7_1ghz,bench_overlap_alu_cycles_per_op,4
+vex_asap7_1ghz,bench_partial_end_ns,535
+vex_asap7_1ghz,bench_partial_start_ns,87
+vex_asap7_1ghz,cell_area_um2,4209.8
+vex_asap7_1ghz,core_area_um2,9980.01
+vex_asap7_1ghz,die_area_um2,10416.2
+vex_asap7_1ghz,excepted_endpoints,0
+vex_asap7_1ghz,exceptions,2
+vex_asap7_1ghz,hold_slack_ns,0.010835
+vex_asap7_1ghz,period_ns,1
+vex_asap7_1ghz,power_mw,7.88908
+vex_asap7_1ghz,setup_slack_ns,0.039317
+vex_asap7_1ghz,synth_cells,24560
+vex_asap7_1ghz,timed_endpoints,18184
+vex_asap7_1ghz,wire_length_um,169336
 vex_sg13g2,bench_alu_cycles_per_op,1.99
 vex_sg13g2,bench_full_load_end_ns,4183
 vex_sg13g2,bench_full_load_start_ns,1895
