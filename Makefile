@@ -182,7 +182,7 @@ vt-mix: synth-vex_asap7 synth-vex_asap7_1ghz
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SG13G2_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-clock_tree_corners_vex_asap7 := SS FF
+clock_tree_corners_vex_asap7 := SS TT FF
 clock_tree_corners_vex_sg13g2 := slow_1p08V_125C fast_1p32V_m40C
 clock_tree_lef_vex_asap7 = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)
 clock_tree_lef_vex_sg13g2 = $(SG13G2_PLATFORM)/lef/sg13g2_tech.lef $(SG13G2_PLATFORM)/lef/sg13g2_stdcell.lef

@@ -1,7 +1,7 @@
 Trona-VEX integration notes
 ===========================
 
-Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
+Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. ASAP7 also has a 1 GHz grade, ``vex_asap7_1ghz``, which replaces ``vex_asap7`` in the same chip floorplan (The 1 GHz grade, below). The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
 
 The layouts are those that gave SIGNOFF PASS in the record run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 7fc8fef, with vex_asap7 at two multiplier slices and vex_sg13g2 at one (runs/README.rst). The figures below are read from the hand-off views written from those routed databases (``build/<level>/views``) and from the layout configuration (``flow/<level>/config.mk``), unless another source is named.
 
@@ -27,6 +27,50 @@ Cell area (without fill), placed cells         4,149 um2, 27,676           539,8
 =============================================  ==========================  ==========================  ===================================
 
 The sign-off power figure of the same layouts at the typical corner is 6.90 mW and 35.49 mW (sign-off power). The chip's own grid must keep its drop within the rest of the 3% limit on each rail, since the two drops add. The feed points of the block's figure are the crossings of the chip's grid with the block's top straps (Supply, below).
+
+The 1 GHz grade
+---------------
+
+``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay is about 20 ps longer than that of ``vex_asap7`` at every corner, its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
+
+The figures are from the release run of commit 0792564 (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone), which rebuilt the layout of the record run (runs/README.rst), unless another source is named.
+
+=============================================  ==========================  ===================================
+Figure                                         vex_asap7_1ghz              Run and source
+=============================================  ==========================  ===================================
+Functional clock                               1 GHz (1,000 ps)            locked limits
+Setup slack, slow corner, func                 +39.3 ps                    release run, sign-off slack
+Hold slack, fast corner, func and shift        +10.8 ps                    release run, sign-off slack
+Insertion delay, slow corner                   211 to 248 ps               Liberty model, clock tree paths
+Insertion delay, typical corner                149 to 175 ps               Liberty model, clock tree paths
+Insertion delay, fast corner                   114 to 135 ps               Liberty model, clock tree paths
+Port registers from their mean arrival,        8.0 ps / 6.9 ps / 6.4 ps    own clock-tree script (typical:
+slow / typical / fast corner                                               ``make clock-tree-vex_asap7_1ghz``
+                                                                           on the record run's layout)
+Clock skew over all registers, slow corner     18.7 ps                     own clock-tree script
+Full-load power, typical corner                7.86 mW                     release run, own power-ratio script
+Idle power over full load                      13.9% (1.09 mW)             release run, own power-ratio script
+Partial-load power over full load              28.2% (2.22 mW)             release run, own power-ratio script
+Vt mix of the final netlist (regular, low,     77.4%, 13.5%, 9.1%          release run, own Vt-mix script
+super-low)
+Flops behind clock gates                       98.2%                       release run, own gated-flops script
+Static drop, worst rail                        0.64% (4.5 mV) on VDD       record run, sign-off ir
+Cell area (without fill), placed cells         4,210 um2, 28,643           record run, sign-off placement
+=============================================  ==========================  ===================================
+
+The port budgets keep their shares of the period, so at 1 GHz they are as below, counted from the mean clock arrival at the block's registers (Port timing).
+
+============================  ===========  =============  ==============  ===================================
+Ports                         Edge         Input delay    Output delay    Left inside the block, after the
+                                                                          35 ps setup uncertainty
+============================  ===========  =============  ==============  ===================================
+issue_*, completion_*,        west         450 ps         500 ps          515 ps in, 465 ps out
+mul_*, rst_n
+tcm_*                         notch        400 ps         400 ps          565 ps in, 565 ps out
+scan_en, scan_in, scan_out    south        350 ps         350 ps          615 ps in, 615 ps out
+============================  ===========  =============  ==============  ===================================
+
+The views of the grade are named after the level (``vex_asap7_1ghz.lef``, ``vex_asap7_1ghz_SS.lib``, ``vex_asap7_1ghz_func_SS.sdc`` and so on), with the same corners and modes as those of ``vex_asap7`` (Views). The scan chains, the clock gates and the reset rule are the same. The TCM read latency stays one cycle after acceptance, so the chip's fakeram7_128x64 array must return read data within the shorter period.
 
 Outline
 -------
@@ -155,7 +199,7 @@ The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:
 Views
 -----
 
-``make views`` builds the views of both levels from the routed database (``make views-vex_asap7``, ``make views-vex_sg13g2`` for one) and reads them back. Each Liberty model is written in a session of its own with only its corner loaded, from a constraint file without a driving cell and with ``scan_en`` left free (``constraints/<level>_views.sdc``).
+``make views`` builds the views of every level from the routed database (``make views-vex_asap7``, ``make views-vex_sg13g2`` or ``make views-vex_asap7_1ghz`` for one) and reads them back. Each Liberty model is written in a session of its own with only its corner loaded, from a constraint file without a driving cell and with ``scan_en`` left free (``constraints/<level>_views.sdc``).
 
 ======================  ==================================  ===========================================================
 View                    vex_asap7                           vex_sg13g2
@@ -183,23 +227,24 @@ There is one SDC file for each mode and corner. Each is written in the same sess
 
 The early and late source latencies of ``clk_virtual`` are the mean early and the mean late clock arrival at the block's registers in the routed layout at that corner, over every rising-edge flop. They are measured with propagated clocks on the corner's SPEF and cell Liberty alone, under the mode's case analysis and driving cell and the 5% derates. Sign-off counts the budgets from one register whose arrival lies nearest the mean and takes its early and late arrivals for the hold and setup checks, so the two agree to within the spread of that register from the mean. The latency is set with ``-source`` because a chip flow that propagates every clock drops the network latency of a virtual clock. Once the chip's clock tree stands, the chip must replace the latencies in each file by its own figures, the mean early and late clock arrival at its registers on the far side of the ports, counted from the same edge at the block's ``clk`` pin. The latencies that were written are printed in the log of each corner (``build/<level>/views/<level>_<corner>.log``).
 
-The check (``scripts/check_views.tcl``) reads the LEF and the three Liberty models in a fresh OpenROAD session and compares them with the ports of the netlist. It requires the same pins with the same directions, a setup and a hold arc from ``clk`` on every input that a cell reads, a clock-to-output arc on every output, an area equal to the die's, a clock-to-output delay that falls from the slow to the fast corner, the L obstructed on every layer up to the supply pins and nothing over the notch or above those pins. It also reads the port section of each SPEF.
+The check (``scripts/check_views.tcl``) reads the LEF and the three Liberty models in a fresh OpenROAD session and compares them with the ports of the netlist. It requires the same pins with the same directions, a setup and a hold arc from ``clk`` on every input that a cell reads, a clock-to-output arc on every output, an area equal to the die's, a clock-to-output delay that falls from the slow to the fast corner, the L obstructed on every layer up to the supply pins and nothing over the notch or above those pins. It also reads the port section of each SPEF. For ``vex_asap7_1ghz`` it also requires the LEF abstract to equal that of ``vex_asap7`` line for line in size, pins and obstructions.
 
 A second check (``scripts/check_views_sdc.tcl``) reads each SDC file in a fresh session of the OpenROAD timer with only the netlist, the kit's cell Liberty of the file's corner and the file's SPEF. It fails on a command other than the plain SDC commands of these files, on a ``source`` or any other file name, on an error while the file is read, on an input or output without its delay (``clk`` aside) and on a port delay against a clock without a source latency. For each file it reports the clocks, the latency and the number of ports with input and output delays, as the timer holds them. A missing file fails either check.
 
-``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``), then inserts a ``source`` of a file that does not exist into a copy of ``vex_asap7_func_SS.sdc`` (``tests/cases/sdc_source_missing.tcl``). It passes only when each check fails on its bad input.
+``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``), then inserts a ``source`` of a file that does not exist into a copy of ``vex_asap7_func_SS.sdc`` (``tests/cases/sdc_source_missing.tcl``), and last compares the abstract of ``vex_asap7_1ghz`` with a copy of the ``vex_asap7`` abstract in which one pin is moved three tracks (``tests/cases/lef_pin_moved.py``). It passes only when each check fails on its bad input.
 
-Both levels passed the check on the views of the record run's layouts.
+Every level passed the check on the views of its record run's layout.
 
-========================================  =============  ============
-Read back                                 vex_asap7      vex_sg13g2
-========================================  =============  ============
-Port bits (netlist, LEF, Liberty, SPEF)   420            420
-Inputs with setup and hold arcs           213            213
-Outputs with clock-to-output arcs         179            179
-Inputs read by no cell                    27             27
-Nets in each SPEF                         29,345         35,577
-========================================  =============  ============
+========================================  =============  ============  ==============
+Read back                                 vex_asap7      vex_sg13g2    vex_asap7_1ghz
+========================================  =============  ============  ==============
+Port bits (netlist, LEF, Liberty, SPEF)   420            420           420
+Inputs with setup and hold arcs           213            213           213
+Outputs with clock-to-output arcs         179            179           179
+Inputs read by no cell                    27             27            27
+Nets in each SPEF                         29,345         35,577        30,253
+LEF abstract equal to vex_asap7's                                      yes
+========================================  =============  ============  ==============
 
 The 27 inputs that no cell reads are ``issue_op[63:37]``, which the operation encoding ignores, so they have no arc.
 
