@@ -3,12 +3,13 @@ Trona-VEX specification
 
 Trona-VEX executes 128-bit vector operations for the scalar RV32 core of a microcontroller. The core sends each decoded operation over the issue port, and the block splits it into four 32-bit beats. Two operations run overlapped in two beat slots, so that the operand banks, the two beat ALUs and the shared multiplier are each busy on a different beat of a different operation. One SystemVerilog RTL is hardened on two kits as one flat level each.
 
-=============  ==========  ==================  ====================  ==========  =============  ================
-Level          Kit         Clock               Setup corner          MUL_SLICES  Planned cells  Cell ceiling
-=============  ==========  ==================  ====================  ==========  =============  ================
-vex_asap7      ASAP7       900 MHz (1.111 ns)  SS, 0.63 V, 100 C     2           24,000         48,000
-vex_sg13g2     IHP SG13G2  180 MHz (5.555 ns)  slow, 1.08 V, 125 C   1           30,000         60,000
-=============  ==========  ==================  ====================  ==========  =============  ================
+==============  ==========  ==================  ====================  ==========  =============  ================
+Level           Kit         Clock               Setup corner          MUL_SLICES  Planned cells  Cell ceiling
+==============  ==========  ==================  ====================  ==========  =============  ================
+vex_asap7       ASAP7       900 MHz (1.111 ns)  SS, 0.63 V, 100 C     2           24,000         48,000
+vex_sg13g2      IHP SG13G2  180 MHz (5.555 ns)  slow, 1.08 V, 125 C   1           30,000         60,000
+vex_asap7_1ghz  ASAP7       1 GHz (1.000 ns)    SS, 0.63 V, 100 C     2           24,000         48,000
+==============  ==========  ==================  ====================  ==========  =============  ================
 
 The top module is ``trona_vex``. Its ports, the operation encoding, the architectural registers and the outcome of every conflict seen at the ports are given in the interface description (doc/interface.rst), which is part of this specification.
 
@@ -138,11 +139,12 @@ Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched
 RTL freeze
 ----------
 
-The RTL was first frozen at commit af5236d with one slice on both levels. It is frozen again at commit be0595a, which takes the slice count of each level from its design file (design review rows C2 and C3), so that vex_asap7 runs two slices and vex_sg13g2 one. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline of each level was computed from 52% starting utilization of the L-shaped core at that level's synthesis of the frozen RTL, and stays as the floorplan document gives it. The ASAP7 outline was derived again at two slices (design review row C1).
+The RTL was first frozen at commit af5236d with one slice on both levels. It is frozen again at commit be0595a, which takes the slice count of each level from its design file (design review rows C2 and C3), so that vex_asap7 runs two slices and vex_sg13g2 one. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline of each level was computed from 52% starting utilization of the L-shaped core at that level's synthesis of the frozen RTL, and stays as the floorplan document gives it. The ASAP7 outline was derived again at two slices (design review row C1). The 1 GHz grade, vex_asap7_1ghz, is built from the same frozen RTL with no change and inherits the outline of vex_asap7 (design review rows D3 and D5).
 
-==========  ==========  ==================  ==========================
-Level       MUL_SLICES  Die W x H (um)      die_area_um2
-==========  ==========  ==================  ==========================
-vex_asap7   2           102.06 x 102.06     10,416.24
-vex_sg13g2  1           1,699.20 x 756.00   1,284,595.20
-==========  ==========  ==================  ==========================
+==============  ==========  ==================  ==========================
+Level           MUL_SLICES  Die W x H (um)      die_area_um2
+==============  ==========  ==================  ==========================
+vex_asap7       2           102.06 x 102.06     10,416.24
+vex_sg13g2      1           1,699.20 x 756.00   1,284,595.20
+vex_asap7_1ghz  2           102.06 x 102.06     10,416.24
+==============  ==========  ==================  ==========================

@@ -33,21 +33,22 @@ ordering        the cases of the interface description's table of requests that 
                 reads behind older dot products in both slots, macs chained through both slices
 ==============  ==============================================================================
 
-Each level builds the testbench with its own ``VEX_MUL_SLICES`` define, as it builds the design, so the same runs exercise two slices on vex_asap7 and one on vex_sg13g2. The multiplier cases pass on both. On two slices a port-only count shows that both slots multiplied in one cycle: a group's multiply beats outnumber the cycles from its first acceptance to its last completion. The runs are short (under one second together in Verilator) and also pass in the four-state simulator (``make bench-4state``). Each run has a watchdog.
+Each level builds the testbench with its own ``VEX_MUL_SLICES`` define, as it builds the design, so the same runs exercise two slices on vex_asap7 and vex_asap7_1ghz and one on vex_sg13g2. Each level also runs them at its own clock period from its design file, so vex_asap7_1ghz runs them at 1.000 ns. The multiplier cases pass on both. On two slices a port-only count shows that both slots multiplied in one cycle: a group's multiply beats outnumber the cycles from its first acceptance to its last completion. The runs are short (under one second together in Verilator) and also pass in the four-state simulator (``make bench-4state``). Each run has a watchdog.
 
 Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and mutants on each level with that level's slice count, so the two-slice code counts on vex_asap7.
 
-==========  =================  ==================  ================  ===================
-Level       Lines              Branches            Mutants, all      Mutants, control
-==========  =================  ==================  ================  ===================
-vex_asap7   100% (690 of 690)  100% (266 of 266)   30 of 30          18 of 20
-vex_sg13g2  100% (690 of 690)  100% (265 of 265)   30 of 30          20 of 20
-==========  =================  ==================  ================  ===================
+==============  =================  ==================  ================  ===================
+Level           Lines              Branches            Mutants, all      Mutants, control
+==============  =================  ==================  ================  ===================
+vex_asap7       100% (690 of 690)  100% (266 of 266)   30 of 30          18 of 20
+vex_sg13g2      100% (690 of 690)  100% (265 of 265)   30 of 30          20 of 20
+vex_asap7_1ghz  100% (690 of 690)  100% (266 of 266)   30 of 30          18 of 20
+==============  =================  ==================  ================  ===================
 
-The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic. On vex_sg13g2 two control mutants of the first draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them (95 and 98 below). On vex_asap7 two control mutants survive (96 and 99 below). Each only loads slice 1's registers in cycles in which nothing reads them, since slice 1's result reaches the banks, the bypass or the accumulator only for a valid multiply beat in its last stage. No test was found that tells them apart from the design, and the prover did not settle them, so they stand as survivors.
+The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic. On vex_sg13g2 two control mutants of the first draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them (95 and 98 below). On vex_asap7 two control mutants survive (96 and 99 below), and the same two survive on vex_asap7_1ghz (record run), which has the same RTL and slice count. The testbench is locked while the 1 GHz grade is closed, so no test was added for them. Each only loads slice 1's registers in cycles in which nothing reads them, since slice 1's result reaches the banks, the bypass or the accumulator only for a valid multiply beat in its last stage. No test was found that tells them apart from the design, and the prover did not settle them, so they stand as survivors.
 
 =======  ==========================================================  ===========================================================
 Mutant   Change                                                      Why no output can differ
@@ -66,4 +67,4 @@ Mutant   Change                                                      Why no outp
 Own checks
 ----------
 
-The targets that the sign-off command does not measure have scripts of their own, listed with their commands in scripts/README.rst: the floorplan and scan targets, a four-state simulation in which no output is unknown after reset, a scan shift through every chain, the share of flops behind clock gates, the SLVT share and the timing of the risk paths by name. Each was seen to fail on a kept bad input.
+The targets that the sign-off command does not measure have scripts of their own, listed with their commands in scripts/README.rst: the floorplan and scan targets, a four-state simulation in which no output is unknown after reset, a scan shift through every chain, the share of flops behind clock gates, the SLVT share, the timing of the risk paths by name, and on the 1 GHz grade the timing of the closure families with propagated clocks. Each was seen to fail on a kept bad input.
