@@ -43,3 +43,37 @@ inner edges::
 Each draw took 25 to 31 minutes on two cores. Further draws add fewer windows each time
 (none in the last), so the 95% of all windows is not reachable in this way, and the item
 stays open.
+
+The 1 GHz grade
+---------------
+
+The final GDS of vex_asap7_1ghz was drawn in the same way, with the default draw of its
+record run and nine further seeds (``make drc-windows-vex_asap7_1ghz`` at commit 0792564, on
+the layout whose final DEF had the SHA-1 of the record and release runs, d84e41b).
+
+=====  ========  ================  ===========================  ==========
+Seed   Verdict   Judged markers    Stock markers (rules)        Windows
+                                                                so far
+=====  ========  ================  ===========================  ==========
+0      PASS      0                 21,577 (15)                  36
+1      PASS      0                 21,942 (14)                  59
+2      PASS      0                 22,493 (14)                  69
+3      PASS      0                 20,397 (15)                  73
+4      PASS      0                 20,477 (14)                  78
+5      PASS      0                 21,566 (14)                  80
+6      PASS      0                 21,583 (14)                  83
+7      PASS      0                 21,318 (15)                  85
+8      PASS      0                 21,768 (14)                  90
+9      PASS      0                 22,379 (14)                  90
+=====  ========  ================  ===========================  ==========
+
+Every draw passed. Together they checked 90 of the 121 windows (74.4%), again short of the
+95% asked for. None of the 25 windows in the notch was drawn, and of the 96 outside it 90
+were checked (93.8%). The six left lie in the narrow last column on the east edge, along
+the notch's inner edges and, one of them, near the middle of the block::
+
+  not checked (column, row from the southwest):
+  3,5 5,7 6,5 10,0 10,1 10,4, and 6..10 x 6..10 in the notch
+
+The nine draws ran side by side with the release run and took 30 to 32 minutes each. The
+item stays open for this level too.
