@@ -29,6 +29,13 @@ record run (signoff_vex_asap7)        7fc8fef         vex_asap7   whole sign-off
 record run (signoff_vex_sg13g2)       7fc8fef         vex_sg13g2  whole sign-off      +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
 release run (release_vex_asap7)       94e6826         vex_asap7   release sign-off    +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
 release run (release_vex_sg13g2)      94e6826         vex_sg13g2  release sign-off    +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
+1 GHz, first layout (closure_1ghz)    53fce72         1 GHz       sign-off timing     +39.3 ps  0         +10.8 ps  0              4,210       met at the first attempt
+1 GHz, whole sign-off (closure_1ghz)  53fce72         1 GHz       whole sign-off      +39.3 ps  0         +10.8 ps  0         0    4,210       FAIL: record (no row yet)
+1 GHz record run (signoff_1ghz)       8e5eb26         1 GHz       whole sign-off      +39.3 ps  0         +10.8 ps  0         0    4,210       SIGNOFF PASS
+release 1.1 (release_vex_asap7)       0792564         vex_asap7   release sign-off    +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
+release 1.1 (release_vex_asap7_1ghz)  0792564         1 GHz       release sign-off    +39.3 ps  0         +10.8 ps  0         0    4,210       SIGNOFF PASS
+release 1.1 (release_vex_sg13g2)      0792564         vex_sg13g2  release sign-off    +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
+DRC window draws (drc_windows)        0792564         1 GHz       drc, 10 draws                                               0                90 of 121 windows
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -44,3 +51,14 @@ passed. The DRC window draws read the final ASAP7 GDS of the same layout (drc_wi
 The release run of 94e6826, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an
 empty HOME, rebuilt the same layouts, met the record's figures and passed every own script;
 its report excerpts are release_vex_asap7.txt and release_vex_sg13g2.txt.
+
+In the rows from 53fce72 on, 1 GHz stands for vex_asap7_1ghz. Its first layout was judged by
+the sign-off command without the testbench checks, then whole, when it failed only on the
+record, since runs/signoff.csv had no row for it yet, and then with ``--record`` at 8e5eb26,
+where it gave SIGNOFF PASS and wrote its rows (closure_1ghz, signoff_vex_asap7_1ghz.txt). The
+release run of 0792564 for release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone with an empty HOME, rebuilt all three levels with the same final DEFs as the record
+runs (SHA-1 9f59c2c, d84e41b and 68bd03a), met the recorded figures on each and passed every
+own script. Its report excerpts, release_vex_asap7.txt, release_vex_asap7_1ghz.txt and
+release_vex_sg13g2.txt, replace those of the release run of 94e6826, which built the same
+two earlier layouts.
