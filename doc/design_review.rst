@@ -115,7 +115,7 @@ The plan was read against the requirements by reviewers with no part in it, each
    * - C1
      - At two slices the ASAP7 cell area with scan flops is 3,813 um2, so the 91.26 um box frozen at one slice would start at 65.1% utilization.
      - high
-     - The ASAP7 outline is derived again at 52% from the two-slice netlist (102.06 x 102.06 um), and its die-area goal, flow settings, floorplan check, views and integration notes follow.
+     - The ASAP7 outline is derived again at 52% from the two-slice netlist (102.06 x 102.06 um), and its outline goals, flow settings, floorplan check, views and integration notes follow.
      - floorplan check in CI (52% of the L on the new outline); the die and core width and height goals of the locked limits
    * - C2
      - The sign-off command reads the top with its default parameters, so a two-slice ASAP7 netlist was compared with one-slice RTL, and coverage and mutants never saw the two-slice code.
