@@ -110,7 +110,7 @@ alu_bank               ALU slots into the bank words               1,007      42
                                                                                          corner
 accumulator_tracker    accumulator carry into the completion       53         43.2 ps    SLVT on the completion multiplexer, sizing
                        tracker
-multiplier_bank        lane results into the bank words            17         55.2 ps    sizing; accumulator guide across both slices
+multiplier_bank        lane results into the bank words            17         52.0 ps    sizing; accumulator guide across both slices
 gate_enable            issue decision into the clock-gate          1          57.9 ps    SLVT on the decision logic; the gate sits beside its
                        enables                                                           registers, which its own clock arrives before
 accumulator            AC registers into the 64-bit accumulator    63         65.7 ps    accumulator guide below both slices, sizing
@@ -124,7 +124,7 @@ tcm_rsp_valid          unregistered input, into the load entries   (none)     27
 rst_n                  unregistered input, into the gate enables   (none)     73.0 ps    sizing; the reset pin sits at half the west edge
 =====================  ==========================================  =========  =========  ======================================================
 
-The endpoint counts and slacks are those of the 900 MHz sign-off (``make family-paths-routed-vex_asap7``). The slice 1 accumulate and the issue decision into the gate enables, whose gates see an earlier clock than their registers, are two families that a plan of the three worst paths alone would have missed.
+The endpoint counts are those of the report above, and the slacks are the worst paths of each family by name on the same 900 MHz layout and extraction (``make family-paths-routed-vex_asap7``). The slice 1 accumulate and the issue decision into the gate enables, whose gates see an earlier clock than their registers, are two families that a plan of the three worst paths alone would have missed.
 
 The Vt mix is the first lever. Synthesis at 1.000 ns and the flow's repair may use SLVT on every combinational cell, and the share is counted on the final netlist against the cap of 25%. Flops keep their released Vt where a faster flop would break a scan-chain hop at the fast corner. The flow's constraints leave scan_en free, so the hold repair sees the chain hops, and sign-off judges hold at FF in shift. The guides of vex_asap7 already place each family's ends near each other, and sizing in the repair after placement and after routing is the last lever. The idle ratio, hold at FF and the IR drop are watched at each step, because every faster cell adds leakage.
 
