@@ -31,7 +31,7 @@ The sign-off power figure of the same layouts at the typical corner is 6.90 mW a
 The 1 GHz grade
 ---------------
 
-``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay is about 20 ps longer than that of ``vex_asap7`` at every corner, its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
+``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay is longer than that of ``vex_asap7``, by 22, 13 and 9 ps on the maximum clock tree path at the slow, typical and fast corners, its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
 
 The figures are from the release run of commit 0792564 (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone), which rebuilt the layout of the record run (runs/README.rst), unless another source is named.
 

@@ -42,7 +42,7 @@ Open, or weaker than it looks:
 - Two control mutants survive on vex_asap7 and on vex_asap7_1ghz (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them; no test was found that tells them apart, and the testbench was locked while the 1 GHz grade was closed (doc/verification.rst).
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case; a 10 um halo would need about 40% utilization (doc/floorplan.rst). The floorplan check holds each notch to the spare that the document states, no more.
 - Margins that are small: IHP port-register spread 89.8 ps against the plan's 100 ps; ASAP7 hold +11.1 ps (900 MHz) and +10.8 ps (1 GHz) at FF; setup +36.8 ps and +39.3 ps at SS.
-- The 1 GHz grade's clock insertion delay is about 20 ps longer than that of vex_asap7 at every corner, so the chip's clock tree must be balanced again for the grade it carries (doc/integration.rst).
+- The 1 GHz grade's clock insertion delay is longer than that of vex_asap7 by up to 22 ps at the slow corner and 9 ps at the fast one (maximum clock tree paths of the Liberty models), so the chip's clock tree must be balanced again for the grade it carries (doc/integration.rst).
 - The IHP deck's density rules were not run, since the block carries no metal fill and the chip's fill must meet them, and the release runs left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells; the record run of 7fc8fef ran them and passed.
 - The IR-drop feed points assume chip grids at the block's own strap pitch (signoff/*.toml); the chip's real bump or strap plan may differ.
 - The Liberty views carry no power data, their IHP slow and fast corners scale the typical extraction by 12%, and the hand-off SDC latencies are the block's own mean register arrivals until the chip's tree stands (doc/integration.rst).
