@@ -33,7 +33,7 @@ ordering        the cases of the interface description's table of requests that 
                 reads behind older dot products in both slots, macs chained through both slices
 ==============  ==============================================================================
 
-Each level builds the testbench with its own ``VEX_MUL_SLICES`` define, as it builds the design, so the same runs exercise two slices on vex_asap7 and vex_asap7_1ghz and one on vex_sg13g2. Each level also runs them at its own clock period from its design file, so vex_asap7_1ghz runs them at 1.000 ns. The multiplier cases pass on both. On two slices a port-only count shows that both slots multiplied in one cycle: a group's multiply beats outnumber the cycles from its first acceptance to its last completion. The runs are short (under one second together in Verilator) and also pass in the four-state simulator (``make bench-4state``). Each run has a watchdog.
+Each level builds the testbench with its own ``VEX_MUL_SLICES`` define, as it builds the design, so the same runs exercise two slices on vex_asap7 and vex_asap7_1ghz and one on vex_sg13g2. Each level also runs them at its own clock period from its design file, so vex_asap7_1ghz runs them at 1.000 ns, where all twelve pass in Verilator (sign-off bench, release run of 0792564) and in the four-state simulator (``make bench-4state-vex_asap7_1ghz``). The multiplier cases pass on both. On two slices a port-only count shows that both slots multiplied in one cycle: a group's multiply beats outnumber the cycles from its first acceptance to its last completion. The runs are short (under one second together in Verilator) and also pass in the four-state simulator (``make bench-4state``). Each run has a watchdog.
 
 Coverage and mutants
 --------------------
