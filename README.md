@@ -55,6 +55,7 @@ Release 1.1 is commit 0792564. Later commits change only documents, run records 
 - vex_asap7_1ghz, new in 1.1: the 1 GHz grade of vex_asap7, a drop-in replacement in the same chip floorplan (doc/integration.rst, The 1 GHz grade). Its record run is at commit 8e5eb26 on the layout of 53fce72, and the release rebuilt the same final DEF.
 - Hand-off views of every level, built by `make views` from the final databases and read back, with the 1 GHz abstract equal to that of vex_asap7: the GDS, the LEF abstract with the L and the notch left to the chip, the scan-inserted netlist, Liberty and SPEF at the slow, typical and fast corners, and one SDC for each of func and shift at each corner (doc/integration.rst, Views). None of them is committed.
 - Measured power ratios at the typical corner: idle 12.9% and partial load 27.1% of 6.89 mW full load on vex_asap7, 13.9% and 28.2% of 7.86 mW on vex_asap7_1ghz, 10.6% and 27.2% of 35.33 mW on vex_sg13g2.
+- CI, `.ci/run` (which calls `make ci`) in a fresh clone of 4a1bda3 with an empty HOME, passed in 10.3 minutes with the three levels side by side.
 - What stays open is listed above.
 
 ## Release 1.0
