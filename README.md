@@ -41,6 +41,7 @@ Open, or weaker than it looks:
 - ASAP7 DRC: the sign-off deck runs on sampled 10 um windows. On vex_asap7, ten draws together checked 89 of the die's 121 windows (73.6%), short of the 95% asked for, and on vex_asap7_1ghz ten draws checked 90 of 121 (74.4%), every draw passing (runs/drc_windows.rst). The 25 windows in the notch hold none of the block's shapes, the draw weights windows by their wires and never took them, and some sparse windows outside the notch were not drawn either. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
 - Two control mutants survive on vex_asap7 and on vex_asap7_1ghz (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them; no test was found that tells them apart, and the testbench was locked while the 1 GHz grade was closed (doc/verification.rst).
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case; a 10 um halo would need about 40% utilization (doc/floorplan.rst). The floorplan check holds each notch to the spare that the document states, no more.
+- No flop Vt was pinned on the 1 GHz grade: synthesis at 1.000 ns and the repair gave 94 of its 4,416 flops another Vt than in the released netlist, 62 of them faster. The hold repair saw the scan hops, and sign-off hold at FF in shift is +10.8 ps (runs/closure_1ghz.rst).
 - Margins that are small: IHP port-register spread 89.8 ps against the plan's 100 ps; ASAP7 hold +11.1 ps (900 MHz) and +10.8 ps (1 GHz) at FF; setup +36.8 ps and +39.3 ps at SS.
 - The 1 GHz grade's clock insertion delay is longer than that of vex_asap7 by up to 22 ps at the slow corner and 9 ps at the fast one (maximum clock tree paths of the Liberty models), so the chip's clock tree must be balanced again for the grade it carries (doc/integration.rst).
 - The IHP deck's density rules were not run, since the block carries no metal fill and the chip's fill must meet them, and the release runs left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells; the record run of 7fc8fef ran them and passed.
