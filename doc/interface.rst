@@ -10,7 +10,7 @@ Ports
 Port               Dir  Width  Edge    Meaning
 =================  ===  =====  ======  ============================================================
 clk                in   1      west    clock
-rst_n              in   1      west    synchronous reset, active low
+rst_n              in   1      west    synchronous reset, active low, acting one edge later
 issue_valid        in   1      west    an operation is offered
 issue_ready        out  1      west    the block accepts an operation at this edge
 issue_op           in   64     west    decoded vector operation
@@ -18,7 +18,7 @@ issue_scalar       in   32     west    scalar operand of the operation
 completion_valid   out  1      west    one operation has completed
 completion_data    out  32     west    scalar result of the completed operation
 mul_valid          in   1      west    scalar multiply request
-mul_ready          out  1      west    high whenever the block is out of reset
+mul_ready          out  1      west    high in every cycle after an edge that sampled rst_n high
 mul_op             in   2      west    MUL, MULH, MULHSU or MULHU
 mul_a, mul_b       in   32     west    scalar multiply operands (rs1, rs2)
 mul_result_valid   out  1      west    scalar multiply result
@@ -138,7 +138,7 @@ A configuration write applies to every operation issued after it and to none iss
 Issue port
 ----------
 
-``issue_ready`` comes from a flop. It is high when the two-entry issue buffer can take an operation at the next edge and the block is out of reset. The core may hold ``issue_valid`` high with the same operation for any number of cycles until it is taken. Operations are executed in the order in which they are accepted, with the results that a strictly sequential execution would give. The block keeps the scoreboard and every ordering rule itself, so the core never needs to space dependent operations.
+``issue_ready`` comes from a flop. It is high when the two-entry issue buffer can take an operation at the next edge and the last edge sampled ``rst_n`` high. The core may hold ``issue_valid`` high with the same operation for any number of cycles until it is taken. Operations are executed in the order in which they are accepted, with the results that a strictly sequential execution would give. The block keeps the scoreboard and every ordering rule itself, so the core never needs to space dependent operations.
 
 Completion port
 ---------------
@@ -163,7 +163,7 @@ The latency of a completion depends on the traffic, and only the order is specif
 Scalar-multiply port
 --------------------
 
-``mul_ready`` is high in every cycle in which the block is out of reset, so a request is accepted at every edge at which ``mul_valid`` is high. A request accepted at the edge ending cycle ``t`` gives ``mul_result_valid`` high in cycle ``t + 7``, exactly, whatever the vector traffic. Scalar requests take priority over vector multiply beats.
+``mul_ready`` is high in every cycle that follows an edge that sampled ``rst_n`` high, so a request is accepted at every such edge at which ``mul_valid`` is high. A request accepted at the edge ending cycle ``t`` gives ``mul_result_valid`` high in cycle ``t + 7``, exactly, whatever the vector traffic. Scalar requests take priority over vector multiply beats.
 
 ======  =======  ===================================================
 mul_op  Name     mul_result
@@ -216,12 +216,15 @@ Output                  Value
 ======================  ==============================================================================
 issue_ready             0 in every cycle that follows an edge that sampled rst_n low; otherwise 1
                         unless both issue-buffer entries will be full
-completion_valid        0 while in reset; a one-cycle pulse for each completion
+completion_valid        0 in every cycle that follows an edge that reset the block; a one-cycle
+                        pulse for each completion
 completion_data         0 whenever completion_valid is 0
 mul_ready               0 in every cycle that follows an edge that sampled rst_n low; otherwise 1
-mul_result_valid        0 while in reset; high exactly 7 cycles after each accepted request
+mul_result_valid        0 in every cycle that follows an edge that reset the block; high exactly
+                        7 cycles after each accepted request
 mul_result              0 whenever mul_result_valid is 0
-tcm_req_valid           0 while in reset; held high until accepted
+tcm_req_valid           0 in every cycle that follows an edge that reset the block; held high
+                        until accepted
 tcm_req_write, _addr,   0 whenever tcm_req_valid is 0; held while a request waits
 _wdata, _be
 scan_out                0 in the RTL; the scan chains' outputs after scan insertion, and their
@@ -231,6 +234,21 @@ scan_out                0 in the RTL; the scan chains' outputs after scan insert
 Reset
 -----
 
-``rst_n`` is sampled at every rising edge. The edge that first samples it low resets the block, and a transfer offered at that edge on the issue or scalar-multiply port is discarded, as are operations and scalar requests in flight. While ``rst_n`` is low, ``issue_ready``, ``mul_ready``, ``completion_valid``, ``mul_result_valid`` and ``tcm_req_valid`` are low from the cycle after that first edge. At the first edge that samples ``rst_n`` high, ``issue_ready`` and ``mul_ready`` rise, so an operation or scalar request offered in the cycle after that edge is accepted. ``rst_n`` must be held low for at least four cycles, longer than the slowest TCM read, so that a response to a read accepted before reset arrives while no read is outstanding and is ignored.
+``rst_n`` is sampled at every rising edge, and the block is reset one edge later. Let E0 be the first edge that samples ``rst_n`` low, and E1 the edge after it. At E0 the block is still out of reset, so a transfer offered at E0 on the issue or scalar-multiply port is taken as in normal operation. E1 is the first edge that resets the block, and it discards every operation and scalar request in flight, including those taken at E0. The block is reset at every edge from E1 up to and including ER, the first edge that samples ``rst_n`` high.
 
-After reset, ``acc`` is zero, the defaults are 32-bit and wrapping, and the vector registers are unknown. A TCM request that was waiting for ``tcm_req_ready`` when reset came is withdrawn.
+================================  =====================  ==============================  ===============================
+Cycle                             issue_ready,           completion_valid,               tcm_req_valid and the request
+                                  mul_ready              mul_result_valid                fields
+================================  =====================  ==============================  ===============================
+before E0                         normal operation       normal operation                normal operation
+between E0 and E1                 0                      normal operation                normal operation
+after E1 up to ER                 0                      0                               0
+after ER                          1                      0 until a new completion or     0 until a new request
+                                                         result
+================================  =====================  ==============================  ===============================
+
+In the cycle between E0 and E1 the block runs as in normal operation, except that it accepts no operation and no scalar request. A completion or a scalar result that falls in that cycle is given with its data, although the operation or request behind it is then lost to the reset. A TCM request can be offered or held in that cycle, and a request that the TCM accepts at E1 is performed: a write lands in the TCM, and a read's data is ignored when it returns. A request that is still waiting after E1 is withdrawn, and ``tcm_req_ready`` has no effect on the block from E1 on. A TCM response at E1 is lost with the load that it belongs to.
+
+An operation or scalar request offered in the cycle after ER is accepted. ``rst_n`` must be held low for at least four cycles, so that it is sampled low at E0 to E3 and ER is E4 at the earliest. The last read that the TCM can accept is accepted at E1, and the slowest TCM read (three cycles, IHP with a 2048x64 SRAM) returns its data at E4 at the latest. Every response to a read accepted before reset therefore arrives at an edge that resets the block, and is ignored.
+
+After reset, ``acc`` is zero, the defaults are 32-bit and wrapping, and the vector registers are unknown.

@@ -30,7 +30,7 @@ Operand banks         vex_beat_bank             one per beat: eight 32-bit words
 Beat ALU              vex_beat_alu              one per slot
 Multiplier slice      vex_mul_slice             SIMD 33x33 multiplier, pipelined over M1 to M3
 Multiplier unit       vex_mul_unit              input and operand registers, scalar port, AC stage,
-                                                64-bit accumulator, vd bypass
+                                                64-bit accumulator, vd bypass, result registers
 Memory unit           vex_memory_unit           four-entry request buffer, two-entry load buffer,
                                                 outstanding-read count
 Completion tracker    vex_completion_tracker    eight entries in issue order, registered completion port
@@ -78,7 +78,25 @@ A younger operation may therefore issue its beat 0 as soon as the older one has 
 Scoreboard
 ~~~~~~~~~~
 
-The scoreboard holds one pending bit for each register beat, 32 in all. A beat that writes vd.b sets vd.b at its IS. The bit clears in the cycle in which the beat is written, so a dependent beat can issue in that cycle and read the new value in RD. When the writer is a multiply beat, the bit is seen clear one cycle earlier by the vd operand of a mac, whose RD then meets the writer in AC and takes the value through a one-cycle bypass from AC. Chained multiply-accumulates into one vd so keep one operation every four cycles. Destination checks of every beat see a multiply beat in M3 as written, and an owner flag on each pending bit keeps the older writer's clear from releasing a younger writer's bit.
+The scoreboard holds one pending bit for each register beat, 32 in all. With each bit it keeps the bit's owner, which is the youngest writer of that register beat in flight: its slot, whether it is a multiply beat, and for a multiply beat its stage. A beat that writes vd.b sets vd.b at its IS and becomes its owner, taking the bit from every older writer of vd.b at any stage. Only the owner's write clears the bit, in the cycle in which the beat is written, so a dependent beat can issue in that cycle and read the new value in RD. The write of an older writer changes the register but leaves the bit set.
+
+The vd operand of a mac can issue before the bit clears when its owner is a multiply beat, and then takes the value from that writer on its way. The owner's stage in the cycle of the mac's IS decides where the value comes from.
+
+================  ==========  ==============================================================
+Owner's stage     MUL_SLICES  Source of the mac's vd.b
+================  ==========  ==============================================================
+written           1 or 2      the bank, read at RD (the bit is clear)
+AC                1 or 2      the bank, read at RD, since the bit clears in this cycle
+M3                1 or 2      the bypass from AC, taken at RD
+M2                2           the writer's result register, into the mac's addend register
+                              at the end of the mac's own M2
+M1                2           the writer's result register, into the mac's addend register
+                              at the end of the mac's own M3
+IS, RD            1 or 2      none, the mac waits
+M1, M2            1           none, the mac waits
+================  ==========  ==============================================================
+
+Each slice has a 32-bit result register behind its own clock gate, which holds for one cycle the beat that the slice's AC wrote to the bank in the cycle before. The mac's addend passes M1 to M3 in its own registers, and the forward only replaces it at one of those two points, so AC keeps its depth and a multiply beat still takes five cycles from operand read to register write. The early issue covers the vd operand alone, and a mac whose vs1 or vs2 is pending waits for the bit to clear. Destination checks of every beat see a multiply beat in M3 as written, and a mac that issues early on its vd passes its own destination check, since it writes five cycles after its IS and so after its writer. With one slice no result register or forward is built and the scoreboard keeps the M3 rule, because a mac can meet its writer in M1 there: a load whose second read is held by ``tcm_req_ready`` stops the older slot, and the younger slot then takes the free multiplier.
 
 Multiplier
 ~~~~~~~~~~
@@ -87,7 +105,7 @@ A slice multiplies two 33-bit signed operands as one 33x33, two 16x16 or four 8x
 
 A scalar request passes through the scalar input register and an operand register before the multiplier's input registers, so the issue decision sees it one cycle before a vector beat issued in that cycle would reach M1, and gives M1 to the scalar request. The extension bit of each 33-bit operand is its sign for a signed operand and zero for an unsigned one, as ``mul_op`` says. The 32-bit result leaves AC through the ``mul_result`` register, seven cycles after the request was accepted.
 
-With ``MUL_SLICES`` = 2 each slot has a slice of its own, the scalar request uses slice 0 and holds back only slot 0, and both slots can run multiply beats at once. AC then adds both slices' dot-product terms to ``acc`` in one cycle. A stream of independent multiply-accumulates, and a stream of dot products, then retires one operation every two cycles, against one every four with one slice. Multiply-accumulates chained into one vd still retire one every four cycles, since each waits for the bypass from the one before.
+With ``MUL_SLICES`` = 2 each slot has a slice of its own, the scalar request uses slice 0 and holds back only slot 0, and both slots can run multiply beats at once. AC then adds both slices' dot-product terms to ``acc`` in one cycle. A stream of independent multiply-accumulates, and a stream of dot products, then retires one operation every two cycles, against one every four with one slice. Multiply-accumulates chained into one vd (vd += va * vb) retire one every two cycles too, since each issues while the one before is in M1 and takes its addend from that writer's result register. A scalar request that holds back a chained beat by a cycle costs the chain only that cycle, because the beat then meets its writer in M2 and takes the addend one stage earlier.
 
 Memory unit
 ~~~~~~~~~~~
@@ -115,7 +133,9 @@ Write B      multiply results first, then load data from the load buffer
 Reset
 -----
 
-Every control flop and every output register is reset synchronously from ``rst_n``. Every flop of the block sits behind exactly one clock gate, the free-running ones behind an always-enabled gate in each unit. The clock-gate enable of every group that holds a flop with a reset value is forced on while ``rst_n`` is low, so that the reset reaches flops behind a closed gate. Operand and data registers that no output reads while their valid is low are not reset. The vector registers are not reset. The reset state is empty buffers, idle slots, a clear scoreboard, no outstanding read, 32-bit wrapping defaults and a zero accumulator.
+``rst_n`` is registered once, in ``reset_q``, and every control flop and every output register is reset synchronously from ``reset_q`` through a buffer tree. The block therefore enters reset one edge after the first edge that samples ``rst_n`` low. ``rst_n`` reaches only ``reset_q`` and the two ready flops of the issue buffer and the scalar-multiply port, which load ``rst_n`` ANDed with their own condition, so ``issue_ready`` and ``mul_ready`` are already low in the cycle whose closing edge first resets the block, and no transfer is accepted at an edge that resets the logic behind its port. At the first edge that samples ``rst_n`` high both readies rise and ``reset_q`` is released, so a transfer offered in the next cycle is accepted. The interface description gives each output cycle by cycle (Reset).
+
+Every flop of the block sits behind exactly one clock gate, the free-running ones behind an always-enabled gate in each unit. The clock-gate enable of every group that holds a flop with a reset value is forced on while ``reset_q`` is low, so that the reset reaches flops behind a closed gate. Operand and data registers that no output reads while their valid is low are not reset, nor are the slices' result registers. The vector registers are not reset. The reset state is empty buffers, idle slots, a clear scoreboard, no outstanding read, 32-bit wrapping defaults and a zero accumulator.
 
 Clocks and modes
 ----------------
@@ -130,7 +150,7 @@ func   1.111 ns         5.555 ns       0        35 / 10 ps          170 / 50 ps
 shift  10 ns            40 ns          1        35 / 10 ps          170 / 50 ps
 =====  ===============  =============  =======  ==================  ==================
 
-Derates of 5% early and late apply to cells and nets. Port delays count from the mean clock arrival at the registers: inputs of the issue, completion and scalar-multiply groups and ``rst_n`` arrive at 45% of the period and their outputs are required at 50%; the TCM port takes 40% each way; the scan ports 35%. Every input is driven by BUFx4_ASAP7_75t_R or sg13g2_buf_4, and every output drives 4 fF (ASAP7) or 15 fF (IHP).
+Derates of 5% early and late apply to cells and nets. Port delays count from the mean clock arrival at the registers: inputs of the issue, completion and scalar-multiply groups and ``rst_n`` arrive at 45% of the period (``rst_n`` ends at ``reset_q`` and the two ready flops) and their outputs are required at 50%; the TCM port takes 40% each way; the scan ports 35%. Every input is driven by BUFx4_ASAP7_75t_R or sg13g2_buf_4, and every output drives 4 fF (ASAP7) or 15 fF (IHP).
 
 Register groups are clocked through ``vex_clock_gate``, whose body is the kit's integrated clock gate (ICGx1_ASAP7_75t_R, sg13g2_slgcp_1) with its test enable on ``scan_en``. Gates are placed for each bank word (eight registers by four banks), the slots' operand and operation registers, each multiplier stage, the accumulator, the issue, load and request buffers and the completion tracker. Every register on a port path sits behind exactly one gate, the free-running ones behind an always-enabled gate, so that the port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of their mean.
 
