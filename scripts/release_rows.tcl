@@ -1,0 +1,102 @@
+# edge of a pin's shapes on the L
+proc pin_edge {bterm} {
+  set die [[$bterm getBlock] getDieArea]
+  set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == [$die xMin]} {
+        lappend edges west
+      } elseif {[$box yMin] == [$die yMin]} {
+        lappend edges south
+      } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+        lappend edges notch_horizontal
+      } elseif {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
+        lappend edges notch_vertical
+      } else {
+        lappend edges other
+      }
+    }
+  }
+  return [lsort -unique $edges]
+}
+
+# One row a pin: name, direction, edge, order along the edge, layers and shapes in um.
+# West pins count from the north, south pins from the west and notch pins from the inner
+# corner outwards. Supply pins have neither edge nor order.
+proc pin_rows {block} {
+  set unit [$block getDbUnitsPerMicron]
+  set digits [expr {int(ceil(log10($unit)))}]
+  set edge_rank {west 0 south 1 notch_horizontal 2 notch_vertical 3}
+
+  set pins {}
+  set along {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach index {4 3 2 1} {
+      set boxes [lsort -integer -index $index $boxes]
+    }
+    set boxes [lsort -dictionary -index 0 $boxes]
+
+    set layers {}
+    set shapes {}
+    foreach box $boxes {
+      lappend layers [lindex $box 0]
+      set corners [lmap value [lrange $box 1 end] {format "%.*f" $digits [expr {double($value) / $unit}]}]
+      lappend shapes "[lindex $box 0] [join $corners { }]"
+    }
+    set layers [expr {[llength $layers] ? [join [lsort -unique -dictionary $layers] ,] : "-"}]
+    set shapes [expr {[llength $shapes] ? [join $shapes {; }] : "-"}]
+
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      set edge -
+    } else {
+      set edge [join [pin_edge $bterm] ,]
+      if {$edge eq ""} {
+        set edge none
+      }
+    }
+    dict set pins $name [list [string tolower [$bterm getIoType]] $edge $layers $shapes]
+
+    if {$edge ni {- none}} {
+      lassign [lindex $boxes 0] layer x_low y_low x_high y_high
+      switch $edge {
+        west {
+          set position [expr {-($y_low + $y_high)}]
+        }
+        notch_vertical {
+          set position [expr {$y_low + $y_high}]
+        }
+        default {
+          set position [expr {$x_low + $x_high}]
+        }
+      }
+      dict lappend along $edge [list $position $name]
+    }
+  }
+
+  set order {}
+  dict for {edge entries} $along {
+    set index 0
+    foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $entries]] {
+      dict set order [lindex $entry 1] [incr index]
+    }
+  }
+
+  set rows {}
+  dict for {name fields} $pins {
+    lassign $fields direction edge layers shapes
+    set index [expr {[dict exists $order $name] ? [dict get $order $name] : "-"}]
+    set rank [expr {[dict exists $edge_rank $edge] ? [dict get $edge_rank $edge] : ($edge eq "-" ? 5 : 4)}]
+    lappend rows [list $rank [expr {$index eq "-" ? 0 : $index}] $name $direction $edge $index $layers $shapes]
+  }
+  set rows [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $rows]]]
+  lmap row $rows {lrange $row 2 end}
+}
