@@ -44,7 +44,7 @@ help:
 	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
 	@echo "make views              hand-off views of every level from the routed layouts"
-	@echo "make release-pins-<level>  table of the released pins from the final DEF of release 1.1"
+	@echo "make release-pins-<level>, make release-abstract-<level>  tables of the released pins and abstract"
 	@echo "make family-paths-placed-vex_asap7_1ghz  closure families of the 1 GHz grade, placed, propagated clocks"
 	@echo "make family-paths-routed-vex_asap7_1ghz  the same on the routed layout with the sign-off extraction"
 
@@ -99,24 +99,34 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
-# Every build of a level is held to the pins of release 1.1, which the tables in
-# release/ keep. A table is written again only from the release's own file.
+# Every build of a level is held to the pins and abstract of release 1.1, which the
+# tables in release/ keep. A table is written again only from the release's own file.
 RELEASE := 1.1
 RELEASE_COMMIT := 0792564
 release_table = release/$(RELEASE)/$(1)_$(2).tsv
 release_def_sha1_vex_asap7 := 9f59c2c7bb22d0d377b25551105fb34c7230e22d
 release_def_sha1_vex_asap7_1ghz := d84e41b1f525cc01333e4799db8613897a47e74c
 release_def_sha1_vex_sg13g2 := 68bd03aa09bd3d3b53195cde02712e73469a3673
+release_lef_sha1_vex_asap7 := 1728e1243622017f0ec875c5a7e1f10f8624926d
+release_lef_sha1_vex_asap7_1ghz := 1728e1243622017f0ec875c5a7e1f10f8624926d
+release_lef_sha1_vex_sg13g2 := 8512d8acf384763e918bc9d4a0957d4f400a7403
 release_def = $(or $(RELEASE_DEF),$(BUILD)/$(1)/final.def)
+release_lef = $(or $(RELEASE_LEF),$(BUILD)/$(1)/views/$(1).lef)
 same_digest = test "$$(sha1sum < $(1) | cut -c1-40)" = "$(2)" || { echo "$(1) is not $(3) of release $(RELEASE)"; exit 1; }
 
-.PHONY: $(addprefix release-pins-,$(LEVELS))
+.PHONY: $(addprefix release-pins-,$(LEVELS)) $(addprefix release-abstract-,$(LEVELS))
 $(addprefix release-pins-,$(LEVELS)): release-pins-%:
 	$(call same_digest,$(call release_def,$*),$(release_def_sha1_$*),the final DEF of $*)
 	DEF=$(call release_def,$*) LEF="$(clock_tree_lef_$*)" TABLE=$(call release_table,$*,pins) \
 	  TABLE_COMMAND="make $@$(if $(RELEASE_DEF), RELEASE_DEF=$(RELEASE_DEF))" \
 	  TABLE_SOURCE="the final DEF of release $(RELEASE) (commit $(RELEASE_COMMIT))" \
 	  openroad -no_init -exit scripts/pin_table.tcl
+$(addprefix release-abstract-,$(LEVELS)): release-abstract-%:
+	$(call same_digest,$(call release_lef,$*),$(release_lef_sha1_$*),the abstract of $*)
+	ABSTRACT=$(call release_lef,$*) TABLE=$(call release_table,$*,abstract) \
+	  TABLE_COMMAND="make $@$(if $(RELEASE_LEF), RELEASE_LEF=$(RELEASE_LEF))" \
+	  TABLE_SOURCE="the abstract that make views wrote from the routed layout of release $(RELEASE) (commit $(RELEASE_COMMIT))" \
+	  tclsh scripts/abstract_table.tcl
 
 # the 1 GHz grade is held equal to the outline, pins and keep-outs of vex_asap7
 check_floorplan_reference_vex_asap7_1ghz := $(BUILD)/vex_asap7/placed.def

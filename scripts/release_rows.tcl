@@ -100,3 +100,115 @@ proc pin_rows {block} {
   set rows [lsort -integer -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $rows]]]
   lmap row $rows {lrange $row 2 end}
 }
+
+# Rows of one macro of a LEF abstract: its size and origin, one row a pin and layer with the
+# pin's direction and rectangles, and one row an obstruction layer, all in um. Antenna
+# figures follow the routing inside the block and are left out. Any other statement that is
+# not read here stops the script, so that no shape goes uncompared.
+proc abstract_rows {path macro} {
+  if {![file isfile $path]} {
+    error "abstract rows: $path is missing"
+  }
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set unit ""
+  set inside 0
+  set closed 0
+  set size ""
+  set origin {0 0}
+  set owner ""
+  set layer ""
+  set directions {}
+  set shapes {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words end] eq ";"} {
+      set words [lrange $words 0 end-1]
+    }
+    if {!$inside} {
+      if {[lrange $words 0 1] eq {DATABASE MICRONS}} {
+        set unit [lindex $words 2]
+      } elseif {$words eq [list MACRO $macro]} {
+        set inside 1
+      }
+      continue
+    }
+    switch -glob -- [lindex $words 0] {
+      "" - CLASS - FOREIGN - SYMMETRY - SITE - USE - SHAPE - PORT - ANTENNA* {}
+      SIZE {
+        if {[llength $words] != 4 || [lindex $words 2] ne "BY"} {
+          error "abstract rows: unparsed line in $path: $line"
+        }
+        set size [list [lindex $words 1] [lindex $words 3]]
+      }
+      ORIGIN {
+        set origin [lrange $words 1 2]
+      }
+      PIN {
+        set owner [list pin [lindex $words 1]]
+        dict set directions [lindex $words 1] -
+      }
+      DIRECTION {
+        dict set directions [lindex $owner 1] [string tolower [lindex $words 1]]
+      }
+      OBS {
+        set owner obs
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {[llength $words] != 5 || $owner eq "" || $layer eq ""} {
+          error "abstract rows: unparsed line in $path: $line"
+        }
+        dict lappend shapes [list {*}$owner $layer] [lrange $words 1 4]
+      }
+      END {
+        if {[lindex $words 1] eq $macro} {
+          set closed 1
+          break
+        }
+        if {[llength $words] == 2 || $owner eq "obs"} {
+          set owner ""
+          set layer ""
+        }
+      }
+      default {
+        error "abstract rows: unparsed line in $path: $line"
+      }
+    }
+  }
+  if {!$closed || $size eq "" || $unit eq ""} {
+    error "abstract rows: no complete macro $macro with its size and units in $path"
+  }
+
+  set digits [expr {int(ceil(log10($unit)))}]
+  set rows [list \
+    [list size $macro - - [join [lmap value $size {format %.*f $digits $value}] { }]] \
+    [list origin $macro - - [join [lmap value $origin {format %.*f $digits $value}] { }]]]
+  set pins {}
+  set obstructions {}
+  dict for {key rectangles} $shapes {
+    set rectangles [lmap rectangle $rectangles {lmap value $rectangle {format %.*f $digits $value}}]
+    foreach index {3 2 1 0} {
+      set rectangles [lsort -real -index $index $rectangles]
+    }
+    set text [join [lmap rectangle $rectangles {join $rectangle { }}] {; }]
+    if {[lindex $key 0] eq "pin"} {
+      lassign $key kind name layer
+      lappend pins [list pin $name [dict get $directions $name] $layer $text]
+    } else {
+      lappend obstructions [list obs - - [lindex $key 1] $text]
+    }
+  }
+  dict for {name direction} $directions {
+    if {![llength [lsearch -exact -index 1 $pins $name]]} {
+      lappend pins [list pin $name $direction - -]
+    }
+  }
+  lappend rows {*}[lsort -dictionary -index 1 [lsort -dictionary -index 3 $pins]]
+  lappend rows {*}[lsort -dictionary -index 3 $obstructions]
+  return $rows
+}
