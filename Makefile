@@ -132,6 +132,7 @@ $(addprefix release-abstract-,$(LEVELS)): release-abstract-%:
 check_floorplan_reference_vex_asap7_1ghz := $(BUILD)/vex_asap7/placed.def
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
 	CHECK_COUNTS=$(BUILD)/$(1)/synth/counts.txt CHECK_REFERENCE_DEF=$(check_floorplan_reference_$(1)) \
+	CHECK_RELEASE_PINS=$(call release_table,$(1),pins) CHECK_RELEASE_ABSTRACT=$(call release_table,$(1),abstract) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
@@ -148,6 +149,12 @@ check-floorplan-bad-input: $(addprefix $(BUILD)/,$(addsuffix /placed.def,$(LEVEL
 	! $(call check_floorplan,vex_sg13g2,$(BUILD)/check_bad/pin_off_edge.def) | tee $(BUILD)/check_bad/pin_off_edge.log
 	grep '^FAIL pin_edges ' $(BUILD)/check_bad/pin_off_edge.log
 	@echo "the floorplan check failed on a pin moved off its edge, as it must"
+	python3 tests/cases/pin_along_edge.py $(BUILD)/vex_sg13g2/placed.def $(BUILD)/check_bad/pin_along_release.def
+	! $(call check_floorplan,vex_sg13g2,$(BUILD)/check_bad/pin_along_release.def) | tee $(BUILD)/check_bad/pin_along_release.log
+	grep '^PASS pin_edges ' $(BUILD)/check_bad/pin_along_release.log
+	grep '^PASS release_order ' $(BUILD)/check_bad/pin_along_release.log
+	grep '^FAIL release_shapes .*issue_valid ' $(BUILD)/check_bad/pin_along_release.log
+	@echo "the floorplan check failed on a pin of vex_sg13g2 moved along its edge from its release 1.1 place, as it must"
 	python3 tests/cases/pin_along_edge.py $(BUILD)/vex_asap7_1ghz/placed.def $(BUILD)/check_bad/pin_along_edge.def
 	! $(call check_floorplan,vex_asap7_1ghz,$(BUILD)/check_bad/pin_along_edge.def) | tee $(BUILD)/check_bad/pin_along_edge.log
 	grep '^PASS pin_edges ' $(BUILD)/check_bad/pin_along_edge.log

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] release_rows.tcl]
+
 set failures 0
 set checks 0
 
@@ -111,8 +113,10 @@ proc scan_loads {net inverted} {
   return $found
 }
 
-# inputs: the level, its placed DEF, its flow settings and its synthesis counts
-foreach {variable name} {level CHECK_LEVEL def_file CHECK_DEF config_file CHECK_CONFIG counts_file CHECK_COUNTS} {
+# inputs: the level, its placed DEF, its flow settings, its synthesis counts and the
+# release tables of its pins and abstract
+foreach {variable name} {level CHECK_LEVEL def_file CHECK_DEF config_file CHECK_CONFIG counts_file CHECK_COUNTS
+    pins_table CHECK_RELEASE_PINS abstract_table CHECK_RELEASE_ABSTRACT} {
   if {![info exists ::env($name)]} {
     result inputs 0 "$name is not set"
     finish
@@ -159,12 +163,10 @@ switch $level {
     finish
   }
 }
-set utilization_target 52.0
-set utilization_tolerance 1.0
 set chain_count 8
 
 # The 1 GHz grade takes the outline, pins and keep-outs of vex_asap7, so it is held equal
-# to that level's placed DEF, and its utilization follows from the outline.
+# to that level's placed DEF as well.
 set reference_file ""
 if {$level eq "vex_asap7_1ghz"} {
   set reference_level vex_asap7
@@ -220,6 +222,28 @@ set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 
+# outline of the release abstract
+if {[catch {table_rows $abstract_table {item name direction layer rectangles_um}} abstract_rows]} {
+  result release_outline 0 "cannot read the release abstract table: $abstract_rows"
+} else {
+  set size [lindex [lsearch -inline -exact -index 0 $abstract_rows size] 4]
+  set origin [lindex [lsearch -inline -exact -index 0 $abstract_rows origin] 4]
+  set outline [list $width $height [microns [expr {-[$die xMin]}]] [microns [expr {-[$die yMin]}]]]
+  set released [list {*}$size {*}$origin]
+  set same [expr {[llength $released] == 4}]
+  foreach value $outline expected $released {
+    if {![string is double -strict $expected] || abs($value - $expected) >= 0.5 / [$block getDbUnitsPerMicron]} {
+      set same 0
+    }
+  }
+  set found [format "die %.3f x %.3f um, origin %.3f %.3f" {*}$outline]
+  if {$same} {
+    result release_outline 1 "$found, as in [file tail $abstract_table]"
+  } else {
+    result release_outline 0 "$found, where [file tail $abstract_table] has size $size and origin $origin"
+  }
+}
+
 # utilization of the L
 set row_area 0.0
 set rows_in_notch 0
@@ -251,9 +275,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-# The outline is sized from the synthesized cell area with every flop at its scan twin's
-# area, so that figure is held to the rows. Placement adds ties, port buffers, the scan
-# enable tree and repairs on top, which the line shows beside it.
+# The outline is kept from release 1.1, so the synthesized cell area with every flop at its
+# scan twin's area is reported against the rows, not held to a target. Placement adds ties,
+# port buffers, the scan enable tree and repairs on top, which the line shows beside it.
 set synthesized_area ""
 if {![catch {open $counts_file} channel]} {
   foreach line [split [read $channel] \n] {
@@ -267,15 +291,9 @@ if {$row_area <= 0} {
   result utilization 0 "no rows"
 } elseif {$synthesized_area eq ""} {
   result utilization 0 "no scan_area_um2 in $counts_file"
-} elseif {[info exists reference_level]} {
-  set utilization [expr {100.0 * $synthesized_area / $row_area}]
-  report utilization [format "%.1f%% (%.0f um2 of synthesized cells, scan flops counted, in %.0f um2 of rows) on the outline of %s, %.1f%% once placed" \
-    $utilization $synthesized_area $row_area $reference_level [expr {100.0 * $cell_area / $row_area}]]
 } else {
-  set utilization [expr {100.0 * $synthesized_area / $row_area}]
-  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% (%.0f um2 of synthesized cells, scan flops counted, in %.0f um2 of rows), target %.0f%% +-%.0f, %.1f%% once placed" \
-      $utilization $synthesized_area $row_area $utilization_target $utilization_tolerance [expr {100.0 * $cell_area / $row_area}]]
+  report utilization [format "%.1f%% (%.0f um2 of synthesized cells, scan flops counted, in %.0f um2 of rows) on the kept outline, %.1f%% once placed" \
+    [expr {100.0 * $synthesized_area / $row_area}] $synthesized_area $row_area [expr {100.0 * $cell_area / $row_area}]]
 }
 result placement [expr {$unplaced == 0}] "$unplaced cells unplaced"
 result macros [expr {[llength $macros] == 0}] "[llength $macros] macros [lrange $macros 0 4]"
@@ -415,29 +433,6 @@ if {[catch {routing_settings $config_file {}} settings]} {
 }
 
 # pin edges
-proc pin_edge {bterm} {
-  set die [[$bterm getBlock] getDieArea]
-  set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
-  set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
-  set edges {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box xMin] == [$die xMin]} {
-        lappend edges west
-      } elseif {[$box yMin] == [$die yMin]} {
-        lappend edges south
-      } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
-        lappend edges notch_horizontal
-      } elseif {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
-        lappend edges notch_vertical
-      } else {
-        lappend edges other
-      }
-    }
-  }
-  return [lsort -unique $edges]
-}
-
 proc pin_y {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   expr {([$box yMin] + [$box yMax]) / 2}
@@ -506,6 +501,54 @@ result west_order $order_ok "mul_*, clk and rst_n, issue_*, completion_* from no
 set middle_tolerance [expr {[$die dy] / 20}]
 set centred [expr {$band_low(clock) ne "" && $band_low(clock) >= $notch_y - $middle_tolerance && $band_high(clock) <= $notch_y + $middle_tolerance}]
 result clock_reset_pins $centred [format "clk and rst_n within %.1f um of half height" [microns $middle_tolerance]]
+
+# pins against the release table
+proc compare_release {name what index ours release} {
+  set differ {}
+  dict for {pin fields} $ours {
+    if {![dict exists $release $pin]} {
+      continue
+    }
+    set value [lindex $fields $index]
+    set expected [lindex [dict get $release $pin] $index]
+    if {$value ne $expected} {
+      lappend differ "$pin $value where the table has $expected"
+    }
+  }
+  if {[llength $differ]} {
+    result $name 0 "[llength $differ] of [dict size $ours] pins differ in $what from the release table: [lrange $differ 0 1]"
+  } else {
+    result $name 1 "[dict size $ours] pins, each with its $what of release 1.1"
+  }
+}
+
+if {[catch {table_rows $pins_table {pin direction edge order layer shapes_um}} release_rows]} {
+  result release_pins 0 "cannot read the release pin table: $release_rows"
+} else {
+  set release [dict create]
+  foreach row $release_rows {
+    dict set release [lindex $row 0] [lrange $row 1 end]
+  }
+  set ours [dict create]
+  foreach row [pin_rows $block] {
+    dict set ours [lindex $row 0] [lrange $row 1 end]
+  }
+  set extra [lmap pin [dict keys $ours] {if {[dict exists $release $pin]} continue; set pin}]
+  set missing [lmap pin [dict keys $release] {if {[dict exists $ours $pin]} continue; set pin}]
+  set detail "[dict size $ours] pins, [dict size $release] in [file tail $pins_table]"
+  if {[llength $extra]} {
+    append detail ", [llength $extra] not in the table [lrange $extra 0 2]"
+  }
+  if {[llength $missing]} {
+    append detail ", [llength $missing] missing [lrange $missing 0 2]"
+  }
+  result release_pins [expr {![llength $extra] && ![llength $missing]}] $detail
+  compare_release release_direction direction 0 $ours $release
+  compare_release release_edge edge 1 $ours $release
+  compare_release release_order "order along the edge" 2 $ours $release
+  compare_release release_layer layer 3 $ours $release
+  compare_release release_shapes shapes 4 $ours $release
+}
 
 # scan flops
 set scan_flops {}

@@ -212,3 +212,37 @@ proc abstract_rows {path macro} {
   lappend rows {*}[lsort -dictionary -index 3 $obstructions]
   return $rows
 }
+
+# Rows of a table written by pin_table.tcl or abstract_table.tcl, after its comment lines
+# and its column line, which must be the one given.
+proc table_rows {path columns} {
+  if {![file isfile $path]} {
+    error "$path is missing"
+  }
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set header 0
+  set rows {}
+  foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {!$header} {
+      if {$fields ne $columns} {
+        error "$path: the column line is not [join $columns { }]"
+      }
+      set header 1
+    } elseif {[llength $fields] != [llength $columns]} {
+      error "$path: unparsed line: $line"
+    } else {
+      lappend rows $fields
+    }
+  }
+  if {![llength $rows]} {
+    error "$path holds no rows"
+  }
+  return $rows
+}

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Write a deliberately broken input for the floorplan check: a copy of a placed DEF of
-vex_asap7_1ghz with the pin of issue_valid moved three tracks south along the west edge.
-The pin stays on its edge and in its order, so only the comparison with vex_asap7 can
-refuse it."""
+"""Write a deliberately broken input for the floorplan check: a copy of a placed DEF with
+the pin of issue_valid moved three tracks south along the west edge. The pin stays on its
+edge and in its order, so only a comparison of pin shapes can refuse it, with the release
+table of the level or, for vex_asap7_1ghz, with vex_asap7."""
 
 import re
 import sys
