@@ -21,6 +21,12 @@ stamp = $(shell mkdir -p $(dir $(1)); \
 # the multiplier slice count of a level, from the define in its design file
 mul_slices = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["VEX_MUL_SLICES"])' designs/$(1).json)
 
+# Every build of a level is held to the pins and abstract of release 1.1, which the
+# tables in release/ keep.
+RELEASE := 1.1
+RELEASE_COMMIT := 0792564
+release_table = release/$(RELEASE)/$(1)_$(2).tsv
+
 include tools/synth.mk
 include tools/orfs.mk
 include tools/equivalence.mk
@@ -99,11 +105,7 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
-# Every build of a level is held to the pins and abstract of release 1.1, which the
-# tables in release/ keep. A table is written again only from the release's own file.
-RELEASE := 1.1
-RELEASE_COMMIT := 0792564
-release_table = release/$(RELEASE)/$(1)_$(2).tsv
+# release tables, written again only from the release's own files
 release_def_sha1_vex_asap7 := 9f59c2c7bb22d0d377b25551105fb34c7230e22d
 release_def_sha1_vex_asap7_1ghz := d84e41b1f525cc01333e4799db8613897a47e74c
 release_def_sha1_vex_sg13g2 := 68bd03aa09bd3d3b53195cde02712e73469a3673
