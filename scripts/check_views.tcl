@@ -1,6 +1,9 @@
+source [file join [file dirname [info script]] release_rows.tcl]
+
 set level $::env(DESIGN_NICKNAME)
 set top $::env(DESIGN_NAME)
 set views $::env(CHECK_VIEWS)
+set abstract [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$views/$level.lef"}]
 set corners $::env(CHECK_CORNERS)
 set failures {}
 
@@ -82,10 +85,10 @@ puts [format "die: %.3f x %.3f um, %.4f um2, L %.4f um2" $width $height $die_are
 
 # abstract
 read_lef $::env(TECH_LEF)
-read_lef $views/$level.lef
+read_lef $abstract
 set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-  error "views check: no macro $top in $views/$level.lef"
+  error "views check: no macro $top in $abstract"
 }
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set lef_width [expr {double([$master getWidth]) / $unit}]
@@ -182,7 +185,7 @@ proc lef_macro {path top} {
 
 if {[info exists ::env(CHECK_REFERENCE_LEF)]} {
   set reference $::env(CHECK_REFERENCE_LEF)
-  set own [lef_macro $views/$level.lef $top]
+  set own [lef_macro $abstract $top]
   set theirs [lef_macro $reference $top]
   set missing [lmap shape $theirs {if {$shape in $own} continue; set shape}]
   set extra [lmap shape $own {if {$shape in $theirs} continue; set shape}]
@@ -190,6 +193,28 @@ if {[info exists ::env(CHECK_REFERENCE_LEF)]} {
     fail "lef: [llength $extra] lines differ from [file tail $reference], first [lindex $extra 0], and [llength $missing] of its lines are missing, first [lindex $missing 0]"
   } else {
     puts "lef: equal to [file tail $reference] in size, [llength [lsearch -all -index 0 -glob $own {pin *}]] pin lines and [llength [lsearch -all -index 0 -exact $own obs]] obstruction lines"
+  }
+}
+
+# The abstract must stay that of release 1.1, so that every level drops into the same
+# chip floorplan: size, origin, every pin's direction and rectangles by layer, and every
+# obstruction.
+if {![info exists ::env(CHECK_RELEASE_ABSTRACT)]} {
+  fail "lef: CHECK_RELEASE_ABSTRACT is not set"
+} elseif {[catch {table_rows $::env(CHECK_RELEASE_ABSTRACT) {item name direction layer rectangles_um}} released]} {
+  fail "lef: cannot read the release table: $released"
+} elseif {[catch {abstract_rows $abstract $top} built]} {
+  fail "lef: $built"
+} else {
+  set table [file tail $::env(CHECK_RELEASE_ABSTRACT)]
+  set released [lmap row $released {join $row { }}]
+  set built [lmap row $built {join $row { }}]
+  set missing [lmap row $released {if {$row in $built} continue; set row}]
+  set extra [lmap row $built {if {$row in $released} continue; set row}]
+  if {[llength $missing] || [llength $extra]} {
+    fail "lef: [llength $extra] of [llength $built] rows differ from $table, first {[lindex $extra 0]}, and [llength $missing] of its rows are missing, first {[lindex $missing 0]}"
+  } else {
+    puts "lef: equal to $table in size, origin, [llength [lsearch -all $built {pin *}]] pin rows and [llength [lsearch -all $built {obs *}]] obstruction rows"
   }
 }
 
