@@ -77,11 +77,15 @@ check-views-$(1):
 endef
 
 # The check reads the views in a session of the open OpenROAD, with nothing of the block
-# loaded before. Its second argument is the Liberty file that stands for the slow corner.
+# loaded before. Its second argument is the Liberty file that stands for the slow corner,
+# the third the reference abstract of the 1 GHz grade and the fourth an abstract to check
+# in place of the level's own.
 views_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl OPENROAD_EXE=$(VIEWS_CHECK_EXE) OR_ARGS= \
 	RUN_LOG_NAME_STEM=check_views CHECK_VIEWS=$(CURDIR)/$(call views_dir,$(1)) \
 	CHECK_DEF=$(CURDIR)/$(call orfs_final,$(1))/6_final.def \
 	CHECK_CORNERS="$(views_corners_$(1))" CHECK_SLOW_LIBERTY=$(CURDIR)/$(2) \
+	CHECK_RELEASE_ABSTRACT=$(CURDIR)/$(call release_table,$(1),abstract) \
+	$(if $(4),CHECK_LEF=$(CURDIR)/$(4)) \
 	$(if $(views_reference_$(1)),CHECK_REFERENCE_LEF=$(CURDIR)/$(or $(3),$(call views_dir,$(views_reference_$(1)))/$(views_reference_$(1)).lef))
 
 # Each hand-off SDC is read by the timer alone, in a session of its own with only the netlist,
@@ -113,6 +117,10 @@ check-views-bad-input: views-vex_asap7 views-vex_asap7_1ghz
 	grep -q '^FAIL  sdc func SS: read_sdc stopped' build/views_bad/check_sdc.log
 	@echo "the SDC check failed on a hand-off SDC that sources a missing file, as it must"
 	python3 tests/cases/lef_pin_moved.py build/vex_asap7/views/vex_asap7.lef issue_valid build/views_bad/vex_asap7.lef
+	! $(call views_check,vex_asap7,build/vex_asap7/views/vex_asap7_SS.lib,,build/views_bad/vex_asap7.lef) \
+	  > build/views_bad/check_release.log 2>&1
+	grep '^FAIL  lef: 1 of [0-9]* rows differ from vex_asap7_abstract.tsv, first {pin issue_valid ' build/views_bad/check_release.log
+	@echo "the views check failed on a vex_asap7 abstract with a pin moved from its release 1.1 place, as it must"
 	! $(call views_check,vex_asap7_1ghz,build/vex_asap7_1ghz/views/vex_asap7_1ghz_SS.lib,build/views_bad/vex_asap7.lef) \
 	  > build/views_bad/check_lef.log 2>&1
 	grep '^FAIL  lef: [0-9]* lines differ from vex_asap7.lef' build/views_bad/check_lef.log
