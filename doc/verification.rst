@@ -9,20 +9,25 @@ Runs
 ==============  ==============================================================================
 Run             Content
 ==============  ==============================================================================
-workload        sustained full load, then streams of independent multiply-accumulates and of dot
-                products; prints the three throughput figures, the slice count and the full-load
-                window, and fails on a figure above its bound
+workload        sustained full load, then streams of independent multiply-accumulates, of dot
+                products and of multiply-accumulates chained into one register; prints the three
+                throughput figures, the slice count and the full-load window, and fails on a figure
+                above its bound
 idle            clock running, no operations; prints its window
 partial         one ALU operation every eight cycles, multiplier idle; prints its window
 random (1..3)   random mixes with dependences across slots, every class, width and saturation,
-                TCM latencies 1 to 3 and random back-pressure, at three seeds
+                TCM latencies 1 to 3 and random back-pressure, at three seeds; some chunks chain
+                multiply-accumulates into one register among plain multiplies, dot products, ALU
+                writes, readers, loads and stores of it, under scalar requests
 scalar          scalar multiplies every cycle against multiply-accumulates and dot products,
                 MULH, MULHSU and MULHU at the extreme operands
 memory          stores then loads to the same and overlapping addresses, with and without
                 back-pressure
 backpressure    tcm_req_ready low for 100 cycles behind a load with ALU operations queued;
                 store completion held until both writes are accepted
-reset           reset in mid-traffic, a transfer in the first cycle after reset on each port,
+reset           reset in mid-traffic on both ports, the cycle before the reset edge with a store's
+                and a load's second request waiting at the TCM port, TCM latency 3 with the
+                four-cycle minimum reset, a transfer in the first cycle after reset on each port,
                 accumulator read after reset, scan_en high inside a reset
 edges           saturation, compare and rounding-shift edge values at every width, saturating shifts
                 in both slots, dot products over edge values with both slots' terms in one cycle,
@@ -30,10 +35,38 @@ edges           saturation, compare and rounding-shift edge values at every widt
 ordering        the cases of the interface description's table of requests that meet, the review's
                 cases S1, S2 and R11, and the two-slice cases: multiplies in both slots at once,
                 scalar requests while both slices are busy, a clearing dot product and accumulator
-                reads behind older dot products in both slots, macs chained through both slices
+                reads behind older dot products in both slots, macs chained through both slices,
+                and the chained multiply-accumulate cases below
 ==============  ==============================================================================
 
 Each level builds the testbench with its own ``VEX_MUL_SLICES`` define, as it builds the design, so the same runs exercise two slices on vex_asap7 and vex_asap7_1ghz and one on vex_sg13g2. Each level also runs them at its own clock period from its design file, so vex_asap7_1ghz runs them at 1.000 ns, where all twelve pass in Verilator (sign-off bench, release run of 0792564) and in the four-state simulator (``make bench-4state-vex_asap7_1ghz``). The multiplier cases pass on both. On two slices a port-only count shows that both slots multiplied in one cycle: a group's multiply beats outnumber the cycles from its first acceptance to its last completion. The runs are short (under one second together in Verilator) and also pass in the four-state simulator (``make bench-4state``). Each run has a watchdog.
+
+Revision 2.0 checks
+-------------------
+
+The model resets the block one edge after the first edge that samples ``rst_n`` low. In every cycle that follows a low sample both readies must be low, and in every cycle that follows a resetting edge ``completion_valid``, ``mul_result_valid`` and ``tcm_req_valid`` must be low. In the cycle between the two edges the other outputs are compared as in normal operation, a waiting TCM request must hold, and a request that the TCM takes at the resetting edge is performed by the bench's TCM. A transfer taken at the first low sample enters the model and is discarded one edge later. A response to a read taken before reset must arrive at an edge that resets the block. The reset run fails unless its cases met an offer on both ports at a resetting edge, a completion and a scalar result in the cycle before it, a TCM write and read taken there and a request withdrawn, and a stale response at the edge that ends a four-cycle reset.
+
+The chained multiply-accumulate checks are listed in tb/README.txt. They are the chained stream in ``mac_cycles_per_op``, the chain of the ordering run at one every two cycles with two slices, two macs into one register followed by a reader and a writer, a chained mac offered 0 to 6 cycles after its writer, a load held at its second read while a chained mac waits, a scalar request that delays a chain, and the chained chunks of the random runs.
+
+Each new check was run on the release 1.1 RTL in Verilator at both slice counts. The runs below fail there and stand in tb/pending until the revision 2.0 RTL passes them. The other eight runs pass.
+
+==============  ==========  ======================================================================
+Run             Levels      Lines on the release 1.1 RTL
+==============  ==========  ======================================================================
+reset           all         ``mul_result_valid low 7 cycles after a request, expected 3d3283bc,
+                            in the cycle before the reset edge``; ``tcm_req_valid fell before
+                            tcm_req_ready, in the cycle before the reset edge``; ``the edge that
+                            first sampled rst_n low reset the block although it took a scalar
+                            request``; ``no completion fell in the cycle before a reset edge``,
+                            and the three other coverage lines
+random          all         the same lines as reset, at the resets in mid-traffic (seeds 1 and 3
+                            on the two-slice levels, all three on vex_sg13g2)
+workload        two slices  ``mac_cycles_per_op 4.00, above 2 with 2 multiplier slices``
+ordering        two slices  ``chained macs at 4.00 cycles per operation, above 2 with 2 multiplier
+                            slices``
+==============  ==========  ======================================================================
+
+The value checks of the chained cases pass on the release 1.1 RTL, which issues no mac before its writer reaches M3. They were seen to fail against the chained forward of the revision 2.0 RTL with its slice select inverted, or with the M1 and M2 forward points swapped: workload, ordering and the three random runs then fail on stored data or on an accumulator read. The one-slice case of a held load was not seen to fail, since no RTL with an early issue at one slice was at hand.
 
 Coverage and mutants
 --------------------
