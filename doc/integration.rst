@@ -155,7 +155,21 @@ Insertion delay, fast corner         104 to 126 ps            0.400 to 0.468 ns
 
 The insertion delays are the rising-edge minimum and maximum clock tree paths of the Liberty models at zero input slew.
 
-``rst_n`` is a synchronous, active-low reset with no synchronizer inside the block. The chip must drive it from a flop on ``clk`` (the output of its reset synchronizer for this clock domain), and it is timed like the other west inputs. It must be held low for at least four cycles of ``clk``, which is longer than the slowest TCM read, so that a response to a read accepted before reset arrives while no read is outstanding. The edge that first samples ``rst_n`` low discards the transfers offered at it and every operation and scalar request in flight, and withdraws a TCM request that was waiting. From the cycle after that edge, ``issue_ready``, ``mul_ready``, ``completion_valid``, ``mul_result_valid`` and ``tcm_req_valid`` are low. At the first edge that samples ``rst_n`` high, ``issue_ready`` and ``mul_ready`` rise, so a transfer offered in the next cycle is accepted. The vector registers are not reset (interface description, Reset).
+``rst_n`` is a synchronous, active-low reset with no synchronizer inside the block. The chip must drive it from a flop on ``clk`` (the output of its reset synchronizer for this clock domain), and it is timed like the other west inputs, at 45% of the period. Inside the block it reaches only the reset register ``reset_q`` and the two ready flops, and the block is reset from ``reset_q``, one edge after the first edge that samples ``rst_n`` low. The table gives the ports around that edge (E0), the first resetting edge (E1) and the first edge that samples ``rst_n`` high (ER).
+
+=====================  =========================================================================
+Cycle                  What the core and the TCM see
+=====================  =========================================================================
+before E0              normal operation; a transfer at E0 is taken and then lost at E1
+between E0 and E1      ``issue_ready`` and ``mul_ready`` low, so nothing is accepted at E1;
+                       completions, scalar results and TCM requests as in normal operation, and
+                       a request that the TCM accepts at E1 is performed
+after E1 up to ER      every ready and valid low; a TCM request still waiting is withdrawn
+after ER               ``issue_ready`` and ``mul_ready`` high; a transfer is accepted at the next
+                       edge
+=====================  =========================================================================
+
+A completion or scalar result in the cycle between E0 and E1 belongs to an operation accepted before reset, and the core, reset by the same controller, must ignore it. A write that the TCM accepts at E1 lands in the TCM. ``rst_n`` must be held low for at least four cycles of ``clk``: the last read is accepted at E1, and with the slowest TCM read (three cycles) its data returns by E4, which is a resetting edge when ``rst_n`` was sampled low at E0 to E3. The vector registers are not reset (interface description, Reset).
 
 TCM
 ---
