@@ -101,10 +101,6 @@ module trona_vex #(
   logic [127:0] bank_write_b_data;
 
   // scoreboard
-  logic [1:0]   claim;
-  logic [9:0]   claim_index;
-  logic [31:0]  mul_clear_now;
-  logic [31:0]  mul_clear_next;
   logic [31:0]  load_clear_now;
 
   // multiply beats in RD
@@ -224,11 +220,7 @@ module trona_vex #(
     .bank_write_a_enable (bank_write_a_enable),
     .bank_write_a_addr   (bank_write_a_addr),
     .bank_write_a_data   (bank_write_a_data),
-    .mul_clear_now       (mul_clear_now),
-    .mul_clear_next      (mul_clear_next),
     .load_clear_now      (load_clear_now),
-    .claim               (claim),
-    .claim_index         (claim_index),
     .scalar_pending      (scalar_pending),
     .mul_valid           (beat_valid),
     .mul_kind_mul        (beat_mul),
@@ -358,10 +350,6 @@ module trona_vex #(
     .beat_a           (beat_a),
     .beat_b           (beat_b),
     .beat_c           (beat_c),
-    .claim            (claim),
-    .claim_index      (claim_index),
-    .clear_now        (mul_clear_now),
-    .clear_next       (mul_clear_next),
     .write_enable     (mul_write_enable),
     .write_addr       (mul_write_addr),
     .write_data       (mul_write_data),

@@ -33,12 +33,6 @@ module vex_mul_unit
   input  logic [63:0]  beat_b,
   input  logic [63:0]  beat_c,
 
-  // scoreboard
-  input  logic [1:0]   claim,
-  input  logic [9:0]   claim_index,
-  output logic [31:0]  clear_now,
-  output logic [31:0]  clear_next,
-
   // bank write port B requests
   output logic [3:0]   write_enable,
   output logic [11:0]  write_addr,
@@ -119,7 +113,6 @@ module vex_mul_unit
   logic [SLICES-1:0][31:0]         m2_addend;
   logic [SLICES-1:0][31:0]         m3_addend;
   logic [SLICES-1:0][31:0]         ac_addend;
-  logic [SLICES-1:0]               ac_owner;
 
   logic [SLICES-1:0]               slice_ac_valid;
   logic [SLICES-1:0][63:0]         slice_product;
@@ -130,8 +123,6 @@ module vex_mul_unit
   logic [SLICES-1:0]               ac_clear;
   logic [SLICES-1:0]               ac_done;
   logic [SLICES-1:0]               ac_accread_valid;
-  logic [SLICES-1:0][31:0]         slice_clear_now;
-  logic [SLICES-1:0][31:0]         slice_clear_next;
 
   logic                            result_valid_next;
   logic [3:0]                      bank_write_q;
@@ -221,7 +212,6 @@ module vex_mul_unit
     logic [31:0] m2_addend_q;
     logic [31:0] m3_addend_q;
     logic [31:0] ac_addend_q;
-    logic ac_owner_q;
     logic                 input_clk;
     logic                 m1_clk;
     logic                 m2_clk;
@@ -247,7 +237,6 @@ module vex_mul_unit
     logic                 bypass_hit;
     logic [31:0]          bypass_data;
     logic [31:0]          addend_next;
-    logic                 set_hit;
     logic [1:0]           ac_width;
     logic [63:0]          product;
     logic [31:0]          low_half;
@@ -352,14 +341,8 @@ module vex_mul_unit
       m3_side_q <= m2_side[j];
     end
 
-    // a register beat claimed at IS by a younger writer while this beat is in M3 now belongs to
-    // that writer, so this beat must not clear its pending bit in AC
-    assign set_hit = (claim[0] & (claim_index[4:0] == {m3_side[j][SIDE_VD +: 3], m3_side[j][SIDE_BEAT +: 2]}))
-                   | (claim[1] & (claim_index[9:5] == {m3_side[j][SIDE_VD +: 3], m3_side[j][SIDE_BEAT +: 2]}));
-
     always_ff @(posedge ac_clk) begin
       ac_side_q <= m3_side[j];
-      ac_owner_q <= ~set_hit;
     end
 
     // addend stages, clocked for mac beats alone
@@ -448,15 +431,6 @@ module vex_mul_unit
     assign ac_accread_valid[j] = ac_side[j][SIDE_ACCREAD];
     assign ac_done[j] = ac_valid_q[j] & ac_side[j][SIDE_LAST] & ~ac_side[j][SIDE_SCALAR];
 
-    // scoreboard writes now and in the next cycle
-    always_comb begin
-      slice_clear_now[j] = 32'd0;
-      slice_clear_now[j][{ac_side[j][SIDE_VD +: 3], ac_side[j][SIDE_BEAT +: 2]}] = ac_writes[j] & ac_owner[j];
-      slice_clear_next[j] = 32'd0;
-      slice_clear_next[j][{m3_side[j][SIDE_VD +: 3], m3_side[j][SIDE_BEAT +: 2]}] =
-        m3_valid_q[j] & (m3_side[j][SIDE_MUL] | m3_side[j][SIDE_MAC]);
-    end
-
     // per-lane views
     assign product_valid[j] = product_valid_q;
     assign mode[j] = mode_q;
@@ -470,7 +444,6 @@ module vex_mul_unit
     assign m2_addend[j] = m2_addend_q;
     assign m3_addend[j] = m3_addend_q;
     assign ac_addend[j] = ac_addend_q;
-    assign ac_owner[j] = ac_owner_q;
   end
 
   // slices
@@ -498,16 +471,6 @@ module vex_mul_unit
       .ac_valid   (slice_ac_valid[SLICES-1]),
       .ac_product (slice_product[SLICES-1])
     );
-  end
-
-  // scoreboard
-  always_comb begin
-    clear_now = 32'd0;
-    clear_next = 32'd0;
-    for (int i = 0; i < SLICES; i++) begin
-      clear_now = clear_now | slice_clear_now[i];
-      clear_next = clear_next | slice_clear_next[i];
-    end
   end
 
   // bank writes, at most one slice per bank

@@ -23,4 +23,10 @@ package vex_pkg;
   localparam logic [1:0] SCALAR_MULH = 2'd1;
   localparam logic [1:0] SCALAR_MULHSU = 2'd2;
 
+  // stage of a multiply beat that owns a pending bit
+  localparam logic [2:0] STAGE_NONE = 3'd0;
+  localparam logic [2:0] STAGE_RD = 3'd1;
+  localparam logic [2:0] STAGE_M3 = 3'd4;
+  localparam logic [2:0] STAGE_AC = 3'd5;
+
 endpackage

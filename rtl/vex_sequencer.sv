@@ -1,4 +1,6 @@
-module vex_sequencer #(
+module vex_sequencer
+  import vex_pkg::*;
+#(
   parameter int MUL_SLICES = 1
 ) (
   input  logic         clk,
@@ -38,12 +40,8 @@ module vex_sequencer #(
   output logic [11:0]  bank_write_a_addr,
   output logic [127:0] bank_write_a_data,
 
-  // scoreboard writes from the multiplier and the load buffer, and register beats claimed at IS
-  input  logic [31:0]  mul_clear_now,
-  input  logic [31:0]  mul_clear_next,
+  // scoreboard writes from the load buffer
   input  logic [31:0]  load_clear_now,
-  output logic [1:0]   claim,
-  output logic [9:0]   claim_index,
 
   // multiply beats in RD, one lane per slot
   input  logic         scalar_pending,
@@ -90,6 +88,7 @@ module vex_sequencer #(
 
   logic             control_clk;
   logic             scoreboard_clk;
+  logic             owner_clk;
 
   // slot operation registers
   logic [1:0]       slot_alu;
@@ -122,6 +121,7 @@ module vex_sequencer #(
   logic [1:0][1:0]  slot_request_q;
   logic             oldest_q;
   logic [31:0]      pending_q;
+  logic [31:0][2:0] owner_stage_q;
 
   // RD stage
   logic [1:0]       rd_valid_q;
@@ -174,7 +174,13 @@ module vex_sequencer #(
   logic [1:0]       reserve_candidate;
   logic             reserve_select;
   logic [1:0][31:0] set_slot;
+  logic [1:0][31:0] set_multiply_slot;
   logic [31:0]      set_vector;
+  logic [31:0]      set_multiply;
+  logic [31:0][2:0] owner_stage_next;
+  logic [31:0]      owner_busy;
+  logic [31:0]      owner_m3;
+  logic [31:0]      owner_ac;
   logic [1:0][31:0] alu_clear_slot;
   logic             multiply_conflict;
   logic             oldest_next;
@@ -194,13 +200,14 @@ module vex_sequencer #(
   );
 
   // scoreboard views
-  // a bit reads clear in the cycle its beat is written. Destinations and the mac addend also see a
-  // multiply result in M3 as written, because it reaches the bank (or the AC bypass) before they do
-  assign clear_now = alu_clear_now | mul_clear_now | load_clear_now;
+  // a bit reads clear in the cycle its owner is written. Destinations and the mac addend also see
+  // a multiply owner in M3 as written, because it reaches the bank (or the AC bypass) before they do
+  assign clear_now = alu_clear_now | owner_ac | load_clear_now;
   assign pending_now = pending_q & ~clear_now;
-  assign pending_destination = pending_now & ~mul_clear_next;
+  assign pending_destination = pending_now & ~owner_m3;
   assign alu_clear_now = alu_clear_slot[0] | alu_clear_slot[1];
   assign set_vector = set_slot[0] | set_slot[1];
+  assign set_multiply = set_multiply_slot[0] | set_multiply_slot[1];
 
   vex_clock_gate u_scoreboard_gate (
     .clk         (clk),
@@ -214,6 +221,40 @@ module vex_sequencer #(
       pending_q <= 32'd0;
     end else begin
       pending_q <= (pending_q & ~clear_now) | set_vector;
+    end
+  end
+
+  // owner record
+  // a claim at IS takes the bit from every older writer in flight. An older multiply beat still
+  // writes the register, but only the owner's stage releases the bit
+  for (genvar r = 0; r < 32; r++) begin : g_owner
+    assign owner_busy[r] = (owner_stage_q[r] != STAGE_NONE);
+    assign owner_m3[r] = (owner_stage_q[r] == STAGE_M3);
+    assign owner_ac[r] = (owner_stage_q[r] == STAGE_AC);
+
+    always_comb begin
+      if (set_vector[r]) begin
+        owner_stage_next[r] = set_multiply[r] ? STAGE_RD : STAGE_NONE;
+      end else if (owner_busy[r] && !owner_ac[r]) begin
+        owner_stage_next[r] = owner_stage_q[r] + 3'd1;
+      end else begin
+        owner_stage_next[r] = STAGE_NONE;
+      end
+    end
+  end
+
+  vex_clock_gate u_owner_gate (
+    .clk         (clk),
+    .enable      ((|set_vector) | (|owner_busy) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (owner_clk)
+  );
+
+  always_ff @(posedge owner_clk) begin
+    if (!rst_n) begin
+      owner_stage_q <= '0;
+    end else begin
+      owner_stage_q <= owner_stage_next;
     end
   end
 
@@ -245,10 +286,9 @@ module vex_sequencer #(
     always_comb begin
       set_slot[s] = 32'd0;
       set_slot[s][{slot_vd[s], beat}] = grant[s] & slot_writes[s];
+      set_multiply_slot[s] = 32'd0;
+      set_multiply_slot[s][{slot_vd[s], beat}] = grant[s] & slot_writes[s] & slot_mulpipe[s];
     end
-
-    assign claim[s] = grant[s] & slot_writes[s];
-    assign claim_index[5 * s +: 5] = {slot_vd[s], beat};
   end
 
   // one slice takes one multiply beat a cycle, the older slot first
