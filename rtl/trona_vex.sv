@@ -119,6 +119,9 @@ module trona_vex #(
   logic [63:0]  beat_a;
   logic [63:0]  beat_b;
   logic [63:0]  beat_c;
+  logic [1:0]   beat_forward_m2;
+  logic [1:0]   beat_forward_m3;
+  logic [1:0]   beat_forward_slice;
   logic [3:0]   mul_write_enable;
   logic [11:0]  mul_write_addr;
   logic [127:0] mul_write_data;
@@ -236,6 +239,9 @@ module trona_vex #(
     .mul_a               (beat_a),
     .mul_b               (beat_b),
     .mul_c               (beat_c),
+    .mul_forward_m2      (beat_forward_m2),
+    .mul_forward_m3      (beat_forward_m3),
+    .mul_forward_slice   (beat_forward_slice),
     .reserve_room        (reserve_room),
     .reserve_index       (reserve_index),
     .reserve_valid       (reserve_valid),
@@ -325,39 +331,42 @@ module trona_vex #(
   vex_mul_unit #(
     .MUL_SLICES (MUL_SLICES)
   ) u_mul (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .mul_valid        (mul_valid),
-    .mul_ready        (mul_ready),
-    .mul_op           (mul_op),
-    .mul_a            (mul_a),
-    .mul_b            (mul_b),
-    .mul_result_valid (mul_result_valid),
-    .mul_result       (mul_result),
-    .scalar_pending   (scalar_pending),
-    .beat_valid       (beat_valid),
-    .beat_mul         (beat_mul),
-    .beat_mac         (beat_mac),
-    .beat_dot         (beat_dot),
-    .beat_accread     (beat_accread),
-    .beat_width       (beat_width),
-    .beat_vd          (beat_vd),
-    .beat_index       (beat_index),
-    .beat_tracker     (beat_tracker),
-    .beat_last        (beat_last),
-    .beat_option      (beat_option),
-    .beat_a           (beat_a),
-    .beat_b           (beat_b),
-    .beat_c           (beat_c),
-    .write_enable     (mul_write_enable),
-    .write_addr       (mul_write_addr),
-    .write_data       (mul_write_data),
-    .done             (mul_done),
-    .done_index       (mul_done_index),
-    .accread_done     (accread_done),
-    .accread_index    (accread_done_index),
-    .accread_data     (accread_done_data)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .mul_valid          (mul_valid),
+    .mul_ready          (mul_ready),
+    .mul_op             (mul_op),
+    .mul_a              (mul_a),
+    .mul_b              (mul_b),
+    .mul_result_valid   (mul_result_valid),
+    .mul_result         (mul_result),
+    .scalar_pending     (scalar_pending),
+    .beat_valid         (beat_valid),
+    .beat_mul           (beat_mul),
+    .beat_mac           (beat_mac),
+    .beat_dot           (beat_dot),
+    .beat_accread       (beat_accread),
+    .beat_width         (beat_width),
+    .beat_vd            (beat_vd),
+    .beat_index         (beat_index),
+    .beat_tracker       (beat_tracker),
+    .beat_last          (beat_last),
+    .beat_option        (beat_option),
+    .beat_a             (beat_a),
+    .beat_b             (beat_b),
+    .beat_c             (beat_c),
+    .beat_forward_m2    (beat_forward_m2),
+    .beat_forward_m3    (beat_forward_m3),
+    .beat_forward_slice (beat_forward_slice),
+    .write_enable       (mul_write_enable),
+    .write_addr         (mul_write_addr),
+    .write_data         (mul_write_data),
+    .done               (mul_done),
+    .done_index         (mul_done_index),
+    .accread_done       (accread_done),
+    .accread_index      (accread_done_index),
+    .accread_data       (accread_done_data)
   );
 
   vex_memory_unit u_memory (

@@ -32,6 +32,9 @@ module vex_mul_unit
   input  logic [63:0]  beat_a,
   input  logic [63:0]  beat_b,
   input  logic [63:0]  beat_c,
+  input  logic [1:0]   beat_forward_m2,
+  input  logic [1:0]   beat_forward_m3,
+  input  logic [1:0]   beat_forward_slice,
 
   // bank write port B requests
   output logic [3:0]   write_enable,
@@ -113,6 +116,8 @@ module vex_mul_unit
   logic [SLICES-1:0][31:0]         m2_addend;
   logic [SLICES-1:0][31:0]         m3_addend;
   logic [SLICES-1:0][31:0]         ac_addend;
+  logic [SLICES-1:0][31:0]         m3_addend_next;
+  logic [SLICES-1:0][31:0]         ac_addend_next;
 
   logic [SLICES-1:0]               slice_ac_valid;
   logic [SLICES-1:0][63:0]         slice_product;
@@ -380,11 +385,11 @@ module vex_mul_unit
     end
 
     always_ff @(posedge addend_m3_clk) begin
-      m3_addend_q <= m2_addend[j];
+      m3_addend_q <= m3_addend_next[j];
     end
 
     always_ff @(posedge addend_ac_clk) begin
-      ac_addend_q <= m3_addend[j];
+      ac_addend_q <= ac_addend_next[j];
     end
 
     // AC: low half of each lane, element add or dot term
@@ -471,6 +476,87 @@ module vex_mul_unit
       .ac_valid   (slice_ac_valid[SLICES-1]),
       .ac_product (slice_product[SLICES-1])
     );
+  end
+
+  // chained mac forward
+  // each slice holds for one cycle the beat that its AC wrote. A mac issued while the owner of its
+  // addend was in M1 takes that register at the end of its own M3, and one issued with the owner in
+  // M2 at the end of its own M2
+  if (SLICES == 2) begin : g_forward
+    logic [1:0][31:0] slice_result;
+
+    for (genvar i = 0; i < 2; i++) begin : g_slice
+      logic        slice_result_clk;
+      logic [31:0] slice_result_q;
+      logic        m1_forward_m2_q;
+      logic        m1_forward_m3_q;
+      logic        m1_forward_slice_q;
+      logic        m2_forward_m2_q;
+      logic        m2_forward_m3_q;
+      logic        m2_forward_slice_q;
+      logic        m3_forward_m3_q;
+      logic        m3_forward_slice_q;
+
+      vex_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (ac_writes[i]),
+        .test_enable (scan_en),
+        .gated_clk   (slice_result_clk)
+      );
+
+      always_ff @(posedge slice_result_clk) begin
+        slice_result_q <= element_result[i];
+      end
+
+      assign slice_result[i] = slice_result_q;
+
+      always_ff @(posedge control_clk) begin
+        if (!rst_n) begin
+          m1_forward_m2_q <= 1'b0;
+          m1_forward_m3_q <= 1'b0;
+          m1_forward_slice_q <= 1'b0;
+          m2_forward_m2_q <= 1'b0;
+          m2_forward_m3_q <= 1'b0;
+          m2_forward_slice_q <= 1'b0;
+          m3_forward_m3_q <= 1'b0;
+          m3_forward_slice_q <= 1'b0;
+        end else begin
+          m1_forward_m2_q <= beat_valid[i] & beat_forward_m2[i];
+          m1_forward_m3_q <= beat_valid[i] & beat_forward_m3[i];
+          m1_forward_slice_q <= beat_forward_slice[i];
+          m2_forward_m2_q <= m1_forward_m2_q;
+          m2_forward_m3_q <= m1_forward_m3_q;
+          m2_forward_slice_q <= m1_forward_slice_q;
+          m3_forward_m3_q <= m2_forward_m3_q;
+          m3_forward_slice_q <= m2_forward_slice_q;
+        end
+      end
+
+      // addend select, the carried value or either slice's result
+      always_comb begin
+        case ({m2_forward_m2_q, m2_forward_slice_q})
+          2'b10: m3_addend_next[i] = slice_result[0];
+          2'b11: m3_addend_next[i] = slice_result[1];
+          default: m3_addend_next[i] = m2_addend[i];
+        endcase
+      end
+
+      always_comb begin
+        case ({m3_forward_m3_q, m3_forward_slice_q})
+          2'b10: ac_addend_next[i] = slice_result[0];
+          2'b11: ac_addend_next[i] = slice_result[1];
+          default: ac_addend_next[i] = m3_addend[i];
+        endcase
+      end
+    end
+  end else begin : g_no_forward
+    assign m3_addend_next = m2_addend;
+    assign ac_addend_next = m3_addend;
+
+    property no_forward;
+      @(posedge clk) disable iff (!rst_n) {beat_forward_m2, beat_forward_m3, beat_forward_slice} == 6'd0;
+    endproperty
+    assert property (no_forward);
   end
 
   // bank writes, at most one slice per bank

@@ -26,6 +26,8 @@ package vex_pkg;
   // stage of a multiply beat that owns a pending bit
   localparam logic [2:0] STAGE_NONE = 3'd0;
   localparam logic [2:0] STAGE_RD = 3'd1;
+  localparam logic [2:0] STAGE_M1 = 3'd2;
+  localparam logic [2:0] STAGE_M2 = 3'd3;
   localparam logic [2:0] STAGE_M3 = 3'd4;
   localparam logic [2:0] STAGE_AC = 3'd5;
 

@@ -59,6 +59,9 @@ module vex_sequencer
   output logic [63:0]  mul_a,
   output logic [63:0]  mul_b,
   output logic [63:0]  mul_c,
+  output logic [1:0]   mul_forward_m2,
+  output logic [1:0]   mul_forward_m3,
+  output logic [1:0]   mul_forward_slice,
 
   // memory unit
   input  logic         reserve_room,
@@ -181,6 +184,8 @@ module vex_sequencer
   logic [31:0]      owner_busy;
   logic [31:0]      owner_m3;
   logic [31:0]      owner_ac;
+  logic [1:0]       forward_m2;
+  logic [1:0]       forward_m3;
   logic [1:0][31:0] alu_clear_slot;
   logic             multiply_conflict;
   logic             oldest_next;
@@ -258,6 +263,51 @@ module vex_sequencer
     end
   end
 
+  // with two slices a mac may meet the owner of its addend in M1 or M2, and then takes the addend
+  // from the result register of the owner's slice
+  if (SLICES == 2) begin : g_forward
+    logic [31:0] owner_slice_q;
+
+    always_ff @(posedge owner_clk) begin
+      owner_slice_q <= (owner_slice_q & ~set_multiply) | set_multiply_slot[1];
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot_forward
+      logic [4:0] addend_beat;
+      logic [2:0] addend_stage;
+      logic       rd_forward_m2_q;
+      logic       rd_forward_m3_q;
+      logic       rd_forward_slice_q;
+
+      assign addend_beat = {slot_vd[s], slot_beat_q[s]};
+      assign addend_stage = owner_stage_q[addend_beat];
+      assign forward_m2[s] = slot_mac[s] & (addend_stage == STAGE_M2);
+      assign forward_m3[s] = slot_mac[s] & (addend_stage == STAGE_M1);
+
+      always_ff @(posedge control_clk) begin
+        if (!rst_n) begin
+          rd_forward_m2_q <= 1'b0;
+          rd_forward_m3_q <= 1'b0;
+          rd_forward_slice_q <= 1'b0;
+        end else begin
+          rd_forward_m2_q <= grant[s] & forward_m2[s];
+          rd_forward_m3_q <= grant[s] & forward_m3[s];
+          rd_forward_slice_q <= owner_slice_q[addend_beat];
+        end
+      end
+
+      assign mul_forward_m2[s] = rd_forward_m2_q;
+      assign mul_forward_m3[s] = rd_forward_m3_q;
+      assign mul_forward_slice[s] = rd_forward_slice_q;
+    end
+  end else begin : g_no_forward
+    assign forward_m2 = 2'b00;
+    assign forward_m3 = 2'b00;
+    assign mul_forward_m2 = 2'b00;
+    assign mul_forward_m3 = 2'b00;
+    assign mul_forward_slice = 2'b00;
+  end
+
   // per-slot issue conditions
   for (genvar s = 0; s < 2; s++) begin : g_issue
     localparam int OTHER = 1 - s;
@@ -268,11 +318,13 @@ module vex_sequencer
     logic       memory_block;
     logic       accread_block;
     logic       clear_block;
+    logic       addend_early;
 
     assign beat = slot_beat_q[s];
+    assign addend_early = forward_m2[s] | forward_m3[s];
     assign hazard = (slot_reads_a[s] & pending_now[{slot_read_a[s], beat}])
                   | (slot_reads_b[s] & pending_now[{slot_vs2[s], beat}])
-                  | (slot_writes[s] & pending_destination[{slot_vd[s], beat}]);
+                  | (slot_writes[s] & pending_destination[{slot_vd[s], beat}] & ~addend_early);
     assign other_older[s] = slot_valid_q[OTHER] & (oldest_q == 1'(OTHER));
     assign order_ok = ~other_older[s] | (slot_beat_q[OTHER] > beat);
     assign scalar_block = slot_mulpipe[s] & scalar_pending & ((SLICES == 1) | (s == 0));
