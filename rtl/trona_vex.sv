@@ -41,6 +41,10 @@ module trona_vex #(
   output logic [7:0]  scan_out
 );
 
+  // reset
+  logic         reset_clk;
+  logic         reset_q;
+
   // issue buffer to decode
   logic         head_valid;
   logic [36:0]  head_op;
@@ -141,9 +145,24 @@ module trona_vex #(
   logic [3:0]   store_fill_index;
   logic [127:0] store_fill_data;
 
+  // rst_n is registered once, and the block is reset from reset_q one edge after the first low
+  // sample. Only the ready flops of the issue and scalar-multiply ports see rst_n itself, so both
+  // readies are already low in the cycle whose closing edge resets the logic behind them
+  vex_clock_gate u_reset_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (reset_clk)
+  );
+
+  always_ff @(posedge reset_clk) begin
+    reset_q <= rst_n;
+  end
+
   vex_issue_buffer u_issue_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_q),
+    .pin_rst_n    (rst_n),
     .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_ready  (issue_ready),
@@ -157,7 +176,7 @@ module trona_vex #(
 
   vex_decode u_decode (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_q),
     .scan_en            (scan_en),
     .head_valid         (head_valid),
     .head_op            (head_op),
@@ -192,7 +211,7 @@ module trona_vex #(
     .MUL_SLICES (MUL_SLICES)
   ) u_sequencer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_q),
     .scan_en             (scan_en),
     .decode_offer        (decode_offer),
     .decode_alu          (decode_alu),
@@ -332,7 +351,8 @@ module trona_vex #(
     .MUL_SLICES (MUL_SLICES)
   ) u_mul (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_q),
+    .pin_rst_n          (rst_n),
     .scan_en            (scan_en),
     .mul_valid          (mul_valid),
     .mul_ready          (mul_ready),
@@ -371,7 +391,7 @@ module trona_vex #(
 
   vex_memory_unit u_memory (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_q),
     .scan_en             (scan_en),
     .reserve_valid       (reserve_valid),
     .reserve_write       (reserve_write),
@@ -409,7 +429,7 @@ module trona_vex #(
 
   vex_completion_tracker u_tracker (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_q),
     .scan_en            (scan_en),
     .alloc              (tracker_alloc),
     .alloc_done         (tracker_alloc_done),

@@ -1,6 +1,7 @@
 module vex_issue_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        scan_en,
 
   input  logic        issue_valid,
@@ -41,13 +42,17 @@ module vex_issue_buffer (
       count_q <= 2'd0;
       write_pointer_q <= 1'b0;
       read_pointer_q <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       count_q <= count_next;
       write_pointer_q <= write_pointer_q ^ push;
       read_pointer_q <= read_pointer_q ^ head_pop;
-      ready_q <= (count_next != 2'd2);
     end
+  end
+
+  // the ready flop takes rst_n one edge ahead of the unit, and counts the buffer as empty at an
+  // edge that resets it
+  always_ff @(posedge control_clk) begin
+    ready_q <= pin_rst_n & (~rst_n | (count_next != 2'd2));
   end
 
   // entries, written straight from the port

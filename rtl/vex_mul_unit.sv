@@ -5,6 +5,7 @@ module vex_mul_unit
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
 
   // scalar-multiply port
@@ -163,14 +164,17 @@ module vex_mul_unit
   // scalar input register
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
       scalar_valid_q <= 1'b0;
       operand_valid_q <= 1'b0;
     end else begin
-      ready_q <= 1'b1;
       scalar_valid_q <= mul_valid & ready_q;
       operand_valid_q <= scalar_valid_q;
     end
+  end
+
+  // the ready flop takes rst_n one edge ahead of the unit
+  always_ff @(posedge control_clk) begin
+    ready_q <= pin_rst_n;
   end
 
   vex_clock_gate u_scalar_gate (
