@@ -41,6 +41,10 @@ module trona_vex #(
   output logic [7:0]  scan_out
 );
 
+  // reset
+  logic         reset_clk;
+  logic         reset_q;
+
   // issue buffer to decode
   logic         head_valid;
   logic [36:0]  head_op;
@@ -101,10 +105,6 @@ module trona_vex #(
   logic [127:0] bank_write_b_data;
 
   // scoreboard
-  logic [1:0]   claim;
-  logic [9:0]   claim_index;
-  logic [31:0]  mul_clear_now;
-  logic [31:0]  mul_clear_next;
   logic [31:0]  load_clear_now;
 
   // multiply beats in RD
@@ -123,6 +123,9 @@ module trona_vex #(
   logic [63:0]  beat_a;
   logic [63:0]  beat_b;
   logic [63:0]  beat_c;
+  logic [1:0]   beat_forward_m2;
+  logic [1:0]   beat_forward_m3;
+  logic [1:0]   beat_forward_slice;
   logic [3:0]   mul_write_enable;
   logic [11:0]  mul_write_addr;
   logic [127:0] mul_write_data;
@@ -142,9 +145,24 @@ module trona_vex #(
   logic [3:0]   store_fill_index;
   logic [127:0] store_fill_data;
 
+  // rst_n is registered once, and the block is reset from reset_q one edge after the first low
+  // sample. Only the ready flops of the issue and scalar-multiply ports see rst_n itself, so both
+  // readies are already low in the cycle whose closing edge resets the logic behind them
+  vex_clock_gate u_reset_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (reset_clk)
+  );
+
+  always_ff @(posedge reset_clk) begin
+    reset_q <= rst_n;
+  end
+
   vex_issue_buffer u_issue_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_q),
+    .pin_rst_n    (rst_n),
     .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_ready  (issue_ready),
@@ -158,7 +176,7 @@ module trona_vex #(
 
   vex_decode u_decode (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_q),
     .scan_en            (scan_en),
     .head_valid         (head_valid),
     .head_op            (head_op),
@@ -193,7 +211,7 @@ module trona_vex #(
     .MUL_SLICES (MUL_SLICES)
   ) u_sequencer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_q),
     .scan_en             (scan_en),
     .decode_offer        (decode_offer),
     .decode_alu          (decode_alu),
@@ -224,11 +242,7 @@ module trona_vex #(
     .bank_write_a_enable (bank_write_a_enable),
     .bank_write_a_addr   (bank_write_a_addr),
     .bank_write_a_data   (bank_write_a_data),
-    .mul_clear_now       (mul_clear_now),
-    .mul_clear_next      (mul_clear_next),
     .load_clear_now      (load_clear_now),
-    .claim               (claim),
-    .claim_index         (claim_index),
     .scalar_pending      (scalar_pending),
     .mul_valid           (beat_valid),
     .mul_kind_mul        (beat_mul),
@@ -244,6 +258,9 @@ module trona_vex #(
     .mul_a               (beat_a),
     .mul_b               (beat_b),
     .mul_c               (beat_c),
+    .mul_forward_m2      (beat_forward_m2),
+    .mul_forward_m3      (beat_forward_m3),
+    .mul_forward_slice   (beat_forward_slice),
     .reserve_room        (reserve_room),
     .reserve_index       (reserve_index),
     .reserve_valid       (reserve_valid),
@@ -333,48 +350,48 @@ module trona_vex #(
   vex_mul_unit #(
     .MUL_SLICES (MUL_SLICES)
   ) u_mul (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .mul_valid        (mul_valid),
-    .mul_ready        (mul_ready),
-    .mul_op           (mul_op),
-    .mul_a            (mul_a),
-    .mul_b            (mul_b),
-    .mul_result_valid (mul_result_valid),
-    .mul_result       (mul_result),
-    .scalar_pending   (scalar_pending),
-    .beat_valid       (beat_valid),
-    .beat_mul         (beat_mul),
-    .beat_mac         (beat_mac),
-    .beat_dot         (beat_dot),
-    .beat_accread     (beat_accread),
-    .beat_width       (beat_width),
-    .beat_vd          (beat_vd),
-    .beat_index       (beat_index),
-    .beat_tracker     (beat_tracker),
-    .beat_last        (beat_last),
-    .beat_option      (beat_option),
-    .beat_a           (beat_a),
-    .beat_b           (beat_b),
-    .beat_c           (beat_c),
-    .claim            (claim),
-    .claim_index      (claim_index),
-    .clear_now        (mul_clear_now),
-    .clear_next       (mul_clear_next),
-    .write_enable     (mul_write_enable),
-    .write_addr       (mul_write_addr),
-    .write_data       (mul_write_data),
-    .done             (mul_done),
-    .done_index       (mul_done_index),
-    .accread_done     (accread_done),
-    .accread_index    (accread_done_index),
-    .accread_data     (accread_done_data)
+    .clk                (clk),
+    .rst_n              (reset_q),
+    .pin_rst_n          (rst_n),
+    .scan_en            (scan_en),
+    .mul_valid          (mul_valid),
+    .mul_ready          (mul_ready),
+    .mul_op             (mul_op),
+    .mul_a              (mul_a),
+    .mul_b              (mul_b),
+    .mul_result_valid   (mul_result_valid),
+    .mul_result         (mul_result),
+    .scalar_pending     (scalar_pending),
+    .beat_valid         (beat_valid),
+    .beat_mul           (beat_mul),
+    .beat_mac           (beat_mac),
+    .beat_dot           (beat_dot),
+    .beat_accread       (beat_accread),
+    .beat_width         (beat_width),
+    .beat_vd            (beat_vd),
+    .beat_index         (beat_index),
+    .beat_tracker       (beat_tracker),
+    .beat_last          (beat_last),
+    .beat_option        (beat_option),
+    .beat_a             (beat_a),
+    .beat_b             (beat_b),
+    .beat_c             (beat_c),
+    .beat_forward_m2    (beat_forward_m2),
+    .beat_forward_m3    (beat_forward_m3),
+    .beat_forward_slice (beat_forward_slice),
+    .write_enable       (mul_write_enable),
+    .write_addr         (mul_write_addr),
+    .write_data         (mul_write_data),
+    .done               (mul_done),
+    .done_index         (mul_done_index),
+    .accread_done       (accread_done),
+    .accread_index      (accread_done_index),
+    .accread_data       (accread_done_data)
   );
 
   vex_memory_unit u_memory (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_q),
     .scan_en             (scan_en),
     .reserve_valid       (reserve_valid),
     .reserve_write       (reserve_write),
@@ -412,7 +429,7 @@ module trona_vex #(
 
   vex_completion_tracker u_tracker (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_q),
     .scan_en            (scan_en),
     .alloc              (tracker_alloc),
     .alloc_done         (tracker_alloc_done),

@@ -5,6 +5,7 @@ module vex_mul_unit
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
 
   // scalar-multiply port
@@ -32,12 +33,9 @@ module vex_mul_unit
   input  logic [63:0]  beat_a,
   input  logic [63:0]  beat_b,
   input  logic [63:0]  beat_c,
-
-  // scoreboard
-  input  logic [1:0]   claim,
-  input  logic [9:0]   claim_index,
-  output logic [31:0]  clear_now,
-  output logic [31:0]  clear_next,
+  input  logic [1:0]   beat_forward_m2,
+  input  logic [1:0]   beat_forward_m3,
+  input  logic [1:0]   beat_forward_slice,
 
   // bank write port B requests
   output logic [3:0]   write_enable,
@@ -119,7 +117,8 @@ module vex_mul_unit
   logic [SLICES-1:0][31:0]         m2_addend;
   logic [SLICES-1:0][31:0]         m3_addend;
   logic [SLICES-1:0][31:0]         ac_addend;
-  logic [SLICES-1:0]               ac_owner;
+  logic [SLICES-1:0][31:0]         m3_addend_next;
+  logic [SLICES-1:0][31:0]         ac_addend_next;
 
   logic [SLICES-1:0]               slice_ac_valid;
   logic [SLICES-1:0][63:0]         slice_product;
@@ -130,8 +129,6 @@ module vex_mul_unit
   logic [SLICES-1:0]               ac_clear;
   logic [SLICES-1:0]               ac_done;
   logic [SLICES-1:0]               ac_accread_valid;
-  logic [SLICES-1:0][31:0]         slice_clear_now;
-  logic [SLICES-1:0][31:0]         slice_clear_next;
 
   logic                            result_valid_next;
   logic [3:0]                      bank_write_q;
@@ -167,14 +164,17 @@ module vex_mul_unit
   // scalar input register
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
       scalar_valid_q <= 1'b0;
       operand_valid_q <= 1'b0;
     end else begin
-      ready_q <= 1'b1;
       scalar_valid_q <= mul_valid & ready_q;
       operand_valid_q <= scalar_valid_q;
     end
+  end
+
+  // the ready flop takes rst_n one edge ahead of the unit
+  always_ff @(posedge control_clk) begin
+    ready_q <= pin_rst_n;
   end
 
   vex_clock_gate u_scalar_gate (
@@ -221,7 +221,6 @@ module vex_mul_unit
     logic [31:0] m2_addend_q;
     logic [31:0] m3_addend_q;
     logic [31:0] ac_addend_q;
-    logic ac_owner_q;
     logic                 input_clk;
     logic                 m1_clk;
     logic                 m2_clk;
@@ -247,7 +246,6 @@ module vex_mul_unit
     logic                 bypass_hit;
     logic [31:0]          bypass_data;
     logic [31:0]          addend_next;
-    logic                 set_hit;
     logic [1:0]           ac_width;
     logic [63:0]          product;
     logic [31:0]          low_half;
@@ -352,14 +350,8 @@ module vex_mul_unit
       m3_side_q <= m2_side[j];
     end
 
-    // a register beat claimed at IS by a younger writer while this beat is in M3 now belongs to
-    // that writer, so this beat must not clear its pending bit in AC
-    assign set_hit = (claim[0] & (claim_index[4:0] == {m3_side[j][SIDE_VD +: 3], m3_side[j][SIDE_BEAT +: 2]}))
-                   | (claim[1] & (claim_index[9:5] == {m3_side[j][SIDE_VD +: 3], m3_side[j][SIDE_BEAT +: 2]}));
-
     always_ff @(posedge ac_clk) begin
       ac_side_q <= m3_side[j];
-      ac_owner_q <= ~set_hit;
     end
 
     // addend stages, clocked for mac beats alone
@@ -397,11 +389,11 @@ module vex_mul_unit
     end
 
     always_ff @(posedge addend_m3_clk) begin
-      m3_addend_q <= m2_addend[j];
+      m3_addend_q <= m3_addend_next[j];
     end
 
     always_ff @(posedge addend_ac_clk) begin
-      ac_addend_q <= m3_addend[j];
+      ac_addend_q <= ac_addend_next[j];
     end
 
     // AC: low half of each lane, element add or dot term
@@ -448,15 +440,6 @@ module vex_mul_unit
     assign ac_accread_valid[j] = ac_side[j][SIDE_ACCREAD];
     assign ac_done[j] = ac_valid_q[j] & ac_side[j][SIDE_LAST] & ~ac_side[j][SIDE_SCALAR];
 
-    // scoreboard writes now and in the next cycle
-    always_comb begin
-      slice_clear_now[j] = 32'd0;
-      slice_clear_now[j][{ac_side[j][SIDE_VD +: 3], ac_side[j][SIDE_BEAT +: 2]}] = ac_writes[j] & ac_owner[j];
-      slice_clear_next[j] = 32'd0;
-      slice_clear_next[j][{m3_side[j][SIDE_VD +: 3], m3_side[j][SIDE_BEAT +: 2]}] =
-        m3_valid_q[j] & (m3_side[j][SIDE_MUL] | m3_side[j][SIDE_MAC]);
-    end
-
     // per-lane views
     assign product_valid[j] = product_valid_q;
     assign mode[j] = mode_q;
@@ -470,7 +453,6 @@ module vex_mul_unit
     assign m2_addend[j] = m2_addend_q;
     assign m3_addend[j] = m3_addend_q;
     assign ac_addend[j] = ac_addend_q;
-    assign ac_owner[j] = ac_owner_q;
   end
 
   // slices
@@ -500,14 +482,85 @@ module vex_mul_unit
     );
   end
 
-  // scoreboard
-  always_comb begin
-    clear_now = 32'd0;
-    clear_next = 32'd0;
-    for (int i = 0; i < SLICES; i++) begin
-      clear_now = clear_now | slice_clear_now[i];
-      clear_next = clear_next | slice_clear_next[i];
+  // chained mac forward
+  // each slice holds for one cycle the beat that its AC wrote. A mac issued while the owner of its
+  // addend was in M1 takes that register at the end of its own M3, and one issued with the owner in
+  // M2 at the end of its own M2
+  if (SLICES == 2) begin : g_forward
+    logic [1:0][31:0] slice_result;
+
+    for (genvar i = 0; i < 2; i++) begin : g_slice
+      logic        slice_result_clk;
+      logic [31:0] slice_result_q;
+      logic        m1_forward_m2_q;
+      logic        m1_forward_m3_q;
+      logic        m1_forward_slice_q;
+      logic        m2_forward_m2_q;
+      logic        m2_forward_m3_q;
+      logic        m2_forward_slice_q;
+      logic        m3_forward_m3_q;
+      logic        m3_forward_slice_q;
+
+      vex_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (ac_writes[i]),
+        .test_enable (scan_en),
+        .gated_clk   (slice_result_clk)
+      );
+
+      always_ff @(posedge slice_result_clk) begin
+        slice_result_q <= element_result[i];
+      end
+
+      assign slice_result[i] = slice_result_q;
+
+      always_ff @(posedge control_clk) begin
+        if (!rst_n) begin
+          m1_forward_m2_q <= 1'b0;
+          m1_forward_m3_q <= 1'b0;
+          m1_forward_slice_q <= 1'b0;
+          m2_forward_m2_q <= 1'b0;
+          m2_forward_m3_q <= 1'b0;
+          m2_forward_slice_q <= 1'b0;
+          m3_forward_m3_q <= 1'b0;
+          m3_forward_slice_q <= 1'b0;
+        end else begin
+          m1_forward_m2_q <= beat_valid[i] & beat_forward_m2[i];
+          m1_forward_m3_q <= beat_valid[i] & beat_forward_m3[i];
+          m1_forward_slice_q <= beat_forward_slice[i];
+          m2_forward_m2_q <= m1_forward_m2_q;
+          m2_forward_m3_q <= m1_forward_m3_q;
+          m2_forward_slice_q <= m1_forward_slice_q;
+          m3_forward_m3_q <= m2_forward_m3_q;
+          m3_forward_slice_q <= m2_forward_slice_q;
+        end
+      end
+
+      // addend select, the carried value or either slice's result
+      always_comb begin
+        case ({m2_forward_m2_q, m2_forward_slice_q})
+          2'b10: m3_addend_next[i] = slice_result[0];
+          2'b11: m3_addend_next[i] = slice_result[1];
+          default: m3_addend_next[i] = m2_addend[i];
+        endcase
+      end
+
+      always_comb begin
+        case ({m3_forward_m3_q, m3_forward_slice_q})
+          2'b10: ac_addend_next[i] = slice_result[0];
+          2'b11: ac_addend_next[i] = slice_result[1];
+          default: ac_addend_next[i] = m3_addend[i];
+        endcase
+      end
     end
+  end else begin : g_no_forward
+    assign m3_addend_next = m2_addend;
+    assign ac_addend_next = m3_addend;
+
+    property no_forward;
+      @(posedge clk) disable iff (!rst_n) {beat_forward_m2, beat_forward_m3, beat_forward_slice} == 6'd0;
+    endproperty
+    assert property (no_forward);
   end
 
   // bank writes, at most one slice per bank

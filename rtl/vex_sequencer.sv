@@ -1,4 +1,6 @@
-module vex_sequencer #(
+module vex_sequencer
+  import vex_pkg::*;
+#(
   parameter int MUL_SLICES = 1
 ) (
   input  logic         clk,
@@ -38,12 +40,8 @@ module vex_sequencer #(
   output logic [11:0]  bank_write_a_addr,
   output logic [127:0] bank_write_a_data,
 
-  // scoreboard writes from the multiplier and the load buffer, and register beats claimed at IS
-  input  logic [31:0]  mul_clear_now,
-  input  logic [31:0]  mul_clear_next,
+  // scoreboard writes from the load buffer
   input  logic [31:0]  load_clear_now,
-  output logic [1:0]   claim,
-  output logic [9:0]   claim_index,
 
   // multiply beats in RD, one lane per slot
   input  logic         scalar_pending,
@@ -61,6 +59,9 @@ module vex_sequencer #(
   output logic [63:0]  mul_a,
   output logic [63:0]  mul_b,
   output logic [63:0]  mul_c,
+  output logic [1:0]   mul_forward_m2,
+  output logic [1:0]   mul_forward_m3,
+  output logic [1:0]   mul_forward_slice,
 
   // memory unit
   input  logic         reserve_room,
@@ -90,6 +91,7 @@ module vex_sequencer #(
 
   logic             control_clk;
   logic             scoreboard_clk;
+  logic             owner_clk;
 
   // slot operation registers
   logic [1:0]       slot_alu;
@@ -122,6 +124,7 @@ module vex_sequencer #(
   logic [1:0][1:0]  slot_request_q;
   logic             oldest_q;
   logic [31:0]      pending_q;
+  logic [31:0][2:0] owner_stage_q;
 
   // RD stage
   logic [1:0]       rd_valid_q;
@@ -174,7 +177,15 @@ module vex_sequencer #(
   logic [1:0]       reserve_candidate;
   logic             reserve_select;
   logic [1:0][31:0] set_slot;
+  logic [1:0][31:0] set_multiply_slot;
   logic [31:0]      set_vector;
+  logic [31:0]      set_multiply;
+  logic [31:0][2:0] owner_stage_next;
+  logic [31:0]      owner_busy;
+  logic [31:0]      owner_m3;
+  logic [31:0]      owner_ac;
+  logic [1:0]       forward_m2;
+  logic [1:0]       forward_m3;
   logic [1:0][31:0] alu_clear_slot;
   logic             multiply_conflict;
   logic             oldest_next;
@@ -194,13 +205,14 @@ module vex_sequencer #(
   );
 
   // scoreboard views
-  // a bit reads clear in the cycle its beat is written. Destinations and the mac addend also see a
-  // multiply result in M3 as written, because it reaches the bank (or the AC bypass) before they do
-  assign clear_now = alu_clear_now | mul_clear_now | load_clear_now;
+  // a bit reads clear in the cycle its owner is written. Destinations and the mac addend also see
+  // a multiply owner in M3 as written, because it reaches the bank (or the AC bypass) before they do
+  assign clear_now = alu_clear_now | owner_ac | load_clear_now;
   assign pending_now = pending_q & ~clear_now;
-  assign pending_destination = pending_now & ~mul_clear_next;
+  assign pending_destination = pending_now & ~owner_m3;
   assign alu_clear_now = alu_clear_slot[0] | alu_clear_slot[1];
   assign set_vector = set_slot[0] | set_slot[1];
+  assign set_multiply = set_multiply_slot[0] | set_multiply_slot[1];
 
   vex_clock_gate u_scoreboard_gate (
     .clk         (clk),
@@ -217,6 +229,85 @@ module vex_sequencer #(
     end
   end
 
+  // owner record
+  // a claim at IS takes the bit from every older writer in flight. An older multiply beat still
+  // writes the register, but only the owner's stage releases the bit
+  for (genvar r = 0; r < 32; r++) begin : g_owner
+    assign owner_busy[r] = (owner_stage_q[r] != STAGE_NONE);
+    assign owner_m3[r] = (owner_stage_q[r] == STAGE_M3);
+    assign owner_ac[r] = (owner_stage_q[r] == STAGE_AC);
+
+    always_comb begin
+      if (set_vector[r]) begin
+        owner_stage_next[r] = set_multiply[r] ? STAGE_RD : STAGE_NONE;
+      end else if (owner_busy[r] && !owner_ac[r]) begin
+        owner_stage_next[r] = owner_stage_q[r] + 3'd1;
+      end else begin
+        owner_stage_next[r] = STAGE_NONE;
+      end
+    end
+  end
+
+  vex_clock_gate u_owner_gate (
+    .clk         (clk),
+    .enable      ((|set_vector) | (|owner_busy) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (owner_clk)
+  );
+
+  always_ff @(posedge owner_clk) begin
+    if (!rst_n) begin
+      owner_stage_q <= '0;
+    end else begin
+      owner_stage_q <= owner_stage_next;
+    end
+  end
+
+  // with two slices a mac may meet the owner of its addend in M1 or M2, and then takes the addend
+  // from the result register of the owner's slice
+  if (SLICES == 2) begin : g_forward
+    logic [31:0] owner_slice_q;
+
+    always_ff @(posedge owner_clk) begin
+      owner_slice_q <= (owner_slice_q & ~set_multiply) | set_multiply_slot[1];
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot_forward
+      logic [4:0] addend_beat;
+      logic [2:0] addend_stage;
+      logic       rd_forward_m2_q;
+      logic       rd_forward_m3_q;
+      logic       rd_forward_slice_q;
+
+      assign addend_beat = {slot_vd[s], slot_beat_q[s]};
+      assign addend_stage = owner_stage_q[addend_beat];
+      assign forward_m2[s] = slot_mac[s] & (addend_stage == STAGE_M2);
+      assign forward_m3[s] = slot_mac[s] & (addend_stage == STAGE_M1);
+
+      always_ff @(posedge control_clk) begin
+        if (!rst_n) begin
+          rd_forward_m2_q <= 1'b0;
+          rd_forward_m3_q <= 1'b0;
+          rd_forward_slice_q <= 1'b0;
+        end else begin
+          rd_forward_m2_q <= grant[s] & forward_m2[s];
+          rd_forward_m3_q <= grant[s] & forward_m3[s];
+          rd_forward_slice_q <= owner_slice_q[addend_beat];
+        end
+      end
+
+      assign mul_forward_m2[s] = rd_forward_m2_q;
+      assign mul_forward_m3[s] = rd_forward_m3_q;
+      assign mul_forward_slice[s] = rd_forward_slice_q;
+    end
+  end else begin : g_no_forward
+    assign forward_m2 = 2'b00;
+    assign forward_m3 = 2'b00;
+    assign mul_forward_m2 = 2'b00;
+    assign mul_forward_m3 = 2'b00;
+    assign mul_forward_slice = 2'b00;
+  end
+
   // per-slot issue conditions
   for (genvar s = 0; s < 2; s++) begin : g_issue
     localparam int OTHER = 1 - s;
@@ -227,11 +318,13 @@ module vex_sequencer #(
     logic       memory_block;
     logic       accread_block;
     logic       clear_block;
+    logic       addend_early;
 
     assign beat = slot_beat_q[s];
+    assign addend_early = forward_m2[s] | forward_m3[s];
     assign hazard = (slot_reads_a[s] & pending_now[{slot_read_a[s], beat}])
                   | (slot_reads_b[s] & pending_now[{slot_vs2[s], beat}])
-                  | (slot_writes[s] & pending_destination[{slot_vd[s], beat}]);
+                  | (slot_writes[s] & pending_destination[{slot_vd[s], beat}] & ~addend_early);
     assign other_older[s] = slot_valid_q[OTHER] & (oldest_q == 1'(OTHER));
     assign order_ok = ~other_older[s] | (slot_beat_q[OTHER] > beat);
     assign scalar_block = slot_mulpipe[s] & scalar_pending & ((SLICES == 1) | (s == 0));
@@ -245,10 +338,9 @@ module vex_sequencer #(
     always_comb begin
       set_slot[s] = 32'd0;
       set_slot[s][{slot_vd[s], beat}] = grant[s] & slot_writes[s];
+      set_multiply_slot[s] = 32'd0;
+      set_multiply_slot[s][{slot_vd[s], beat}] = grant[s] & slot_writes[s] & slot_mulpipe[s];
     end
-
-    assign claim[s] = grant[s] & slot_writes[s];
-    assign claim_index[5 * s +: 5] = {slot_vd[s], beat};
   end
 
   // one slice takes one multiply beat a cycle, the older slot first
