@@ -54,7 +54,8 @@ puts "mul_slices $mul_slices"
 read_rtl -top trona_vex -define VEX_MUL_SLICES=$mul_slices $rtl_files
 
 # registers as written
-set_reset_inputs rst_n
+# No reset input is named: the block is reset from reset_q, a register of rst_n, and naming the
+# port would leave that reset to be mapped as data.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
