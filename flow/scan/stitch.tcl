@@ -243,6 +243,23 @@ foreach order $stripes {
     lappend nodes [list [$inst findITerm $scan_enable] $x $y]
   }
 }
+
+# The clock gates' test enables join the tree too, sorted by place. Left on the port's own
+# net, repair split them by drive alone, with 33 loads on one buffer of the 1 GHz grade.
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+  error "scan stitch: scan_en has no net"
+}
+set gate_nodes {}
+foreach iterm [[$enable_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [regexp $scan_flop [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [scan_center $inst] x y
+  lappend gate_nodes [list $iterm $x $y]
+}
+lappend nodes {*}[lsort -integer -index 1 [lsort -integer -index 2 $gate_nodes]]
 set tree_master [$db findMaster $tree_buffer]
 set tree_buffers {}
 set level 0
@@ -276,10 +293,6 @@ while {1} {
     break
   }
 }
-set enable_port [$block findBTerm scan_en]
-if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
-  error "scan stitch: scan_en has no net"
-}
 [lindex $nodes 0 0] connect [$enable_port getNet]
 foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1
@@ -288,7 +301,7 @@ foreach buffer $tree_buffers {
 # the new buffers and output repeaters join the supply nets
 global_connect
 
-puts "scan stitch: $flop_count flops in $chain_count chains, scan_en through $buffer_count buffers in $level levels"
+puts "scan stitch: $flop_count flops in $chain_count chains, scan_en to them and [llength $gate_nodes] clock-gate test enables through $buffer_count buffers in $level levels"
 foreach chain $report {
   lassign $chain index length inverted
   puts "scan stitch: chain $index holds $length flops, output inverter [expr {$inverted ? {yes} : {no}}]"
