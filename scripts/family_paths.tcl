@@ -104,6 +104,10 @@ set families [list \
   tcm_req_ready       [list -from [ports_named tcm_req_ready]] \
   tcm_rsp_valid       [list -from [ports_named tcm_rsp_valid]] \
   rst_n               [list -from [ports_named rst_n]] \
+  reset_tree          [list -from [cells_named reset_q*]] \
+  issue_owner         [list -from [cells_named u_sequencer.owner_stage_q* u_sequencer.g_forward.owner_slice_q*]] \
+  addend_forward      [list -from [cells_named u_mul.g_forward.g_slice*.slice_result_q*] \
+                         -to [cells_named u_mul.g_lane*.m3_addend_q* u_mul.g_lane*.ac_addend_q*]] \
 ]
 
 puts "family paths: $stage, $parasitics, period [format %.3f $period] ns, propagated clocks"
