@@ -48,7 +48,7 @@ The model resets the block one edge after the first edge that samples ``rst_n`` 
 
 The chained multiply-accumulate checks are listed in tb/README.txt. They are the chained stream in ``mac_cycles_per_op``, the chain of the ordering run at one every two cycles with two slices, two macs into one register followed by a reader and a writer, a chained mac offered 0 to 6 cycles after its writer, a load held at its second read while a chained mac waits, a scalar request that delays a chain, and the chained chunks of the random runs.
 
-Each new check was run on the release 1.1 RTL in Verilator at both slice counts. The runs below fail there and stand in tb/pending until the revision 2.0 RTL passes them. The other eight runs pass.
+Each new check was run on the release 1.1 RTL in Verilator at both slice counts. The runs below fail there, and they stood in tb/pending until the revision 2.0 RTL passed them at both slice counts in both simulators (commit c108369, which removed the rows). The other eight runs pass on the release 1.1 RTL.
 
 ==============  ==========  ======================================================================
 Run             Levels      Lines on the release 1.1 RTL
@@ -66,7 +66,19 @@ ordering        two slices  ``chained macs at 4.00 cycles per operation, above 2
                             slices``
 ==============  ==========  ======================================================================
 
-The value checks of the chained cases pass on the release 1.1 RTL, which issues no mac before its writer reaches M3. They were seen to fail against the chained forward of the revision 2.0 RTL with its slice select inverted, or with the M1 and M2 forward points swapped: workload, ordering and the three random runs then fail on stored data or on an accumulator read. The one-slice case of a held load was not seen to fail, since no RTL with an early issue at one slice was at hand.
+The value checks of the chained cases pass on the release 1.1 RTL, which issues no mac before its writer reaches M3. They were seen to fail against the chained forward of the revision 2.0 RTL with its slice select inverted, or with the M1 and M2 forward points swapped: workload, ordering and the three random runs then fail on stored data or on an accumulator read. Three faults of the review rows were also put back by hand into copies of the revision 2.0 RTL (commit d95e10b) and run in Verilator:
+
+==========================================================  ==========  ==========================================
+Fault                                                       Levels      Runs that failed
+==========================================================  ==========  ==========================================
+a claim at IS leaves the bit with an older multiply owner   two slices  ordering, random seeds 1 to 3 (stored data
+in flight, whose write then releases it (F1)                            and an accumulator read wrong)
+a mac issues with its writer in M1 or M2 at one slice,      one slice   ordering, random seed 2 (stored data wrong)
+where no forward is built (F2)
+the ready flops load ``reset_q`` in place of ``rst_n``, as  two slices  all twelve; the reset run reports
+every other flop does (E1)                                              ``mul_ready = 1 in a cycle whose closing
+                                                                        edge resets the block``
+==========================================================  ==========  ==========================================
 
 Coverage and mutants
 --------------------
