@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, and a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5, and a functional reading of release 1.1 against the requirements added E1 and E2, whose plan for revision 2.0 was read once more for F1 to F5. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2, S3, E1, F1 and F2 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,38 @@ The plan was read against the requirements by reviewers with no part in it, each
      - low
      - The lock holds the die and core width and height from both sides, and the floorplan check holds the pins and obstructions to those of vex_asap7.
      - sign-off goals on die_width_um, die_height_um, core_width_um and core_height_um; ``make check-floorplan-bad-input``, in which a pin moved three tracks along its edge fails the comparison with vex_asap7
+   * - E1
+     - The core lowers rst_n in cycle c and offers an operation and a scalar multiply. issue_ready and mul_ready come from flops and are still high, so both transfers take place at the edge that resets the logic behind the ports.
+     - medium
+     - rst_n is registered in reset_q and the block is reset from it one edge later. The ready flops load rst_n ANDed with their own condition, so both readies are low in the cycle whose closing edge resets the block. rst_n keeps its 45% budget.
+     - bench run ``test=reset``: readies low in every cycle whose closing edge resets the block and no transfer there, at six offsets in a steady stream on both ports; it failed on the release 1.1 RTL and on a copy whose ready flops load reset_q
+   * - E2
+     - With two slices, multiply-accumulates chained into one vd (vd += va * vb) retire one every four cycles, because each waits for the AC bypass at RD, while the throughput must scale with the slice count.
+     - medium
+     - With two slices, a 32-bit gated result register per slice and a late addend: a chained beat issues while its writer is in M1 or M2 and takes the writer's result at the end of its own M3 or M2. AC depth and the five-cycle latency stay.
+     - bench run ``test=workload``: ``mac_cycles_per_op`` is the worst of the chained, independent and dot-product streams, at most 2 with two slices (4.00 on the release 1.1 RTL, 2.00 on revision 2.0)
+   * - F1
+     - mac A into v1 issues beat 0 at c and mac B into v1 at c+2 with A.0 in M1. A's release frees v1.0, so an add reading v1 takes A's value before B writes it, and an add writing v1 is overwritten by the older B.
+     - high
+     - A pending bit belongs to its youngest writer. A claim at IS takes it from every older writer in flight, and only the owner's write or early release clears it. The early issue covers the vd addend alone.
+     - bench run ``test=ordering`` (two macs into one register, then a reader and a writer) and the random runs' chained chunks; a copy that leaves the bit with the older owner failed ordering and all three random runs
+   * - F2
+     - With one slice, a load's second read held by tcm_req_ready low stops the older slot, and the free multiplier lets a chained mac issue with its writer in M1, where no forward exists.
+     - medium
+     - The early issue and the forward are built only with two slices. With one slice the mac waits for its writer to reach M3.
+     - bench run ``test=ordering`` on vex_sg13g2 (the held load with a chained mac waiting); a one-slice copy with the early issue failed ordering and random seed 2
+   * - F3
+     - ANDing the readies with rst_n after the flops leaves 5% of the period less uncertainty at the 45% rst_n budget, and moving rst_n to 25% would loosen a locked limit.
+     - medium
+     - rst_n is registered and the block reset one edge later (E1), so every output stays on a flop and rst_n keeps 45%, reaching three flops.
+     - sign-off sdc and slack checks of the port budgets at 45% on rst_n; ``make family-paths-routed-vex_asap7_1ghz`` (families rst_n and reset_tree)
+   * - F4
+     - A store's second write waits at the TCM port when rst_n falls. The TCM takes it at the resetting edge and performs the write, while the interface said that a waiting request is withdrawn.
+     - medium
+     - The interface description gives each output and the TCM port in the cycle before the reset edge: a request taken then is performed, and one still waiting after it is withdrawn. The model follows.
+     - bench run ``test=reset``: a store's second write and a load's second read waiting at the TCM port, taken at the resetting edge or withdrawn
+   * - F5
+     - A scalar request that delays a chained beat cost the chain two cycles, and no slice had a register to forward vector results from.
+     - low
+     - A 32-bit gated result register per slice, and a second load point at the end of M2, so that a writer in M1 or M2 can serve and a delay costs only itself.
+     - bench run ``test=ordering``: a scalar request at 16 offsets into a chain costs it at most one cycle; the chained stream of ``mac_cycles_per_op``
