@@ -244,20 +244,33 @@ foreach order $stripes {
   }
 }
 
-# The clock gates' test enables join the tree too, sorted by place. Left on the port's own
-# net, repair split them by drive alone, with 33 loads on one buffer of the 1 GHz grade.
+# The clock gates' test enables join the tree too, sorted by place, taken from behind the
+# port's buffers, which are removed. Left there, repair split them by drive alone, with 33
+# loads on one buffer of the 1 GHz grade.
 set enable_port [$block findBTerm scan_en]
 if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
   error "scan stitch: scan_en has no net"
 }
 set gate_nodes {}
-foreach iterm [[$enable_port getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [regexp $scan_flop [[$inst getMaster] getName]]} {
-    continue
+set port_buffers {}
+set enable_nets [list [$enable_port getNet]]
+while {[llength $enable_nets]} {
+  set net [lindex $enable_nets 0]
+  set enable_nets [lrange $enable_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || [regexp $scan_flop $master]} {
+      continue
+    }
+    if {[regexp -nocase {^(BUF|sg13g2_buf)} $master]} {
+      lappend port_buffers $inst
+      lappend enable_nets [[scan_pin $inst output] getNet]
+      continue
+    }
+    lassign [scan_center $inst] x y
+    lappend gate_nodes [list $iterm $x $y]
   }
-  lassign [scan_center $inst] x y
-  lappend gate_nodes [list $iterm $x $y]
 }
 lappend nodes {*}[lsort -integer -index 1 [lsort -integer -index 2 $gate_nodes]]
 set tree_master [$db findMaster $tree_buffer]
@@ -294,6 +307,16 @@ while {1} {
   }
 }
 [lindex $nodes 0 0] connect [$enable_port getNet]
+set spare_nets [lmap buffer $port_buffers {[scan_pin $buffer output] getNet}]
+foreach buffer $port_buffers {
+  odb::dbInst_destroy $buffer
+}
+foreach net $spare_nets {
+  if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+    error "scan stitch: [$net getName] still has loads after its port buffer went"
+  }
+  odb::dbNet_destroy $net
+}
 foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1
 }
