@@ -161,6 +161,8 @@ RTL freeze
 
 The RTL was first frozen at commit af5236d with one slice on both levels. It is frozen again at commit be0595a, which takes the slice count of each level from its design file (design review rows C2 and C3), so that vex_asap7 runs two slices and vex_sg13g2 one. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The outline of each level was computed from 52% starting utilization of the L-shaped core at that level's synthesis of the frozen RTL, and stays as the floorplan document gives it. The ASAP7 outline was derived again at two slices (design review row C1). The 1 GHz grade, vex_asap7_1ghz, is built from the same frozen RTL with no change and inherits the outline of vex_asap7 (design review rows D3 and D5).
 
+Revision 2.0 lifted the freeze for two changes alone, the registered reset with the readies low in the resetting cycle and the forward for chained multiply-accumulates with the pending-bit ownership that it needs (design review rows E1, E2 and F1 to F5). Every bench run passes on it at both slice counts in both simulators, and the RTL is frozen again at commit 20db361. Every level is rebuilt from it in the outline and with the pins of release 1.1, and the starting utilization on that outline is reported (floorplan document, Outline).
+
 ==============  ==========  ==================  ==========================
 Level           MUL_SLICES  Die W x H (um)      die_area_um2
 ==============  ==========  ==================  ==========================
