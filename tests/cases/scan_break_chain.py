@@ -18,7 +18,8 @@ def main():
     netlist_path, output_path, chain = sys.argv[1], sys.argv[2], int(sys.argv[3])
     text = open(netlist_path).read()
 
-    # scan flops by the net on their scan data input, and buffers that the repair put in between
+    # scan flops by the net on their scan data input, and buffers and hold delay cells that the
+    # repair put in between
     by_scan_net = {}
     buffered = {}
     for match in instance_pattern.finditer(text):
@@ -27,7 +28,7 @@ def main():
         output_pin = next((pin for pin in OUTPUT_PINS if pin in pins), None)
         if scan_pin is not None and output_pin is not None:
             by_scan_net.setdefault(pins[scan_pin], []).append((match, scan_pin, pins[output_pin]))
-        elif re.search(r"buf|inv", match.group(1), re.I) and "A" in pins:
+        elif re.search(r"buf|inv|^HB\d|dlygate", match.group(1), re.I) and "A" in pins:
             outputs = [pins[pin] for pin in ("X", "Y") if pin in pins]
             buffered.setdefault(pins["A"], []).extend(outputs)
 
