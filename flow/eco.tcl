@@ -46,6 +46,116 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Port registers whose clock comes late are fed from their gate's output through one new
+# buffer. The tree builder's useful skew can delay a gated branch that holds a scan chain's
+# end, which is a port register, past the window that the port budgets assume.
+set port_clock_nets {}
+if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
+  # times in seconds, the window given in ns
+  set window [expr {$::env(PORT_CLOCK_WINDOW) * 1e-9}]
+  set port_names {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    dict set port_names [get_full_name $port] 1
+  }
+  set clock_port [get_full_name [lindex [get_property [all_clocks] sources] 0]]
+  set port_registers {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name eq $clock_port || $name eq "scan_en"} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {![dict exists $port_names [get_full_name $pin]]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![dict exists $port_names [get_full_name $pin]]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+
+  set arrivals {}
+  foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $clock_pin]]
+    if {[dict exists $port_registers $name]} {
+      dict set arrivals $name [list $clock_pin [sta::time_ui_sta [get_property $clock_pin arrival_max_rise]]]
+    }
+  }
+  set total 0.0
+  dict for {name entry} $arrivals {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  set mean [expr {$total / max(1, [dict size $arrivals])}]
+  say [format "port registers: %d, late clock arrival mean %.1f ps, window %.1f ps" [dict size $arrivals] \
+    [expr {$mean * 1e12}] [expr {$window * 1e12}]]
+
+  set port_buffer_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
+  set count 0
+  dict for {name entry} $arrivals {
+    lassign $entry clock_pin time
+    if {$time - $mean <= $window} {
+      continue
+    }
+
+    # walk up the tree to the gate, counting inversions
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set leaf_net [$iterm getNet]
+    set net $leaf_net
+    set inversions 0
+    set gate_net ""
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^ICG|slgcp} $master]} {
+        set gate_net $net
+        break
+      }
+      if {![regexp -nocase {buf|inv} $master]} {
+        break
+      }
+      if {[regexp -nocase {inv} $master]} {
+        incr inversions
+      }
+      set net NULL
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set net [$input getNet]
+        }
+      }
+    }
+    if {$gate_net eq "" || $inversions % 2} {
+      say [format "%s: %.1f ps after the mean, no gate output of its polarity found, left as it is" $name [expr {($time - $mean) * 1e12}]]
+      continue
+    }
+
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_buffer_$count"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block "port_clock_net_$count"]
+    $buffer_net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+      if {[$buffer_pin isInputSignal]} {
+        $buffer_pin connect $gate_net
+      } elseif {[$buffer_pin isOutputSignal]} {
+        $buffer_pin connect $buffer_net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $buffer_net
+    lappend port_clock_nets $leaf_net $gate_net $buffer_net
+    say [format "%s: %.1f ps after the mean, fed from %s through %s" $name [expr {($time - $mean) * 1e12}] [$gate_net getName] [$buffer getName]]
+    incr count
+  }
+  say "$count port registers fed from their gate's output"
+}
+
 # repair at the routed extraction, with the flow's margins
 global_route -start_incremental
 repair_design -verbose
@@ -97,6 +207,9 @@ if {[llength $changed] || $removed} {
         dict set nets [$net getName] $net
       }
     }
+  }
+  foreach net $port_clock_nets {
+    dict set nets [$net getName] $net
   }
   foreach net [dict values $nets] {
     set wire [$net getWire]

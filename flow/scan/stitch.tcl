@@ -246,7 +246,8 @@ foreach order $stripes {
 
 # The clock gates' test enables join the tree too, sorted by place, taken from behind the
 # port's buffers, which are removed. Left there, repair split them by drive alone, with 33
-# loads on one buffer of the 1 GHz grade.
+# loads on one buffer of the 1 GHz grade. An inverter pair that timing-driven placement put
+# ahead of some gates is not followed: it joins the tree as one node, with its gates behind it.
 set enable_port [$block findBTerm scan_en]
 if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
   error "scan stitch: scan_en has no net"
@@ -324,7 +325,7 @@ foreach buffer $tree_buffers {
 # the new buffers and output repeaters join the supply nets
 global_connect
 
-puts "scan stitch: $flop_count flops in $chain_count chains, scan_en to them and [llength $gate_nodes] clock-gate test enables through $buffer_count buffers in $level levels"
+puts "scan stitch: $flop_count flops in $chain_count chains, scan_en to them and [llength $gate_nodes] clock-gate test enables or inverter pairs through $buffer_count buffers in $level levels"
 foreach chain $report {
   lassign $chain index length inverted
   puts "scan stitch: chain $index holds $length flops, output inverter [expr {$inverted ? {yes} : {no}}]"

@@ -45,5 +45,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vex_sg13g2/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# post-route repair: port registers more than 80 ps after their mean get a buffer from
+# their gate, inside the 100 ps window of the clock plan
+export PORT_CLOCK_WINDOW = 0.08
+export PORT_CLOCK_BUFFER = sg13g2_buf_4
+
 # final
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scan_enable.tcl
