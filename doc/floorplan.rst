@@ -25,7 +25,7 @@ Utilization of the L                        51.7%               51.8%
 
 On IHP the notch must hold one RM_IHPSG13_1P_1024x64 (784.48 by 336.46 um) with a 10 um halo, which needs 804.48 by 356.46 um. The box therefore keeps the aspect ratio of that macro with its halo, and 52% utilization gives a box 1.05 times the smallest one that holds it. On ASAP7 the box is square. Its notch holds the chip's two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 8.795 um to spare on each side in x and 3.915 um in y, which is less than the 10 um halo of the IHP case. A 10 um halo on ASAP7 would need a notch of 53.44 by 63.20 um, a box of 106.88 by 126.40 um and a utilization of about 40%, so 52% is kept, and the chip floorplan must allow for the narrower gap.
 
-The 52% fixed each outline at the RTL freeze. From release 1.1 on, every level keeps the outline and pins of release 1.1, so that its LEF abstract stays the same and the level drops into the same chip floorplan. The outline is not derived again when the RTL changes the cell area. The floorplan check reports the starting utilization on the kept outline without judging it, and holds the die to the size and origin of the release 1.1 abstract and every pin to its edge, order along the edge, layer and position in the release 1.1 layout. The views check holds each abstract to that of release 1.1 in outline, pins and obstructions.
+The 52% fixed each outline at the RTL freeze. From release 1.1 on, every level keeps the outline and pins of release 1.1, so that its LEF abstract stays the same and the level drops into the same chip floorplan. The outline is not derived again when the RTL changes the cell area. The floorplan check reports the starting utilization on the kept outline without judging it, and holds the die to the size and origin of the release 1.1 abstract and every pin to its edge, order along the edge, layer and position in the release 1.1 layout. The views check holds each abstract to that of release 1.1 in outline, pins and obstructions. With the revision 2.0 RTL the starting utilization on the kept outline is 53.8% on vex_asap7, 54.3% on vex_asap7_1ghz and 52.7% on vex_sg13g2 (floorplan check of the record run of 101583f), and every level routed with no overflow.
 
 Pins
 ----
@@ -152,3 +152,29 @@ rst_n                  +73.0 ps               +47.5 ps               +72.4 ps
 =====================  =====================  =====================  =====================
 
 Placed figures use the tree built at placement and estimated wires, routed ones the sign-off extraction, both at SS in func with propagated clocks (``make family-paths-placed-vex_asap7_1ghz``, ``make family-paths-routed-vex_asap7_1ghz``).
+
+Revision 2.0 adds three path groups, which join the families: the reset tree from ``reset_q`` to every reset flop and gate enable, the issue decision from the scoreboard's owner record, and the addend forward from each slice's result register into the other slice's addend registers. rst_n now ends at ``reset_q`` and the two ready flops. The level was rebuilt from the revision 2.0 RTL in the same outline with the same settings, and every family met setup at 1.000 ns after placement and after routing, the worst being the slice 0 accumulate at +34.6 ps after routing (runs: revision 2.0 on the three levels). At 930 ps the check fails on seven families.
+
+=====================  =====================  =====================
+Family, revision 2.0   1 GHz, placed          1 GHz, routed
+=====================  =====================  =====================
+slice0_accumulate      +47.1 ps               +34.6 ps
+slice1_accumulate      +43.4 ps               +49.2 ps
+alu_bank               +37.0 ps               +44.3 ps
+accumulator_tracker    +40.5 ps               +47.0 ps
+multiplier_bank        +18.8 ps               +54.8 ps
+gate_enable            +40.3 ps               +72.3 ps
+accumulator            +32.4 ps               +41.5 ps
+multiplier_array       +39.4 ps               +63.4 ps
+issue_memory           +53.6 ps               +80.2 ps
+lane_pipeline          +48.3 ps               +95.2 ps
+memory_tracker         +69.1 ps               +70.8 ps
+tcm_req_ready          +75.5 ps               +75.7 ps
+tcm_rsp_valid          +186.1 ps              +201.9 ps
+rst_n                  +302.5 ps              +306.1 ps
+reset_tree             +133.8 ps              +130.4 ps
+issue_owner            +66.5 ps               +76.1 ps
+addend_forward         +649.2 ps              +648.2 ps
+=====================  =====================  =====================
+
+The figures are from the layout of the revision 2.0 record run (commit 101583f) and its sign-off extraction.
