@@ -25,7 +25,7 @@ Utilization of the L                        51.7%               51.8%
 
 On IHP the notch must hold one RM_IHPSG13_1P_1024x64 (784.48 by 336.46 um) with a 10 um halo, which needs 804.48 by 356.46 um. The box therefore keeps the aspect ratio of that macro with its halo, and 52% utilization gives a box 1.05 times the smallest one that holds it. On ASAP7 the box is square. Its notch holds the chip's two-by-two array of fakeram7_128x64 (33.44 by 43.20 um) with 8.795 um to spare on each side in x and 3.915 um in y, which is less than the 10 um halo of the IHP case. A 10 um halo on ASAP7 would need a notch of 53.44 by 63.20 um, a box of 106.88 by 126.40 um and a utilization of about 40%, so 52% is kept, and the chip floorplan must allow for the narrower gap.
 
-The 52% fixed each outline at the RTL freeze. From release 1.1 on, every level keeps the outline and pins of release 1.1, so that its LEF abstract stays the same and the level drops into the same chip floorplan. The outline is not derived again when the RTL changes the cell area. The floorplan check reports the starting utilization on the kept outline without judging it, and holds the die to the size and origin of the release 1.1 abstract and every pin to its edge, order along the edge, layer and position in the release 1.1 layout. The views check holds each abstract to that of release 1.1 in outline, pins and obstructions. With the revision 2.0 RTL the starting utilization on the kept outline is 53.8% on vex_asap7, 54.3% on vex_asap7_1ghz and 52.7% on vex_sg13g2 (floorplan check of the record run of 101583f), and every level routed with no overflow.
+The 52% fixed each outline at the RTL freeze. From release 1.1 on, every level keeps the outline and pins of release 1.1, so that its LEF abstract stays the same and the level drops into the same chip floorplan. The outline is not derived again when the RTL changes the cell area. The floorplan check reports the starting utilization on the kept outline without judging it, and holds the die to the size and origin of the release 1.1 abstract and every pin to its edge, order along the edge, layer and position in the release 1.1 layout. The views check holds each abstract to that of release 1.1 in outline, pins and obstructions. With the revision 2.0 RTL the starting utilization on the kept outline is 53.8% on vex_asap7, 54.3% on vex_asap7_1ghz and 52.7% on vex_sg13g2 (floorplan check of the record run of 101583f), and every level routed with no violation, open or short (sign-off routing check).
 
 Pins
 ----
