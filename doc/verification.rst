@@ -88,25 +88,22 @@ The sign-off command measures coverage and mutants on each level with that level
 ==============  =================  ==================  ================  ===================
 Level           Lines              Branches            Mutants, all      Mutants, control
 ==============  =================  ==================  ================  ===================
-vex_asap7       100% (690 of 690)  100% (266 of 266)   30 of 30          18 of 20
-vex_sg13g2      100% (690 of 690)  100% (265 of 265)   30 of 30          20 of 20
-vex_asap7_1ghz  100% (690 of 690)  100% (266 of 266)   30 of 30          18 of 20
+vex_asap7       100% (737 of 737)  100% (283 of 283)   30 of 30          18 of 20
+vex_sg13g2      100% (694 of 694)  100% (272 of 272)   30 of 30          20 of 20
+vex_asap7_1ghz  100% (737 of 737)  100% (283 of 283)   30 of 30          18 of 20
 ==============  =================  ==================  ================  ===================
 
-The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic. On vex_sg13g2 two control mutants of the first draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them (95 and 98 below). On vex_asap7 two control mutants survive (96 and 99 below), and the same two survive on vex_asap7_1ghz (record run), which has the same RTL and slice count. The testbench is locked while the 1 GHz grade is closed, so no test was added for them. Each only loads slice 1's registers in cycles in which nothing reads them, since slice 1's result reaches the banks, the bypass or the accumulator only for a valid multiply beat in its last stage. No test was found that tells them apart from the design, and the prover did not settle them, so they stand as survivors.
+The figures are those of the revision 2.0 record run (commit 101583f). The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic. On vex_sg13g2 two control mutants of the draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them. On vex_asap7 and vex_asap7_1ghz, which have the same RTL and slice count, two control mutants survive, 97 and 100 (96 and 99 in the draws of release 1.1, the same two places). Each only loads slice 1's input or stage registers in cycles in which nothing reads them, since slice 1's result reaches the banks, the bypass, the result register or the accumulator only for a valid multiply beat in its last stage. No test can tell them apart from the design if that reading holds, so no test was added.
+
+The sign-off prover did not settle them in its time, and further tries with open tools did not either. The equivalence tool in its sequential mode, from a four-cycle reset with scan_en at 0, gave no answer in 600 s. A sequential equivalence of the flattened RTL and the mutant from an all-zero start (abc's dsec on AIGER files) was stopped after 900 s with no verdict, although it found the difference of a copy with slice 0's product enable stuck at 0 in 452 s. Signal correspondence matched about 190 of 4,607 register pairs, and a bounded search found no output difference within 10 cycles from the all-zero start, which does not cover the seven cycles of a multiply-accumulate after reset. The two mutants therefore stand as survivors whose equivalence is argued, not proved.
 
 =======  ==========================================================  ===========================================================
 Mutant   Change                                                      Why no output can differ
 =======  ==========================================================  ===========================================================
-95       the load enable of the accumulator-read index and half      the two registers are read only while an accumulator read
-         select stuck at 1                                           is done, and in the cycle that loads them the original
-                                                                     and the mutant load the same values
-98       the reset term of tracker entry 4's clock-gate enable       in every extra cycle the entry's next state equals its
-         stuck at 1                                                  present state, so the gate only spends clock power
-96       an accumulator read in slot 1 loads slice 1's input         slice 1's stages carry no valid beat for the read, so its
-         registers (vex_asap7, survivor)                             product is never written or accumulated
-99       slice 1 marked as always holding a product (vex_asap7,      the product is used only with a valid multiply,
-         survivor)                                                   multiply-accumulate or dot beat in slice 1's last stage
+97       an accumulator read in slot 1 loads slice 1's input         slice 1's stages carry no valid beat for the read, so its
+         registers (vex_asap7, survivor; 96 in release 1.1)          product is never written or accumulated
+100      slice 1 marked as always holding a product (vex_asap7,      the product is used only with a valid multiply,
+         survivor; 99 in release 1.1)                                multiply-accumulate or dot beat in slice 1's last stage
 =======  ==========================================================  ===========================================================
 
 Own checks
