@@ -36,6 +36,12 @@ release 1.1 (release_vex_asap7)       0792564         vex_asap7   release sign-o
 release 1.1 (release_vex_asap7_1ghz)  0792564         1 GHz       release sign-off    +39.3 ps  0         +10.8 ps  0         0    4,210       SIGNOFF PASS
 release 1.1 (release_vex_sg13g2)      0792564         vex_sg13g2  release sign-off    +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
 DRC window draws (drc_windows)        0792564         1 GHz       drc, 10 draws                                               0                90 of 121 windows
+2.0, first layout (closure_rev2)      d95e10b         1 GHz       final report                                                                 stopped: scan_en fanout 33
+2.0 record run (signoff_vex_*)        101583f         vex_asap7   whole sign-off      +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS
+2.0 record run (signoff_vex_*)        101583f         1 GHz       whole sign-off      +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS
+2.0 record run (signoff_vex_*)        101583f         vex_sg13g2  whole sign-off      +348 ps   0         +21.2 ps  0         0    550,080     SIGNOFF PASS; own clock-tree
+                                                                                                                                               script 118.3 ps of 100
+port-clock repair (closure_rev2)      80b1ad5         vex_sg13g2  sign-off timing     +348 ps   0         +21.4 ps  0                          clock-tree script 85.5 ps
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
