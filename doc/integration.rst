@@ -3,59 +3,55 @@ Trona-VEX integration notes
 
 Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. ASAP7 also has a 1 GHz grade, ``vex_asap7_1ghz``, which replaces ``vex_asap7`` in the same chip floorplan (The 1 GHz grade, below). The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
 
-The layouts are those that gave SIGNOFF PASS in the record run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 7fc8fef, with vex_asap7 at two multiplier slices and vex_sg13g2 at one (runs/README.rst). The figures below are read from the hand-off views written from those routed databases (``build/<level>/views``) and from the layout configuration (``flow/<level>/config.mk``), unless another source is named.
-
-Figures of the signed-off layouts
----------------------------------
+The layouts are those of release 2.0, which gave SIGNOFF PASS in the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit @@REL@@, with vex_asap7 at two multiplier slices and vex_sg13g2 at one (runs/README.rst). The ASAP7 layouts are those of the record run of 101583f, with the same final DEFs. The figures below are from the record run and its own scripts on the ASAP7 levels, from the release run on vex_sg13g2, whose post-route repair changed the clock of one port register after the record, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
 
 =============================================  ==========================  ==========================  ===================================
 Figure                                         vex_asap7                   vex_sg13g2                  Run and source
 =============================================  ==========================  ==========================  ===================================
-Setup slack, slow corner, func                 +36.8 ps                    +0.436 ns                   record run, sign-off slack
-Hold slack, fast corner, func and shift        +11.1 ps                    +0.082 ns                   record run, sign-off slack
-Clock insertion delay, mean at the registers   226 ps (slow)               1.149 ns (slow)             record run, sign-off clocks
-Clock skew over all registers                  16.9 ps                     177 ps                      record run, sign-off clocks
-Port registers from their mean arrival,        9.5 ps / 8.2 ps             89.8 ps / 72.2 ps           record run, own clock-tree script
+Setup slack, slow corner, func                 +44.4 ps                    +0.348 ns                   sign-off slack
+Hold slack, fast corner, func and shift        +10.9 ps                    +0.021 ns                   sign-off slack
+Clock insertion delay, mean at the registers   243 ps (slow)               1.164 ns (slow)             sign-off clocks
+Clock skew over all registers                  30.6 ps                     274 ps                      sign-off clocks
+Port registers from their mean arrival,        17.3 ps / 9.6 ps            @@IPORT@@                   own clock-tree script
 slow / fast corner
-Static drop, worst rail                        0.65% (4.5 mV)              0.19% (2.3 mV)              record run, sign-off ir
-Share of the 3% drop limit used by the block   22%                         6%                          from the line above
-Full-load power, typical corner                6.89 mW                     35.33 mW                    record run, own power-ratio script
-Idle power over full load                      12.9% (0.89 mW)             10.6% (3.75 mW)             record run, own power-ratio script
-Partial-load power over full load              27.1% (1.87 mW)             27.2% (9.62 mW)             record run, own power-ratio script
-Scan chains                                    8 of 552 flops              5 of 468, 3 of 467          layout log, scan stitching
-Cell area (without fill), placed cells         4,149 um2, 27,676           539,833 um2, 35,370         record run, sign-off size
+Static drop, worst rail                        0.76% (5.35 mV)             0.16% (1.87 mV)             sign-off ir
+Share of the 3% drop limit used by the block   25%                         5%                          from the line above
+Full-load power, typical corner                7.28 mW                     @@IFULL@@                   own power-ratio script
+Idle power over full load                      12.9% (0.94 mW)             @@IIDLE@@                   own power-ratio script
+Partial-load power over full load              28.0% (2.04 mW)             @@IPART@@                   own power-ratio script
+Scan chains                                    5 of 579, 3 of 578 flops    5 of 480, 3 of 479          layout log, scan stitching
+Cell area (without fill), placed cells         4,333 um2, 29,226           550,199 um2, 35,918         sign-off size
 =============================================  ==========================  ==========================  ===================================
 
-The sign-off power figure of the same layouts at the typical corner is 6.90 mW and 35.49 mW (sign-off power). The chip's own grid must keep its drop within the rest of the 3% limit on each rail, since the two drops add. The feed points of the block's figure are the crossings of the chip's grid with the block's top straps (Supply, below).
+The sign-off power figure of the same layouts at the typical corner is 7.29 mW and 36.81 mW (sign-off power). The chip's own grid must keep its drop within the rest of the 3% limit on each rail, since the two drops add. The feed points of the block's figure are the crossings of the chip's grid with the block's top straps (Supply, below).
 
 The 1 GHz grade
 ---------------
 
 ``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay is longer than that of ``vex_asap7``, by 22, 13 and 9 ps on the maximum clock tree path at the slow, typical and fast corners, its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
 
-The figures are from the release run of commit 0792564 (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone), which rebuilt the layout of the record run (runs/README.rst), unless another source is named.
+The figures are from the revision 2.0 record run of commit 101583f and its own scripts, whose layout the release run of @@REL@@ rebuilt with the same final DEF, unless another source is named.
 
 =============================================  ==========================  ===================================
 Figure                                         vex_asap7_1ghz              Run and source
 =============================================  ==========================  ===================================
 Functional clock                               1 GHz (1,000 ps)            locked limits
-Setup slack, slow corner, func                 +39.3 ps                    release run, sign-off slack
-Hold slack, fast corner, func and shift        +10.8 ps                    release run, sign-off slack
-Insertion delay, slow corner                   211 to 248 ps               Liberty model, clock tree paths
-Insertion delay, typical corner                149 to 175 ps               Liberty model, clock tree paths
-Insertion delay, fast corner                   114 to 135 ps               Liberty model, clock tree paths
-Port registers from their mean arrival,        8.0 ps / 6.9 ps / 6.4 ps    own clock-tree script (typical:
-slow / typical / fast corner                                               ``make clock-tree-vex_asap7_1ghz``
-                                                                           on the record run's layout)
-Clock skew over all registers, slow corner     18.7 ps                     own clock-tree script
-Full-load power, typical corner                7.86 mW                     release run, own power-ratio script
-Idle power over full load                      13.9% (1.09 mW)             release run, own power-ratio script
-Partial-load power over full load              28.2% (2.22 mW)             release run, own power-ratio script
-Vt mix of the final netlist (regular, low,     77.4%, 13.5%, 9.1%          release run, own Vt-mix script
+Setup slack, slow corner, func                 +34.6 ps                    sign-off slack
+Hold slack, fast corner, func and shift        +10.4 ps                    sign-off slack
+Insertion delay, slow corner                   @@G_SS@@                    Liberty model, clock tree paths
+Insertion delay, typical corner                @@G_TT@@                    Liberty model, clock tree paths
+Insertion delay, fast corner                   @@G_FF@@                    Liberty model, clock tree paths
+Port registers from their mean arrival,        8.8 ps / 7.8 ps / 7.4 ps    own clock-tree script
+slow / typical / fast corner
+Clock skew over all registers, slow corner     16.0 ps                     sign-off clocks
+Full-load power, typical corner                8.34 mW                     own power-ratio script
+Idle power over full load                      14.2% (1.19 mW)             own power-ratio script
+Partial-load power over full load              29.4% (2.45 mW)             own power-ratio script
+Vt mix of the final netlist (regular, low,     78.5%, 12.5%, 9.0%          own Vt-mix script
 super-low)
-Flops behind clock gates                       98.2%                       release run, own gated-flops script
-Static drop, worst rail                        0.64% (4.5 mV) on VDD       record run, sign-off ir
-Cell area (without fill), placed cells         4,210 um2, 28,643           record run, sign-off placement
+Flops behind clock gates                       97.8%                       own gated-flops script
+Static drop, worst rail                        0.69% (4.84 mV) on VDD      sign-off ir
+Cell area (without fill), placed cells         4,373 um2, 29,609           sign-off size
 =============================================  ==========================  ===================================
 
 The port budgets keep their shares of the period, so at 1 GHz they are as below, counted from the mean clock arrival at the block's registers (Port timing).
@@ -140,7 +136,7 @@ The static drop limit of 3% a rail is shared between the chip and the block, sin
 Clock and reset
 ---------------
 
-``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 96 clock gates on ASAP7 (two multiplier slices) and 83 on IHP, and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
+``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 100 clock gates on ASAP7 (two multiplier slices) and 85 on IHP, and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
 
 ===================================  =======================  ===========================
 Figure                               vex_asap7                vex_sg13g2
@@ -195,10 +191,10 @@ Port delays are counted from the mean clock arrival at the block's registers. Th
 Ports                         Edge         Input delay          Output delay         Both kits, share of
                                            (ASAP7 / IHP)        (ASAP7 / IHP)        the period
 ============================  ===========  ===================  ===================  ======================
-issue_*, completion_*,        west         500.0 ps / 2.500 ns  555.5 ps / 2.778 ns  45% in, 50% out
+issue_*, completion_*,        west         500.0 ps / 2.500 ns             555.5 ps / 2.778 ns         45% in, 50% out
 mul_*, rst_n
 tcm_*                         notch        444.4 ps / 2.222 ns  444.4 ps / 2.222 ns  40% in, 40% out
-scan_en, scan_in, scan_out    south        388.9 ps / 1.944 ns  388.9 ps / 1.944 ns  35% in, 35% out
+scan_en, scan_in, scan_out    south        388.9 ps / 1.944 ns             388.9 ps / 1.944 ns         35% in, 35% out
 ============================  ===========  ===================  ===================  ======================
 
 The delays are given at the functional period. In the shift mode the same shares apply to the shift period. The minimum input and output delays are zero, so every hold check counts from the mean arrival too. The SDC of each mode sets these budgets and holds ``scan_en`` by case analysis.
@@ -208,7 +204,7 @@ The port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of the mean, so t
 Scan
 ----
 
-The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On ASAP7 the chains hold 4,416 scan flops, eight of 552, and on IHP 3,741, five of 468 and three of 467. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 297 buffers on ASAP7 and 536 on IHP in four levels. The chain figures are from the scan stitching step of the layout log.
+The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On both ASAP7 levels the chains hold 4,629 scan flops, five of 579 and three of 578, and on IHP 3,837, five of 480 and three of 479. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 318 buffers and inverters on vex_asap7, 323 on vex_asap7_1ghz and 775 on IHP, counted by the final report's scan-enable check. The chain figures are from the scan stitching step of the layout log of the release 2.0 run.
 
 Views
 -----

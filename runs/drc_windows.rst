@@ -77,3 +77,33 @@ the notch's inner edges and, one of them, near the middle of the block::
 
 The nine draws ran side by side with the release run and took 30 to 32 minutes each. The
 item stays open for this level too.
+
+Revision 2.0
+------------
+
+The final GDS of the revision 2.0 vex_asap7 (record run of 101583f, final DEF SHA-1 540939a,
+which the release run rebuilt) was drawn with the default draw of the record run and nine
+further seeds (``make drc-windows-vex_asap7``).
+
+=====  ========  ================  ===========================  ==========
+Seed   Verdict   Judged markers    Stock markers (rules)        Windows
+                                                                so far
+=====  ========  ================  ===========================  ==========
+0      PASS      0                 21,203 (15)                  36
+1      PASS      0                 21,388 (14)                  58
+2      PASS      0                 21,407 (14)                  67
+3      PASS      0                 19,880 (14)                  72
+4      PASS      0                 19,738 (13)                  79
+5      PASS      0                 20,751 (13)                  84
+6      PASS      0                 19,979 (14)                  87
+7      PASS      0                 20,266 (14)                  89
+8      PASS      0                 20,601 (14)                  93
+9      PASS      0                 21,333 (13)                  93
+=====  ========  ================  ===========================  ==========
+
+Every draw passed. Together they checked 93 of the 121 windows (76.9%), short of the 95%
+asked for. None of the 25 windows in the notch was drawn, and of the 96 outside it 93 were
+checked (96.9%)::
+
+  not checked (column, row from the southwest):
+  1,3 6,5 10,0, and 6..10 x 6..10 in the notch
