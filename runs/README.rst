@@ -42,6 +42,11 @@ DRC window draws (drc_windows)        0792564         1 GHz       drc, 10 draws 
 2.0 record run (signoff_vex_*)        101583f         vex_sg13g2  whole sign-off      +348 ps   0         +21.2 ps  0         0    550,080     SIGNOFF PASS; own clock-tree
                                                                                                                                                script 118.3 ps of 100
 port-clock repair (closure_rev2)      80b1ad5         vex_sg13g2  sign-off timing     +348 ps   0         +21.4 ps  0                          clock-tree script 85.5 ps
+DRC window draws (drc_windows)        101583f         vex_asap7   drc, 10 draws                                               0                93 of 121 windows
+DRC window draws (drc_windows)        101583f         1 GHz       drc, 10 draws                                               0                93 of 121 windows
+release 2.0 (release_vex_asap7)       e10dd45         vex_asap7   release sign-off    +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS
+release 2.0 (release_vex_asap7_1ghz)  e10dd45         1 GHz       release sign-off    +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS
+release 2.0 (release_vex_sg13g2)      e10dd45         vex_sg13g2  release sign-off    +348 ps   0         +21.4 ps  0         0    550,199     SIGNOFF PASS
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -68,3 +73,17 @@ runs (SHA-1 9f59c2c, d84e41b and 68bd03a), met the recorded figures on each and 
 own script. Its report excerpts, release_vex_asap7.txt, release_vex_asap7_1ghz.txt and
 release_vex_sg13g2.txt, replace those of the release run of 94e6826, which built the same
 two earlier layouts.
+
+The rows of revision 2.0 (closure_rev2) rebuilt every level from the revision 2.0 RTL in the
+outline and with the pins of release 1.1. The first layout, at d95e10b, stopped in the
+flow's final report on vex_asap7_1ghz at a scan_en net of 33 loads. The record run at
+101583f, ``make signoff SIGNOFF_FLAGS=--record`` in the working checkout, gave SIGNOFF PASS on
+all three levels and wrote runs/signoff.csv (signoff_vex_*.txt). Its own scripts stopped at
+the broken-chain input of the scan shift check, fixed in 08842df, and then failed on the
+port-register spread of vex_sg13g2, which the post-route repair of 80b1ad5 brought from
+118.3 ps to 85.5 ps. The release run of e10dd45 for release 2.0, ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone with an empty HOME, rebuilt the two ASAP7 levels
+with the record's final DEFs (SHA-1 540939a and 34e0dce) and vex_sg13g2 with the repair
+(dd03c96), met the recorded figures on each and gave SIGNOFF PASS on all three
+(release_vex_*.txt, which replace those of release 1.1).
+

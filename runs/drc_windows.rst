@@ -107,3 +107,26 @@ checked (96.9%)::
 
   not checked (column, row from the southwest):
   1,3 6,5 10,0, and 6..10 x 6..10 in the notch
+
+The final GDS of the revision 2.0 vex_asap7_1ghz (final DEF SHA-1 34e0dce, the same in the
+record and release runs) was drawn in the same way (``make drc-windows-vex_asap7_1ghz``).
+
+=====  ========  ================  ===========================  ==========
+Seed   Verdict   Judged markers    Stock markers (rules)        Windows
+                                                                so far
+=====  ========  ================  ===========================  ==========
+0      PASS      0                 21,397 (14)                  36
+1      PASS      0                 22,146 (13)                  59
+2      PASS      0                 21,470 (13)                  70
+3      PASS      0                 19,815 (14)                  75
+4      PASS      0                 20,212 (13)                  80
+5      PASS      0                 20,474 (13)                  84
+6      PASS      0                 20,485 (14)                  86
+7      PASS      0                 20,589 (14)                  89
+8      PASS      0                 20,817 (13)                  93
+9      PASS      0                 21,421 (13)                  93
+=====  ========  ================  ===========================  ==========
+
+Every draw passed. Together they checked 93 of the 121 windows (76.9%), short of the 95%
+asked for, with the same three windows outside the notch left as on vex_asap7 (1,3 6,5
+10,0). The draws ran beside the release run. The item stays open on both ASAP7 levels.
