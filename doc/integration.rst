@@ -3,7 +3,32 @@ Trona-VEX integration notes
 
 Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. ASAP7 also has a 1 GHz grade, ``vex_asap7_1ghz``, which replaces ``vex_asap7`` in the same chip floorplan (The 1 GHz grade, below). The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
 
-The layouts are those of release 2.0, which gave SIGNOFF PASS in the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit @@REL@@, with vex_asap7 at two multiplier slices and vex_sg13g2 at one (runs/README.rst). The ASAP7 layouts are those of the record run of 101583f, with the same final DEFs. The figures below are from the record run and its own scripts on the ASAP7 levels, from the release run on vex_sg13g2, whose post-route repair changed the clock of one port register after the record, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
+Changes from release 1.1
+------------------------
+
+Release 2.0 is built from revision 2.0 of the RTL and replaces release 1.1 in the same chip floorplan. The outline, pins, supply pins and obstructions of every level are those of release 1.1, and each LEF abstract equals that of release 1.1, which the read-back of the views checks. The chip sees three changes.
+
+=====================================  ==================================================  ==================================================
+Item                                   Release 1.1                                         Release 2.0
+=====================================  ==================================================  ==================================================
+Resetting edge                         the first edge that samples ``rst_n`` low           the edge after it, from the register ``reset_q``
+issue_ready and mul_ready in the       high, so a transfer took place at the resetting     low, so nothing is accepted at the resetting edge
+cycle before the resetting edge        edge
+Completions, scalar results and TCM    low from the cycle after the first low sample       as in normal operation in the cycle between the
+requests                                                                                   first low sample and the resetting edge, then low
+TCM request waiting at reset           withdrawn                                           performed if the TCM accepts it at the resetting
+                                                                                           edge, otherwise withdrawn
+Minimum reset length                   four cycles                                         four cycles, derived again (Reset, below)
+Multiply-accumulates chained into one  one every four cycles                               one every two cycles with two slices (ASAP7
+register                                                                                   levels), one every four with one slice (IHP)
+=====================================  ==================================================  ==================================================
+
+Independent multiply-accumulates and dot products keep their rates, and a scalar multiply still returns its result seven cycles after it is accepted. A scalar request that holds back a chained multiply-accumulate costs the chain that one cycle (bench run ``test=ordering``). The timing, power and area figures of each level change a little, as the tables below give. The timing views must be read again for the chip's timing, because the insertion delays have grown: the maximum clock tree path of vex_asap7 by 23 ps at the slow corner (226 to 249 ps), and that of vex_sg13g2 by 112 ps (1.101 to 1.213 ns), where one bank word's gate hangs a tree level deeper (runs: revision 2.0 on the three levels).
+
+Figures of the signed-off layouts
+---------------------------------
+
+The layouts are those of release 2.0, which gave SIGNOFF PASS in the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit e10dd45, with vex_asap7 at two multiplier slices and vex_sg13g2 at one (runs/README.rst). The ASAP7 layouts are those of the record run of 101583f, with the same final DEFs. The figures below are from the record run and its own scripts on the ASAP7 levels, from the release run on vex_sg13g2, whose post-route repair changed the clock of one port register after the record, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
 
 =============================================  ==========================  ==========================  ===================================
 Figure                                         vex_asap7                   vex_sg13g2                  Run and source
@@ -12,13 +37,13 @@ Setup slack, slow corner, func                 +44.4 ps                    +0.34
 Hold slack, fast corner, func and shift        +10.9 ps                    +0.021 ns                   sign-off slack
 Clock insertion delay, mean at the registers   243 ps (slow)               1.164 ns (slow)             sign-off clocks
 Clock skew over all registers                  30.6 ps                     274 ps                      sign-off clocks
-Port registers from their mean arrival,        17.3 ps / 9.6 ps            @@IPORT@@                   own clock-tree script
+Port registers from their mean arrival,        17.3 ps / 9.6 ps            85.5 ps / 49.9 ps           own clock-tree script
 slow / fast corner
 Static drop, worst rail                        0.76% (5.35 mV)             0.16% (1.87 mV)             sign-off ir
 Share of the 3% drop limit used by the block   25%                         5%                          from the line above
-Full-load power, typical corner                7.28 mW                     @@IFULL@@                   own power-ratio script
-Idle power over full load                      12.9% (0.94 mW)             @@IIDLE@@                   own power-ratio script
-Partial-load power over full load              28.0% (2.04 mW)             @@IPART@@                   own power-ratio script
+Full-load power, typical corner                7.28 mW                     36.48 mW                    own power-ratio script
+Idle power over full load                      12.9% (0.94 mW)             10.2% (3.73 mW)             own power-ratio script
+Partial-load power over full load              28.0% (2.04 mW)             27.5% (10.02 mW)            own power-ratio script
 Scan chains                                    5 of 579, 3 of 578 flops    5 of 480, 3 of 479          layout log, scan stitching
 Cell area (without fill), placed cells         4,333 um2, 29,226           550,199 um2, 35,918         sign-off size
 =============================================  ==========================  ==========================  ===================================
@@ -28,9 +53,9 @@ The sign-off power figure of the same layouts at the typical corner is 7.29 mW a
 The 1 GHz grade
 ---------------
 
-``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay is longer than that of ``vex_asap7``, by 22, 13 and 9 ps on the maximum clock tree path at the slow, typical and fast corners, its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
+``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay is longer than that of ``vex_asap7``, by 10, 7 and 6 ps on the maximum clock tree path at the slow, typical and fast corners (release 2.0), its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
 
-The figures are from the revision 2.0 record run of commit 101583f and its own scripts, whose layout the release run of @@REL@@ rebuilt with the same final DEF, unless another source is named.
+The figures are from the revision 2.0 record run of commit 101583f and its own scripts, whose layout the release run of e10dd45 rebuilt with the same final DEF, unless another source is named.
 
 =============================================  ==========================  ===================================
 Figure                                         vex_asap7_1ghz              Run and source
@@ -38,9 +63,9 @@ Figure                                         vex_asap7_1ghz              Run a
 Functional clock                               1 GHz (1,000 ps)            locked limits
 Setup slack, slow corner, func                 +34.6 ps                    sign-off slack
 Hold slack, fast corner, func and shift        +10.4 ps                    sign-off slack
-Insertion delay, slow corner                   @@G_SS@@                    Liberty model, clock tree paths
-Insertion delay, typical corner                @@G_TT@@                    Liberty model, clock tree paths
-Insertion delay, fast corner                   @@G_FF@@                    Liberty model, clock tree paths
+Insertion delay, slow corner                   225 to 259 ps               Liberty model, clock tree paths
+Insertion delay, typical corner                159 to 184 ps               Liberty model, clock tree paths
+Insertion delay, fast corner                   120 to 142 ps               Liberty model, clock tree paths
 Port registers from their mean arrival,        8.8 ps / 7.8 ps / 7.4 ps    own clock-tree script
 slow / typical / fast corner
 Clock skew over all registers, slow corner     16.0 ps                     sign-off clocks
@@ -144,9 +169,9 @@ Figure                               vex_asap7                vex_sg13g2
 Functional clock                     900 MHz (1,111 ps)       180 MHz (5.555 ns)
 Scan shift clock                     100 MHz (10 ns)          25 MHz (40 ns)
 Setup / hold uncertainty             35 / 10 ps               170 / 50 ps
-Insertion delay, slow corner         192 to 226 ps            0.943 to 1.101 ns
-Insertion delay, typical corner      137 to 162 ps            0.594 to 0.693 ns
-Insertion delay, fast corner         104 to 126 ps            0.400 to 0.468 ns
+Insertion delay, slow corner         200 to 249 ps            0.943 to 1.213 ns
+Insertion delay, typical corner      142 to 177 ps            0.597 to 0.766 ns
+Insertion delay, fast corner         110 to 136 ps            0.405 to 0.515 ns
 ===================================  =======================  ===========================
 
 The insertion delays are the rising-edge minimum and maximum clock tree paths of the Liberty models at zero input slew.
@@ -191,10 +216,10 @@ Port delays are counted from the mean clock arrival at the block's registers. Th
 Ports                         Edge         Input delay          Output delay         Both kits, share of
                                            (ASAP7 / IHP)        (ASAP7 / IHP)        the period
 ============================  ===========  ===================  ===================  ======================
-issue_*, completion_*,        west         500.0 ps / 2.500 ns             555.5 ps / 2.778 ns         45% in, 50% out
+issue_*, completion_*,        west         500.0 ps / 2.500 ns  555.5 ps / 2.778 ns  45% in, 50% out
 mul_*, rst_n
 tcm_*                         notch        444.4 ps / 2.222 ns  444.4 ps / 2.222 ns  40% in, 40% out
-scan_en, scan_in, scan_out    south        388.9 ps / 1.944 ns             388.9 ps / 1.944 ns         35% in, 35% out
+scan_en, scan_in, scan_out    south        388.9 ps / 1.944 ns  388.9 ps / 1.944 ns  35% in, 35% out
 ============================  ===========  ===================  ===================  ======================
 
 The delays are given at the functional period. In the shift mode the same shares apply to the shift period. The minimum input and output delays are zero, so every hold check counts from the mean arrival too. The SDC of each mode sets these budgets and holds ``scan_en`` by case analysis.

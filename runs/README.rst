@@ -84,6 +84,7 @@ port-register spread of vex_sg13g2, which the post-route repair of 80b1ad5 broug
 118.3 ps to 85.5 ps. The release run of e10dd45 for release 2.0, ``make signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone with an empty HOME, rebuilt the two ASAP7 levels
 with the record's final DEFs (SHA-1 540939a and 34e0dce) and vex_sg13g2 with the repair
-(dd03c96), met the recorded figures on each and gave SIGNOFF PASS on all three
-(release_vex_*.txt, which replace those of release 1.1).
+(dd03c96), met the recorded figures on each, gave SIGNOFF PASS on all three and passed every own
+script, each bad input failing as it must, in 96 minutes (release_vex_*.txt, which replace
+those of release 1.1).
 

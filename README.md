@@ -4,27 +4,27 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_asap7, routed](runs/vex_asap7_final.png) ![vex_asap7_1ghz, routed](runs/vex_asap7_1ghz_final.png)
 
-All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL. The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit @@REL@@ with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
+All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL. The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit e10dd45 with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
 
 ## Targets and results
 
-Figures are from the revision 2.0 record run, `make signoff SIGNOFF_FLAGS=--record` at commit 101583f, and the own scripts on those layouts (runs/closure_rev2.rst), except that vex_sg13g2's port-register figure is from the layout with the port-clock repair of 80b1ad5, which the release run of @@REL@@ rebuilt and judged. The release run rebuilt the two ASAP7 layouts with the same final DEFs as the record run, and met the recorded figures on all three levels (Release 2.0, below).
+Figures of vex_asap7 and vex_asap7_1ghz are from the revision 2.0 record run, `make signoff SIGNOFF_FLAGS=--record` at commit 101583f, and the own scripts on those layouts (runs/closure_rev2.rst); the release run of e10dd45 rebuilt both with the same final DEFs. Figures of vex_sg13g2 are from that release run and its own scripts, since its layout gained the port-clock repair of 80b1ad5 after the record; the release met the recorded figures on all three levels (Release 2.0, below).
 
 | Target | Bound | vex_asap7 (900 MHz, 2 slices) | vex_asap7_1ghz (1 GHz, 2 slices) | vex_sg13g2 (180 MHz, 1 slice) | Source |
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_vex_*.txt, runs/release_vex_*.txt |
 | Setup slack, slow corner, func / shift | at least 0 | +44.4 ps / +4.76 ns | +34.6 ps / +4.75 ns | +0.348 ns / +18.86 ns | sign-off slack |
-| Hold slack, fast corner, both modes | at least 0 | +10.9 ps | +10.4 ps | +21.2 ps | sign-off slack |
+| Hold slack, fast corner, both modes | at least 0 | +10.9 ps | +10.4 ps | +21.4 ps | sign-off slack |
 | Independent ALU operations | at most 2 cycles each | 1.99 | 1.99 | 1.99 | bench run workload |
 | Multiply-accumulates: worst of a chain into one vd, independent ones and dot products (two slices); of a chain and dot products (one slice) | at most 4 cycles each (2 at two slices) | 2.00 | 2.00 | 4.00 | bench run workload |
 | ALU operations overlapped with multiply-accumulates | at most 4 cycles each | 4.00 | 4.00 | 4.00 | bench run workload |
-| Idle power over full load | at most 20% (ASAP7) / 15% (IHP) | 12.9% | 14.2% | @@IDLE@@ | own power-ratio script |
-| Partial-load power over full load | at most 40% | 28.0% | 29.4% | @@PART@@ | own power-ratio script |
+| Idle power over full load | at most 20% (ASAP7) / 15% (IHP) | 12.9% | 14.2% | 10.2% | own power-ratio script |
+| Partial-load power over full load | at most 40% | 28.0% | 29.4% | 27.5% | own power-ratio script |
 | Full-load power, typical corner | | 7.29 mW | 8.36 mW | 36.81 mW | sign-off power |
 | Static IR drop per rail | at most 3% | 0.76% (5.35 mV) | 0.69% (4.84 mV) | 0.16% (1.87 mV) | sign-off ir, feed points at the chip grid |
 | Flops behind clock gates with a functional enable | at least 90% | 97.8% | 97.8% | 98.0% | own gated-flops script |
 | SLVT share of cells, final netlist | at most 25% | 5.1% | 9.0% | | own Vt-mix script |
-| Port registers from the mean clock arrival, slow / fast | 25 ps (ASAP7) / 100 ps (IHP) | 17.3 / 9.6 ps | 8.8 / 7.4 ps | @@PORT@@ | own clock-tree script |
+| Port registers from the mean clock arrival, slow / fast | 25 ps (ASAP7) / 100 ps (IHP) | 17.3 / 9.6 ps | 8.8 / 7.4 ps | 85.5 / 49.9 ps | own clock-tree script |
 | Starting utilization of the L, kept outline | reported | 53.8% | 54.3% | 52.7% | floorplan check |
 | Cells synthesized (planned / ceiling) | 24,000 / 48,000 and 30,000 / 60,000 | 25,272 | 25,605 | 29,605 | sign-off figures |
 | Die, locked outline | | 102.06 x 102.06 um | 102.06 x 102.06 um | 1,699.20 x 756.00 um | sign-off goals |
@@ -38,9 +38,9 @@ Closed: the specification with its interface description, floorplan document, in
 
 Open, or weaker than it looks:
 
-- ASAP7 DRC: the sign-off deck runs on sampled 10 um windows. @@DRC@@ The 25 windows in the notch hold none of the block's shapes and are never drawn. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
+- ASAP7 DRC: the sign-off deck runs on sampled 10 um windows. On vex_asap7 and on vex_asap7_1ghz, ten draws each checked 93 of the die's 121 windows (76.9%), short of the 95% asked for, and every draw passed (runs/drc_windows.rst). The 25 windows in the notch hold none of the block's shapes and are never drawn. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
 - Two control mutants survive on vex_asap7 and vex_asap7_1ghz (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them, so no test was added. The sign-off prover, the equivalence tool in its sequential mode and an open sequential-equivalence run did not settle them, so their equivalence is argued, not proved (doc/verification.rst).
-- Margins that are small: ASAP7 hold +10.9 ps (900 MHz) and +10.4 ps (1 GHz) at FF, on scan-chain hops; IHP hold fell from +81.7 ps to +21.2 ps, on the path from scan_in[4] to its chain's first flop; ASAP7 port registers spread 17.3 ps at SS against 25 ps (9.5 ps in release 1.1); IHP port registers needed the port-clock repair to come within 100 ps (runs/closure_rev2.rst).
+- Margins that are small: ASAP7 hold +10.9 ps (900 MHz) and +10.4 ps (1 GHz) at FF, on scan-chain hops; IHP hold fell from +81.7 ps to +21.4 ps, on the path from scan_in[4] to its chain's first flop; ASAP7 port registers spread 17.3 ps at SS against 25 ps (9.5 ps in release 1.1); IHP port registers needed the port-clock repair to come within 100 ps (runs/closure_rev2.rst).
 - The scan stitch takes the clock gates' test enables into the scan_en tree only where they sit behind buffers; gates behind an inverter pair that placement inserted stay behind it, within the tree's fanout limit (runs/closure_rev2.rst).
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
 - No flop Vt was pinned on the ASAP7 levels, and the 1 GHz grade's clock insertion delay differs from that of vex_asap7, so the chip's clock tree must be balanced for the grade it carries (doc/integration.rst).
@@ -51,12 +51,12 @@ Open, or weaker than it looks:
 
 ## Release 2.0
 
-Release 2.0 is commit @@REL@@. Later commits change only documents and run records.
+Release 2.0 is commit e10dd45. Later commits change only documents, run records and pictures.
 
-- Release run: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME; the sign-off command gave SIGNOFF PASS on vex_asap7, vex_asap7_1ghz and vex_sg13g2, each with its figures within the record, and every own script passed with each bad input failing as it must (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt). Its final DEFs: @@DEFS@@.
+- Release run: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME; the sign-off command gave SIGNOFF PASS on vex_asap7, vex_asap7_1ghz and vex_sg13g2, each with its figures within the record, and every own script passed with each bad input failing as it must (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt). Its final DEFs have the SHA-1 540939a (vex_asap7) and 34e0dce (vex_asap7_1ghz), those of the record run, and dd03c96 (vex_sg13g2, with the port-clock repair).
 - Revision 2.0 of the RTL: `rst_n` is registered and the block is reset one edge later, with issue_ready and mul_ready already low in the cycle whose closing edge resets it; with two slices, a chained multiply-accumulate takes its addend from the writer's result register, and each pending bit belongs to its youngest writer (doc/specification.rst; doc/integration.rst, Changes from release 1.1).
 - Every level is rebuilt in the outline and with the pins of release 1.1, held by the floorplan check to tables written from the release 1.1 layouts (release/1.1/), and each LEF abstract is read back against the release 1.1 abstract.
-- CI, `.ci/run` (which calls `make ci`) in a fresh clone with an empty HOME: @@CI@@.
+- CI, `.ci/run` (which calls `make ci`) in a fresh clone of e10dd45 with an empty HOME, passed in 14.2 minutes with the three levels side by side, while the release run shared the machine.
 - What stays open is listed above.
 
 ## Release 1.1
