@@ -34,13 +34,14 @@ Figures of vex_asap7 and vex_asap7_1ghz are from the revision 2.0 record run, `m
 
 ## What is closed and what is open
 
-Closed: the specification with its interface description, floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1, E2 and F1 to F5); the reference model and the self-checking testbench (twelve runs, passing in Verilator and in the four-state simulator at both slice counts, with the reset and chained multiply-accumulate checks of revision 2.0, each seen to fail on the release 1.1 RTL); the full RTL of revision 2.0 with `MUL_SLICES` from each level's design file, frozen; synthesis, layout to GDS with the post-route repair, and sign-off of all three levels in the outline and with the pins of release 1.1; the 1 GHz closure families, with the reset tree, the owner record and the addend forward among them, timed after placement and after routing; the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, and SDC for both modes at each corner without any outside file) with their read-back checks, every abstract held to that of release 1.1 and the 1 GHz abstract equal to that of vex_asap7; the own scripts for the floorplan and scan targets (pins held to the release 1.1 tables), reset X, scan shift, power ratios, gated flops, Vt mix, clock tree, the risk paths by name and the 1 GHz families.
+Closed: the specification with its interface description, floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1, E2 and F1 to F5); the reference model and the self-checking testbench (twelve runs, passing in Verilator and in the four-state simulator at both slice counts, with the reset and chained multiply-accumulate checks of revision 2.0; the reset run and the throughput figures failed on the release 1.1 RTL, and the ownership and one-slice cases failed on copies of the revision 2.0 RTL with those faults put back); the full RTL of revision 2.0 with `MUL_SLICES` from each level's design file, frozen; synthesis, layout to GDS with the post-route repair, and sign-off of all three levels in the outline and with the pins of release 1.1; the 1 GHz closure families, with the reset tree, the owner record and the addend forward among them, timed after placement and after routing; the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, and SDC for both modes at each corner without any outside file) with their read-back checks, every abstract held to that of release 1.1 and the 1 GHz abstract equal to that of vex_asap7; the own scripts for the floorplan and scan targets (pins held to the release 1.1 tables), reset X, scan shift, power ratios, gated flops, Vt mix, clock tree, the risk paths by name and the 1 GHz families.
 
 Open, or weaker than it looks:
 
 - ASAP7 DRC: the sign-off deck runs on sampled 10 um windows. On vex_asap7 and on vex_asap7_1ghz, ten draws each checked 93 of the die's 121 windows (76.9%), short of the 95% asked for, and every draw passed (runs/drc_windows.rst). The 25 windows in the notch hold none of the block's shapes and are never drawn. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
 - Two control mutants survive on vex_asap7 and vex_asap7_1ghz (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them, so no test was added. The sign-off prover, the equivalence tool in its sequential mode and an open sequential-equivalence run did not settle them, so their equivalence is argued, not proved (doc/verification.rst).
 - Margins that are small: ASAP7 hold +10.9 ps (900 MHz) and +10.4 ps (1 GHz) at FF, on scan-chain hops; IHP hold fell from +81.7 ps to +21.4 ps, on the path from scan_in[4] to its chain's first flop; ASAP7 port registers spread 17.3 ps at SS against 25 ps (9.5 ps in release 1.1); IHP port registers needed the port-clock repair to come within 100 ps (runs/closure_rev2.rst).
+- The bench's check that a scalar request costs a chain at most one cycle (review row F5) was not seen to fail on any RTL; the release 1.1 RTL passes it too.
 - The scan stitch takes the clock gates' test enables into the scan_en tree only where they sit behind buffers; gates behind an inverter pair that placement inserted stay behind it, within the tree's fanout limit (runs/closure_rev2.rst).
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
 - No flop Vt was pinned on the ASAP7 levels, and the 1 GHz grade's clock insertion delay differs from that of vex_asap7, so the chip's clock tree must be balanced for the grade it carries (doc/integration.rst).
