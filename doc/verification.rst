@@ -80,6 +80,8 @@ every other flop does (E1)                                              ``mul_re
                                                                         edge resets the block``
 ==========================================================  ==========  ==========================================
 
+The check that a scalar request costs a chained multiply-accumulate at most one cycle (F5) passes on the release 1.1 RTL, which waits for the writer in M3, and no fault was put back for it, so it was not seen to fail.
+
 Coverage and mutants
 --------------------
 
