@@ -26,10 +26,6 @@ names = ["issue_op[37]", "issue_op[38]", "issue_op[39]", "issue_op[40]", "issue_
 reason = "bits [63:37] of the operation encoding are reserved and ignored, as the interface description states"
 
 [power]
-mode = "func"
-workload = "test=workload"
-from_ns = "full_load_start_ns"
-to_ns = "full_load_end_ns"
 # Feed points: the chip's M8 and M9 grid runs at the block's own 21.6 um pitch, so it lands on
 # every crossing of a net's M8 and M9 straps in the L, 12 for VDD and 17 for VSS. The two
 # lines below are written by make feed-points-vex_asap7_1ghz (scripts/feed_points.tcl) from the

@@ -26,10 +26,6 @@ names = ["issue_op[37]", "issue_op[38]", "issue_op[39]", "issue_op[40]", "issue_
 reason = "bits [63:37] of the operation encoding are reserved and ignored, as the interface description states"
 
 [power]
-mode = "func"
-workload = "test=workload"
-from_ns = "full_load_start_ns"
-to_ns = "full_load_end_ns"
 # Feed points: the chip's TopMetal2 straps are taken at the block's own 75.6 um pitch, crossing
 # the block's TopMetal1 straps; points within 1.1 um of a strap's end are left out. The two
 # lines below are written by make feed-points-vex_sg13g2 (scripts/feed_points.tcl) from the
