@@ -214,7 +214,8 @@ $(foreach setting,liberty lef rc corner,$(eval power_$(setting)_vex_asap7_1ghz =
 
 # The routed layout counts once the sign-off command has extracted it: its report must
 # name the final DEF as it stands, and the flow's own copy must equal that DEF.
-# POWER_STAGE=placed or routed forces one.
+# POWER_STAGE=placed, cts or routed forces one. The placed and cts stages take the placement
+# estimate of the wires, cts with the built clock tree.
 power_spef = $(shell python3 -c 'import glob, hashlib, json, os, sys; \
 	  level, corner = sys.argv[1:]; \
 	  design = f"build/{level}/final.def"; \
@@ -239,7 +240,7 @@ power_design = mkdir -p $(POWER_DIR)/$(1); \
 	    || { echo "power: build/$(1)/final.def is not the flow's 6_final.def"; exit 1; }; \
 	  cp build/$(1)/final.def $(POWER_DIR)/$(1)/design.def; \
 	else \
-	  database=$(call scan_shift_results,$(1))/3_place.odb; \
+	  database=$(call scan_shift_results,$(1))/$(if $(filter cts,$(POWER_STAGE)),4_cts,3_place).odb; \
 	  spef=; \
 	  test -f $$database || { echo "power: no placed database of $(1)"; exit 1; }; \
 	  test $$database -nt build/$(1)/synth/$(1).v || { echo "power: $$database is older than build/$(1)/synth/$(1).v"; exit 1; }; \
