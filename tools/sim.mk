@@ -324,3 +324,15 @@ power-ratio-bad-input: power-activity-vex_asap7
 	  || grep -q 'gated clock pins without simulated activity' $(POWER_DIR)/bad-input/power_ratio.log \
 	  || { echo "the power ratio did not fail on the gated clocks"; exit 1; }
 	@echo "the power ratio failed on the activity without gated clocks, as it must"
+
+# The workload run on the netlist of power-activity with every net dumped, for the per-cycle
+# trace of scripts/power_trace.py.
+.PHONY: $(addprefix power-dump-,$(POWER_LEVELS))
+power-dump-vex_asap7 power-dump-vex_asap7_1ghz: $(filter-out $(asap7_cell_dir)/%,$(power_cells_vex_asap7))
+$(addprefix power-dump-,$(POWER_LEVELS)): power-dump-%:
+	@test -f $(POWER_DIR)/$*/design.v || { echo "power dump: no netlist, run make power-activity-$*"; exit 1; }
+	$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$*) -nospecify tb/vex_model.sv tb/vex_tb.sv $(POWER_DIR)/$*/design.v \
+	  $(power_cells_$*) --top vex_tb +test=workload +period_ns=$(call bench_period,$*) \
+	  -vcd $(POWER_DIR)/$*/workload.vcd > $(POWER_DIR)/$*/workload.dump.log 2>&1 \
+	  || { tail -n 5 $(POWER_DIR)/$*/workload.dump.log; exit 1; }
+	test "$$(tail -n 1 $(POWER_DIR)/$*/workload.dump.log)" = "BENCH PASS"
