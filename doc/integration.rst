@@ -231,6 +231,8 @@ Scan
 
 The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On both ASAP7 levels the chains hold 4,629 scan flops, five of 579 and three of 578, and on IHP 3,837, five of 480 and three of 479. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 318 buffers and inverters on vex_asap7, 323 on vex_asap7_1ghz and 775 on IHP, counted by the final report's scan-enable check. The chain figures are from the scan stitching step of the layout log of the release 2.0 run.
 
+Scan shift leaves every flop with shifted data, ``reset_q``, the ready flops and the TCM request register among them, so the chip's test controller must reset the block before functional use (interface description, Reset after scan shift). It must hold ``rst_n`` low at the first edge after ``scan_en`` falls for the last time and at the three edges after it, and it must keep the TCM from accepting a request from the first shift edge up to and including the second edge after the last shift. Shift edges do not count towards these four, since in shift ``reset_q`` and the ready flops load the chain and not ``rst_n``. Until that reset the block's outputs are not specified, and the core must ignore them. At the capture edges of a scan test ``rst_n`` may take either value.
+
 Views
 -----
 

@@ -252,3 +252,23 @@ In the cycle between E0 and E1 the block runs as in normal operation, except tha
 An operation or scalar request offered in the cycle after ER is accepted. ``rst_n`` must be held low for at least four cycles, so that it is sampled low at E0 to E3 and ER is E4 at the earliest. The last read that the TCM can accept is accepted at E1, and the slowest TCM read (three cycles, IHP with a 2048x64 SRAM) returns its data at E4 at the latest. Every response to a read accepted before reset therefore arrives at an edge that resets the block, and is ignored.
 
 After reset, ``acc`` is zero, the defaults are 32-bit and wrapping, and the vector registers are unknown.
+
+Reset after scan shift
+~~~~~~~~~~~~~~~~~~~~~~
+
+In scan shift every flop loads its neighbour in the chain, so when ``scan_en`` falls, ``reset_q``, the two ready flops and the TCM request register hold shifted data like every other flop. The outputs are not specified while ``scan_en`` is high, nor after it falls until the block has been reset. ``issue_ready`` and ``mul_ready`` can then be high, and ``tcm_req_valid`` and ``tcm_req_write`` can be high with any address, data and byte enables. The capture edges of a scan test, at which ``scan_en`` is low between two shifts, belong to the test, and ``rst_n`` may take either value there.
+
+Shift edges do not count towards the minimum reset. While ``scan_en`` is high every scan flop takes its scan input, so ``reset_q`` and the ready flops load their neighbours in the chain and not ``rst_n``, and the synchronous reset, which acts through the data inputs, resets nothing. Before the block is used after a scan test, ``rst_n`` must therefore be low at F1, the first edge after the last fall of ``scan_en``, and at the three edges after it. F1 then acts as E0 above and F2 as E1.
+
+=================================  ======  ==============  ==================================================
+Edge                               rst_n   tcm_req_ready   Outputs after the edge
+=================================  ======  ==============  ==================================================
+shift and capture edges            any     0               not specified
+F1                                 0       0               issue_ready and mul_ready 0, the rest not
+                                                           specified
+F2                                 0       0               the block is reset, so every valid and ready is 0
+F3, F4                             0       any             as after F2
+ER (F5 at the earliest)            1       any             as after ER above
+=================================  ======  ==============  ==================================================
+
+The chip must keep the TCM from accepting a request from the first shift edge up to and including F2, because a request offered in that time is made of shifted bits, and a write would land at an arbitrary address. ``tcm_req_valid`` is low from F2 on. A transfer that the core offers at F1 meets shifted state and is discarded at F2, so the core, held in reset by the same controller, must offer none before ER.
