@@ -112,3 +112,12 @@ Own checks
 ----------
 
 The targets that the sign-off command does not measure have scripts of their own, listed with their commands in scripts/README.rst: the floorplan and scan targets, a four-state simulation in which no output is unknown after reset, a scan shift through every chain, the share of flops behind clock gates, the SLVT share, the timing of the risk paths by name, and on the 1 GHz grade the timing of the closure families with propagated clocks. Each was seen to fail on a kept bad input.
+
+Scan shift
+~~~~~~~~~~
+
+The scan shift check (tb/vex_scan_tb.sv, ``make scan-shift``) holds ``rst_n`` high from start to end. It loads the chains, lowers ``scan_en`` for one capture edge, shifts the captured image out behind a second sequence and stops in shift. It never lowers ``rst_n``, so it relies on no shift edge counting towards a reset, and it never leaves scan for functional use, so the reset that the interface description requires after scan shift (Reset, Reset after scan shift) is not exercised by it. Its capture edge samples ``rst_n`` high, which that rule allows at a capture edge of a scan test.
+
+The check breaks the rule in one place. It holds ``tcm_req_ready`` high from the first shift edge through the capture edge, where the chip must keep the TCM from accepting, so every edge at which the shifted ``tcm_req_valid`` is high is an accepted request, and the captured image of the request register follows from it. The check is locked and stays as it is, and the item stands in tb/pending under ``scan-shift``.
+
+The bench's reset run shifts three edges inside an eight-cycle reset and holds ``rst_n`` low at the four edges after the last shift edge, as the rule requires. Its TCM model drives ``tcm_req_ready`` at random in those cycles too, so it may accept a request made of shifted bits during the shift or at the first two edges after it, and the model takes the TCM's contents over at the resetting edge. This is the same departure from the rule, and the bench is locked too.
