@@ -16,8 +16,9 @@ issue_ready and mul_ready in the       high, so a transfer took place at the res
 cycle before the resetting edge        edge
 Completions, scalar results and TCM    low from the cycle after the first low sample       as in normal operation in the cycle between the
 requests                                                                                   first low sample and the resetting edge, then low
-TCM request waiting at reset           withdrawn                                           performed if the TCM accepts it at the resetting
-                                                                                           edge, otherwise withdrawn
+TCM request waiting at reset           performed if the TCM accepted it at the resetting   performed if the TCM accepts it at the resetting
+                                       edge, otherwise withdrawn (the release 1.1          edge, one cycle later than in release 1.1,
+                                       interface description called it withdrawn)          otherwise withdrawn
 Minimum reset length                   four cycles                                         four cycles, derived again (Reset, below)
 Multiply-accumulates chained into one  one every four cycles                               one every two cycles with two slices (ASAP7
 register                                                                                   levels), one every four with one slice (IHP)
