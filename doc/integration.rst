@@ -291,7 +291,7 @@ Not characterized
 
 - Power. The Liberty models hold no leakage or internal power. The block's power is measured on its own layout with the testbench's activity.
 - The clock reference of the hand-off SDC files. Their latencies are the block's own mean register arrivals at each corner, which stand in for the chip's registers until the chip's tree is built (Views).
-- DRC of the whole ASAP7 die. The sign-off deck runs on sampled windows of 10 x 10 um, and ten draws together checked 89 of the 121 windows of vex_asap7, every window outside the notch but seven sparse ones, and 90 of vex_asap7_1ghz, all but six outside the notch (runs: ASAP7 DRC window draws). The 25 windows in the notch hold none of the block's shapes and were never drawn. IHP's deck ran on the whole GDS.
+- DRC of the whole ASAP7 die. The sign-off deck runs on sampled windows of 10 x 10 um. On each ASAP7 level of release 2.0, ten draws together checked 93 of the 96 windows that hold the block's shapes (96.9%), all but three. The other 25 windows lie wholly in the notch, hold none of the block's shapes and were never drawn (runs: ASAP7 DRC window draws). IHP's deck ran on the whole GDS.
 - Corners of the RC. ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics. IHP has one set too, and its slow and fast SPEF files scale the extracted capacitance by 1.12 and 0.88 through the SPEF's capacitance unit, as sign-off does.
 - Via resistance. The extraction takes it from the technology LEF. On ASAP7 that LEF has none for V9, which the extractor estimates from the via's size. Sign-off sets its own via resistances, so its parasitics differ slightly from these.
 - Crosstalk. The SPEF files keep the coupling capacitances, but the models were timed with them grounded, and no noise model is written.

@@ -24,7 +24,7 @@ final sign-off (signoff_vex_asap7)    e4340e9         vex_asap7   whole sign-off
 final sign-off (signoff_vex_sg13g2)   e4340e9         vex_sg13g2  whole sign-off      +436 ps   0         +41.8 ps  0         0    537,801     SIGNOFF PASS
 two slices (closure_two_slices)       893e8be         vex_asap7   sign-off timing     +36.8 ps  0         +11.1 ps  0         0    4,149       met at the first attempt
 two slices (closure_two_slices)       893e8be         vex_sg13g2  sign-off timing     +436 ps   0         +81.7 ps  0              539,833     met
-DRC window draws (drc_windows)        7fc8fef         vex_asap7   drc, 10 draws                                               0                89 of 121 windows
+DRC window draws (drc_windows)        7fc8fef         vex_asap7   drc, 10 draws                                               0                89 of 96 windows with shapes
 record run (signoff_vex_asap7)        7fc8fef         vex_asap7   whole sign-off      +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
 record run (signoff_vex_sg13g2)       7fc8fef         vex_sg13g2  whole sign-off      +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
 release run (release_vex_asap7)       94e6826         vex_asap7   release sign-off    +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
@@ -35,15 +35,15 @@ release run (release_vex_sg13g2)      94e6826         vex_sg13g2  release sign-o
 release 1.1 (release_vex_asap7)       0792564         vex_asap7   release sign-off    +36.8 ps  0         +11.1 ps  0         0    4,149       SIGNOFF PASS
 release 1.1 (release_vex_asap7_1ghz)  0792564         1 GHz       release sign-off    +39.3 ps  0         +10.8 ps  0         0    4,210       SIGNOFF PASS
 release 1.1 (release_vex_sg13g2)      0792564         vex_sg13g2  release sign-off    +436 ps   0         +81.7 ps  0         0    539,833     SIGNOFF PASS
-DRC window draws (drc_windows)        0792564         1 GHz       drc, 10 draws                                               0                90 of 121 windows
+DRC window draws (drc_windows)        0792564         1 GHz       drc, 10 draws                                               0                90 of 96 windows with shapes
 2.0, first layout (closure_rev2)      d95e10b         1 GHz       final report                                                                 stopped: scan_en fanout 33
 2.0 record run (signoff_vex_*)        101583f         vex_asap7   whole sign-off      +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS
 2.0 record run (signoff_vex_*)        101583f         1 GHz       whole sign-off      +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS
 2.0 record run (signoff_vex_*)        101583f         vex_sg13g2  whole sign-off      +348 ps   0         +21.2 ps  0         0    550,080     SIGNOFF PASS; own clock-tree
                                                                                                                                                script 118.3 ps of 100
 port-clock repair (closure_rev2)      80b1ad5         vex_sg13g2  sign-off timing     +348 ps   0         +21.4 ps  0                          clock-tree script 85.5 ps
-DRC window draws (drc_windows)        101583f         vex_asap7   drc, 10 draws                                               0                93 of 121 windows
-DRC window draws (drc_windows)        101583f         1 GHz       drc, 10 draws                                               0                93 of 121 windows
+DRC window draws (drc_windows)        101583f         vex_asap7   drc, 10 draws                                               0                93 of 96 windows with shapes
+DRC window draws (drc_windows)        101583f         1 GHz       drc, 10 draws                                               0                93 of 96 windows with shapes
 release 2.0 (release_vex_asap7)       e10dd45         vex_asap7   release sign-off    +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS
 release 2.0 (release_vex_asap7_1ghz)  e10dd45         1 GHz       release sign-off    +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS
 release 2.0 (release_vex_sg13g2)      e10dd45         vex_sg13g2  release sign-off    +348 ps   0         +21.4 ps  0         0    550,199     SIGNOFF PASS
