@@ -47,6 +47,7 @@ DRC window draws (drc_windows)        101583f         1 GHz       drc, 10 draws 
 release 2.0 (release_vex_asap7)       e10dd45         vex_asap7   release sign-off    +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS
 release 2.0 (release_vex_asap7_1ghz)  e10dd45         1 GHz       release sign-off    +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS
 release 2.0 (release_vex_sg13g2)      e10dd45         vex_sg13g2  release sign-off    +348 ps   0         +21.4 ps  0         0    550,199     SIGNOFF PASS
+port spread (port_register_spread)    e10dd45         vex_asap7   clock-tree script                                                            17.3 ps of 25 (9.5 in 1.1)
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -88,3 +89,7 @@ with the record's final DEFs (SHA-1 540939a and 34e0dce) and vex_sg13g2 with the
 script, each bad input failing as it must, in 96 minutes (release_vex_*.txt, which replace
 those of release 1.1).
 
+
+The port-spread row reads the release 2.0 layout of vex_asap7 (final DEF 540939a) with the
+clock-tree script and compares its port registers' clock paths with those of the release 1.1
+layout (port_register_spread).
