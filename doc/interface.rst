@@ -271,4 +271,4 @@ F3, F4                             0       any             as after F2
 ER (F5 at the earliest)            1       any             as after ER above
 =================================  ======  ==============  ==================================================
 
-The chip must keep the TCM from accepting a request from the first shift edge up to and including F2, because a request offered in that time is made of shifted bits, and a write would land at an arbitrary address. ``tcm_req_valid`` is low from F2 on. A transfer that the core offers at F1 meets shifted state and is discarded at F2, so the core, held in reset by the same controller, must offer none before ER.
+The chip must keep the TCM from accepting a request from the first shift edge up to and including F2, because a request offered in that time is made of shifted bits, and a write would land at an arbitrary address. ``tcm_req_valid`` is low from F2 on. A transfer that the core offers at F1 can be taken by shifted ready flops, and it is discarded at F2 as a transfer at E0 is.
