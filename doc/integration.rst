@@ -16,8 +16,9 @@ issue_ready and mul_ready in the       high, so a transfer took place at the res
 cycle before the resetting edge        edge
 Completions, scalar results and TCM    low from the cycle after the first low sample       as in normal operation in the cycle between the
 requests                                                                                   first low sample and the resetting edge, then low
-TCM request waiting at reset           withdrawn                                           performed if the TCM accepts it at the resetting
-                                                                                           edge, otherwise withdrawn
+TCM request waiting at reset           performed if the TCM accepted it at the resetting   performed if the TCM accepts it at the resetting
+                                       edge, otherwise withdrawn (the release 1.1          edge, one cycle later than in release 1.1,
+                                       interface description called it withdrawn)          otherwise withdrawn
 Minimum reset length                   four cycles                                         four cycles, derived again (Reset, below)
 Multiply-accumulates chained into one  one every four cycles                               one every two cycles with two slices (ASAP7
 register                                                                                   levels), one every four with one slice (IHP)
@@ -231,6 +232,8 @@ Scan
 
 The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On both ASAP7 levels the chains hold 4,629 scan flops, five of 579 and three of 578, and on IHP 3,837, five of 480 and three of 479. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 318 buffers and inverters on vex_asap7, 323 on vex_asap7_1ghz and 775 on IHP, counted by the final report's scan-enable check. The chain figures are from the scan stitching step of the layout log of the release 2.0 run.
 
+Scan shift leaves every flop with shifted data, ``reset_q``, the ready flops and the TCM request register among them, so the chip's test controller must reset the block before functional use (interface description, Reset after scan shift). It must hold ``rst_n`` low at the first edge after ``scan_en`` falls for the last time and at the three edges after it, and it must keep the TCM from accepting a request from the first shift edge up to and including the second edge after the last shift. Shift edges do not count towards these four, since in shift ``reset_q`` and the ready flops load the chain and not ``rst_n``. Until that reset the block's outputs are not specified, and the core must ignore them. At the capture edges of a scan test ``rst_n`` may take either value.
+
 Views
 -----
 
@@ -288,7 +291,7 @@ Not characterized
 
 - Power. The Liberty models hold no leakage or internal power. The block's power is measured on its own layout with the testbench's activity.
 - The clock reference of the hand-off SDC files. Their latencies are the block's own mean register arrivals at each corner, which stand in for the chip's registers until the chip's tree is built (Views).
-- DRC of the whole ASAP7 die. The sign-off deck runs on sampled windows of 10 x 10 um, and ten draws together checked 89 of the 121 windows of vex_asap7, every window outside the notch but seven sparse ones, and 90 of vex_asap7_1ghz, all but six outside the notch (runs: ASAP7 DRC window draws). The 25 windows in the notch hold none of the block's shapes and were never drawn. IHP's deck ran on the whole GDS.
+- DRC of the whole ASAP7 die. The sign-off deck runs on sampled windows of 10 x 10 um. On each ASAP7 level of release 2.0, ten draws together checked 93 of the 96 windows that hold the block's shapes (96.9%), all but three. The other 25 windows lie wholly in the notch, hold none of the block's shapes and were never drawn (runs: ASAP7 DRC window draws). IHP's deck ran on the whole GDS.
 - Corners of the RC. ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics. IHP has one set too, and its slow and fast SPEF files scale the extracted capacitance by 1.12 and 0.88 through the SPEF's capacitance unit, as sign-off does.
 - Via resistance. The extraction takes it from the technology LEF. On ASAP7 that LEF has none for V9, which the extractor estimates from the via's size. Sign-off sets its own via resistances, so its parasitics differ slightly from these.
 - Crosstalk. The SPEF files keep the coupling capacitances, but the models were timed with them grounded, and no noise model is written.
