@@ -271,7 +271,7 @@ A second check (``scripts/check_views_sdc.tcl``) reads each SDC file in a fresh 
 
 ``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``), then inserts a ``source`` of a file that does not exist into a copy of ``vex_asap7_func_SS.sdc`` (``tests/cases/sdc_source_missing.tcl``), and last compares the abstract of ``vex_asap7_1ghz`` with a copy of the ``vex_asap7`` abstract in which one pin is moved three tracks (``tests/cases/lef_pin_moved.py``). It passes only when each check fails on its bad input.
 
-Every level passed the check on the views of its record run's layout.
+Every level passed the check on the views of the release 2.0 run's layouts (commit e10dd45), whose figures the table gives.
 
 ========================================  =============  ============  ==============
 Read back                                 vex_asap7      vex_sg13g2    vex_asap7_1ghz
@@ -280,7 +280,7 @@ Port bits (netlist, LEF, Liberty, SPEF)   420            420           420
 Inputs with setup and hold arcs           213            213           213
 Outputs with clock-to-output arcs         179            179           179
 Inputs read by no cell                    27             27            27
-Nets in each SPEF                         29,345         35,577        30,253
+Nets in each SPEF                         30,877         36,123        31,243
 LEF abstract equal to vex_asap7's                                      yes
 ========================================  =============  ============  ==============
 
