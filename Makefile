@@ -242,6 +242,79 @@ $(addprefix clock-tree-,$(LEVELS)): clock-tree-%:
 	    SPEF=$(BUILD)/signoff/$*/parasitics/$(corner).spef \
 	    openroad -no_init -exit scripts/clock_tree.tcl &&) true
 
+# pins, and leakage and setup slack of each cell at the slow corner, of the routed layout
+# with the sign-off extraction, for the power analysis
+POWER_ANALYSIS_DIR := $(BUILD)/power_analysis
+.PHONY: $(addprefix power-netlist-,$(LEVELS))
+power-netlist-vex_asap7 power-netlist-vex_asap7_1ghz: asap7-gate-liberty
+$(addprefix power-netlist-,$(LEVELS)): power-netlist-%:
+	mkdir -p $(POWER_ANALYSIS_DIR)/$*
+	OUT_DIR=$(POWER_ANALYSIS_DIR)/$* DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" \
+	  LIBERTY="$(call clock_tree_liberty_$*,$(firstword $(clock_tree_corners_$*)))" SDC=constraints/$*_func.sdc \
+	  SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)/parasitics/$(firstword $(clock_tree_corners_$*)).spef \
+	  openroad -no_init -exit scripts/power_netlist.tcl > $(POWER_ANALYSIS_DIR)/$*/netlist.log 2>&1 \
+	  || { tail -n 5 $(POWER_ANALYSIS_DIR)/$*/netlist.log; exit 1; }
+	grep '^power netlist' $(POWER_ANALYSIS_DIR)/$*/netlist.log
+
+# power of the routed layout by group, unit and clock-tree level, from the sign-off command's
+# instance table and the flow's own three windows, and the per-cycle trace of the workload
+.PHONY: power-analysis $(addprefix power-analysis-,$(LEVELS))
+power-analysis: $(addprefix power-analysis-,$(LEVELS))
+$(addprefix power-analysis-,$(LEVELS)): power-analysis-%: power-netlist-% power-activity-%
+	mkdir -p $(POWER_ANALYSIS_DIR)/$*/windows
+	INSTANCE_DIR=$(POWER_ANALYSIS_DIR)/$*/windows $(call power_ratio_run,$*,$(POWER_DIR)/$*,$(POWER_ANALYSIS_DIR)/$*/windows.log)
+	$(MAKE) --no-print-directory power-dump-$*
+	python3 scripts/power_units.py $(POWER_ANALYSIS_DIR)/$*/pins.tsv $(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)/power/instances.tsv \
+	  $(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)/report.json $(POWER_ANALYSIS_DIR)/$*/cells.tsv $(POWER_ANALYSIS_DIR)/$*/units.txt \
+	  $(POWER_ANALYSIS_DIR)/$*/windows
+	python3 scripts/power_trace.py $(POWER_ANALYSIS_DIR)/$*/pins.tsv $(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)/power/instances.tsv \
+	  $(POWER_DIR)/$*/workload.dump.log $(POWER_DIR)/$*/workload.vcd $(POWER_ANALYSIS_DIR)/$*/trace.txt
+
+# each script of the power analysis must stop on its own broken input
+.PHONY: power-analysis-bad-input
+power-analysis-bad-input: asap7-gate-liberty
+	rm -rf $(POWER_ANALYSIS_DIR)/bad-input
+	mkdir -p $(POWER_ANALYSIS_DIR)/bad-input
+	head -n -1 $(BUILD)/signoff/vex_asap7/power/instances.tsv > $(POWER_ANALYSIS_DIR)/bad-input/instances.tsv
+	! python3 scripts/power_units.py $(POWER_ANALYSIS_DIR)/vex_asap7/pins.tsv $(POWER_ANALYSIS_DIR)/bad-input/instances.tsv \
+	  $(BUILD)/signoff/vex_asap7/report.json $(POWER_ANALYSIS_DIR)/vex_asap7/cells.tsv $(POWER_ANALYSIS_DIR)/bad-input/units.txt \
+	  $(POWER_ANALYSIS_DIR)/vex_asap7/windows > $(POWER_ANALYSIS_DIR)/bad-input/units.log 2>&1
+	grep 'instances differ between the netlist and the table' $(POWER_ANALYSIS_DIR)/bad-input/units.log
+	@echo "the unit table stopped on an instance table without its last cell, as it must"
+	awk '/^#/ && substr($$0, 2) + 0 >= 600000 { exit } { print }' $(POWER_DIR)/vex_asap7/workload.vcd \
+	  > $(POWER_ANALYSIS_DIR)/bad-input/workload.vcd
+	! python3 scripts/power_trace.py $(POWER_ANALYSIS_DIR)/vex_asap7/pins.tsv $(BUILD)/signoff/vex_asap7/power/instances.tsv \
+	  $(POWER_DIR)/vex_asap7/workload.dump.log $(POWER_ANALYSIS_DIR)/bad-input/workload.vcd \
+	  $(POWER_ANALYSIS_DIR)/bad-input/trace.txt > $(POWER_ANALYSIS_DIR)/bad-input/trace.log 2>&1
+	grep 'the dump ends at .* before the window' $(POWER_ANALYSIS_DIR)/bad-input/trace.log
+	@echo "the trace stopped on a dump that ends inside the window, as it must"
+	! OUT_DIR=$(POWER_ANALYSIS_DIR)/bad-input DEF=$(BUILD)/vex_asap7/final.def LEF="$(clock_tree_lef_vex_asap7)" \
+	  LIBERTY="$(call clock_tree_liberty_vex_asap7,SS)" SDC=constraints/vex_asap7_func.sdc \
+	  SPEF=$(BUILD)/signoff/vex_asap7_1ghz/parasitics/SS.spef \
+	  openroad -no_init -exit scripts/power_netlist.tcl > $(POWER_ANALYSIS_DIR)/bad-input/netlist.log 2>&1
+	grep 'power netlist: FAIL' $(POWER_ANALYSIS_DIR)/bad-input/netlist.log
+	@echo "the cell table stopped on the extraction of another layout, as it must"
+	! KEEP_NS=0.1 DEF=$(BUILD)/vex_asap7/final.def LEF="$(clock_tree_lef_vex_asap7)" \
+	  LIBERTY="$(call clock_tree_liberty_vex_asap7,SS)" SDC=constraints/vex_asap7_func.sdc \
+	  SPEF=$(BUILD)/signoff/vex_asap7/parasitics/SS.spef \
+	  openroad -no_init -exit scripts/vt_swap_trial.tcl > $(POWER_ANALYSIS_DIR)/bad-input/vt_swap.log 2>&1
+	grep 'vt swap: FAIL the layout has only .* under the 0.1 ns to keep' $(POWER_ANALYSIS_DIR)/bad-input/vt_swap.log
+	@echo "the Vt swap stopped on a margin that the layout does not have, as it must"
+
+# leakage at the slow corner after low and super-low Vt cells with setup slack to spare are
+# swapped to regular Vt, on the routed layout with the sign-off extraction; a trial, which
+# changes no file of the flow
+VT_SWAP_KEEP_NS ?= 0.010
+.PHONY: vt-swap-trial-vex_asap7 vt-swap-trial-vex_asap7_1ghz
+vt-swap-trial-vex_asap7 vt-swap-trial-vex_asap7_1ghz: vt-swap-trial-%: asap7-gate-liberty
+	mkdir -p $(POWER_ANALYSIS_DIR)/$*
+	KEEP_NS=$(VT_SWAP_KEEP_NS) DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" \
+	  LIBERTY="$(call clock_tree_liberty_$*,SS)" SDC=constraints/$*_func.sdc \
+	  SPEF=$(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)/parasitics/SS.spef \
+	  openroad -no_init -exit scripts/vt_swap_trial.tcl > $(POWER_ANALYSIS_DIR)/$*/vt_swap.log 2>&1 \
+	  || { tail -n 5 $(POWER_ANALYSIS_DIR)/$*/vt_swap.log; exit 1; }
+	grep '^vt swap' $(POWER_ANALYSIS_DIR)/$*/vt_swap.log
+
 # gating and Vt mix of the routed layout
 .PHONY: final-mix $(addprefix final-mix-,$(LEVELS))
 final-mix: $(addprefix final-mix-,$(LEVELS))

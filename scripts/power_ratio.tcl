@@ -32,6 +32,10 @@ foreach window $windows {
   }
 }
 set scope [env_value SCOPE vex_tb/dut]
+set instance_dir [env_value INSTANCE_DIR]
+if {$instance_dir ne "" && ![file isdirectory $instance_dir]} {
+  fail "INSTANCE_DIR '$instance_dir' is not a folder"
+}
 set sdc_file [env_value SDC]
 set spef_file [env_value SPEF]
 set rc_file [env_value RC]
@@ -257,6 +261,17 @@ foreach window $windows {
   }
 
   set figures [sta::design_power [sta::cmd_scene]]
+
+  # each instance's power of the window, for the analysis by unit
+  if {$instance_dir ne ""} {
+    set table [open $instance_dir/$window.tsv w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach cell [get_cells *] {
+      puts $table [join [list [plain_name [get_full_name $cell]] [get_property $cell ref_name] \
+        {*}[sta::instance_power $cell [sta::cmd_scene]]] \t]
+    }
+    close $table
+  }
   foreach {key index} {internal 0 switching 1 leakage 2 total 3 clock 15} {
     set power($window,$key) [expr {[lindex $figures $index] * 1e3}]
   }
