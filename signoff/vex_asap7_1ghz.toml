@@ -25,6 +25,21 @@ what = "unread_input"
 names = ["issue_op[37]", "issue_op[38]", "issue_op[39]", "issue_op[40]", "issue_op[41]", "issue_op[42]", "issue_op[43]", "issue_op[44]", "issue_op[45]", "issue_op[46]", "issue_op[47]", "issue_op[48]", "issue_op[49]", "issue_op[50]", "issue_op[51]", "issue_op[52]", "issue_op[53]", "issue_op[54]", "issue_op[55]", "issue_op[56]", "issue_op[57]", "issue_op[58]", "issue_op[59]", "issue_op[60]", "issue_op[61]", "issue_op[62]", "issue_op[63]"]
 reason = "bits [63:37] of the operation encoding are reserved and ignored, as the interface description states"
 
+[[fault]]
+name = "e1_ready_flops_on_reset_q"
+patch = "tests/faults/e1_ready_flops_on_reset_q.patch"
+fails = "bench"
+
+[[fault]]
+name = "f1_claim_keeps_older_owner"
+patch = "tests/faults/f1_claim_keeps_older_owner.patch"
+fails = "bench"
+
+[[fault]]
+name = "f5_no_m2_addend_load"
+patch = "tests/faults/f5_no_m2_addend_load.patch"
+fails = "bench"
+
 [power]
 # Feed points: the chip's M8 and M9 grid runs at the block's own 21.6 um pitch, so it lands on
 # every crossing of a net's M8 and M9 straps in the L, 12 for VDD and 17 for VSS. The two
