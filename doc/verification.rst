@@ -66,21 +66,31 @@ ordering        two slices  ``chained macs at 4.00 cycles per operation, above 2
                             slices``
 ==============  ==========  ======================================================================
 
-The value checks of the chained cases pass on the release 1.1 RTL, which issues no mac before its writer reaches M3. They were seen to fail against the chained forward of the revision 2.0 RTL with its slice select inverted, or with the M1 and M2 forward points swapped: workload, ordering and the three random runs then fail on stored data or on an accumulator read. Three faults of the review rows were also put back by hand into copies of the revision 2.0 RTL (commit d95e10b) and run in Verilator:
+The value checks of the chained cases pass on the release 1.1 RTL, which issues no mac before its writer reaches M3. They were seen to fail against the chained forward of the revision 2.0 RTL with its slice select inverted, or with the M1 and M2 forward points swapped: workload, ordering and the three random runs then fail on stored data or on an accumulator read.
 
-==========================================================  ==========  ==========================================
-Fault                                                       Levels      Runs that failed
-==========================================================  ==========  ==========================================
-a claim at IS leaves the bit with an older multiply owner   two slices  ordering, random seeds 1 to 3 (stored data
-in flight, whose write then releases it (F1)                            and an accumulator read wrong)
-a mac issues with its writer in M1 or M2 at one slice,      one slice   ordering, random seed 2 (stored data wrong)
-where no forward is built (F2)
-the ready flops load ``reset_q`` in place of ``rst_n``, as  two slices  all twelve; the reset run reports
-every other flop does (E1)                                              ``mul_ready = 1 in a cycle whose closing
-                                                                        edge resets the block``
-==========================================================  ==========  ==========================================
+The faults of four review findings are kept as patches in tests/faults/ and listed as fault entries of the sign-off configurations. The sign-off command's faults check runs the bench on the project as it is, then applies each patch to a copy of the project, and passes only when the bench passes on the project and fails on every copy. E1 is listed on all three levels, F1 and F5 on the two-slice levels, and F2 on vex_sg13g2. Each patch builds at both slice counts. F2 and F5 change only code that one slice count builds, and all twelve runs pass with F2 at two slices and with F5 at one (Verilator, commit c437751). In the faults runs of commit 7618878 (``signoff run signoff/<level>.toml --only faults -v``, excerpts in runs/faults_<level>.txt) the bench passed on the project on every level, and every fault was caught on every level that lists it, with the same failing runs on vex_asap7 and vex_asap7_1ghz:
 
-The check that a scalar request costs a chained multiply-accumulate at most one cycle (F5) passes on the release 1.1 RTL, which waits for the writer in M3, and no fault was put back for it, so it was not seen to fail.
+=============================================================  ==========  ==========================================
+Fault (patch in tests/faults/)                                 Levels      Runs that failed
+=============================================================  ==========  ==========================================
+the ready flops load ``reset_q`` in place of ``rst_n``, as     all         all twelve, each first with ``mul_ready = 0
+every other flop does (E1, e1_ready_flops_on_reset_q)                      out of reset`` since both readies rise a
+                                                                           cycle late, and the reset run also with
+                                                                           ``mul_ready = 1 in a cycle whose closing
+                                                                           edge resets the block``
+a claim at IS leaves the bit with an older multiply owner in   two slices  workload, random seeds 1 to 3, ordering
+flight, whose write then releases it (F1,                                  (stored data and an accumulator read
+f1_claim_keeps_older_owner)                                                wrong)
+a mac issues with its writer in M1 or M2 at one slice, where   one slice   random seed 2 (an accumulator read
+no forward is built (F2, f2_one_slice_early_mac)                           wrong), ordering (stored data wrong)
+a mac no longer issues with the writer of its addend in M2,    two slices  ordering, ``a scalar request 3 cycles
+so the addend's load point at the end of M2 is never used                  into a chain of macs cost the chain 11
+(F5, f5_no_m2_addend_load)                                                 cycles``
+=============================================================  ==========  ==========================================
+
+The F5 fault leaves every value right, so only the cost check of the ordering run sees it. A scalar request holds back a beat of slot 0 for a cycle. Where that beat adds to the result of slot 1, it then meets its writer in M2 and waits one cycle more, for M3. A request 6 to 15 cycles into the chain costs the chain 2 cycles. A request 3 to 5 cycles in puts the two slots in a step in which every later mac meets its writer in M2, and costs 11 cycles against the chain's 35. The release 1.1 RTL passes the same check, since its chain runs at one mac every four cycles and absorbs a held beat.
+
+Compared with the copies into which E1, F1 and F2 were put back by hand at commit d95e10b (E1 and F1 at two slices, F2 at one), E1 now also fails all twelve runs on vex_sg13g2, and F1 also fails the workload run, on the stored data of its chained stream. The F2 runs are the same.
 
 Coverage and mutants
 --------------------
