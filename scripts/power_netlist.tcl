@@ -65,12 +65,17 @@ puts "power netlist: $instances instances, $pins signal pins in $out_dir/pins.ts
 if {$sdc_file eq "" || ![file readable $sdc_file]} {
   fail "cannot read the SDC '$sdc_file'"
 }
+# The SDC's port delays count from the mean register arrival, which it measures as it is
+# read, so the parasitics come first and the tree counts as built.
+if {$spef_file ne ""} {
+  read_extracted $spef_file
+  set ::clock_tree_built 1
+}
 if {[catch {read_sdc $sdc_file} message]} {
   fail "the SDC does not read: $message"
 }
 set_cmd_units -time ns
 if {$spef_file ne ""} {
-  read_extracted $spef_file
   set_propagated_clock [all_clocks]
 }
 

@@ -18,11 +18,14 @@ if {$sdc_file eq "" || $spef_file eq ""} {
   fail "SDC and SPEF must be set"
 }
 source [file join [file dirname [info script]] read_design.tcl]
+# The SDC's port delays count from the mean register arrival, which it measures as it is
+# read, so the parasitics come first and the tree counts as built.
+read_extracted $spef_file
+set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   fail "the SDC does not read: $message"
 }
 set_cmd_units -time ns
-read_extracted $spef_file
 set_propagated_clock [all_clocks]
 
 # the timer's own unit is the second
@@ -76,39 +79,42 @@ if {$slack_before < $keep_ns} {
   fail "the layout has only [format %.4f $slack_before] ns of setup slack, under the $keep_ns ns to keep"
 }
 
-# Swap to regular Vt in batches from the most slack down, and take a batch back in halves
-# where it leaves less setup slack than KEEP_NS.
-proc swap {batch to} {
-  foreach entry $batch {
+# Swap to regular Vt every cell whose slack lies above each threshold in turn, from the
+# highest down, and stop before a threshold that leaves less setup slack than KEEP_NS.
+proc swap {entries to} {
+  foreach entry $entries {
     lassign $entry slack name original regular
     replace_cell [get_cells $name] [expr {$to eq "regular" ? $regular : $original}]
   }
 }
-set swapped 0
-set batch_size [expr {max(1, [llength $candidates] / 20)}]
-set rest $candidates
-while {[llength $rest] > 0} {
-  set batch [lrange $rest 0 [expr {$batch_size - 1}]]
-  set rest [lrange $rest $batch_size end]
-  while {[llength $batch] > 0} {
-    swap $batch regular
-    if {[setup_slack] >= $keep_ns} {
-      incr swapped [llength $batch]
-      break
+set thresholds [env_value THRESHOLDS_NS "0.200 0.150 0.140 0.130 0.120 0.110 0.100 0.090 0.080"]
+puts [format "%-14s %8s %14s %12s %10s" "slack above" "cells" "setup slack" "leakage mW" "saved"]
+set swapped {}
+set kept_threshold none
+set above inf
+foreach threshold $thresholds {
+  set step {}
+  foreach entry $candidates {
+    set slack [lindex $entry 0]
+    if {$slack > $threshold && ($above eq "inf" || $slack <= $above)} {
+      lappend step $entry
     }
-    swap $batch back
-    if {[llength $batch] == 1} {
-      break
-    }
-    set rest [concat [lrange $batch [expr {[llength $batch] / 2}] end] $rest]
-    set batch [lrange $batch 0 [expr {[llength $batch] / 2 - 1}]]
   }
-  if {[lindex $batch 0 0] ne "" && [lindex $batch 0 0] < $keep_ns} {
+  set above $threshold
+  swap $step regular
+  set slack [setup_slack]
+  set leakage [leakage_mw]
+  puts [format "%-14s %8d %14.4f %12.4f %9.1f%%" "$threshold ns" [expr {[llength $swapped] + [llength $step]}] \
+    $slack $leakage [expr {100.0 * (1.0 - $leakage / $leakage_before)}]]
+  if {$slack < $keep_ns} {
+    swap $step back
     break
   }
+  set swapped [concat $swapped $step]
+  set kept_threshold $threshold
 }
 
 set slack_after [setup_slack]
 set leakage_after [leakage_mw]
-puts [format "vt swap: %d cells to regular Vt, setup slack %.4f ns (kept at least %s), leakage %.4f mW, %.1f%% less" \
-  $swapped $slack_after $keep_ns $leakage_after [expr {100.0 * (1.0 - $leakage_after / $leakage_before)}]]
+puts [format "vt swap: %d cells to regular Vt (slack above %s ns), setup slack %.4f ns (kept at least %s), leakage %.4f mW, %.1f%% less" \
+  [llength $swapped] $kept_threshold $slack_after $keep_ns $leakage_after [expr {100.0 * (1.0 - $leakage_after / $leakage_before)}]]
