@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5, and a functional reading of release 1.1 against the requirements added E1 and E2, whose plan for revision 2.0 was read once more for F1 to F5. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2, S3, E1, F1 and F2 were put back by hand into copies of the RTL, and a bench run caught each of them; the other findings were not tried that way.
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5, a functional reading of release 1.1 against the requirements added E1 and E2, whose plan for revision 2.0 was read once more for F1 to F5, and a reading of release 2.0 added E3 and E4, with G1 to G5 from the plan for release 2.1 (power recovery). No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them. Those of E1, F1, F2 and F5 stand as patches in ``tests/faults/`` that the sign-off command's faults check plants, and the bench catches each on every level that lists it. The other findings were not tried that way.
 
 .. list-table::
    :header-rows: 1
@@ -186,4 +186,39 @@ The plan was read against the requirements by reviewers with no part in it, each
      - A scalar request that delays a chained beat cost the chain two cycles, and no slice had a register to forward vector results from.
      - low
      - A 32-bit gated result register per slice, and a second load point at the end of M2, so that a writer in M1 or M2 can serve and a delay costs only itself.
-     - bench run ``test=ordering``: a scalar request at 16 offsets into a chain costs it at most one cycle; the chained stream of ``mac_cycles_per_op``
+     - bench run ``test=ordering``: a scalar request at 16 offsets into a chain costs it at most one cycle; the chained stream of ``mac_cycles_per_op``; the sign-off faults check on both ASAP7 levels, where a copy that never issues a mac with its writer in M2 fails ordering
+   * - E3
+     - After scan shift every flop holds shifted data, ``reset_q``, the ready flops and the TCM request register among them. Before the first functional edge ``tcm_req_valid`` and ``tcm_req_write`` can be high with any address, data and byte enables, and that edge resets the block only if a 0 was shifted into ``reset_q``. The interface description said nothing about leaving shift.
+     - medium
+     - The interface description (Reset after scan shift) states that outputs are not specified during shift or until the block has been reset after it, that ``rst_n`` must be low at the first functional edge after ``scan_en`` falls and at the three after it, that the TCM must accept nothing up to the block's reset, and that shift edges do not count, since the scan path bypasses the reset in the data input. The integration notes repeat it for the chip's test controller.
+     - the scan shift check's sequence, held against the rule: it relies on no shift edge, but holds ``tcm_req_ready`` high through shift and its capture edge, so it stands in ``tb/pending`` (the bench is locked)
+   * - E4
+     - The integration notes' table of changes from release 1.1 said that a TCM request waiting at reset was withdrawn in 1.1, while a request taken at the resetting edge was performed then too, one edge earlier.
+     - low
+     - The release 1.1 cell now says what the memory unit did, which did not change.
+     - reading, against the release 1.1 RTL (commit 0792564)
+   * - G1
+     - The plan locked a goal of a tenth of full-load power before measuring. About 55% of full-load power is the multiply stream's used products (vex_asap7: idle 0.94 mW, ALU work 2 x (2.04 - 0.94) = 2.20 mW, multiply 4.15 mW), so 0.73 mW must come from 3.14 mW, and most gates are already closed at full load.
+     - high
+     - Analysis first: sign-off power by group, unit and clock-tree level, per-register waste from a trace of the workload on the final netlist, and an estimate for each means, from which the goals are set and locked before any change is closed.
+     - run record Power analysis of release 2.0, with ``make power-analysis-<level>``; the goals, once locked
+   * - G2
+     - The post-route stage extracted once with IHP's nominal rules and timed both corners on it, where sign-off scales capacitance by 1.12 (slow) and 0.88 (fast). In release 2.0 the stage read +0.434 ns setup and +0.074 ns hold where sign-off read +0.348 and +0.021, so downsizing to the stage's margin would leave paths short at sign-off.
+     - high
+     - On vex_sg13g2 the stage extracts the routed DEF with the technology LEF's via resistance and times each corner on its own scaled copy, with the constraints read again on the extraction.
+     - run record Post-route timing at the sign-off corners: the stage's setup and hold within 0.5 ps of sign-off's on the rebuilt layout
+   * - G3
+     - The power run, window and corner lay in the project's configuration, outside the lock, so a plusarg or a literal time could move the full-load figure with the same netlist.
+     - medium
+     - The run, window, mode and corner of each level stand in its locked limits.
+     - ``signoff lock``; a configuration that sets the workload to ``test=workload +seed=2`` stopped with SIGNOFF ERROR (power.workload already set by an included file)
+   * - G4
+     - In the dot phase the carry-save accumulator changes every cycle, so the 64-bit carry-propagate adder, its half-select and the tracker entries' data selects switch every cycle for a read that comes after the window.
+     - medium
+     - Hold the adder's inputs while no accumulator read is in the stage, from a registered accread bit, and choose further isolation from the trace against each unit's valid bits.
+     - the trace's accumulator read figures before and after (run record Power analysis of release 2.0); the accumulator_tracker family at 1 GHz
+   * - G5
+     - Each slot's read register reloads its operation fields on every beat, 58 bits unchanged over an operation's four beats, and slice 0's side-band stages reload 13 of 17 unchanged bits. The per-gate measure read 0% there, because the beat index changes on every edge.
+     - medium
+     - Measure per register from a trace (enabled edges at which D equals Q), and give an operation's constant fields a gate of their own, enabled at its first beat from registered state.
+     - the trace's register figures before and after (run record Power analysis of release 2.0); the gate_enable family at 1 GHz
