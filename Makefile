@@ -226,7 +226,7 @@ clock_tree_corners_vex_sg13g2 := slow_1p08V_125C fast_1p32V_m40C
 clock_tree_lef_vex_asap7 = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)
 clock_tree_lef_vex_sg13g2 = $(SG13G2_PLATFORM)/lef/sg13g2_tech.lef $(SG13G2_PLATFORM)/lef/sg13g2_stdcell.lef
 clock_tree_liberty_vex_asap7 = $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) \
-	$(wildcard $(BUILD)/liberty/asap7/*_$(1)_*.lib)
+	$(filter %_$(1)_nldm_220123.lib,$(asap7_gate_liberty))
 clock_tree_liberty_vex_sg13g2 = $(SG13G2_PLATFORM)/lib/sg13g2_stdcell_$(1).lib
 clock_tree_corners_vex_asap7_1ghz := $(clock_tree_corners_vex_asap7)
 clock_tree_lef_vex_asap7_1ghz = $(clock_tree_lef_vex_asap7)
