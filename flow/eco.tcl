@@ -16,12 +16,51 @@ source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # routed extraction for every corner
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/eco_before.spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $out_dir/eco_before.spef
+proc annotate {stem} {
+  global out_dir extract_script
+  if {![info exists ::env(EXTRACTION_EXE)]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out_dir/$stem.spef
+    foreach corner [sta::corners] {
+      read_spef -corner [$corner name] $out_dir/$stem.spef
+    }
+    return
+  }
+
+  # Where the level names an extractor, the routed DEF is extracted as sign-off extracts it,
+  # and each corner reads a copy whose capacitance unit carries that corner's scale.
+  set ::env(EXTRACTION_DEF) $out_dir/$stem.def
+  set ::env(EXTRACTION_SPEF) $out_dir/$stem.spef
+  file delete $::env(EXTRACTION_SPEF)
+  write_def $::env(EXTRACTION_DEF)
+  exec $::env(EXTRACTION_EXE) -no_init -exit -threads $::env(NUM_CORES) $extract_script >$out_dir/$stem.log 2>@1
+  if {![file exists $::env(EXTRACTION_SPEF)]} {
+    error "eco: no extraction in $::env(EXTRACTION_SPEF), see $out_dir/$stem.log"
+  }
+  set channel [open $::env(EXTRACTION_SPEF)]
+  set text [read $channel]
+  close $channel
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set scale [dict get $::env(CORNER_CAPACITANCE_SCALE) $name]
+    set scaled $text
+    if {[regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $scale PF\n" scaled] != 1} {
+      error "eco: no capacitance unit of 1 PF in $::env(EXTRACTION_SPEF)"
+    }
+    set channel [open $out_dir/${stem}_$name.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $name $out_dir/${stem}_$name.spef
+  }
+
+  # The port delays take their reference register from the clock arrivals at the time the
+  # constraints are read, so they are read again on the extraction.
+  source $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
 }
+annotate eco_before
 
 proc figures {} {
   list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -31,6 +70,12 @@ proc report_figures {when figures} {
   lassign $figures setup hold slew capacitance fanout
   say [format "%-6s setup %s, hold %s, slew violations %d, capacitance violations %d, fanout violations %d" \
     $when [sta::format_time $setup 4] [sta::format_time $hold 4] $slew $capacitance $fanout]
+  set corners {}
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    lappend corners [format "%s setup %.4f hold %.4f" $name [worst_slack -max -corner $name] [worst_slack -min -corner $name]]
+  }
+  say "$when [join $corners {, }]"
 }
 
 set block [ord::get_db_block]
@@ -232,11 +277,7 @@ global_connect
 check_placement -verbose
 
 # the repaired layout at the same extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/eco_after.spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $out_dir/eco_after.spef
-}
+annotate eco_after
 report_figures after [figures]
 report_checks -path_delay max -group_path_count 3 -format end > $out_dir/eco_setup_after.rpt
 report_checks -path_delay min -group_path_count 3 -format end > $out_dir/eco_hold_after.rpt

@@ -12,6 +12,10 @@ export CORNERS = slow fast
 export TIMING_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/vex_sg13g2/wire_rc.tcl
 
+# The kit's extraction rules are nominal. Sign-off times the slow corner at their capacitance
+# times 1.12 and the fast corner at 0.88, and so do the estimates and the post-route repair.
+export CORNER_CAPACITANCE_SCALE = slow 1.12 fast 0.88
+
 # floorplan
 export DIE_AREA = 0 0 1699.200 756.000
 export CORE_AREA = 7.680 7.560 1691.520 748.440
@@ -44,6 +48,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/vex_sg13g2/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# post-route repair on sign-off's extraction, whose capacitance the router's own reads some
+# 8% higher on short nets
+export EXTRACTION_EXE = openroad
 
 # post-route repair: port registers more than 80 ps after their mean get a buffer from
 # their gate, inside the 100 ps window of the clock plan

@@ -10,9 +10,8 @@ set layers {
   Metal5 6.84051E-04 1.4316E-04
 }
 
-# Sign-off times the slow corner at the extraction's capacitance plus 12% and the fast
-# corner at minus 12%, so the estimates take the same.
-foreach {corner scale} {slow 1.12 fast 0.88} {
+# each corner at the capacitance scale that sign-off times it with
+foreach {corner scale} $::env(CORNER_CAPACITANCE_SCALE) {
   foreach {layer resistance capacitance} $layers {
     set_layer_rc -corner $corner -layer $layer -resistance $resistance \
       -capacitance [expr {$capacitance * $scale}]
