@@ -47,6 +47,7 @@ DRC window draws (drc_windows)        101583f         1 GHz       drc, 10 draws 
 release 2.0 (release_vex_asap7)       e10dd45         vex_asap7   release sign-off    +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS
 release 2.0 (release_vex_asap7_1ghz)  e10dd45         1 GHz       release sign-off    +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS
 release 2.0 (release_vex_sg13g2)      e10dd45         vex_sg13g2  release sign-off    +348 ps   0         +21.4 ps  0         0    550,199     SIGNOFF PASS
+stage corners (post_route_corners)    d1a5b93         vex_sg13g2  sign-off timing     +348 ps   0         +83.2 ps            0    551,160     stage within 0.5 ps of it
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -88,3 +89,8 @@ with the record's final DEFs (SHA-1 540939a and 34e0dce) and vex_sg13g2 with the
 script, each bad input failing as it must, in 96 minutes (release_vex_*.txt, which replace
 those of release 1.1).
 
+The row of d1a5b93 rebuilt vex_sg13g2 with the post-route stage timing each corner on
+sign-off's extraction and corner scale, and judged the new layout with the sign-off command's
+slack, electrical, clocks, parasitics and corners checks alone (post_route_corners). The
+stage's own setup and hold then agreed with sign-off's within 0.5 ps. The ASAP7 levels kept
+their final DEFs.
