@@ -12,7 +12,12 @@ eqcheck_ignored_vex_asap7_1ghz = $(eqcheck_ignored_vex_asap7)
 eqcheck_ignored_vex_sg13g2 := 'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8'
 
 # The checker refuses paths through links, and build/ is one.
-eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck
+eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck$(if $(EQCHECK_REFERENCE),-$(EQCHECK_REFERENCE))
+
+# EQCHECK_REFERENCE names a commit whose RTL is the reference instead of the working tree's,
+# so that the netlist of changed RTL is held to that commit's function at every port.
+eqcheck_reference_rtl = $(if $(EQCHECK_REFERENCE),$$$$(ls $(call eqcheck_dir,$(1))/rtl/*.sv) \
+	$(call eqcheck_dir,$(1))/rtl/$(call synth_kit,$(1))/vex_clock_gate.sv,$(call synth_rtl,$(1)))
 eqcheck_results = $(or $(EQCHECK_RESULTS),build/$(1)/orfs/results/$(eqcheck_platform_$(1))/$(1)/base)
 
 # The newest database of the flow up to placement is proved, or the synthesized netlist
@@ -40,13 +45,14 @@ equivalence-$(1): build/$(1)/synth/$(1).v
 	done; \
 	echo "eqcheck: proving $$$$netlist"; \
 	python3 scripts/drop_output_port.py trona_vex scan_out $$$$netlist $(call eqcheck_dir,$(1))/in/netlist.v
+	$(if $(EQCHECK_REFERENCE),git archive $(EQCHECK_REFERENCE) rtl | tar -x -C $(call eqcheck_dir,$(1)))
 	gatesyn ref --top trona_vex \
 	  $$$$(sed 's/^/--lib /' build/$(1)/synth/liberty.txt) \
 	  -D VEX_MUL_SLICES=$(call mul_slices,$(1)) \
 	  --remove-port scan_out \
 	  --findings $(call eqcheck_dir,$(1))/in/reference.findings \
 	  -o $(call eqcheck_dir,$(1))/in/reference.v \
-	  $(call synth_rtl,$(1)) > $(call eqcheck_dir,$(1))/reference.log 2>&1 \
+	  $(call eqcheck_reference_rtl,$(1)) > $(call eqcheck_dir,$(1))/reference.log 2>&1 \
 	  || { tail $(call eqcheck_dir,$(1))/reference.log; exit 1; }
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(call eqcheck_dir,$(1))/in/reference.findings; then \
 	  golden_x=dont_care; else golden_x=free; fi; \
@@ -66,3 +72,25 @@ equivalence-$(1): build/$(1)/synth/$(1).v
 endef
 
 $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
+
+# The netlist of a copy of the RTL whose read adder is held by the wrong bit must fail
+# against the release RTL.
+EQCHECK_BAD_DIR := build/eqcheck_bad
+EQCHECK_BAD_REFERENCE := e10dd45
+
+.PHONY: equivalence-reference-bad-input
+equivalence-reference-bad-input: build/vex_asap7/synth/vex_asap7.v
+	rm -rf $(EQCHECK_BAD_DIR)
+	mkdir -p $(EQCHECK_BAD_DIR)/synth
+	cp -r rtl $(EQCHECK_BAD_DIR)/
+	patch -s -p1 -d $(EQCHECK_BAD_DIR) < tests/cases/accumulator_hold_wrong_select.patch
+	SYNTH_LEVEL=vex_asap7 SYNTH_KIT=asap7 SYNTH_OUT=$(EQCHECK_BAD_DIR)/synth SYNTH_SDC=constraints/vex_asap7_func.sdc \
+	  SYNTH_RTL="$(addprefix $(EQCHECK_BAD_DIR)/,$(call synth_rtl,vex_asap7))" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  MUL_SLICES=$(call mul_slices,vex_asap7) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(EQCHECK_BAD_DIR)/synth/synth.log 2>&1 || { tail $(EQCHECK_BAD_DIR)/synth/synth.log; exit 1; }
+	@( $(MAKE) --no-print-directory equivalence-vex_asap7 EQCHECK_REFERENCE=$(EQCHECK_BAD_REFERENCE) \
+	  EQCHECK_NETLIST=$(EQCHECK_BAD_DIR)/synth/vex_asap7.v > $(EQCHECK_BAD_DIR)/equivalence.log 2>&1 ) \
+	  && { echo "the equivalence passed a netlist whose accumulator read differs from $(EQCHECK_BAD_REFERENCE)"; exit 1; } \
+	  || grep -q 'eqcheck: exit 1 ' $(EQCHECK_BAD_DIR)/equivalence.log \
+	  || { tail $(EQCHECK_BAD_DIR)/equivalence.log; echo "the equivalence did not find the difference"; exit 1; }
+	@echo "the equivalence against $(EQCHECK_BAD_REFERENCE) failed on the wrong read select, as it must"
