@@ -52,6 +52,9 @@ stage corners (post_route_corners)    d1a5b93         vex_sg13g2  sign-off timin
 downsizing trial (power_downsize)     b55f12b         vex_asap7   sign-off power      +15.3 ps  0         +10.3 ps                 4,226       6.97 mW, 4.4% less
 downsizing trial (power_downsize)     b55f12b         1 GHz       sign-off power      +22.0 ps  0         +10.5 ps                 4,304       8.11 mW, 3.0% less
 downsizing trial (power_downsize)     b55f12b         vex_sg13g2  sign-off power      +50.2 ps  0         +80.5 ps                 535,266     36.11 mW, 1.9% less
+G4 (power_trials/accumulator_hold)    1744792         vex_asap7   clock tree          -0.7 ps   -0.7 ps                            4,214       trial, not released
+G4 (power_trials/accumulator_hold)    1744792         1 GHz       clock tree          -16.9 ps  -26.5 ps                           4,258       trial, not released
+G4 (power_trials/accumulator_hold)    1744792         vex_sg13g2  clock tree          -0.23 ns  -0.76 ns                           550,801     trial, not released
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -108,3 +111,11 @@ runs/power_trials/downsize.patch. It ran the post-route stage with power recover
 level's routed database, and the sign-off command judged the three layouts with its power,
 slack and electrical checks alone (power_downsize). Power is at full load, and its share is
 taken from release 2.0.
+
+The G4 rows are a power trial of release 2.1 on the release 2.0 RTL (design review row G4),
+built through the clock tree alone, with the flow's own timing of that stage before any later
+repair. The release 2.0 layouts read -3.7 ps, -86.4 ps and -0.11 ns at the same stage, and in
+every case the worst path lies outside the accumulator read path that the trial changes. The
+record gives the 1 GHz families at placement, the power after the clock tree against release
+2.0 and the equivalence proofs against e10dd45.
+
