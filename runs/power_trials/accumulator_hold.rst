@@ -60,6 +60,11 @@ Check                                                   Levels      Result
                                                                     netlists, fails on the lost reset
 ``make scan-shift``                                     all three   passes on the clock-tree databases, fails
                                                                     on the broken chain
+``make signoff-function-<level>`` (lock, design,        all three   pass: lines and branches 100% and 100%,
+bench, coverage, mutants)                                           mutants 30 of 30 and 18 of 20 (ASAP7),
+                                                                    30 of 30 and 20 of 20 (vex_sg13g2)
+``make gated-flops vt-mix``                             all three   97.8%, 97.8% and 98.0% of flops gated,
+                                                                    SLVT 8.1% and 13.7%
 ======================================================  ==========  ==========================================
 
 The ASAP7 levels run two slices and vex_sg13g2 one, so both slice counts are covered. Each
@@ -187,7 +192,9 @@ Not done, and weaknesses
 ------------------------
 
 - The trial layouts stop at the clock tree. Routing, the post-route repair, the sign-off
-  command with its coverage and mutants, the abstract and the IR drop were not run on them.
+  command beyond its function checks, the abstract and the IR drop were not run on them.
+- The two control mutants that survive on the ASAP7 levels are those of release 2.0, both in
+  slice 1's input registers and not in the changed path.
 - The level-wide power figures mix the change with a new placement and tree. Only the read
   path's figures isolate it, and they rest on the placement estimate of the wires.
 - ``accread_q`` now drives 128 gate inputs through a buffer tree, which adds a path into the
@@ -214,6 +221,7 @@ Command                                                                 Time
 ``make equivalence-<level>``, with and without ``EQCHECK_REFERENCE``     34 s to 41 s each
 ``make equivalence-reference-bad-input``                                103 s
 ``make reset-x``, ``make scan-shift``                                   13 s, 16 s, all levels
+``make signoff-function-<level>``                                       191 s, 261 s, 161 s
 ``scripts/cone_power.tcl``, one window of one layout                    about 2 min
 ======================================================================  =======================
 
