@@ -161,6 +161,16 @@ puts [format "%-26s %8.4f mW (internal %.4f, switching %.4f, leakage %.5f)" "con
   [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
 puts [format "%-26s %8.4f mW, cone %.2f%%" "design power" [expr {[lindex $design 3] * 1e3}] \
   [expr {100.0 * $total / [lindex $design 3]}]]
+# the cone's cells by name, for a table of power by instance
+set cells_file [env_value CELLS]
+if {$cells_file ne ""} {
+  set channel [open $cells_file w]
+  foreach cell $cone {
+    puts $channel [get_full_name $cell]
+  }
+  close $channel
+}
+
 set mix {}
 foreach kind [lsort [array names kinds]] {
   lappend mix "$kind $kinds($kind)"

@@ -162,6 +162,12 @@ vex_asap7_1ghz  569        682        0.0330       0.0016       0.031 mW, 0.39%
 vex_sg13g2      1,012      1,017      0.1182       0.0342       0.084 mW, 0.24%
 ==============  =========  =========  ===========  ===========  ==================
 
+On the routed release 2.0 layouts, sign-off's table of power by instance at full load gives the
+same cells 0.041 mW on vex_asap7, 0.047 mW on vex_asap7_1ghz (564 of the 569 cells are still
+there) and 0.196 mW on vex_sg13g2 (1,010 of 1,012), 0.57%, 0.57% and 0.53% of the level, since
+routed wires load the path more than the placement estimate. The saving after routing should
+therefore be somewhat larger than the figures above.
+
 The cells in the path toggle 0.000, 0.002 and 0.012 times a cycle in the trial, against
 0.061, 0.065 and 0.056 before. What is left lies in the cells that still see the pair, the
 hold gates among them, whose inputs follow it at every dot beat. In the
