@@ -73,7 +73,7 @@ endef
 
 $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
 
-# The netlist of a copy of the RTL whose read adder is held by the wrong bit must fail
+# The netlist of a copy of the RTL whose accumulator read takes the other half must fail
 # against the release RTL.
 EQCHECK_BAD_DIR := build/eqcheck_bad
 EQCHECK_BAD_REFERENCE := e10dd45
@@ -83,7 +83,7 @@ equivalence-reference-bad-input: build/vex_asap7/synth/vex_asap7.v
 	rm -rf $(EQCHECK_BAD_DIR)
 	mkdir -p $(EQCHECK_BAD_DIR)/synth
 	cp -r rtl $(EQCHECK_BAD_DIR)/
-	patch -s -p1 -d $(EQCHECK_BAD_DIR) < tests/cases/accumulator_hold_wrong_select.patch
+	patch -s -p1 -d $(EQCHECK_BAD_DIR) < tests/cases/accumulator_read_halves_swapped.patch
 	SYNTH_LEVEL=vex_asap7 SYNTH_KIT=asap7 SYNTH_OUT=$(EQCHECK_BAD_DIR)/synth SYNTH_SDC=constraints/vex_asap7_func.sdc \
 	  SYNTH_RTL="$(addprefix $(EQCHECK_BAD_DIR)/,$(call synth_rtl,vex_asap7))" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  MUL_SLICES=$(call mul_slices,vex_asap7) \
@@ -93,4 +93,4 @@ equivalence-reference-bad-input: build/vex_asap7/synth/vex_asap7.v
 	  && { echo "the equivalence passed a netlist whose accumulator read differs from $(EQCHECK_BAD_REFERENCE)"; exit 1; } \
 	  || grep -q 'eqcheck: exit 1 ' $(EQCHECK_BAD_DIR)/equivalence.log \
 	  || { tail $(EQCHECK_BAD_DIR)/equivalence.log; echo "the equivalence did not find the difference"; exit 1; }
-	@echo "the equivalence against $(EQCHECK_BAD_REFERENCE) failed on the wrong read select, as it must"
+	@echo "the equivalence against $(EQCHECK_BAD_REFERENCE) failed on the swapped read halves, as it must"
