@@ -71,7 +71,10 @@ The ASAP7 levels run two slices and vex_sg13g2 one, so both slice counts are cov
 equivalence proves the netlist of the placed database (``3_place.odb``, with the scan chains)
 with ``scan_en`` held at 0 and ``scan_out`` taken off, in the checker's replace mode, where
 every power-up of the netlist must act as some power-up of the reference at every port in
-every cycle. Each proof took 13 s to 26 s. The bad input failed on the completion data::
+every cycle. Each proof took 13 s to 26 s. The bad input of the trial's branch, a copy of the
+trial held by ``accread_high_q``, failed on the completion data as below. On the release RTL,
+where that copy cannot be made, ``make equivalence-reference-bad-input`` swaps the two halves
+of an accumulator read instead, and it was found not equivalent to e10dd45 too::
 
     Found difference for PO: completion_data[10] (index 0)
     diagnosis: points that differ, with registers paired by name or behaviour (256): ...
