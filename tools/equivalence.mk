@@ -12,11 +12,11 @@ eqcheck_ignored_vex_asap7_1ghz = $(eqcheck_ignored_vex_asap7)
 eqcheck_ignored_vex_sg13g2 := 'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8'
 
 # The checker refuses paths through links, and build/ is one.
-eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck$(if $(EQCHECK_REFERENCE),-$(EQCHECK_REFERENCE))
+eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck$(if $(REFERENCE_COMMIT),-$(REFERENCE_COMMIT))
 
-# EQCHECK_REFERENCE names a commit whose RTL is the reference instead of the working tree's,
+# REFERENCE_COMMIT names a commit whose RTL is the reference instead of the working tree's,
 # so that the netlist of changed RTL is held to that commit's function at every port.
-eqcheck_reference_rtl = $(if $(EQCHECK_REFERENCE),$$$$(ls $(call eqcheck_dir,$(1))/rtl/*.sv) \
+eqcheck_reference_rtl = $(if $(REFERENCE_COMMIT),$$$$(ls $(call eqcheck_dir,$(1))/rtl/*.sv) \
 	$(call eqcheck_dir,$(1))/rtl/$(call synth_kit,$(1))/vex_clock_gate.sv,$(call synth_rtl,$(1)))
 eqcheck_results = $(or $(EQCHECK_RESULTS),build/$(1)/orfs/results/$(eqcheck_platform_$(1))/$(1)/base)
 
@@ -45,7 +45,7 @@ equivalence-$(1): build/$(1)/synth/$(1).v
 	done; \
 	echo "eqcheck: proving $$$$netlist"; \
 	python3 scripts/drop_output_port.py trona_vex scan_out $$$$netlist $(call eqcheck_dir,$(1))/in/netlist.v
-	$(if $(EQCHECK_REFERENCE),git archive $(EQCHECK_REFERENCE) rtl | tar -x -C $(call eqcheck_dir,$(1)))
+	$(if $(REFERENCE_COMMIT),git archive $(REFERENCE_COMMIT) rtl | tar -x -C $(call eqcheck_dir,$(1)))
 	gatesyn ref --top trona_vex \
 	  $$$$(sed 's/^/--lib /' build/$(1)/synth/liberty.txt) \
 	  -D VEX_MUL_SLICES=$(call mul_slices,$(1)) \
@@ -88,7 +88,7 @@ equivalence-reference-bad-input: build/vex_asap7/synth/vex_asap7.v
 	  SYNTH_RTL="$(addprefix $(EQCHECK_BAD_DIR)/,$(call synth_rtl,vex_asap7))" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  MUL_SLICES=$(call mul_slices,vex_asap7) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(EQCHECK_BAD_DIR)/synth/synth.log 2>&1 || { tail $(EQCHECK_BAD_DIR)/synth/synth.log; exit 1; }
-	@( $(MAKE) --no-print-directory equivalence-vex_asap7 EQCHECK_REFERENCE=$(EQCHECK_BAD_REFERENCE) \
+	@( $(MAKE) --no-print-directory equivalence-vex_asap7 REFERENCE_COMMIT=$(EQCHECK_BAD_REFERENCE) \
 	  EQCHECK_NETLIST=$(EQCHECK_BAD_DIR)/synth/vex_asap7.v > $(EQCHECK_BAD_DIR)/equivalence.log 2>&1 ) \
 	  && { echo "the equivalence passed a netlist whose accumulator read differs from $(EQCHECK_BAD_REFERENCE)"; exit 1; } \
 	  || grep -q 'eqcheck: exit 1 ' $(EQCHECK_BAD_DIR)/equivalence.log \
