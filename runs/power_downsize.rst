@@ -16,11 +16,8 @@ After the usual repair, the stage calls ``repair_timing -recover_power`` with ha
 margin as its aim, repairs hold again without padding ends that already meet the margin, and
 routes the changed cells' nets again. The router takes a whole recovery back when any end
 finishes under its aim. It did so on vex_asap7 at the full margin of 10 ps, and on
-vex_asap7_1ghz at every aim from 5 ps down to 0, with the worst end 0.1 to 0.4 ps short::
-
-    [INFO RSZ-9930] The repair is taken back (WNS -0.218, TNS -6.7, area -2.2%): it saved no area, or it cost slack.
-
-The stage therefore lowers the aim, and at last keeps every cell within four, then eight
+vex_asap7_1ghz at every aim from 5 ps down to 0, with the worst end 0.1 to 0.4 ps short. The
+stage therefore lowers the aim, and at last keeps every cell within four, then eight
 margins of a miss as it is. The 1 GHz grade held only with the 6,246 cells within 80 ps kept.
 The new wires of the resized cells then cost setup. On vex_sg13g2 the stage read +0.033 ns
 after the recovery and -0.035 ns after routing, so setup is repaired again on the extraction

@@ -53,7 +53,7 @@ Check                                                   Levels      Result
 ``make bench`` (Verilator)                              all three   12 of 12 runs pass on each
 ``make bench-4state`` (four-state simulator)            all three   12 of 12 runs pass on each
 ``make equivalence-<level>``                            all three   placed netlist equal to the trial RTL
-``make equivalence-<level> EQCHECK_REFERENCE=e10dd45``  all three   placed netlist equal to the RTL of e10dd45
+``make equivalence-<level> REFERENCE_COMMIT=e10dd45``   all three   placed netlist equal to the RTL of e10dd45
 ``make equivalence-reference-bad-input``                vex_asap7   a copy held by ``accread_high_q`` is found
                                                                     not equal to e10dd45, as it must be
 ``make reset-x``                                        all three   passes on the RTL and the synthesized
@@ -72,13 +72,10 @@ equivalence proves the netlist of the placed database (``3_place.odb``, with the
 with ``scan_en`` held at 0 and ``scan_out`` taken off, in the checker's replace mode, where
 every power-up of the netlist must act as some power-up of the reference at every port in
 every cycle. Each proof took 13 s to 26 s. The bad input of the trial's branch, a copy of the
-trial held by ``accread_high_q``, failed on the completion data as below. On the release RTL,
-where that copy cannot be made, ``make equivalence-reference-bad-input`` swaps the two halves
-of an accumulator read instead, and it was found not equivalent to e10dd45 too::
-
-    Found difference for PO: completion_data[10] (index 0)
-    diagnosis: points that differ, with registers paired by name or behaviour (256): ...
-    Verdict: NOT-EQUIVALENT (exit 1)
+trial held by ``accread_high_q``, was found not equivalent, with a difference at
+``completion_data[10]`` (the checker's exit 1). On the release RTL, where that copy cannot be made, ``make equivalence-reference-bad-input``
+swaps the two halves of an accumulator read instead, and the checker found that copy not
+equivalent to e10dd45 too.
 
 No bounded miter of the two RTLs was run to a useful depth. A multiclock BMC of the one-slice
 miter from an all-zero start grew by about 40,000 variables a frame, reached frame 14 (seven
@@ -227,7 +224,7 @@ Command                                                                 Time
 ``make cts-<level>`` (floorplan to clock tree, 4 threads)               127 s, 114 s, 124 s
 ``make family-paths-placed-vex_asap7_1ghz``                             2 min 30 s
 ``make power-ratio-<level> POWER_STAGE=cts POWER_DIR=build/power_cts``  315 s, 281 s, 82 s
-``make equivalence-<level>``, with and without ``EQCHECK_REFERENCE``     34 s to 41 s each
+``make equivalence-<level>``, with and without ``REFERENCE_COMMIT``      34 s to 41 s each
 ``make equivalence-reference-bad-input``                                103 s
 ``make reset-x``, ``make scan-shift``                                   13 s, 16 s, all levels
 ``make signoff-function-<level>``                                       191 s, 261 s, 161 s
