@@ -77,6 +77,16 @@ trial held by ``accread_high_q``, was found not equivalent, with a difference at
 swaps the two halves of an accumulator read instead, and the checker found that copy not
 equivalent to e10dd45 too.
 
+A structural proof of the release 2.0 RTL against the trial's was also run by hand, and is not
+kept in the project. Yosys flattened both with the kits' clock-gate models, paired their
+signals by name (``equiv_make``), made the gates' latches synchronous, and ran ``equiv_simple
+-seq 2`` and ``equiv_induct -seq 2``. The four names of the read data (``u_mul.accumulator``,
+``u_mul.accread_data``, ``accread_done_data`` and ``u_tracker.accread_done_data``) were left
+unpaired, since they differ between reads by design. Every other pair, every port and register
+among them, was proven: 28,702 at one slice in 913 s and 42,241 at two slices in 1,292 s. The
+proof holds from equal power-up states. An earlier run that paired ``u_mul.accread_data`` left
+exactly its 32 bits unproven.
+
 No bounded miter of the two RTLs was run to a useful depth. A multiclock BMC of the one-slice
 miter from an all-zero start grew by about 40,000 variables a frame, reached frame 14 (seven
 clock cycles, short of a dot product and its read) in 20 s and had not finished frame 15 a
