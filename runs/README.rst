@@ -55,6 +55,15 @@ downsizing trial (power_downsize)     b55f12b         vex_sg13g2  sign-off power
 G4 (power_trials/accumulator_hold)    1744792         vex_asap7   clock tree          -0.7 ps   -0.7 ps                            4,214       trial, not released
 G4 (power_trials/accumulator_hold)    1744792         1 GHz       clock tree          -16.9 ps  -26.5 ps                           4,258       trial, not released
 G4 (power_trials/accumulator_hold)    1744792         vex_sg13g2  clock tree          -0.23 ns  -0.76 ns                           550,801     trial, not released
+power analysis (power_analysis)       65750ff         vex_asap7   release 2.0 layout  +44.4 ps  0         +10.9 ps                             7.29 mW, 6.39 reachable
+power analysis (power_analysis)       65750ff         1 GHz       release 2.0 layout  +34.6 ps  0         +10.4 ps                             8.36 mW, 7.22 reachable
+power analysis (power_analysis)       65750ff         vex_sg13g2  release 2.0 layout  +348 ps   0         +21.4 ps                             36.81 mW, 33.27 reachable
+G5 (power_trials/first_beat_gate)     76f20c0         vex_asap7   post-route (flow)   +33.2 ps  0         +11.1 ps            0                0.12 mW less at the tree
+G5 (power_trials/first_beat_gate)     76f20c0         1 GHz       post-route (flow)   +26.8 ps  0         +11.2 ps            0                0.14 mW less at the tree
+G5 (power_trials/first_beat_gate)     76f20c0         vex_sg13g2  post-route (flow)   +427 ps   0         +72 ps              0                0.77 mW less at the tree
+clock tree trial (power_analysis)     9197a21         vex_asap7   sign-off power      +38.1 ps  0         +11.2 ps                             7.27 mW, 0.4% less
+clock tree trial (power_analysis)     9197a21         1 GHz       sign-off power      +36.8 ps  0         +10.6 ps                             8.14 mW, 2.6% less
+clock tree trial (power_analysis)     8cb65fd         vex_sg13g2  sign-off power      +49 ps    0         +88.1 ps                             36.41 mW, 1.1% less
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -111,6 +120,14 @@ runs/power_trials/downsize.patch. It ran the post-route stage with power recover
 level's routed database, and the sign-off command judged the three layouts with its power,
 slack and electrical checks alone (power_downsize). Power is at full load, and its share is
 taken from release 2.0.
+
+The power-analysis rows take the release 2.0 layouts apart by group, unit and clock-tree level
+and hold the trials against them (power_analysis), with the timing of the release run. The G5
+rows are the first-beat gate trial (power_trials/first_beat_gate), taken to GDS with the flow's
+own report after the post-route repair, and its saving is that of the changed registers and
+gates after the clock tree. The clock-tree trial rows were routed and judged by the sign-off
+command's power, slack and clocks checks alone, and its settings are kept as
+power_trials/clock_tree.patch.
 
 The G4 rows are a power trial of release 2.1 on the release 2.0 RTL (design review row G4),
 built through the clock tree alone, with the flow's own timing of that stage before any later
