@@ -4,11 +4,24 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_asap7, routed](runs/vex_asap7_final.png) ![vex_asap7_1ghz, routed](runs/vex_asap7_1ghz_final.png)
 
-All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL. The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit e10dd45 with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
+All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL, and release 2.0 is what is signed off. Main keeps the revision 2.0 RTL. Since the release it gained the power analysis for release 2.1 (below), the review faults as fault entries of the sign-off configurations, and one flow change: the post-route stage of vex_sg13g2 now times each corner on sign-off's scaled extraction, so that it no longer reads 86 ps of setup and 53 ps of hold better than sign-off (runs/post_route_corners.rst). The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit e10dd45 with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
+
+## Power analysis for release 2.1
+
+Release 2.1 is to take back power that the design wastes, in the outline, pins and abstract of release 2.0. runs/power_analysis.rst takes the full-load power of the three release 2.0 layouts apart with the sign-off command's instance table, a per-cycle trace of the bench's workload run on the final netlist and the flow's idle and partial windows, and estimates what each means can save. Figures are from commit 65750ff on the release 2.0 layouts (final DEF 540939a, 34e0dce, dd03c96).
+
+- Slice 0 with its lane and result register draws 36% of full load on every level and the clock network 13% to 16%. Every multiply of the window issues in slot 0 and every ALU beat in slot 1, so slice 1, the memory unit's control and 28 of 32 bank-word gates stay closed; 3,254 of 4,629 registers on ASAP7 are not clocked in the mean cycle.
+- 70% of the enabled register edges load the value that the register already holds: 1.14 mW (15.6%) of clock energy on vex_asap7 and 9.02 mW (24.5%) on vex_sg13g2, whose scan flop costs 54 fJ a clock edge. The operation fields of the slots' read registers (58 bits a slot), the lanes' side-band bits, the scoreboard's owner stages and pending bits and the tracker's completion data make up the part that the control already knows.
+- Logic that switches with nothing taking its result: slice 1's operand selects, the load path behind the TCM response and the scalar path behind the core's operands (both driven by the bench's idle port values), the accumulator's compressors outside dot beats, and the accumulator read adder (G4).
+- The plan's arithmetic holds: the ALU work is 2.20, 2.54 and 12.56 mW and the multiply stream 55% to 57% of full load.
+- Trials, each kept as a patch under runs/power_trials/: the first-beat gate (G5) saves 0.12, 0.14 and 0.77 mW after the clock tree, the accumulator hold (G4) 0.02 to 0.08 mW, a clock-tree trial 0.03, 0.21 and 0.40 mW routed, post-route downsizing 0.32, 0.25 and 0.70 mW at sign-off. A Vt swap by slack lowers ASAP7's slow-corner leakage by 4%.
+- Reachable full load with every means, a fifth held back for overlap: 6.39 mW (vex_asap7), 7.22 mW (vex_asap7_1ghz) and 33.27 mW (vex_sg13g2), against a tenth below release 2.0 at 6.56, 7.52 and 33.13 mW. The plan's four means alone give 7.1%, 8.3% and 5.6%, so a tenth needs the register gates and isolation that the trace found, and on vex_sg13g2 every means at its estimate.
+
+No power goal is locked yet; these figures are the basis for it.
 
 ## Targets and results
 
-Figures of vex_asap7 and vex_asap7_1ghz are from the revision 2.0 record run, `make signoff SIGNOFF_FLAGS=--record` at commit 101583f, and the own scripts on those layouts (runs/closure_rev2.rst); the release run of e10dd45 rebuilt both with the same final DEFs. Figures of vex_sg13g2 are from that release run and its own scripts, since its layout gained the port-clock repair of 80b1ad5 after the record; the release met the recorded figures on all three levels (Release 2.0, below).
+The table gives release 2.0. Figures of vex_asap7 and vex_asap7_1ghz are from the revision 2.0 record run, `make signoff SIGNOFF_FLAGS=--record` at commit 101583f, and the own scripts on those layouts (runs/closure_rev2.rst); the release run of e10dd45 rebuilt both with the same final DEFs. Figures of vex_sg13g2 are from that release run and its own scripts, since its layout gained the port-clock repair of 80b1ad5 after the record; the release met the recorded figures on all three levels (Release 2.0, below).
 
 | Target | Bound | vex_asap7 (900 MHz, 2 slices) | vex_asap7_1ghz (1 GHz, 2 slices) | vex_sg13g2 (180 MHz, 1 slice) | Source |
 |---|---|---|---|---|---|
@@ -34,14 +47,16 @@ Figures of vex_asap7 and vex_asap7_1ghz are from the revision 2.0 record run, `m
 
 ## What is closed and what is open
 
-Closed: the specification with its interface description, floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1, E2 and F1 to F5); the reference model and the self-checking testbench (twelve runs, passing in Verilator and in the four-state simulator at both slice counts, with the reset and chained multiply-accumulate checks of revision 2.0; the reset run and the throughput figures failed on the release 1.1 RTL, and the ownership and one-slice cases failed on copies of the revision 2.0 RTL with those faults put back); the full RTL of revision 2.0 with `MUL_SLICES` from each level's design file, frozen; synthesis, layout to GDS with the post-route repair, and sign-off of all three levels in the outline and with the pins of release 1.1; the 1 GHz closure families, with the reset tree, the owner record and the addend forward among them, timed after placement and after routing; the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, and SDC for both modes at each corner without any outside file) with their read-back checks, every abstract held to that of release 1.1 and the 1 GHz abstract equal to that of vex_asap7; the own scripts for the floorplan and scan targets (pins held to the release 1.1 tables), reset X, scan shift, power ratios, gated flops, Vt mix, clock tree, the risk paths by name and the 1 GHz families.
+Closed: the specification with its interface description (with the rule for leaving scan shift, review row E3), floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1 to E4, F1 to F5 and G1 to G5); the review faults E1, F1, F2 and F5 planted by the sign-off command's faults check from tests/faults/, each caught by the bench on every level that lists it (runs/faults_vex_*.txt); the power analysis of release 2.0 with its trials (runs/power_analysis.rst); the post-route stage of vex_sg13g2 timed at sign-off's corners, within 0.5 ps of sign-off (runs/post_route_corners.rst); the ASAP7 DRC window draws, which checked 93 of the 96 windows that hold the block's shapes on each level (96.9%), the other 25 lying wholly in the notch (runs/drc_windows.rst); the reference model and the self-checking testbench (twelve runs, passing in Verilator and in the four-state simulator at both slice counts, with the reset and chained multiply-accumulate checks of revision 2.0; the reset run and the throughput figures failed on the release 1.1 RTL, and the ownership and one-slice cases failed on copies of the revision 2.0 RTL with those faults put back); the full RTL of revision 2.0 with `MUL_SLICES` from each level's design file, frozen; synthesis, layout to GDS with the post-route repair, and sign-off of all three levels in the outline and with the pins of release 1.1; the 1 GHz closure families, with the reset tree, the owner record and the addend forward among them, timed after placement and after routing; the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, and SDC for both modes at each corner without any outside file) with their read-back checks, every abstract held to that of release 1.1 and the 1 GHz abstract equal to that of vex_asap7; the own scripts for the floorplan and scan targets (pins held to the release 1.1 tables), reset X, scan shift, power ratios, gated flops, Vt mix, clock tree, the risk paths by name and the 1 GHz families.
 
 Open, or weaker than it looks:
 
-- ASAP7 DRC: the sign-off deck runs on sampled 10 um windows. On vex_asap7 and on vex_asap7_1ghz, ten draws each checked 93 of the die's 121 windows (76.9%), short of the 95% asked for, and every draw passed (runs/drc_windows.rst). The 25 windows in the notch hold none of the block's shapes and are never drawn. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
+- ASAP7 DRC: the sign-off deck runs on sampled 10 um windows, and three windows with the block's shapes were never drawn on each level. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
+- The scan shift check holds `tcm_req_ready` high through shift and its capture edge, where the interface description now requires the TCM kept from accepting until the block has been reset after shift, and it never leaves shift for functional use. The bench is locked, so the item stands in tb/pending until the check can change (doc/verification.rst).
+- No power goal is locked. The analysis finds a tenth of full load reachable on both ASAP7 levels only with means beyond the plan's, and on vex_sg13g2 only with every means at its estimate; the clock-tree trial cut vex_sg13g2's setup slack to +49 ps and is not ready there (runs/power_analysis.rst). Main's flow now builds vex_sg13g2 with more hold buffers than release 2.0 (final DEF 6321079 against dd03c96), and its full-load power rises by about 0.07 mW.
 - Two control mutants survive on vex_asap7 and vex_asap7_1ghz (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them, so no test was added. The sign-off prover, the equivalence tool in its sequential mode and an open sequential-equivalence run did not settle them, so their equivalence is argued, not proved (doc/verification.rst).
-- Margins that are small: ASAP7 hold +10.9 ps (900 MHz) and +10.4 ps (1 GHz) at FF, on scan-chain hops; IHP hold fell from +81.7 ps to +21.4 ps, on the path from scan_in[4] to its chain's first flop; ASAP7 port registers spread 17.3 ps at SS against 25 ps (9.5 ps in release 1.1); IHP port registers needed the port-clock repair to come within 100 ps (runs/closure_rev2.rst).
-- The bench's check that a scalar request costs a chain at most one cycle (review row F5) was not seen to fail on any RTL; the release 1.1 RTL passes it too.
+- Margins that are small: ASAP7 hold +10.9 ps (900 MHz) and +10.4 ps (1 GHz) at FF, on scan-chain hops; IHP hold of release 2.0 fell from +81.7 ps to +21.4 ps, on the path from scan_in[4] to its chain's first flop (+83.2 ps with main's post-route stage); ASAP7 port registers spread 17.3 ps at SS against 25 ps (9.5 ps in release 1.1), because `reset_q`'s gate and the issue buffer's control gate drive their flops one buffer stage above the issue-buffer entries on the same leaf (runs/port_register_spread.rst); IHP port registers needed the port-clock repair to come within 100 ps (runs/closure_rev2.rst).
+- The F5 check is caught only by the ordering run's cost check, at two slices; the workload's chained stream still reads 2.00 cycles per operation under that fault.
 - The scan stitch takes the clock gates' test enables into the scan_en tree only where they sit behind buffers; gates behind an inverter pair that placement inserted stay behind it, within the tree's fanout limit (runs/closure_rev2.rst).
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
 - No flop Vt was pinned on the ASAP7 levels, and the 1 GHz grade's clock insertion delay differs from that of vex_asap7, so the chip's clock tree must be balanced for the grade it carries (doc/integration.rst).
@@ -88,6 +103,9 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make views` | the hand-off views of every level, read back |
 | `make placed-units`, `make drc-windows` | the placed cells coloured by unit; further draws of the ASAP7 deck's windows on both ASAP7 levels |
 | `make family-paths-routed-vex_asap7_1ghz`, `make setup-families-vex_asap7` | the 1 GHz closure families timed by name; the 900 MHz endpoints that a shorter period would fail |
+| `make power-analysis-vex_asap7`, `make vt-swap-trial-vex_asap7`, `make power-analysis-bad-input` | power of a routed level by group, unit and tree level with the per-cycle trace of the workload; the slow-corner leakage after a Vt swap by slack; the broken inputs of those scripts |
+| `make equivalence-vex_asap7 REFERENCE_COMMIT=e10dd45` | the placed netlist proved against the RTL of another commit, for an RTL change that must keep every output |
+| `signoff run signoff/vex_asap7.toml --only faults --out build/signoff/vex_asap7.faults` | the review faults of tests/faults/ planted one by one, each of which the bench must catch |
 
 Build output goes to `build/`, which is never committed.
 
@@ -99,5 +117,5 @@ Build output goes to `build/`, which is never committed.
 - doc/integration.rst: what the chip needs to place, connect, clock and time the block
 - doc/verification.rst: bench runs, coverage, mutants and own checks
 - doc/design_review.rst: the review findings and the tests that cover them
-- runs/: the run table, the run records and the sign-off report excerpts
+- runs/: the run table, the run records and the sign-off report excerpts; runs/power_analysis.rst for the power of release 2.0 and the means of release 2.1
 - tools/README.rst: the tools, their versions and which tool runs each step
