@@ -60,6 +60,11 @@ accumulator read path             0.047   0.6%    0.054   0.6%    0.167   0.5%
 other                             0.027   0.4%    0.030   0.4%    0.157   0.4%
 ================================  ==============  ==============  ===============
 
+The reset tree (15 buffers on the ASAP7 levels, 69 on vex_sg13g2) draws nothing measurable,
+since ``reset_q`` does not move in the window, and is counted under other. The scan tree row
+holds the scan-enable buffers and the hold buffers on the chains' hops, which follow the
+registers' outputs in functional mode.
+
 The clock tree by level, in mW. Levels count buffers from the clock port down to the gates, and
 from each gate down to the registers.
 
