@@ -48,7 +48,7 @@ release 2.0 (release_vex_asap7)       e10dd45         vex_asap7   release sign-o
 release 2.0 (release_vex_asap7_1ghz)  e10dd45         1 GHz       release sign-off    +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS
 release 2.0 (release_vex_sg13g2)      e10dd45         vex_sg13g2  release sign-off    +348 ps   0         +21.4 ps  0         0    550,199     SIGNOFF PASS
 port spread (port_register_spread)    e10dd45         vex_asap7   clock-tree script                                                            17.3 ps of 25 (9.5 in 1.1)
-stage corners (post_route_corners)    d1a5b93         vex_sg13g2  sign-off timing     +348 ps   0         +83.2 ps            0    551,160     stage within 0.5 ps of it
+stage corners (post_route_corners)    d1a5b93         vex_sg13g2  whole sign-off      +348 ps   0         +83.2 ps  0         0    551,160     SIGNOFF PASS
 downsizing trial (power_downsize)     b55f12b         vex_asap7   sign-off power      +15.3 ps  0         +10.3 ps                 4,226       6.97 mW, 4.4% less
 downsizing trial (power_downsize)     b55f12b         1 GHz       sign-off power      +22.0 ps  0         +10.5 ps                 4,304       8.11 mW, 3.0% less
 downsizing trial (power_downsize)     b55f12b         vex_sg13g2  sign-off power      +50.2 ps  0         +80.5 ps                 535,266     36.11 mW, 1.9% less
@@ -110,10 +110,9 @@ clock-tree script and compares its port registers' clock paths with those of the
 layout (port_register_spread).
 
 The row of d1a5b93 rebuilt vex_sg13g2 with the post-route stage timing each corner on
-sign-off's extraction and corner scale, and judged the new layout with the sign-off command's
-slack, electrical, clocks, parasitics and corners checks alone (post_route_corners). The
-stage's own setup and hold then agreed with sign-off's within 0.5 ps. The ASAP7 levels kept
-their final DEFs.
+sign-off's extraction and corner scale (post_route_corners). The stage's own setup and hold
+then agreed with sign-off's within 0.5 ps, and the whole sign-off command gave SIGNOFF PASS on
+the new layout in the working checkout. The ASAP7 levels kept their final DEFs.
 
 The downsizing trial of b55f12b lies on a branch of its own and is kept as
 runs/power_trials/downsize.patch. It ran the post-route stage with power recovery from each

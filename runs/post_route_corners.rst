@@ -73,7 +73,12 @@ slack,electrical,clocks,parasitics,corners`` on it passed every item in 2.8 minu
 
 The clock-tree script (scripts/clock_tree.tcl on that run's SPEF files) kept the port
 registers within 85.5 ps of their mean at the slow corner and 49.9 ps at the fast one, against
-100 ps.
+100 ps. The whole sign-off command, ``signoff run signoff/vex_sg13g2.toml``, then gave SIGNOFF
+PASS on the same layout in 44 minutes, with 0 DRC violations and clean LVS, at 36.88 mW full
+load (36.81 mW in release 2.0, the difference being the new hold buffers)::
+
+    PASS  drc          3 of 3 items passed, 2623 s
+    SIGNOFF PASS vex_sg13g2: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
 =========================  =========  ===========  ==========  ==============  =============
 Layout                     Final DEF  Stage setup  Stage hold  Sign-off setup  Sign-off hold
@@ -92,9 +97,9 @@ release 2.0 routed databases and gave the release final DEFs (540939a and 34e0dc
 Not run
 -------
 
-The whole sign-off command was not run on the new vex_sg13g2 layout. Its testbench,
-equivalence, layout, power, IR-drop, DRC and LVS checks, and the project's own scripts other
-than the clock-tree script, have not judged it. The hand-off views of vex_sg13g2 were not
+The project's own scripts other than the clock-tree script (scan shift, reset X, power ratios,
+gated flops, floorplan on the final layout, views) were not run on the new vex_sg13g2 layout,
+and no record or release run has been made of it. The hand-off views of vex_sg13g2 were not
 written again. They extract in the router's session on the database, which holds the platform's
 via resistance, so their SPEF files still carry a tenth of the LEF's via resistance and the
 router's capacitance. Their timing models are made from those files.
