@@ -64,6 +64,9 @@ G5 (power_trials/first_beat_gate)     76f20c0         vex_sg13g2  post-route (fl
 clock tree trial (power_analysis)     9197a21         vex_asap7   sign-off power      +38.1 ps  0         +11.2 ps                             7.27 mW, 0.4% less
 clock tree trial (power_analysis)     9197a21         1 GHz       sign-off power      +36.8 ps  0         +10.6 ps                             8.14 mW, 2.6% less
 clock tree trial (power_analysis)     8cb65fd         vex_sg13g2  sign-off power      +49 ps    0         +88.1 ps                             36.41 mW, 1.1% less
+main sign-off (post_route_corners)    8fd7523         vex_asap7   whole sign-off      +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS, DEF 540939a
+main sign-off (post_route_corners)    8fd7523         1 GHz       whole sign-off      +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS, DEF 34e0dce
+main sign-off (post_route_corners)    8fd7523         vex_sg13g2  whole sign-off      +348 ps   0         +83.2 ps  0         0    551,160     SIGNOFF PASS, 36.88 mW
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -127,6 +130,16 @@ own report after the post-route repair, and its saving is that of the changed re
 gates after the clock tree. The clock-tree trial rows were routed and judged by the sign-off
 command's power, slack and clocks checks alone, and its settings are kept as
 power_trials/clock_tree.patch.
+
+The main sign-off rows are ``make signoff`` in a fresh clone of 8fd7523 with an empty HOME,
+after the post-route stage of vex_sg13g2 moved to sign-off's corners. The ASAP7 levels
+rebuilt the final DEFs of release 2.0, and vex_sg13g2 the layout of d1a5b93 (final DEF
+6321079). The sign-off command gave SIGNOFF PASS on all three, the faults check among its
+checks, and every own script passed, with idle and partial load at 12.9% and 28.0%
+(vex_asap7), 14.2% and 29.4% (vex_asap7_1ghz) and 10.5% and 27.6% (vex_sg13g2). The run was
+stopped once while other jobs filled the machine's memory and restarted on the same clone;
+it took 89 minutes after the restart. The record file was not renewed, and every figure lay
+within it.
 
 The G4 rows are a power trial of release 2.1 on the release 2.0 RTL (design review row G4),
 built through the clock tree alone, with the flow's own timing of that stage before any later

@@ -94,12 +94,17 @@ stage now agrees with sign-off within 0.5 ps on both.
 The ASAP7 levels were not rebuilt. Their post-route stage was run again at d1a5b93 from their
 release 2.0 routed databases and gave the release final DEFs (540939a and 34e0dce).
 
+Later, ``make signoff`` in a fresh clone of 8fd7523, which carries this stage, rebuilt every
+level from synthesis. The ASAP7 levels gave the release final DEFs again and vex_sg13g2 the
+final DEF 6321079 of d1a5b93. The sign-off command gave SIGNOFF PASS on all three, and every
+own script passed on the three layouts, the views and their read-back included (idle and
+partial load of vex_sg13g2 10.5% and 27.6%, full load 36.88 mW).
+
 Not run
 -------
 
-The project's own scripts other than the clock-tree script (scan shift, reset X, power ratios,
-gated flops, floorplan on the final layout, views) were not run on the new vex_sg13g2 layout,
-and no record or release run has been made of it. The hand-off views of vex_sg13g2 were not
-written again. They extract in the router's session on the database, which holds the platform's
+No record or release run has been made of the new vex_sg13g2 layout; the run of 8fd7523 was
+judged against the release 2.0 record and lay within it. The hand-off views of vex_sg13g2
+extract in the router's session on the database, which holds the platform's
 via resistance, so their SPEF files still carry a tenth of the LEF's via resistance and the
 router's capacitance. Their timing models are made from those files.

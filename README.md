@@ -4,7 +4,7 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_asap7, routed](runs/vex_asap7_final.png) ![vex_asap7_1ghz, routed](runs/vex_asap7_1ghz_final.png)
 
-All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL, and release 2.0 is what is signed off. Main keeps the revision 2.0 RTL. Since the release it gained the power analysis for release 2.1 (below), the review faults as fault entries of the sign-off configurations, and one flow change: the post-route stage of vex_sg13g2 now times each corner on sign-off's scaled extraction, so that it no longer reads 86 ps of setup and 53 ps of hold better than sign-off (runs/post_route_corners.rst). The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit e10dd45 with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
+All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL, and release 2.0 is what is signed off. Main keeps the revision 2.0 RTL. Since the release it gained the power analysis for release 2.1 (below), the review faults as fault entries of the sign-off configurations, and one flow change: the post-route stage of vex_sg13g2 now times each corner on sign-off's scaled extraction, so that it no longer reads 86 ps of setup and 53 ps of hold better than sign-off (runs/post_route_corners.rst). `make signoff` in a fresh clone of 8fd7523 with an empty HOME gave SIGNOFF PASS on all three levels with that stage, and every own script passed: the ASAP7 levels rebuilt the final DEFs of release 2.0, and vex_sg13g2 a new one (6321079) with 36.88 mW at full load and +83.2 ps of hold. CI (`.ci/run`) passed in a fresh clone of 0145efe in 10.4 minutes. The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit e10dd45 with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
 
 ## Power analysis for release 2.1
 
@@ -53,7 +53,7 @@ Open, or weaker than it looks:
 
 - ASAP7 DRC: the sign-off deck runs on sampled 10 um windows, and three windows with the block's shapes were never drawn on each level. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
 - The scan shift check holds `tcm_req_ready` high through shift and its capture edge, where the interface description now requires the TCM kept from accepting until the block has been reset after shift, and it never leaves shift for functional use. The bench is locked, so the item stands in tb/pending until the check can change (doc/verification.rst).
-- No power goal is locked. The analysis finds a tenth of full load reachable on both ASAP7 levels only with means beyond the plan's, and on vex_sg13g2 only with every means at its estimate; the clock-tree trial cut vex_sg13g2's setup slack to +49 ps and is not ready there (runs/power_analysis.rst). Main's flow now builds vex_sg13g2 with more hold buffers than release 2.0 (final DEF 6321079 against dd03c96), and its full-load power rises by about 0.07 mW.
+- No power goal is locked. The analysis finds a tenth of full load reachable on both ASAP7 levels only with means beyond the plan's, and on vex_sg13g2 only with every means at its estimate; the clock-tree trial cut vex_sg13g2's setup slack to +49 ps and is not ready there (runs/power_analysis.rst). Main's flow now builds vex_sg13g2 with 129 more hold buffers than release 2.0 (final DEF 6321079 against dd03c96), and its full-load power rises by 0.07 mW; no record run has been made of that layout.
 - Two control mutants survive on vex_asap7 and vex_asap7_1ghz (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them, so no test was added. The sign-off prover, the equivalence tool in its sequential mode and an open sequential-equivalence run did not settle them, so their equivalence is argued, not proved (doc/verification.rst).
 - Margins that are small: ASAP7 hold +10.9 ps (900 MHz) and +10.4 ps (1 GHz) at FF, on scan-chain hops; IHP hold of release 2.0 fell from +81.7 ps to +21.4 ps, on the path from scan_in[4] to its chain's first flop (+83.2 ps with main's post-route stage); ASAP7 port registers spread 17.3 ps at SS against 25 ps (9.5 ps in release 1.1), because `reset_q`'s gate and the issue buffer's control gate drive their flops one buffer stage above the issue-buffer entries on the same leaf (runs/port_register_spread.rst); IHP port registers needed the port-clock repair to come within 100 ps (runs/closure_rev2.rst).
 - The F5 check is caught only by the ordering run's cost check, at two slices; the workload's chained stream still reads 2.00 cycles per operation under that fault.
@@ -63,6 +63,7 @@ Open, or weaker than it looks:
 - The IHP deck's density rules were not run, since the block carries no metal fill and the chip's fill must meet them, and the release run left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells; the record run of 101583f ran them and passed.
 - The record figures of vex_sg13g2 come from its layout before the port-clock repair; the release run judged the repaired layout against them, within the command's 2%.
 - The IR-drop feed points assume chip grids at the block's own strap pitch (signoff/*.toml); the chip's real bump or strap plan may differ.
+- The IHP hand-off views are extracted in the layout's session with the platform's via resistance, a tenth of the technology LEF's, so their net resistance is low against sign-off's (doc/integration.rst).
 - The Liberty views carry no power data, their IHP slow and fast corners scale the typical extraction by 12%, and the hand-off SDC latencies are the block's own mean register arrivals until the chip's tree stands (doc/integration.rst).
 
 ## Release 2.0
