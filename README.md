@@ -4,7 +4,7 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_asap7, routed](runs/vex_asap7_final.png) ![vex_asap7_1ghz, routed](runs/vex_asap7_1ghz_final.png)
 
-All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL, and release 2.0 is what is signed off. Main keeps the revision 2.0 RTL. Since the release it gained the power analysis for release 2.1 (below), the review faults as fault entries of the sign-off configurations, and one flow change: the post-route stage of vex_sg13g2 now times each corner on sign-off's scaled extraction, so that it no longer reads 86 ps of setup and 53 ps of hold better than sign-off (runs/post_route_corners.rst). `make signoff` in a fresh clone of 8fd7523 with an empty HOME gave SIGNOFF PASS on all three levels with that stage, and every own script passed: the ASAP7 levels rebuilt the final DEFs of release 2.0, and vex_sg13g2 a new one (6321079) with 36.88 mW at full load and +83.2 ps of hold. CI (`.ci/run`) passed in a fresh clone of 0145efe in 10.4 minutes. The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit e10dd45 with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
+All three levels are **signed off and released as 2.0**, built from revision 2.0 of the RTL, and release 2.0 is what is signed off. Main keeps the revision 2.0 RTL. Since the release it gained the power analysis for release 2.1 (below), the review faults as fault entries of the sign-off configurations, and one flow change: the post-route stage of vex_sg13g2 now times each corner on sign-off's scaled extraction, so that it no longer reads 86 ps of setup and 53 ps of hold better than sign-off (runs/post_route_corners.rst). `make signoff` in a fresh clone of 8fd7523 with an empty HOME gave SIGNOFF PASS on all three levels with that stage, and every own script passed: the ASAP7 levels rebuilt the final DEFs of release 2.0, and vex_sg13g2 a new one (6321079) with 36.88 mW at full load and +83.2 ps of hold. CI (`.ci/run`) passed in fresh clones of 0145efe and 4b6b562 in 10.4 and 9.4 minutes. The release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit e10dd45 with an empty HOME, rebuilt vex_asap7, vex_asap7_1ghz and vex_sg13g2 from synthesis to GDS with the post-route repair, and the sign-off command gave SIGNOFF PASS on all three under the release bars, with every own script passing (runs/README.rst). Revision 2.0 changes two things that the requirements ask for and release 1.1 lacked: no port accepts a transfer at an edge that resets the logic behind it, and multiply-accumulates chained into one register retire one every two cycles with two slices (doc/integration.rst, Changes from release 1.1). The RTL is frozen again at 20db361. Every level keeps the outline, pins and LEF abstract of release 1.1.
 
 ## Power analysis for release 2.1
 
@@ -63,6 +63,7 @@ Open, or weaker than it looks:
 - The IHP deck's density rules were not run, since the block carries no metal fill and the chip's fill must meet them, and the release run left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells; the record run of 101583f ran them and passed.
 - The record figures of vex_sg13g2 come from its layout before the port-clock repair; the release run judged the repaired layout against them, within the command's 2%.
 - The IR-drop feed points assume chip grids at the block's own strap pitch (signoff/*.toml); the chip's real bump or strap plan may differ.
+- One CI run of 4b6b562 stopped in the sign-off command's mutants check on vex_sg13g2, which could not start a bench run that it had just written ("Text file busy"); the next run of the same commit passed. The error is the command's own and did not repeat, so no pending row stands for it.
 - The IHP hand-off views are extracted in the layout's session with the platform's via resistance, a tenth of the technology LEF's, so their net resistance is low against sign-off's (doc/integration.rst).
 - The Liberty views carry no power data, their IHP slow and fast corners scale the typical extraction by 12%, and the hand-off SDC latencies are the block's own mean register arrivals until the chip's tree stands (doc/integration.rst).
 
