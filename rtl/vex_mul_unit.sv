@@ -56,18 +56,19 @@ module vex_mul_unit
     $fatal(1, "MUL_SLICES is %0d, and only 1 or 2 slices are built", SLICES);
   end
 
-  // side-band fields that travel with a beat
+  // side-band fields that travel with a beat, those of the whole operation first
   localparam int SIDE_SCALAR = 0;
   localparam int SIDE_MUL = 1;
   localparam int SIDE_MAC = 2;
   localparam int SIDE_DOT = 3;
   localparam int SIDE_ACCREAD = 4;
-  localparam int SIDE_OPTION = 5;
-  localparam int SIDE_LAST = 6;
-  localparam int SIDE_VD = 7;
-  localparam int SIDE_BEAT = 10;
-  localparam int SIDE_WIDTH = 12;
-  localparam int SIDE_TRACKER = 14;
+  localparam int SIDE_VD = 5;
+  localparam int SIDE_WIDTH = 8;
+  localparam int SIDE_TRACKER = 10;
+  localparam int OPERATION_BITS = 13;
+  localparam int SIDE_OPTION = 13;
+  localparam int SIDE_LAST = 14;
+  localparam int SIDE_BEAT = 15;
   localparam int SIDE_BITS = 17;
 
   logic                            control_clk;
@@ -213,10 +214,17 @@ module vex_mul_unit
     logic [1:0] mode_q;
     logic [32:0] in_a_q;
     logic [32:0] in_b_q;
-    logic [SIDE_BITS-1:0] m1_side_q;
-    logic [SIDE_BITS-1:0] m2_side_q;
-    logic [SIDE_BITS-1:0] m3_side_q;
-    logic [SIDE_BITS-1:0] ac_side_q;
+    logic [OPERATION_BITS-1:0] m1_operation_q;
+    logic [OPERATION_BITS-1:0] m2_operation_q;
+    logic [OPERATION_BITS-1:0] m3_operation_q;
+    logic [OPERATION_BITS-1:0] ac_operation_q;
+    logic [SIDE_BITS-1:OPERATION_BITS] m1_side_q;
+    logic [SIDE_BITS-1:OPERATION_BITS] m2_side_q;
+    logic [SIDE_BITS-1:OPERATION_BITS] m3_side_q;
+    logic [SIDE_BITS-1:OPERATION_BITS] ac_side_q;
+    logic m1_first_q;
+    logic m2_first_q;
+    logic m3_first_q;
     logic [31:0] m1_addend_q;
     logic [31:0] m2_addend_q;
     logic [31:0] m3_addend_q;
@@ -226,6 +234,10 @@ module vex_mul_unit
     logic                 m2_clk;
     logic                 m3_clk;
     logic                 ac_clk;
+    logic                 m1_operation_clk;
+    logic                 m2_operation_clk;
+    logic                 m3_operation_clk;
+    logic                 ac_operation_clk;
     logic                 addend_m1_clk;
     logic                 addend_m2_clk;
     logic                 addend_m3_clk;
@@ -234,6 +246,8 @@ module vex_mul_unit
     logic                 vector_valid;
     logic                 scalar_here;
     logic                 enter;
+    logic                 first;
+    logic                 slot_change;
     logic                 product_next;
     logic [SIDE_BITS-1:0] side_next;
     logic [32:0]          a_next;
@@ -332,26 +346,88 @@ module vex_mul_unit
       end
     end
 
-    // side-band stages
+    // side-band stages, beat fields
     vex_clock_gate u_m1_gate (.clk(clk), .enable(enter), .test_enable(scan_en), .gated_clk(m1_clk));
     vex_clock_gate u_m2_gate (.clk(clk), .enable(m1_valid_q[j]), .test_enable(scan_en), .gated_clk(m2_clk));
     vex_clock_gate u_m3_gate (.clk(clk), .enable(m2_valid_q[j]), .test_enable(scan_en), .gated_clk(m3_clk));
     vex_clock_gate u_ac_gate (.clk(clk), .enable(m3_valid_q[j]), .test_enable(scan_en), .gated_clk(ac_clk));
 
     always_ff @(posedge m1_clk) begin
-      m1_side_q <= side_next;
+      m1_side_q <= side_next[SIDE_BITS-1:OPERATION_BITS];
+      m1_first_q <= first;
     end
 
     always_ff @(posedge m2_clk) begin
-      m2_side_q <= m1_side[j];
+      m2_side_q <= m1_side_q;
+      m2_first_q <= m1_first_q;
     end
 
     always_ff @(posedge m3_clk) begin
-      m3_side_q <= m2_side[j];
+      m3_side_q <= m2_side_q;
+      m3_first_q <= m2_first_q;
     end
 
     always_ff @(posedge ac_clk) begin
-      ac_side_q <= m3_side[j];
+      ac_side_q <= m3_side_q;
+    end
+
+    // side-band stages, operation fields
+    // a beat marked first reloads them, and every later beat of its operation finds them in
+    // place. A scalar beat, the vector beat after it and, with one slice, a beat of the other
+    // slot also count as first
+    if (SLICES == 1) begin : g_shared_slice
+      logic m1_pick_q;
+
+      always_ff @(posedge m1_clk) begin
+        m1_pick_q <= pick;
+      end
+
+      assign slot_change = (pick != m1_pick_q);
+    end else begin : g_own_slice
+      assign slot_change = 1'b0;
+    end
+
+    assign first = scalar_here | m1_operation_q[SIDE_SCALAR] | (vector_beat == 2'd0) | slot_change;
+
+    vex_clock_gate u_m1_operation_gate (
+      .clk         (clk),
+      .enable      (enter & first),
+      .test_enable (scan_en),
+      .gated_clk   (m1_operation_clk)
+    );
+    vex_clock_gate u_m2_operation_gate (
+      .clk         (clk),
+      .enable      (m1_valid_q[j] & m1_first_q),
+      .test_enable (scan_en),
+      .gated_clk   (m2_operation_clk)
+    );
+    vex_clock_gate u_m3_operation_gate (
+      .clk         (clk),
+      .enable      (m2_valid_q[j] & m2_first_q),
+      .test_enable (scan_en),
+      .gated_clk   (m3_operation_clk)
+    );
+    vex_clock_gate u_ac_operation_gate (
+      .clk         (clk),
+      .enable      (m3_valid_q[j] & m3_first_q),
+      .test_enable (scan_en),
+      .gated_clk   (ac_operation_clk)
+    );
+
+    always_ff @(posedge m1_operation_clk) begin
+      m1_operation_q <= side_next[OPERATION_BITS-1:0];
+    end
+
+    always_ff @(posedge m2_operation_clk) begin
+      m2_operation_q <= m1_operation_q;
+    end
+
+    always_ff @(posedge m3_operation_clk) begin
+      m3_operation_q <= m2_operation_q;
+    end
+
+    always_ff @(posedge ac_operation_clk) begin
+      ac_operation_q <= m3_operation_q;
     end
 
     // addend stages, clocked for mac beats alone
@@ -445,10 +521,10 @@ module vex_mul_unit
     assign mode[j] = mode_q;
     assign in_a[j] = in_a_q;
     assign in_b[j] = in_b_q;
-    assign m1_side[j] = m1_side_q;
-    assign m2_side[j] = m2_side_q;
-    assign m3_side[j] = m3_side_q;
-    assign ac_side[j] = ac_side_q;
+    assign m1_side[j] = {m1_side_q, m1_operation_q};
+    assign m2_side[j] = {m2_side_q, m2_operation_q};
+    assign m3_side[j] = {m3_side_q, m3_operation_q};
+    assign ac_side[j] = {ac_side_q, ac_operation_q};
     assign m1_addend[j] = m1_addend_q;
     assign m2_addend[j] = m2_addend_q;
     assign m3_addend[j] = m3_addend_q;

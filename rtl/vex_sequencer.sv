@@ -171,6 +171,7 @@ module vex_sequencer
   logic [1:0]       grant;
   logic [1:0]       last_beat;
   logic [1:0]       last_grant;
+  logic [1:0]       first_beat_waiting;
   logic [1:0]       load_slot;
   logic [1:0]       valid_next;
   logic [1:0]       reserve_grant;
@@ -383,6 +384,7 @@ module vex_sequencer
   // slots
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic operation_clk;
+    logic first_beat_clk;
     logic read_clk;
     logic operand_clk;
     logic [31:0] replicated;
@@ -497,15 +499,19 @@ module vex_sequencer
       endcase
     end
 
-    // RD registers
-    vex_clock_gate u_read_gate (
+    // RD operation fields
+    // these load while the slot waits at its first beat, from registered state and not from the
+    // grant, so they may hold the next operation already while RD has no beat of this slot
+    assign first_beat_waiting[s] = slot_valid_q[s] & (slot_beat_q[s] == 2'd0);
+
+    vex_clock_gate u_first_beat_gate (
       .clk         (clk),
-      .enable      (grant[s]),
+      .enable      (first_beat_waiting[s]),
       .test_enable (scan_en),
-      .gated_clk   (read_clk)
+      .gated_clk   (first_beat_clk)
     );
 
-    always_ff @(posedge read_clk) begin
+    always_ff @(posedge first_beat_clk) begin
       rd_alu_q <= slot_alu[s];
       rd_mul_q <= slot_mul[s];
       rd_mac_q <= slot_mac[s];
@@ -520,9 +526,20 @@ module vex_sequencer
       rd_vs2_q <= slot_vs2[s];
       rd_use_scalar_q <= slot_use_scalar[s];
       rd_scalar_q <= replicated;
+      rd_tracker_q <= slot_tracker[s];
+    end
+
+    // RD beat fields
+    vex_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (grant[s]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       rd_option_q <= slot_option[s] & (slot_accread[s] | (slot_beat_q[s] == 2'd0));
       rd_beat_q <= slot_beat_q[s];
-      rd_tracker_q <= slot_tracker[s];
       rd_last_q <= last_beat[s];
       rd_fill_index_q <= slot_request_q[s] + {1'b0, slot_beat_q[s][1]};
     end
