@@ -90,6 +90,8 @@ module vex_mul_unit
   logic [63:0]                     accumulator_carry_q;
   logic [63:0]                     accumulator_sum_next;
   logic [63:0]                     accumulator_carry_next;
+  logic [63:0]                     read_sum;
+  logic [63:0]                     read_carry;
   logic [63:0]                     accumulator;
   logic                            accread_q;
   logic [2:0]                      accread_index_q;
@@ -703,8 +705,6 @@ module vex_mul_unit
     end
   end
 
-  assign accumulator = accumulator_sum_q + accumulator_carry_q;
-
   // completion of vector multiply operations
   always_comb begin
     done = 1'b0;
@@ -742,6 +742,13 @@ module vex_mul_unit
       accread_high_q <= accread_high_next;
     end
   end
+
+  // read adder inputs
+  // the pair changes with every dot beat, so the adder's inputs are held at zero in every cycle
+  // without a read in the stage, which keeps the adder and the tracker's data selects still
+  assign read_sum = accumulator_sum_q & {64{accread_q}};
+  assign read_carry = accumulator_carry_q & {64{accread_q}};
+  assign accumulator = read_sum + read_carry;
 
   assign accread_done = accread_q;
   assign accread_index = accread_index_q;

@@ -90,7 +90,7 @@ set families [list \
   multiplier_array    [list -from $multiplier -to [cells_named u_mul.u_slice0.g_m* u_mul.u_slice0.m3_* \
                          u_mul.g_second.u_slice1.g_m* u_mul.g_second.u_slice1.m3_*]] \
   accumulator         [list -from $multiplier -to [cells_named u_mul.accumulator_*]] \
-  accumulator_tracker [list -from [cells_named u_mul.accumulator_*] -to $tracker] \
+  accumulator_tracker [list -from [cells_named u_mul.accumulator_* u_mul.accread_q*] -to $tracker] \
   multiplier_bank     [list -from $multiplier -to $banks] \
   lane_pipeline       [list -from [cells_named u_mul.g_lane*] -to [cells_named u_mul.g_lane*]] \
   alu_bank            [list -from $sequencer -to $banks] \
