@@ -137,6 +137,38 @@ scan-shift-bad-input:
 	  || { echo "the scan shift check did not fail on chain $(SCAN_SHIFT_BROKEN_CHAIN) alone"; exit 1; }
 	@echo "the scan shift check failed on the broken chain, as it must"
 
+SCAN_EXIT_DIR := build/scan_exit
+
+# Runs the scan exit bench for level $(1) on netlist $(2) with plusargs $(3), log in $(4).
+# The simulator exits 0 after BENCH FAIL, so the log's last line decides.
+scan_exit_run = mkdir -p $(dir $(4)); \
+	scan_flops=$$(grep -cE '$(scan_shift_scan_flop)' $(2)); \
+	$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$(1)) -nospecify tb/vex_model.sv tb/vex_scan_exit_tb.sv $(2) \
+	  $(scan_shift_cells_$(1)) --top vex_scan_exit_tb +scan_flops=$$scan_flops +tcm_latency=$(reset_x_latency_$(1)) $(3) > $(4) 2>&1; \
+	status=$$?; \
+	grep -v ': warning:' $(4) | tail -n 12; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(4))" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(4)
+
+.PHONY: scan-exit scan-exit-bad-input $(addprefix scan-exit-,$(SCAN_SHIFT_LEVELS))
+
+scan-exit: $(addprefix scan-exit-,$(SCAN_SHIFT_LEVELS)) scan-exit-bad-input
+
+scan-exit-vex_asap7 scan-exit-vex_asap7_1ghz scan-exit-bad-input: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v \
+	$(POWER_DIR)/cells/asap7_empty_L.v $(POWER_DIR)/cells/asap7_empty_SL.v
+
+$(addprefix scan-exit-,$(SCAN_SHIFT_LEVELS)): scan-exit-%:
+	@$(call scan_shift_netlist,$*,$(SCAN_EXIT_DIR)/$*/placed.v)
+	@$(call scan_exit_run,$*,$(SCAN_EXIT_DIR)/$*/placed.v,,$(SCAN_EXIT_DIR)/$*/scan_exit.log)
+
+# rst_n held high at F1 and low from F2, one edge late, must fail the outputs after F1
+scan-exit-bad-input:
+	@$(call scan_shift_netlist,vex_asap7,$(SCAN_EXIT_DIR)/bad-input/placed.v)
+	@( $(call scan_exit_run,vex_asap7,$(SCAN_EXIT_DIR)/bad-input/placed.v,+reset_from=2,$(SCAN_EXIT_DIR)/bad-input/scan_exit.log) ) \
+	  && { echo "the scan exit bench passed a reset that starts after F1"; exit 1; } \
+	  || { grep -q 'BENCH FAIL' $(SCAN_EXIT_DIR)/bad-input/scan_exit.log && grep -q 'after F1$$' $(SCAN_EXIT_DIR)/bad-input/scan_exit.log; } \
+	  || { echo "the scan exit bench did not fail on the outputs after F1"; exit 1; }
+	@echo "the scan exit bench failed on the late reset, as it must"
+
 # every run of the testbench in the four-state simulator, which exits 0 on a mismatch,
 # so each run's last line decides
 BENCH_4STATE_DIR := build/bench_4state
