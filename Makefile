@@ -45,7 +45,7 @@ help:
 	@echo "make check-floorplan    floorplan and scan targets on the placed layouts"
 	@echo "make early              sign-off of constraints and taps on the placed layouts"
 	@echo "make signoff-function   sign-off of the lock, design, bench and mutants"
-	@echo "make own-checks         own scripts: reset X, scan shift, gated flops, Vt mix"
+	@echo "make own-checks         own scripts: reset X, scan shift, scan exit, gated flops, Vt mix"
 	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
 	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
@@ -205,7 +205,7 @@ $(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
 # own checks
 
 .PHONY: own-checks gated-flops vt-mix
-own-checks: reset-x scan-shift gated-flops vt-mix
+own-checks: reset-x scan-shift scan-exit gated-flops vt-mix
 gated-flops: synth
 	for level in $(LEVELS); do \
 	  NETLIST=$(BUILD)/$$level/synth/$$level.v LIBERTY="$$(cat $(BUILD)/$$level/synth/liberty.txt)" \
@@ -336,7 +336,7 @@ signoff:
 	$(MAKE) -j 3 $(addprefix final-,$(LEVELS))
 	$(MAKE) -j 3 place
 	-$(MAKE) -j 3 $(addprefix signoff-run-,$(LEVELS))
-	$(MAKE) check-floorplan check-floorplan-bad-input reset-x scan-shift clock-tree final-mix
+	$(MAKE) check-floorplan check-floorplan-bad-input reset-x scan-shift scan-exit clock-tree final-mix
 	$(MAKE) $(addprefix named-paths-,$(LEVELS))
 	$(MAKE) family-paths-placed-vex_asap7_1ghz family-paths-routed-vex_asap7_1ghz family-paths-bad-input
 	$(MAKE) power-ratio

@@ -121,7 +121,7 @@ Mutant   Change                                                      Why no outp
 Own checks
 ----------
 
-The targets that the sign-off command does not measure have scripts of their own, listed with their commands in scripts/README.rst: the floorplan and scan targets, a four-state simulation in which no output is unknown after reset, a scan shift through every chain, the share of flops behind clock gates, the SLVT share, the timing of the risk paths by name, and on the 1 GHz grade the timing of the closure families with propagated clocks. Each was seen to fail on a kept bad input.
+The targets that the sign-off command does not measure have scripts of their own, listed with their commands in scripts/README.rst: the floorplan and scan targets, a four-state simulation in which no output is unknown after reset, a scan shift through every chain, a reset after scan shift followed by checked traffic, the share of flops behind clock gates, the SLVT share, the timing of the risk paths by name, and on the 1 GHz grade the timing of the closure families with propagated clocks. Each was seen to fail on a kept bad input.
 
 Scan shift
 ~~~~~~~~~~
@@ -131,3 +131,14 @@ The scan shift check (tb/vex_scan_tb.sv, ``make scan-shift``) holds ``rst_n`` hi
 The check breaks the rule in one place. It holds ``tcm_req_ready`` high from the first shift edge through the capture edge, where the chip must keep the TCM from accepting, so every edge at which the shifted ``tcm_req_valid`` is high is an accepted request, and the captured image of the request register follows from it. The check is locked and stays as it is, and the item stands in tb/pending under ``scan-shift``.
 
 The bench's reset run shifts three edges inside an eight-cycle reset and holds ``rst_n`` low at the four edges after the last shift edge, as the rule requires. Its TCM model drives ``tcm_req_ready`` at random in those cycles too, so it may accept a request made of shifted bits during the shift or at the first two edges after it, and the model takes the TCM's contents over at the resetting edge. This is the same departure from the rule, and the bench is locked too.
+
+Leaving scan shift
+~~~~~~~~~~~~~~~~~~
+
+The scan exit bench (tb/vex_scan_exit_tb.sv, ``make scan-exit``) follows the rule on each level's stitched netlist, with the kits' cell models and every register unknown at the start. It runs four rounds. Each loads every chain for the longest chain's length plus 16 edges, gives one capture edge, and loads again, with all ones, all zeros and two pseudo-random fills. ``rst_n`` and the functional inputs take random values during shift and capture, and ``tcm_req_ready`` is low from the first shift edge up to and including F2. After a constant fill every ``scan_out`` bit must show the fill, which shows that every chain was loaded. ``rst_n`` is then low at F1 to F4 and high at ER (F5), and the core offers operations and scalar requests at every one of those edges.
+
+The bench checks the outputs of the table in the interface description (Reset after scan shift) after each edge from F1 on: both readies low after F1, every valid and ready low with every data field zero after F2, F3 and F4, and both readies high after ER. Traffic starts in the first cycle after ER with a configuration read, an accumulator read and a scalar request, so a default or an accumulator left with shifted bits is seen at once, and goes on with loads of all eight registers, about 40 random ALU, multiply, multiply-accumulate, dot-product, configuration and memory operations and stores of every register, under scalar requests and a TCM that drops its ready in one cycle of seven. Every completion, scalar result and TCM request is checked against the reference model, and a round that is still busy after 3,000 cycles fails.
+
+``make scan-exit-bad-input`` runs the vex_asap7 netlist with ``+reset_from=2``, which holds ``rst_n`` high at F1 and low from F2 to F5. The target passes only when the bench fails on the outputs after F1.
+
+The bench is not an extra bench of the sign-off command. In the RTL the scan ports reach only the clock gates' test enables and ``scan_out`` is tied low, so its shift phase would hold no state and its fill check would fail, and what is left (a reset followed by traffic) is covered by the bench's reset run.
