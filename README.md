@@ -52,7 +52,7 @@ Closed: the specification with its interface description (with the rule for leav
 Open, or weaker than it looks:
 
 - ASAP7 DRC: the sign-off deck runs on sampled 10 um windows, and three windows with the block's shapes were never drawn on each level. Some 20,000 markers a draw lie in rules that stock blocks break too and are not judged, and ASAP7 has no antenna rules.
-- The scan shift check holds `tcm_req_ready` high through shift and its capture edge, where the interface description now requires the TCM kept from accepting until the block has been reset after shift, and it never leaves shift for functional use. The bench is locked, so the item stands in tb/pending until the check can change (doc/verification.rst).
+- The scan shift check holds `tcm_req_ready` high through shift and its capture edge, where the interface description now requires the TCM kept from accepting until the block has been reset after shift, and it never leaves shift for functional use. The bench is locked, so the item stands in tb/pending until the check can change. The scan exit bench (`make scan-exit`) follows the rule, with traffic checked against the model after the reset, and passes on the release 2.0 netlists of all three levels (doc/verification.rst).
 - No power goal is locked. The analysis finds a tenth of full load reachable on both ASAP7 levels only with means beyond the plan's, and on vex_sg13g2 only with every means at its estimate; the clock-tree trial cut vex_sg13g2's setup slack to +49 ps and is not ready there (runs/power_analysis.rst). Main's flow now builds vex_sg13g2 with 129 more hold buffers than release 2.0 (final DEF 6321079 against dd03c96), and its full-load power rises by 0.07 mW; no record run has been made of that layout.
 - Two control mutants survive on vex_asap7 and vex_asap7_1ghz (18 of 20 caught, bar 14). Both only load slice 1's registers in cycles in which nothing reads them, so no test was added. The sign-off prover, the equivalence tool in its sequential mode and an open sequential-equivalence run did not settle them, so their equivalence is argued, not proved (doc/verification.rst).
 - Margins that are small: ASAP7 hold +10.9 ps (900 MHz) and +10.4 ps (1 GHz) at FF, on scan-chain hops; IHP hold of release 2.0 fell from +81.7 ps to +21.4 ps, on the path from scan_in[4] to its chain's first flop (+83.2 ps with main's post-route stage); ASAP7 port registers spread 17.3 ps at SS against 25 ps (9.5 ps in release 1.1), because `reset_q`'s gate and the issue buffer's control gate drive their flops one buffer stage above the issue-buffer entries on the same leaf (runs/port_register_spread.rst); IHP port registers needed the port-clock repair to come within 100 ps (runs/closure_rev2.rst).
