@@ -92,6 +92,26 @@ The F5 fault leaves every value right, so only the cost check of the ordering ru
 
 Compared with the copies into which E1, F1 and F2 were put back by hand at commit d95e10b (E1 and F1 at two slices, F2 at one), E1 now also fails all twelve runs on vex_sg13g2, and F1 also fails the workload run, on the stored data of its chained stream. The F2 runs are the same.
 
+Release 2.1 register gates
+--------------------------
+
+The scoreboard and tracker gates of release 2.1 must keep two cases that the locked bench already holds at both slice counts. A multiply-accumulate followed by an ALU operation that reads its result, with nothing else written to that register after the multiply's last beat issues, is in the ordering run (``mac v6, v6, v6`` then ``add v7, v6, v6``, and two macs into v1 followed by a reader, a writer or a multiply of v1) and throughout the random runs. An accumulator or configuration read followed by ALU completions, in a tracker entry that held the read's data and back to back at the completion port, is in the ordering run (accumulator reads behind dot products, then configuration reads between ALU operations) and in the random runs.
+
+Three faults were put by hand into copies of the RTL in the build folder and never committed. In the first, the owner stages of a register step only in a cycle that sets or writes that register. In the second, a tracker entry loads its data at allocation only for a configuration read. In the third, the completion data register loads only at a pop. Each was caught in Verilator at both slice counts, by the same runs at one and two slices, where the unchanged RTL of this branch passes all twelve runs.
+
+=====================  ======================  =============================================================
+Fault                  Runs failed of twelve   First line of the ordering run
+=====================  ======================  =============================================================
+owner stages held      8 (all but idle,        ``no completion for 2000 cycles with 5 operations outstanding``
+                       partial, memory and
+                       edges)
+allocation skipped     9                       ``completion of operation 86 (kind 0): data 101e4822,
+                                               expected 00000000``
+completion data held   9                       ``completion_data = 168742cb while completion_valid is low``
+=====================  ======================  =============================================================
+
+The first fault hangs the dependent operation at issue, and the bench's hang check (no completion for 2,000 cycles with operations outstanding) ends the run. No new bench was needed for these cases.
+
 Coverage and mutants
 --------------------
 
