@@ -16,6 +16,10 @@ orfs_effort_vex_asap7 := normal
 orfs_effort_vex_sg13g2 := high
 orfs_effort_vex_asap7_1ghz := normal
 
+# The post-route stage repairs hold a second time after its power recovery. laypnr's hold
+# repair keeps slack in hand at ends that already meet the margin unless told otherwise.
+export ECO_HOLD_OPTIONS := -hold_missed_only
+
 orfs_results = build/$(1)/orfs/results/$(orfs_platform_$(1))/$(1)/base
 
 # The post-route repair writes its database into a flow variant of its own, where the
