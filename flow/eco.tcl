@@ -86,10 +86,22 @@ report_checks -path_delay min -group_path_count 3 -format end > $out_dir/eco_hol
 
 # cells before the repair, fill aside
 remove_fillers
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc cells_and_nets {} {
+  set masters {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict lappend nets [$inst getName] [$net getName]
+      }
+    }
+  }
+  list $masters $nets
 }
+
+lassign [cells_and_nets] masters former_nets
 
 # Port registers whose clock comes late are fed from their gate's output through one new
 # buffer. The tree builder's useful skew can delay a gated branch that holds a scan chain's
@@ -207,29 +219,118 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# what the repair changed
-set added {}
-set resized {}
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend added $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $inst
-  } else {
-    lappend kept $inst
+# power recovery
+proc cell_sizes {} {
+  set sizes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    dict set sizes [$inst getName] [list [$master getName] [expr {[$master getWidth] * [$master getHeight]}]]
   }
+  return $sizes
 }
-set removed [expr {[dict size $masters] - [llength $kept] - [llength $resized]}]
-say "[llength $added] cells added, [llength $resized] resized, $removed removed"
-foreach inst [concat $added $resized] {
-  puts $summary "  [$inst getName] [[$inst getMaster] getName]"
+proc cell_area {sizes} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach entry [dict values $sizes] {
+    set area [expr {$area + [lindex $entry 1]}]
+  }
+  expr {$area / $unit / $unit}
+}
+proc cells_within {slack} {
+  set cells {}
+  foreach inst [get_cells *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
 }
 
-# Only new and resized cells move in legalization, so that the rest of the routing stands.
-set changed [concat $added $resized]
-if {[llength $changed] || $removed} {
+report_figures repaired [figures]
+set before_recovery [cell_sizes]
+
+# The repair takes a whole recovery back when it ends under its aim, as it did on ASAP7 at the
+# full setup margin, so the aim is lowered until one holds. On the 1 GHz grade none held until
+# the cells within eight margins of a miss were kept as they are. The rounds after the routing
+# bring setup back to the margin.
+foreach {share keep_within} {0.5 0 0.25 0 0 0 0.5 4 0.5 8 0.25 8} {
+  set kept_cells [cells_within [expr {$::env(SETUP_SLACK_MARGIN) * $keep_within}]]
+  if {[llength $kept_cells]} {
+    set_dont_touch $kept_cells
+  }
+  repair_timing -recover_power 100 -setup_margin [expr {$::env(SETUP_SLACK_MARGIN) * $share}] -verbose
+  if {[llength $kept_cells]} {
+    unset_dont_touch $kept_cells
+  }
+  set after_recovery [cell_sizes]
+  if {$after_recovery ne $before_recovery} {
+    say [format "power recovery aimed at %.0f%% of the setup margin, %d cells kept" [expr {$share * 100}] \
+      [llength $kept_cells]]
+    break
+  }
+}
+set smaller 0
+set same 0
+set larger 0
+dict for {name entry} $after_recovery {
+  if {![dict exists $before_recovery $name]} {
+    continue
+  }
+  set area [lindex [dict get $before_recovery $name] 1]
+  if {[lindex $entry 0] eq [lindex [dict get $before_recovery $name] 0]} {
+    continue
+  } elseif {[lindex $entry 1] < $area} {
+    incr smaller
+  } elseif {[lindex $entry 1] == $area} {
+    incr same
+  } else {
+    incr larger
+  }
+}
+say [format "power recovery: %d cells smaller, %d of the same size, %d larger, cell area %.1f to %.1f um2" \
+  $smaller $same $larger [cell_area $before_recovery] [cell_area $after_recovery]]
+report_figures recovered [figures]
+
+# Hold is repaired again, since smaller drivers can make short paths faster. Where the
+# repair pads ends that already meet the margin, ECO_HOLD_OPTIONS stops that, because a
+# second padding added hundreds of buffers where nothing missed.
+set hold_again_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_again_options -verbose
+
+# Only new and resized cells move in legalization, so that the rest of the routing stands,
+# and every net on them is routed again.
+proc route_changes {masters former_nets extra_nets} {
+  global summary
+  set block [ord::get_db_block]
+  set added {}
+  set resized {}
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    } else {
+      lappend kept $inst
+    }
+  }
+  set removed [expr {[dict size $masters] - [llength $kept] - [llength $resized]}]
+  say "[llength $added] cells added, [llength $resized] resized, $removed removed"
+  foreach inst [concat $added $resized] {
+    puts $summary "  [$inst getName] [[$inst getMaster] getName]"
+  }
+
+  set changed [concat $added $resized]
+  if {![llength $changed] && !$removed} {
+    global_route -end_incremental
+    say "nothing to repair, the routing stands as it was"
+    return
+  }
   foreach inst $kept {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -243,7 +344,6 @@ if {[llength $changed] || $removed} {
   }
   check_placement -verbose
 
-  # every net on a changed cell is routed again
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -253,8 +353,21 @@ if {[llength $changed] || $removed} {
       }
     }
   }
-  foreach net $port_clock_nets {
+  foreach net $extra_nets {
     dict set nets [$net getName] $net
+  }
+
+  # A buffer taken out joins its two nets, whose old wires end at its pins.
+  dict for {name net_names} $former_nets {
+    if {[$block findInst $name] ne "NULL"} {
+      continue
+    }
+    foreach net_name $net_names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set nets $net_name $net
+      }
+    }
   }
   foreach net [dict values $nets] {
     set wire [$net getWire]
@@ -266,10 +379,9 @@ if {[llength $changed] || $removed} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-} else {
-  global_route -end_incremental
-  say "nothing to repair, the routing stands as it was"
 }
+
+route_changes $masters $former_nets $port_clock_nets
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -279,6 +391,22 @@ check_placement -verbose
 # the repaired layout at the same extraction
 annotate eco_after
 report_figures after [figures]
+
+# The new wires of resized cells can take back setup slack that the recovery gave away, so
+# setup is repaired again on the extraction, for a few rounds at most.
+for {set round 1} {$round <= 3 && [worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {incr round} {
+  remove_fillers
+  lassign [cells_and_nets] masters former_nets
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_again_options -verbose
+  route_changes $masters $former_nets {}
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  annotate eco_after
+  report_figures "round $round" [figures]
+}
 report_checks -path_delay max -group_path_count 3 -format end > $out_dir/eco_setup_after.rpt
 report_checks -path_delay min -group_path_count 3 -format end > $out_dir/eco_hold_after.rpt
 close $summary
