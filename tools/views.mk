@@ -28,6 +28,11 @@ views_scale_vex_sg13g2_fast_1p32V_m40C := 0.88
 views_dir = build/$(1)/views
 views_odb = $(call orfs_final,$(1))/6_final.odb
 
+# A level whose post-route stage extracts in a fresh OpenROAD session (EXTRACTION_EXE in its
+# config.mk) gets its views from that same extraction, and the check holds them to the
+# stage's own SPEF of the final layout.
+views_post_route_spef_vex_sg13g2 = $(call orfs_final,vex_sg13g2)/eco_after.spef
+
 # the sign-off modes, each handed off as one SDC a corner with its port delays as numbers
 VIEWS_MODES := func shift
 views_mode_sdc = $(foreach mode,$(VIEWS_MODES),constraints/$(1)_$(mode).sdc)
@@ -37,7 +42,7 @@ views_handoff_sdc = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(views_corne
 # the views instead of starting the layout.
 define views_corner
 $(call views_dir,$(1))/$(1)_$(2).lib $(foreach mode,$(VIEWS_MODES),$(call views_dir,$(1))/$(1)_$(mode)_$(2).sdc) &: \
-	  $(call views_odb,$(1)) constraints/$(1)_views.sdc $(call views_mode_sdc,$(1)) flow/views.tcl tools/views.mk
+	  $(call views_odb,$(1)) constraints/$(1)_views.sdc $(call views_mode_sdc,$(1)) flow/views.tcl flow/extract.tcl tools/views.mk
 	mkdir -p $$(@D)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl OPENROAD_EXE=$(VIEWS_EXE) OR_ARGS= \
 	  RUN_LOG_NAME_STEM=views_$(2) VIEWS_CORNER=$(2) VIEWS_DIR=$(CURDIR)/$$(@D) \
@@ -78,11 +83,13 @@ endef
 
 # The check reads the views in a session of the open OpenROAD, with nothing of the block
 # loaded before. Its second argument is the Liberty file that stands for the slow corner,
-# the third the reference abstract of the 1 GHz grade and the fourth an abstract to check
-# in place of the level's own.
+# the third the reference abstract of the 1 GHz grade, the fourth an abstract to check
+# in place of the level's own and the fifth a SPEF to hold the views to in place of the
+# post-route stage's.
 views_check = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl OPENROAD_EXE=$(VIEWS_CHECK_EXE) OR_ARGS= \
 	RUN_LOG_NAME_STEM=check_views CHECK_VIEWS=$(CURDIR)/$(call views_dir,$(1)) \
 	CHECK_DEF=$(CURDIR)/$(call orfs_final,$(1))/6_final.def \
+	$(if $(or $(5),$(views_post_route_spef_$(1))),CHECK_EXTRACTION_SPEF=$(CURDIR)/$(or $(5),$(views_post_route_spef_$(1)))) \
 	CHECK_CORNERS="$(views_corners_$(1))" CHECK_SLOW_LIBERTY=$(CURDIR)/$(2) \
 	CHECK_RELEASE_ABSTRACT=$(CURDIR)/$(call release_table,$(1),abstract) \
 	$(if $(4),CHECK_LEF=$(CURDIR)/$(4)) \
@@ -101,7 +108,7 @@ views_sdc_checks = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(views_corner
 
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 
-.PHONY: views check-views-bad-input
+.PHONY: views check-views-bad-input check-views-extraction-bad-input
 views: $(addprefix views-,$(VIEWS_LEVELS))
 
 check-views-bad-input: views-vex_asap7 views-vex_asap7_1ghz
@@ -125,3 +132,12 @@ check-views-bad-input: views-vex_asap7 views-vex_asap7_1ghz
 	  > build/views_bad/check_lef.log 2>&1
 	grep '^FAIL  lef: [0-9]* lines differ from vex_asap7.lef' build/views_bad/check_lef.log
 	@echo "the views check failed against a vex_asap7 abstract with a moved pin, as it must"
+
+# The IHP views held to the post-route stage's extraction before its repair, another layout,
+# must fail.
+check-views-extraction-bad-input: views-vex_sg13g2
+	mkdir -p build/views_bad
+	! $(call views_check,vex_sg13g2,$(call views_dir,vex_sg13g2)/vex_sg13g2_slow_1p08V_125C.lib,,,$(call orfs_final,vex_sg13g2)/eco_before.spef) \
+	  > build/views_bad/check_extraction.log 2>&1
+	grep -q '^FAIL  spef slow_1p08V_125C: differs from the post-route extraction eco_before.spef' build/views_bad/check_extraction.log
+	@echo "the views check failed on IHP views held to the extraction before the post-route repair, as it must"
