@@ -293,7 +293,7 @@ Not characterized
 - The clock reference of the hand-off SDC files. Their latencies are the block's own mean register arrivals at each corner, which stand in for the chip's registers until the chip's tree is built (Views).
 - DRC of the whole ASAP7 die. The sign-off deck runs on sampled windows of 10 x 10 um. On each ASAP7 level of release 2.0, ten draws together checked 93 of the 96 windows that hold the block's shapes (96.9%), all but three. The other 25 windows lie wholly in the notch, hold none of the block's shapes and were never drawn (runs: ASAP7 DRC window draws). IHP's deck ran on the whole GDS.
 - Corners of the RC. ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics. IHP has one set too, and its slow and fast SPEF files scale the extracted capacitance by 1.12 and 0.88 through the SPEF's capacitance unit, as sign-off does.
-- Via resistance. On ASAP7 the views' extraction takes it from the technology LEF, which has none for V9, so the extractor estimates it from the via's size. On IHP the views are extracted in the layout's own session, which holds the 2 ohms a cut for Via1 to Via4 that the platform's RC settings store, a tenth of the technology LEF's 20 ohms, so the net resistance of the IHP SPEF files is low against sign-off's. Sign-off sets its own via resistances, so its parasitics differ from these. The post-route repair of vex_sg13g2 extracts as sign-off does (runs: Post-route timing at the sign-off corners).
+- Via resistance. On ASAP7 the views' extraction takes it from the technology LEF, which has none for V9, so the extractor estimates it from the via's size. On IHP the routed DEF is extracted in a fresh OpenROAD session with the technology LEF's 20 ohms a cut for Via1 to Via4, as the post-route repair and sign-off extract it, and the check requires each SPEF file to equal the repair's own extraction of the final layout apart from its capacitance unit. The post-route repair's slack on that extraction agreed with sign-off's within 0.5 ps (runs: Post-route timing at the sign-off corners).
 - Crosstalk. The SPEF files keep the coupling capacitances, but the models were timed with them grounded, and no noise model is written.
 - Modes. The models are written with ``scan_en`` free, so they hold the functional and the shift arcs together. No model is written for one mode alone.
 - The GDS is the routed layout as streamed by the flow. Its DRC and LVS belong to the block's sign-off, not to this step, and the views step only read its top cell and bounding box back.

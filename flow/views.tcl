@@ -10,9 +10,24 @@ foreach file $::env($::env(VIEWS_LIBERTY)) {
 read_sdc $::env(VIEWS_SDC)
 
 # parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stem.spef
+if {[info exists ::env(EXTRACTION_EXE)]} {
+  # Where the level names an extractor, the routed DEF is extracted in a fresh session as
+  # sign-off and the post-route stage extract it, because this session holds the platform's
+  # via resistance, a tenth of the technology LEF's.
+  set ::env(EXTRACTION_DEF) $stem.def
+  set ::env(EXTRACTION_SPEF) $stem.spef
+  file delete $stem.spef
+  write_def $stem.def
+  exec $::env(EXTRACTION_EXE) -no_init -exit -threads $::env(NUM_CORES) [file join [file dirname [file normalize [info script]]] extract.tcl] \
+    >$stem.extract.log 2>@1
+  if {![file exists $stem.spef]} {
+    error "views: no extraction in $stem.spef, see $stem.extract.log"
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stem.spef
+}
 
 # The kit has one set of rules. The corner's spread of capacitance goes into the SPEF's
 # unit, which is how sign-off times the slow and fast corners too.

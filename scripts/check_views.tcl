@@ -325,6 +325,18 @@ foreach corner $corners {
     fail "spef $corner: no net"
   }
   puts "spef $corner: [dict size $spef_ports] ports, $nets nets"
+
+  # Where the post-route stage times the layout on its own extraction, the views must carry
+  # exactly that extraction, with only the date and the capacitance unit changed.
+  if {[info exists ::env(CHECK_EXTRACTION_SPEF)]} {
+    set reference [slurp $::env(CHECK_EXTRACTION_SPEF)]
+    set pattern {\n\*(DATE|C_UNIT) [^\n]*}
+    if {[regsub -all $pattern $spef {}] ne [regsub -all $pattern $reference {}]} {
+      fail "spef $corner: differs from the post-route extraction [file tail $::env(CHECK_EXTRACTION_SPEF)]"
+    } else {
+      puts "spef $corner: equal to the post-route extraction [file tail $::env(CHECK_EXTRACTION_SPEF)]"
+    }
+  }
 }
 
 if {[llength $failures]} {
