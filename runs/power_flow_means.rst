@@ -28,8 +28,8 @@ cells within four margins of a miss kept. The stage's summary on vex_sg13g2::
 Level           Run               Sign-off power (mW)     Setup, slow (ps)        Hold, fast (ps)
 ==============  ================  ======================  ======================  ================
 vex_sg13g2      without / with    34.939 / 34.241         +273.1 / +51.6          +78.7 / +77.6
-vex_asap7       without / with    see below               +30.1 / +10.1 (stage)   +11.4 / +11.2 (stage)
-vex_asap7_1ghz  without / with    see below               +42.6 / +10.5 (stage)   +11.6 / +11.3 (stage)
+vex_asap7       without / with    not run / 6.778         +30.1 / +10.1 (stage)   +11.4 / +11.2 (stage)
+vex_asap7_1ghz  without / with    not run / not run       +42.6 / +10.5 (stage)   +11.6 / +11.3 (stage)
 ==============  ================  ======================  ======================  ================
 
 Clock tree
@@ -95,5 +95,10 @@ Not done
 - The port-register window of vex_sg13g2 (107.2 ps at the slow corner, limit 100 ps) is open
   on this RTL with either tree. Sign-off's clocks check passes, since its limit is 2% of the
   period.
+- On the ASAP7 levels sign-off judged only the layout with downsizing, and on vex_asap7 its
+  power (6.778 mW) is the sum of the power check's instance table, read before the run's
+  clocks check had ended. The layouts without downsizing were not judged, so the ASAP7
+  savings and sign-off's setup and hold there are not measured; the slack columns are the
+  stage's own.
 - The final RTL was not laid out. Idle and partial load, the 1 GHz families, the scan hops,
   electrical checks, DRC, LVS and IR drop were not run on the routed levels.
