@@ -246,17 +246,18 @@ foreach order $stripes {
 
 # The clock gates' test enables join the tree too, sorted by place, taken from behind the
 # port's buffers, which are removed. Left there, repair split them by drive alone, with 33
-# loads on one buffer of the 1 GHz grade. An inverter pair that timing-driven placement put
-# ahead of some gates is not followed: it joins the tree as one node, with its gates behind it.
+# loads on one buffer of the 1 GHz grade. Inverter pairs that timing-driven placement put
+# ahead of the gates are removed in the same way, since repair later split the 110 gates
+# behind one pair with 35 loads on one net.
 set enable_port [$block findBTerm scan_en]
 if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
   error "scan stitch: scan_en has no net"
 }
 set gate_nodes {}
 set port_buffers {}
-set enable_nets [list [$enable_port getNet]]
+set enable_nets [list [list [$enable_port getNet] 0]]
 while {[llength $enable_nets]} {
-  set net [lindex $enable_nets 0]
+  lassign [lindex $enable_nets 0] net inverted
   set enable_nets [lrange $enable_nets 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -266,8 +267,16 @@ while {[llength $enable_nets]} {
     }
     if {[regexp -nocase {^(BUF|sg13g2_buf)} $master]} {
       lappend port_buffers $inst
-      lappend enable_nets [[scan_pin $inst output] getNet]
+      lappend enable_nets [list [[scan_pin $inst output] getNet] $inverted]
       continue
+    }
+    if {[regexp -nocase {^(INV|sg13g2_inv)} $master]} {
+      lappend port_buffers $inst
+      lappend enable_nets [list [[scan_pin $inst output] getNet] [expr {!$inverted}]]
+      continue
+    }
+    if {$inverted} {
+      error "scan stitch: [$inst getName] gets scan_en inverted"
     }
     lassign [scan_center $inst] x y
     lappend gate_nodes [list $iterm $x $y]
