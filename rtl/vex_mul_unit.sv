@@ -259,6 +259,8 @@ module vex_mul_unit
     logic [31:0]          vector_b;
     logic [2:0]           vector_vd;
     logic [1:0]           vector_beat;
+    logic                 operand_pass;
+    logic [31:0]          vector_c;
     logic                 bypass_hit;
     logic [31:0]          bypass_data;
     logic [31:0]          addend_next;
@@ -270,10 +272,17 @@ module vex_mul_unit
     assign pick = (SLICES == 2) ? 1'(j) : beat_valid[1];
     assign vector_valid = (SLICES == 2) ? beat_valid[j] : (|beat_valid);
     assign scalar_here = (j == 0) & operand_valid_q;
-    assign vector_a = beat_a[32 * pick +: 32];
-    assign vector_b = beat_b[32 * pick +: 32];
-    assign vector_vd = beat_vd[3 * pick +: 3];
-    assign vector_beat = beat_index[2 * pick +: 2];
+
+    // operand selects
+    // slice 1 holds its slot's reads at zero while it has no beat, since that slot's ALU beats
+    // change them in every cycle. Slice 0 passes them, because it also takes the scalar operands
+    // and its own selects lie on the multiplier_bank family's worst path
+    assign operand_pass = (j == 0) | vector_valid;
+    assign vector_a = beat_a[32 * pick +: 32] & {32{operand_pass}};
+    assign vector_b = beat_b[32 * pick +: 32] & {32{operand_pass}};
+    assign vector_c = beat_c[32 * pick +: 32] & {32{operand_pass}};
+    assign vector_vd = beat_vd[3 * pick +: 3] & {3{operand_pass}};
+    assign vector_beat = beat_index[2 * pick +: 2] & {2{operand_pass}};
 
     // entry into M1
     assign enter = vector_valid | scalar_here;
@@ -302,14 +311,14 @@ module vex_mul_unit
       bypass_hit = 1'b0;
       bypass_data = 32'd0;
       for (int i = 0; i < SLICES; i++) begin
-        if (ac_writes[i] && (ac_side[i][SIDE_VD +: 3] == vector_vd) && (ac_side[i][SIDE_BEAT +: 2] == vector_beat)) begin
+        if (operand_pass && ac_writes[i] && (ac_side[i][SIDE_VD +: 3] == vector_vd) && (ac_side[i][SIDE_BEAT +: 2] == vector_beat)) begin
           bypass_hit = 1'b1;
           bypass_data = element_result[i];
         end
       end
     end
 
-    assign addend_next = bypass_hit ? bypass_data : beat_c[32 * pick +: 32];
+    assign addend_next = bypass_hit ? bypass_data : vector_c;
 
     // multiplier input registers, zero while no product is in M1
     vex_clock_gate u_input_gate (
