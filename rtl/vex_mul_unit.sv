@@ -498,27 +498,27 @@ module vex_mul_unit
     assign element_result[j] = ac_side[j][SIDE_MAC] ? lane_add(ac_addend[j], low_half, ac_width) : low_half;
 
     // dot terms as rows of one sum, so that the lanes and the accumulator share one carry-save tree
+    // the rows are zero outside dot beats, so the compressors stay still while the slice forms
+    // element products. ac_dot comes from AC's own registers and joins the width select
     always_comb begin
-      case (ac_width)
-        2'd1: begin
-          dot_rows[j][0] = 64'(signed'(product[15:0]));
-          dot_rows[j][1] = 64'(signed'(product[31:16]));
-          dot_rows[j][2] = 64'(signed'(product[47:32]));
-          dot_rows[j][3] = 64'(signed'(product[63:48]));
-        end
-        2'd2: begin
-          dot_rows[j][0] = 64'(signed'(product[31:0]));
-          dot_rows[j][1] = 64'(signed'(product[63:32]));
-          dot_rows[j][2] = 64'd0;
-          dot_rows[j][3] = 64'd0;
-        end
-        default: begin
-          dot_rows[j][0] = product;
-          dot_rows[j][1] = 64'd0;
-          dot_rows[j][2] = 64'd0;
-          dot_rows[j][3] = 64'd0;
-        end
-      endcase
+      dot_rows[j] = '0;
+      if (ac_dot[j]) begin
+        case (ac_width)
+          2'd1: begin
+            dot_rows[j][0] = 64'(signed'(product[15:0]));
+            dot_rows[j][1] = 64'(signed'(product[31:16]));
+            dot_rows[j][2] = 64'(signed'(product[47:32]));
+            dot_rows[j][3] = 64'(signed'(product[63:48]));
+          end
+          2'd2: begin
+            dot_rows[j][0] = 64'(signed'(product[31:0]));
+            dot_rows[j][1] = 64'(signed'(product[63:32]));
+          end
+          default: begin
+            dot_rows[j][0] = product;
+          end
+        endcase
+      end
     end
 
     assign ac_writes[j] = ac_valid_q[j] & (ac_side[j][SIDE_MUL] | ac_side[j][SIDE_MAC]);
