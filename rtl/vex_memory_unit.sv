@@ -82,6 +82,7 @@ module vex_memory_unit (
   logic [1:0]       outstanding_q;
   logic [1:0]       filled_q;
   logic [1:0][1:0]  written_q;
+  logic [63:0]      response_data;
   logic [1:0][63:0] load_data;
   logic [1:0][2:0]  load_vd;
   logic [1:0]       load_second;
@@ -243,6 +244,12 @@ module vex_memory_unit (
   // load buffer
   // a response with no read outstanding is dropped, which covers reads accepted before a reset
   assign load_fill = tcm_rsp_valid & (outstanding_q != 2'd0);
+
+  // response data hold
+  // the data is held at zero while no read is outstanding, so that what the TCM drives on an
+  // idle port stops at the port. It is held by outstanding_q rather than tcm_rsp_valid, to
+  // avoid a new path from a port
+  assign response_data = tcm_rsp_data & {64{outstanding_q != 2'd0}};
   assign load_have = (load_count_q != 2'd0) & filled_q[load_head_q];
   assign head_vd = load_vd[load_head_q];
   assign head_second = load_second[load_head_q];
@@ -309,7 +316,7 @@ module vex_memory_unit (
       load_tracker_q <= entry_tracker[head_q];
     end
 
-    // response data lands here straight from the port
+    // response data lands here from the port through its hold
     vex_clock_gate u_data_gate (
       .clk         (clk),
       .enable      (filling),
@@ -318,7 +325,7 @@ module vex_memory_unit (
     );
 
     always_ff @(posedge data_clk) begin
-      load_data_q <= tcm_rsp_data;
+      load_data_q <= response_data;
     end
 
     assign load_data[e] = load_data_q;
