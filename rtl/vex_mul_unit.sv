@@ -187,10 +187,13 @@ module vex_mul_unit
     .gated_clk   (scalar_clk)
   );
 
+  // the operands are held at zero while mul_valid is low, so that what the core drives on an idle
+  // port stops at the port. No register foretells a request, so the hold is the port valid,
+  // which already enables this gate
   always_ff @(posedge scalar_clk) begin
-    scalar_op_q <= mul_op;
-    scalar_a_q <= mul_a;
-    scalar_b_q <= mul_b;
+    scalar_op_q <= mul_op & {2{mul_valid}};
+    scalar_a_q <= mul_a & {32{mul_valid}};
+    scalar_b_q <= mul_b & {32{mul_valid}};
   end
 
   // scalar operand register, 33-bit with the extension of mul_op
