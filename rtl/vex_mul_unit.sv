@@ -187,10 +187,13 @@ module vex_mul_unit
     .gated_clk   (scalar_clk)
   );
 
+  // the operands are held at zero while mul_valid is low, so that what the core drives on an idle
+  // port stops at the port. No register foretells a request, so the hold is the port valid,
+  // which already enables this gate
   always_ff @(posedge scalar_clk) begin
-    scalar_op_q <= mul_op;
-    scalar_a_q <= mul_a;
-    scalar_b_q <= mul_b;
+    scalar_op_q <= mul_op & {2{mul_valid}};
+    scalar_a_q <= mul_a & {32{mul_valid}};
+    scalar_b_q <= mul_b & {32{mul_valid}};
   end
 
   // scalar operand register, 33-bit with the extension of mul_op
@@ -259,6 +262,8 @@ module vex_mul_unit
     logic [31:0]          vector_b;
     logic [2:0]           vector_vd;
     logic [1:0]           vector_beat;
+    logic                 operand_pass;
+    logic [31:0]          vector_c;
     logic                 bypass_hit;
     logic [31:0]          bypass_data;
     logic [31:0]          addend_next;
@@ -270,10 +275,17 @@ module vex_mul_unit
     assign pick = (SLICES == 2) ? 1'(j) : beat_valid[1];
     assign vector_valid = (SLICES == 2) ? beat_valid[j] : (|beat_valid);
     assign scalar_here = (j == 0) & operand_valid_q;
-    assign vector_a = beat_a[32 * pick +: 32];
-    assign vector_b = beat_b[32 * pick +: 32];
-    assign vector_vd = beat_vd[3 * pick +: 3];
-    assign vector_beat = beat_index[2 * pick +: 2];
+
+    // operand selects
+    // slice 1 holds its slot's reads at zero while it has no beat, since that slot's ALU beats
+    // change them in every cycle. Slice 0 passes them, because it also takes the scalar operands
+    // and its own selects lie on the multiplier_bank family's worst path
+    assign operand_pass = (j == 0) | vector_valid;
+    assign vector_a = beat_a[32 * pick +: 32] & {32{operand_pass}};
+    assign vector_b = beat_b[32 * pick +: 32] & {32{operand_pass}};
+    assign vector_c = beat_c[32 * pick +: 32] & {32{operand_pass}};
+    assign vector_vd = beat_vd[3 * pick +: 3] & {3{operand_pass}};
+    assign vector_beat = beat_index[2 * pick +: 2] & {2{operand_pass}};
 
     // entry into M1
     assign enter = vector_valid | scalar_here;
@@ -302,14 +314,14 @@ module vex_mul_unit
       bypass_hit = 1'b0;
       bypass_data = 32'd0;
       for (int i = 0; i < SLICES; i++) begin
-        if (ac_writes[i] && (ac_side[i][SIDE_VD +: 3] == vector_vd) && (ac_side[i][SIDE_BEAT +: 2] == vector_beat)) begin
+        if (operand_pass && ac_writes[i] && (ac_side[i][SIDE_VD +: 3] == vector_vd) && (ac_side[i][SIDE_BEAT +: 2] == vector_beat)) begin
           bypass_hit = 1'b1;
           bypass_data = element_result[i];
         end
       end
     end
 
-    assign addend_next = bypass_hit ? bypass_data : beat_c[32 * pick +: 32];
+    assign addend_next = bypass_hit ? bypass_data : vector_c;
 
     // multiplier input registers, zero while no product is in M1
     vex_clock_gate u_input_gate (
@@ -489,27 +501,27 @@ module vex_mul_unit
     assign element_result[j] = ac_side[j][SIDE_MAC] ? lane_add(ac_addend[j], low_half, ac_width) : low_half;
 
     // dot terms as rows of one sum, so that the lanes and the accumulator share one carry-save tree
+    // the rows are zero outside dot beats, so the compressors stay still while the slice forms
+    // element products. ac_dot comes from AC's own registers and joins the width select
     always_comb begin
-      case (ac_width)
-        2'd1: begin
-          dot_rows[j][0] = 64'(signed'(product[15:0]));
-          dot_rows[j][1] = 64'(signed'(product[31:16]));
-          dot_rows[j][2] = 64'(signed'(product[47:32]));
-          dot_rows[j][3] = 64'(signed'(product[63:48]));
-        end
-        2'd2: begin
-          dot_rows[j][0] = 64'(signed'(product[31:0]));
-          dot_rows[j][1] = 64'(signed'(product[63:32]));
-          dot_rows[j][2] = 64'd0;
-          dot_rows[j][3] = 64'd0;
-        end
-        default: begin
-          dot_rows[j][0] = product;
-          dot_rows[j][1] = 64'd0;
-          dot_rows[j][2] = 64'd0;
-          dot_rows[j][3] = 64'd0;
-        end
-      endcase
+      dot_rows[j] = '0;
+      if (ac_dot[j]) begin
+        case (ac_width)
+          2'd1: begin
+            dot_rows[j][0] = 64'(signed'(product[15:0]));
+            dot_rows[j][1] = 64'(signed'(product[31:16]));
+            dot_rows[j][2] = 64'(signed'(product[47:32]));
+            dot_rows[j][3] = 64'(signed'(product[63:48]));
+          end
+          2'd2: begin
+            dot_rows[j][0] = 64'(signed'(product[31:0]));
+            dot_rows[j][1] = 64'(signed'(product[63:32]));
+          end
+          default: begin
+            dot_rows[j][0] = product;
+          end
+        endcase
+      end
     end
 
     assign ac_writes[j] = ac_valid_q[j] & (ac_side[j][SIDE_MUL] | ac_side[j][SIDE_MAC]);
