@@ -90,7 +90,7 @@ proc cells_and_nets {} {
   set masters {}
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -105,7 +105,8 @@ lassign [cells_and_nets] masters former_nets
 
 # Port registers whose clock comes late are fed from their gate's output through one new
 # buffer. The tree builder's useful skew can delay a gated branch that holds a scan chain's
-# end, which is a port register, past the window that the port budgets assume.
+# end, which is a port register, past the window that the port budgets assume. A register
+# that comes early by more than the window gets one buffer on its own leaf instead.
 set port_clock_nets {}
 if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
   # times in seconds, the window given in ns
@@ -152,12 +153,37 @@ if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
   set count 0
   dict for {name entry} $arrivals {
     lassign $entry clock_pin time
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set register [$iterm getInst]
+
+    # an early register gets one buffer of delay on its own leaf
+    if {$mean - $time > $window} {
+      set leaf_net [$iterm getNet]
+      lassign [$register getLocation] x y
+      set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_delay_$count"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block "port_clock_delay_net_$count"]
+      $buffer_net setSigType CLOCK
+      foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+          $buffer_pin connect $leaf_net
+        } elseif {[$buffer_pin isOutputSignal]} {
+          $buffer_pin connect $buffer_net
+        }
+      }
+      $iterm disconnect
+      $iterm connect $buffer_net
+      lappend port_clock_nets $leaf_net $buffer_net
+      say [format "%s: %.1f ps before the mean, delayed through %s" $name [expr {($mean - $time) * 1e12}] [$buffer getName]]
+      incr count
+      continue
+    }
     if {$time - $mean <= $window} {
       continue
     }
 
     # walk up the tree to the gate, counting inversions
-    set iterm [sta::sta_to_db_pin $clock_pin]
     set leaf_net [$iterm getNet]
     set net $leaf_net
     set inversions 0
@@ -190,7 +216,6 @@ if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
       continue
     }
 
-    set register [$iterm getInst]
     lassign [$register getLocation] x y
     set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_buffer_$count"]
     $buffer setLocation $x $y
@@ -210,7 +235,7 @@ if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
     say [format "%s: %.1f ps after the mean, fed from %s through %s" $name [expr {($time - $mean) * 1e12}] [$gate_net getName] [$buffer getName]]
     incr count
   }
-  say "$count port registers fed from their gate's output"
+  say "$count port registers fed from their gate's output or delayed"
 }
 
 # repair at the routed extraction, with the flow's margins
@@ -302,7 +327,8 @@ set hold_again_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_again_options -verbose
 
 # Only new and resized cells move in legalization, so that the rest of the routing stands,
-# and every net on them is routed again.
+# and every net on them is routed again. A cell that the repair moved without resizing it
+# counts as resized, since its old wires no longer reach its pins (30 open nets on vex_sg13g2).
 proc route_changes {masters former_nets extra_nets} {
   global summary
   set block [ord::get_db_block]
@@ -313,7 +339,7 @@ proc route_changes {masters former_nets extra_nets} {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
       lappend added $inst
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    } elseif {[dict get $masters $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       lappend resized $inst
     } else {
       lappend kept $inst
