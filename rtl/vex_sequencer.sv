@@ -90,8 +90,7 @@ module vex_sequencer
   end
 
   logic             control_clk;
-  logic             scoreboard_clk;
-  logic             owner_clk;
+  logic [7:0]       record_clk;
 
   // slot operation registers
   logic [1:0]       slot_alu;
@@ -215,21 +214,6 @@ module vex_sequencer
   assign set_vector = set_slot[0] | set_slot[1];
   assign set_multiply = set_multiply_slot[0] | set_multiply_slot[1];
 
-  vex_clock_gate u_scoreboard_gate (
-    .clk         (clk),
-    .enable      ((|set_vector) | (|clear_now) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (scoreboard_clk)
-  );
-
-  always_ff @(posedge scoreboard_clk) begin
-    if (!rst_n) begin
-      pending_q <= 32'd0;
-    end else begin
-      pending_q <= (pending_q & ~clear_now) | set_vector;
-    end
-  end
-
   // owner record
   // a claim at IS takes the bit from every older writer in flight. An older multiply beat still
   // writes the register, but only the owner's stage releases the bit
@@ -249,18 +233,32 @@ module vex_sequencer
     end
   end
 
-  vex_clock_gate u_owner_gate (
-    .clk         (clk),
-    .enable      ((|set_vector) | (|owner_busy) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (owner_clk)
-  );
+  // scoreboard records, one gate per vector register
+  // the gate stays open while an owner stage of the register is busy, because a multiply writer
+  // must step to AC and clear its pending bit in cycles that neither issue nor write the register
+  for (genvar v = 0; v < 8; v++) begin : g_record
+    logic record_enable;
 
-  always_ff @(posedge owner_clk) begin
-    if (!rst_n) begin
-      owner_stage_q <= '0;
-    end else begin
-      owner_stage_q <= owner_stage_next;
+    assign record_enable = (|set_vector[4 * v +: 4])
+                         | (|owner_busy[4 * v +: 4])
+                         | (|(pending_q[4 * v +: 4] & clear_now[4 * v +: 4]))
+                         | ~rst_n;
+
+    vex_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_enable),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk[v])
+    );
+
+    always_ff @(posedge record_clk[v]) begin
+      if (!rst_n) begin
+        pending_q[4 * v +: 4] <= 4'd0;
+        owner_stage_q[4 * v +: 4] <= '0;
+      end else begin
+        pending_q[4 * v +: 4] <= (pending_q[4 * v +: 4] & ~clear_now[4 * v +: 4]) | set_vector[4 * v +: 4];
+        owner_stage_q[4 * v +: 4] <= owner_stage_next[4 * v +: 4];
+      end
     end
   end
 
@@ -269,8 +267,10 @@ module vex_sequencer
   if (SLICES == 2) begin : g_forward
     logic [31:0] owner_slice_q;
 
-    always_ff @(posedge owner_clk) begin
-      owner_slice_q <= (owner_slice_q & ~set_multiply) | set_multiply_slot[1];
+    for (genvar v = 0; v < 8; v++) begin : g_record_slice
+      always_ff @(posedge record_clk[v]) begin
+        owner_slice_q[4 * v +: 4] <= (owner_slice_q[4 * v +: 4] & ~set_multiply[4 * v +: 4]) | set_multiply_slot[1][4 * v +: 4];
+      end
     end
 
     for (genvar s = 0; s < 2; s++) begin : g_slot_forward
