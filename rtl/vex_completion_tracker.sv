@@ -29,7 +29,10 @@ module vex_completion_tracker (
 
   logic             control_clk;
   logic             port_clk;
-  logic [7:0]       entry_clk;
+  logic             done_clk;
+  logic [7:0]       data_clk;
+  logic [7:0]       entry_allocated;
+  logic [7:0]       entry_marked;
   logic [2:0]       head_q;
   logic [2:0]       tail_q;
   logic [3:0]       count_q;
@@ -65,38 +68,38 @@ module vex_completion_tracker (
   assign tail = tail_q;
 
   // entries
+  // an entry's data loads only at its allocation and at an accumulator read, so the other
+  // done events mark the entry without clocking its data word
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic allocated;
-    logic marked;
     logic accread_hit;
     logic done_q;
     logic [31:0] data_q;
 
-    assign allocated = alloc & (tail_q == 3'(i));
+    assign entry_allocated[i] = alloc & (tail_q == 3'(i));
     assign accread_hit = accread_done & (accread_done_index == 3'(i));
-    assign marked = (alu_done & (alu_done_index == 3'(i)))
-                  | (mul_done & (mul_done_index == 3'(i)))
-                  | accread_hit
-                  | (load_done & (load_done_index == 3'(i)))
-                  | (store_done & (store_done_index == 3'(i)));
+    assign entry_marked[i] = (alu_done & (alu_done_index == 3'(i)))
+                           | (mul_done & (mul_done_index == 3'(i)))
+                           | accread_hit
+                           | (load_done & (load_done_index == 3'(i)))
+                           | (store_done & (store_done_index == 3'(i)));
 
-    vex_clock_gate u_entry_gate (
+    vex_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (allocated | marked | ~rst_n),
+      .enable      (entry_allocated[i] | accread_hit),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
+      .gated_clk   (data_clk[i])
     );
 
-    always_ff @(posedge entry_clk[i]) begin
+    always_ff @(posedge done_clk) begin
       if (!rst_n) begin
         done_q <= 1'b0;
       end else begin
-        done_q <= allocated ? alloc_done : (marked | done_q);
+        done_q <= entry_allocated[i] ? alloc_done : (entry_marked[i] | done_q);
       end
     end
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (allocated) begin
+    always_ff @(posedge data_clk[i]) begin
+      if (entry_allocated[i]) begin
         data_q <= alloc_data;
       end else if (accread_hit) begin
         data_q <= accread_done_data;
@@ -106,6 +109,14 @@ module vex_completion_tracker (
     assign entry_done[i] = done_q;
     assign entry_data[i] = data_q;
   end
+
+  // done flags
+  vex_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (alloc | (|entry_marked) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
 
   // completion port
   vex_clock_gate u_port_gate (
