@@ -111,9 +111,11 @@ module vex_completion_tracker (
   end
 
   // done flags
+  // the enable takes the done strobes without their indexes, because store_done follows
+  // tcm_req_ready in the same cycle and the port budget leaves no room for the index decode
   vex_clock_gate u_done_gate (
     .clk         (clk),
-    .enable      (alloc | (|entry_marked) | ~rst_n),
+    .enable      (alloc | alu_done | mul_done | accread_done | load_done | store_done | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (done_clk)
   );
