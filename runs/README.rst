@@ -55,6 +55,7 @@ downsizing trial (power_downsize)     b55f12b         vex_sg13g2  sign-off power
 G4 (power_trials/accumulator_hold)    1744792         vex_asap7   clock tree          -0.7 ps   -0.7 ps                            4,214       trial, not released
 G4 (power_trials/accumulator_hold)    1744792         1 GHz       clock tree          -16.9 ps  -26.5 ps                           4,258       trial, not released
 G4 (power_trials/accumulator_hold)    1744792         vex_sg13g2  clock tree          -0.23 ns  -0.76 ns                           550,801     trial, not released
+register gates (register_gates)       e760f80         1 GHz       clock tree          -32.5 ps  -87.0 ps                           4,293       families met at placement
 power analysis (power_analysis)       65750ff         vex_asap7   release 2.0 layout  +44.4 ps  0         +10.9 ps                             7.29 mW, 6.39 reachable
 power analysis (power_analysis)       65750ff         1 GHz       release 2.0 layout  +34.6 ps  0         +10.4 ps                             8.36 mW, 7.22 reachable
 power analysis (power_analysis)       65750ff         vex_sg13g2  release 2.0 layout  +348 ps   0         +21.4 ps                             36.81 mW, 33.27 reachable
