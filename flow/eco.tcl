@@ -105,8 +105,9 @@ lassign [cells_and_nets] masters former_nets
 
 # Port registers whose clock comes late are fed from their gate's output through one new
 # buffer. The tree builder's useful skew can delay a gated branch that holds a scan chain's
-# end, which is a port register, past the window that the port budgets assume. A register
-# that comes early by more than the window gets one buffer on its own leaf instead.
+# end, which is a port register, past the window that the port budgets assume. Registers
+# that come early by more than the window get one buffer for each leaf that holds them, since a
+# buffer for each register cost 0.18 mW on vex_sg13g2.
 set port_clock_nets {}
 if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
   # times in seconds, the window given in ns
@@ -151,32 +152,16 @@ if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
 
   set port_buffer_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
   set count 0
+  set early_registers {}
   dict for {name entry} $arrivals {
     lassign $entry clock_pin time
     set iterm [sta::sta_to_db_pin $clock_pin]
     set register [$iterm getInst]
 
-    # an early register gets one buffer of delay on its own leaf
+    # early registers of one leaf share one buffer of delay, placed among them
     if {$mean - $time > $window} {
-      set leaf_net [$iterm getNet]
-      lassign [$register getLocation] x y
-      set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_delay_$count"]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set buffer_net [odb::dbNet_create $block "port_clock_delay_net_$count"]
-      $buffer_net setSigType CLOCK
-      foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-          $buffer_pin connect $leaf_net
-        } elseif {[$buffer_pin isOutputSignal]} {
-          $buffer_pin connect $buffer_net
-        }
-      }
-      $iterm disconnect
-      $iterm connect $buffer_net
-      lappend port_clock_nets $leaf_net $buffer_net
-      say [format "%s: %.1f ps before the mean, delayed through %s" $name [expr {($mean - $time) * 1e12}] [$buffer getName]]
-      incr count
+      dict lappend early_registers [[$iterm getNet] getName] $iterm
+      say [format "%s: %.1f ps before the mean" $name [expr {($mean - $time) * 1e12}]]
       continue
     }
     if {$time - $mean <= $window} {
@@ -235,7 +220,37 @@ if {[info exists ::env(PORT_CLOCK_WINDOW)]} {
     say [format "%s: %.1f ps after the mean, fed from %s through %s" $name [expr {($time - $mean) * 1e12}] [$gate_net getName] [$buffer getName]]
     incr count
   }
-  say "$count port registers fed from their gate's output or delayed"
+  set delayed 0
+  dict for {leaf_name iterms} $early_registers {
+    set leaf_net [$block findNet $leaf_name]
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_delay_$delayed"]
+    $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block "port_clock_delay_net_$delayed"]
+    $buffer_net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+      if {[$buffer_pin isInputSignal]} {
+        $buffer_pin connect $leaf_net
+      } elseif {[$buffer_pin isOutputSignal]} {
+        $buffer_pin connect $buffer_net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    lappend port_clock_nets $leaf_net $buffer_net
+    say "[llength $iterms] early port registers of $leaf_name delayed through [$buffer getName]"
+    incr delayed
+  }
+  say "$count port registers fed from their gate's output, $delayed leaves of early ones delayed"
 }
 
 # repair at the routed extraction, with the flow's margins
