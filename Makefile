@@ -300,6 +300,11 @@ power-analysis-bad-input: asap7-gate-liberty
 	  openroad -no_init -exit scripts/vt_swap_trial.tcl > $(POWER_ANALYSIS_DIR)/bad-input/vt_swap.log 2>&1
 	grep 'vt swap: FAIL the layout has only .* under the 0.1 ns to keep' $(POWER_ANALYSIS_DIR)/bad-input/vt_swap.log
 	@echo "the Vt swap stopped on a margin that the layout does not have, as it must"
+	grep -v '^flow windows' runs/power_analysis_vex_asap7.txt > $(POWER_ANALYSIS_DIR)/bad-input/analysis.txt
+	! python3 scripts/power_compare.py runs/power_analysis_vex_asap7.txt $(POWER_ANALYSIS_DIR)/bad-input/analysis.txt \
+	  > $(POWER_ANALYSIS_DIR)/bad-input/compare.log 2>&1
+	grep 'no flow windows found' $(POWER_ANALYSIS_DIR)/bad-input/compare.log
+	@echo "the comparison stopped on an analysis without its flow windows, as it must"
 
 # leakage at the slow corner after low and super-low Vt cells with setup slack to spare are
 # swapped to regular Vt, on the routed layout with the sign-off extraction; a trial, which

@@ -39,7 +39,10 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair.tcl
 
 # clock tree, leaves at the Liberty's fanout limit of 8
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/gates.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15 -useful_skew 0.15 -max_slew 0.15
+# The tree is built from cells of drive 2 to 8. The drive-16 cells that the builder picks for
+# the trunk switch at every edge, whether the gates are open or not, and drive-1 cells give
+# slow edges on the long leaf nets.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15 -useful_skew 0.15 -max_slew 0.15 -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
