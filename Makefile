@@ -49,10 +49,42 @@ help:
 	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
 	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
+	@echo "make first-flag-proof   proof that lane 0's first flag stuck at 1 changes no operation field"
 	@echo "make views              hand-off views of every level from the routed layouts"
 	@echo "make release-pins-<level>, make release-abstract-<level>  tables of the released pins and abstract"
 	@echo "make family-paths-placed-vex_asap7_1ghz  closure families of the 1 GHz grade, placed, propagated clocks"
 	@echo "make family-paths-routed-vex_asap7_1ghz  the same on the routed layout with the sign-off extraction"
+
+# first flag proof
+# The mutant's operation fields run beside the design's in a copy of the RTL, with the
+# clock gates turned into load enables, and must equal them in every cycle.
+
+FIRST_FLAG_DIR := $(BUILD)/first_flag/proof
+
+$(FIRST_FLAG_DIR)/rtl/vex_mul_unit.sv: rtl/*.sv tests/cases/first_flag_shadow.patch formal/ungate_clocks.py
+	rm -rf $(FIRST_FLAG_DIR)
+	mkdir -p $(FIRST_FLAG_DIR)
+	cp -r rtl $(FIRST_FLAG_DIR)/
+	patch -s -p1 -d $(FIRST_FLAG_DIR) < tests/cases/first_flag_shadow.patch
+	python3 formal/ungate_clocks.py $(FIRST_FLAG_DIR)/rtl/*.sv
+	cp formal/first_flag.sby $(FIRST_FLAG_DIR)/
+
+.PHONY: first-flag-proof first-flag-proof-bad-input
+first-flag-proof: $(FIRST_FLAG_DIR)/rtl/vex_mul_unit.sv
+	cd $(FIRST_FLAG_DIR) && for task in one_slice two_slices; do \
+	  sby -f first_flag.sby $$task > $$task.log 2>&1; \
+	  grep -h "summary:.*engine_0\|DONE" $$task.log; \
+	  grep -q "DONE (PASS, rc=0)" $$task.log || exit 1; \
+	done
+
+# With the flag stuck at 0 the operation fields stop at M1, and the proof must fail.
+first-flag-proof-bad-input: $(FIRST_FLAG_DIR)/rtl/vex_mul_unit.sv
+	cd $(FIRST_FLAG_DIR) && for task in one_slice_bad two_slices_bad; do \
+	  sby -f first_flag.sby $$task > $$task.log 2>&1; \
+	  grep -h "failed assertion\|DONE" $$task.log; \
+	  grep -q "DONE (FAIL, rc=2)" $$task.log || { echo "the proof did not fail on $$task"; exit 1; }; \
+	done
+	@echo "the first flag proof failed with the flag stuck at 0, as it must"
 
 # bench
 
