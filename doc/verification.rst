@@ -138,6 +138,12 @@ Mutant   Change                                                      Why no outp
          survivor; 99 in release 1.1)                                multiply-accumulate or dot beat in slice 1's last stage
 =======  ==========================================================  ===========================================================
 
+Release 2.1 adds one control survivor on both levels, lane 0's ``m1_first_q`` stuck at 1 (mutant 96 on vex_asap7 and 94 on vex_sg13g2). The control mutants caught fall to 17 of 20 on vex_asap7 and 19 of 20 on vex_sg13g2, still above the bar. The flag only opens the M2 operation gate, and with it stuck every valid beat reloads the M2, M3 and AC operation fields. A beat that is not first finds the previous stage's fields equal to its own stage's, because the first beat of its operation loaded them and no first beat has entered since. A reset can break that, when a first beat enters M1 at the resetting edge and its stage valid is cleared, but after reset the sequencer starts every lane with a first beat, which restores it. The mutant therefore loads only values already held, and no output can differ in any cycle.
+
+This is proved with open tools, because the sign-off prover gave no answer in its minute and the equivalence checker gave none either. Its run on vex_sg13g2 (``make equivalence-vex_sg13g2`` with the synthesized netlist of a copy of the RTL with the flag stuck as the candidate, on one thread with a 600 s budget) found no relation between the registers and stopped undecided after 497 s. ``make first-flag-proof`` patches a copy of the RTL in the build folder with the mutant's M2, M3 and AC operation fields and first flags beside the design's, turns every clock gate into a load enable, and proves with PDR at both slice counts that the copies equal the design's fields in every cycle. It starts from all registers at zero, with ``rst_n`` low at the first four edges and free afterwards, so that resets in mid-traffic are covered, and with ``scan_en`` at 0. All other inputs are free. Both proofs pass, each in under a minute. Since every other register of the mutant has the same next state as the design's while these fields are equal, the mutant is equivalent to the RTL at every output from that start. ``make first-flag-proof-bad-input`` runs the same proof with the flag stuck at 0, and passes only when both proofs fail, which they do nine cycles after the start.
+
+The proof does not cover a power-up state other than zero before the first reset, or ``scan_en`` raised in functional operation, where the gates open on every edge. The survivor stands, and no test was added, since no test can tell it from the design.
+
 Own checks
 ----------
 
