@@ -3,6 +3,9 @@ EQCHECK_THREADS := 4
 EQCHECK_WALL_S := 3600
 EQCHECK_PNR ?= /usr/local/bin/laypnr
 EQCHECK_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
+# EQUIVALENCE_RESET_CYCLES names rst_n as the reset, held low for that many cycles, where no
+# register relation holds from every power-up. A pass then covers only the states after reset.
+EQUIVALENCE_RESET_CYCLES ?=
 
 eqcheck_platform_vex_asap7 := asap7
 eqcheck_platform_vex_sg13g2 := ihp-sg13g2
@@ -64,6 +67,7 @@ equivalence-$(1): build/$(1)/synth/$(1).v
 	    -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
 	    -e "s|@WALL@|$(EQCHECK_WALL_S)|" \
 	    tools/eqcheck/job.yaml > $(call eqcheck_dir,$(1))/job.yaml
+	$(if $(EQUIVALENCE_RESET_CYCLES),printf 'reset: {rst_n: 0}\nreset_cycles: %s\n' $(EQUIVALENCE_RESET_CYCLES) >> $(call eqcheck_dir,$(1))/job.yaml)
 	@cd $(call eqcheck_dir,$(1)) && start=$$$$(date +%s); \
 	$(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
 	echo "eqcheck: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee time.txt; \
