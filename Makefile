@@ -105,6 +105,46 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
+# bounded miter of the first-beat gate against release 2.0
+# The equivalence checker finds no register relation between the two RTLs, so this stands
+# in for that one link. It holds for MITER_CYCLES clock cycles from reset and proves nothing
+# beyond them.
+MITER_REFERENCE ?= e10dd45
+MITER_CANDIDATE ?= da9f87b
+MITER_SLICES ?= 1
+MITER_CYCLES ?= 12
+MITER_WALL_S ?= 1200
+MITER_DIR = $(BUILD)/first_beat_miter$(if $(MITER_PATCH),_bad)
+
+.PHONY: first-beat-miter first-beat-miter-bad-input
+first-beat-miter:
+	rm -rf $(MITER_DIR)
+	mkdir -p $(MITER_DIR)/reference $(MITER_DIR)/candidate
+	git archive $(MITER_REFERENCE) rtl | tar -x -C $(MITER_DIR)/reference
+	git archive $(MITER_CANDIDATE) rtl | tar -x -C $(MITER_DIR)/candidate
+	$(if $(MITER_PATCH),patch -s -p1 -d $(MITER_DIR)/candidate < $(MITER_PATCH))
+	MITER_REFERENCE_RTL=$(MITER_DIR)/reference/rtl MITER_CANDIDATE_RTL=$(MITER_DIR)/candidate/rtl \
+	  MITER_SLICES=$(MITER_SLICES) MITER_OUT=$(MITER_DIR) TMPDIR=/tmp \
+	  yosys -q -l $(MITER_DIR)/model.log -c scripts/first_beat_miter.tcl > /dev/null
+	TMPDIR=/tmp yosys-abc -c "read_aiger $(MITER_DIR)/miter.aig; print_stats; \
+	  bmc3 -F $$(( 2 * $(MITER_CYCLES) )) -T $(MITER_WALL_S) -v" > $(MITER_DIR)/bmc.log 2>&1
+	@if grep -q 'was asserted in frame' $(MITER_DIR)/bmc.log; then \
+	  grep 'was asserted in frame' $(MITER_DIR)/bmc.log; \
+	  echo "first-beat miter: $(MITER_CANDIDATE) differs from $(MITER_REFERENCE) within $(MITER_CYCLES) cycles"; exit 1; \
+	elif grep -q 'No output asserted in $(shell echo $$(( 2 * $(MITER_CYCLES) ))) frames' $(MITER_DIR)/bmc.log; then \
+	  echo "first-beat miter: $(MITER_CANDIDATE) equals $(MITER_REFERENCE) for $(MITER_CYCLES) cycles from reset, $(MITER_SLICES) slice(s), bounded"; \
+	else \
+	  tail -5 $(MITER_DIR)/bmc.log; echo "first-beat miter: not finished within $(MITER_CYCLES) cycles"; exit 1; \
+	fi
+
+# the same with the RD fields loaded at beat 1 must fail
+first-beat-miter-bad-input:
+	! $(MAKE) --no-print-directory first-beat-miter MITER_PATCH=tests/cases/first_beat_gate_at_beat_one.patch \
+	  > $(BUILD)/first_beat_miter_bad.log 2>&1
+	grep -q 'differs from' $(BUILD)/first_beat_miter_bad.log \
+	  || { tail $(BUILD)/first_beat_miter_bad.log; echo "the miter did not find the difference"; exit 1; }
+	@echo "the miter found the first-beat gate at beat 1, as it must"
+
 # release tables, written again only from the release's own files
 release_def_sha1_vex_asap7 := 9f59c2c7bb22d0d377b25551105fb34c7230e22d
 release_def_sha1_vex_asap7_1ghz := d84e41b1f525cc01333e4799db8613897a47e74c

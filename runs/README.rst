@@ -56,6 +56,8 @@ G4 (power_trials/accumulator_hold)    1744792         vex_asap7   clock tree    
 G4 (power_trials/accumulator_hold)    1744792         1 GHz       clock tree          -16.9 ps  -26.5 ps                           4,258       trial, not released
 G4 (power_trials/accumulator_hold)    1744792         vex_sg13g2  clock tree          -0.23 ns  -0.76 ns                           550,801     trial, not released
 register gates (register_gates)       e760f80         1 GHz       clock tree          -32.5 ps  -87.0 ps                           4,293       families met at placement
+equivalence (equivalence_rev21)       b01c5f7         vex_asap7   equivalence                                                                  proved but G5 (bounded)
+equivalence (equivalence_rev21)       b01c5f7         vex_sg13g2  equivalence                                                                  proved but G5 (bounded)
 power analysis (power_analysis)       65750ff         vex_asap7   release 2.0 layout  +44.4 ps  0         +10.9 ps                             7.29 mW, 6.39 reachable
 power analysis (power_analysis)       65750ff         1 GHz       release 2.0 layout  +34.6 ps  0         +10.4 ps                             8.36 mW, 7.22 reachable
 power analysis (power_analysis)       65750ff         vex_sg13g2  release 2.0 layout  +348 ps   0         +21.4 ps                             36.81 mW, 33.27 reachable

@@ -107,6 +107,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make family-paths-routed-vex_asap7_1ghz`, `make setup-families-vex_asap7` | the 1 GHz closure families timed by name; the 900 MHz endpoints that a shorter period would fail |
 | `make power-analysis-vex_asap7`, `make vt-swap-trial-vex_asap7`, `make power-analysis-bad-input` | power of a routed level by group, unit and tree level with the per-cycle trace of the workload; the slow-corner leakage after a Vt swap by slack; the broken inputs of those scripts |
 | `make equivalence-vex_asap7 REFERENCE_COMMIT=e10dd45` | the placed netlist proved against the RTL of another commit, for an RTL change that must keep every output |
+| `make first-beat-miter`, `make first-beat-miter-bad-input` | a bounded check from reset of the first-beat gate's RTL against release 2.0, the one link that the equivalence checker does not decide ("Equivalence chain of release 2.1"); a bounded result, not a proof |
 | `signoff run signoff/vex_asap7.toml --only faults --out build/signoff/vex_asap7.faults` | the review faults of tests/faults/ planted one by one, each of which the bench must catch |
 
 Build output goes to `build/`, which is never committed.
