@@ -377,6 +377,12 @@ power-analysis-bad-input: asap7-gate-liberty
 	  > $(POWER_ANALYSIS_DIR)/bad-input/compare.log 2>&1
 	grep 'no flow windows found' $(POWER_ANALYSIS_DIR)/bad-input/compare.log
 	@echo "the comparison stopped on an analysis without its flow windows, as it must"
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["placed_cells"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(BUILD)/signoff/vex_asap7/report.json $(POWER_ANALYSIS_DIR)/bad-input/report.json
+	! python3 scripts/release_figures.py $(BUILD)/signoff/vex_asap7/report.json $(POWER_ANALYSIS_DIR)/bad-input/report.json \
+	  > $(POWER_ANALYSIS_DIR)/bad-input/figures.log 2>&1
+	grep 'figure placed_cells is missing' $(POWER_ANALYSIS_DIR)/bad-input/figures.log
+	@echo "the figure table stopped on a report without its placed cells, as it must"
 
 # leakage at the slow corner after low and super-low Vt cells with setup slack to spare are
 # swapped to regular Vt, on the routed layout with the sign-off extraction; a trial, which
@@ -416,6 +422,7 @@ signoff:
 	$(MAKE) check-floorplan check-floorplan-bad-input reset-x scan-shift scan-exit clock-tree final-mix
 	$(MAKE) $(addprefix named-paths-,$(LEVELS))
 	$(MAKE) family-paths-placed-vex_asap7_1ghz family-paths-routed-vex_asap7_1ghz family-paths-bad-input
+	$(MAKE) first-flag-proof first-flag-proof-bad-input first-beat-miter first-beat-miter-bad-input
 	$(MAKE) power-ratio
 	$(MAKE) views check-views-bad-input
 	$(foreach level,$(LEVELS),grep -H '^SIGNOFF' $(BUILD)/signoff_$(level).log &&) true

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5, a functional reading of release 1.1 against the requirements added E1 and E2, whose plan for revision 2.0 was read once more for F1 to F5, and a reading of release 2.0 added E3 and E4, with G1 to G5 from the plan for release 2.1 (power recovery). No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them. Those of E1, F1, F2 and F5 stand as patches in ``tests/faults/`` that the sign-off command's faults check plants, and the bench catches each on every level that lists it. The other findings were not tried that way.
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5, a functional reading of release 1.1 against the requirements added E1 and E2, whose plan for revision 2.0 was read once more for F1 to F5, and a reading of release 2.0 added E3 and E4, with G1 to G5 from the plan for release 2.1 (power recovery) and H1 to H4 from its goals and means. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them. Those of E1, F1, F2 and F5 stand as patches in ``tests/faults/`` that the sign-off command's faults check plants, and the bench catches each on every level that lists it. The other findings were not tried that way.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,23 @@ The plan was read against the requirements by reviewers with no part in it, each
      - medium
      - Measure per register from a trace (enabled edges at which D equals Q), and give an operation's constant fields a gate of their own, enabled at its first beat from registered state.
      - the trace's register figures before and after (run record Power analysis of release 2.0); the gate_enable family at 1 GHz
+   * - H1
+     - The plan loaded the owner stages only in a cycle that issues, writes back or resets them. A ``mac v1`` issued at cycle c leaves its owner record at RD, and if nothing issues or writes v1 at c+1 the record never reaches AC, v1's pending bit never clears and a dependent ``add`` waits at issue for ever. One gate for the whole group is open in every cycle of the full-load window, so it saves nothing.
+     - high
+     - Each vector register's owner records and pending bit have a gate of their own, enabled while the register is set by an issue, while a writer of it is in flight (an owner stage busy, or its pending bit clearing) and in reset. The saving is estimated net of the eight new gates.
+     - bench run ``test=ordering`` (a ``mac v6`` followed by ``add v7, v6, v6``, and two macs into v1 followed by a reader, a writer and a multiply) at both slice counts, where a copy with the plan's enable hangs; the equivalence of the change against its parent at both slice counts (run record Register gates of release 2.1); the trace's owner-stage and pending figures after the change (run record Power analysis of release 2.0, Release 2.1)
+   * - H2
+     - The tracker's row counted 288 flops with D equal to Q, but 9,856 of its 23,008 edges are ``completion_data_q``, which must load the zero after a pop, and half the entries' edges are allocations, which must clear an entry that once held an accumulator read. Only the done-marking edges can go.
+     - medium
+     - Only the entries' done-marking loads get their own enable; allocations and the completion output register keep their loads.
+     - bench run ``test=ordering`` (configuration reads between ALU operations, accumulator reads behind dot products), where copies that skip the allocation load or the output register's zero fail 9 of 12 runs; the equivalence of the change against its parent at both slice counts; the trace after the change
+   * - H3
+     - The IHP goal of 33.3 mW rested on two thirds of the trace's estimate for the new register gates, where the first-beat trial realized half on IHP (0.97 of 1.92 mW). At half, and with H2, the reachable figure is 33.75 mW, so 33.3 mW would fail with every means at its estimate.
+     - high
+     - The IHP goal is 33.8 mW, 8.2% below release 2.0. The ASAP7 goals stay at a tenth below release 2.0.
+     - the locked goals; sign-off power on the closed layouts (run records of release 2.1 for each level)
+   * - H4
+     - The IHP tree was to be taken only if setup and the port-register window kept their release 2.0 margins, but downsizing, applied on every level, brings setup to about +50 ps by design, so the tree could never be taken.
+     - medium
+     - The tree is taken on IHP when, with downsizing applied, the path from ``tcm_req_ready`` keeps the post-route stage's 50 ps margin at sign-off's slow corner with corner parasitics and the port registers stay inside 100 ps. The post-route stage also delays a leaf of port registers that arrive earlier than its window before the mean.
+     - sign-off slack of the path from ``tcm_req_ready`` on the closed vex_sg13g2 layout and the clock-tree script's window (run record Release 2.1 on vex_sg13g2)
