@@ -9,7 +9,9 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   error "scan enable: no net on scan_en"
 }
 
-# walk the tree level by level, keeping the polarity of each net
+# Walk the tree level by level, keeping the polarity of each net. Hold repair's delay cells
+# (HB on ASAP7, dlygate on IHP) count as buffers, since the walk stopped at one on
+# vex_asap7_1ghz and left its 16 loads uncounted.
 set nets [list [list [$port getNet] 0]]
 set buffers 0
 set depth 0
@@ -26,7 +28,7 @@ while {[llength $nets]} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set stage_inverts [regexp -nocase {inv} $master]
-      if {$stage_inverts || [regexp -nocase {buf} $master]} {
+      if {$stage_inverts || [regexp -nocase {buf|^HB[0-9]|dlygate} $master]} {
         incr buffers
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
