@@ -3,6 +3,31 @@ Trona-VEX integration notes
 
 Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. ASAP7 also has a 1 GHz grade, ``vex_asap7_1ghz``, which replaces ``vex_asap7`` in the same chip floorplan (The 1 GHz grade, below). The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
 
+Changes from release 2.0
+------------------------
+
+Release 2.1 is built from revision 2.1 of the RTL, which adds clock gates and holds idle logic at zero to cut full-load power, and replaces release 2.0 in the same chip floorplan. Every port behaves as in release 2.0 in every cycle, so nothing changes at the ports: the interface description, the reset rule, the throughput and the scalar multiply's seven cycles stand as they were. The outline, pins, supply pins and obstructions of every level are those of release 2.0, and each LEF abstract equals that of release 2.0 (and release 1.1), which the read-back of the views checks. The chip sees the changes below, all in timing, power and test.
+
+=======================================  ============================  ============================  ============================
+Item                                     vex_asap7                     vex_asap7_1ghz                vex_sg13g2
+=======================================  ============================  ============================  ============================
+Ports, function, outline, pins, LEF      unchanged                     unchanged                     unchanged
+Full-load power, sign-off                7.29 to 6.49 mW               8.36 to 7.14 mW               36.81 to 32.42 mW
+Idle power, own power-ratio script       0.94 to 0.94 mW               1.19 to 0.82 mW               3.73 to 2.78 mW
+Partial load, own power-ratio script     2.04 to 1.85 mW               2.45 to 1.88 mW               10.02 to 8.15 mW
+Mean clock arrival at the registers,     243.0 to 247.9 ps             270.9 to 225.9 ps             1.164 to 1.371 ns
+slow corner
+Mean clock arrival at the registers,     129.5 to 133.8 ps             142.7 to 122.1 ps             0.541 to 0.561 ns
+fast corner
+Port registers from their mean arrival,  17.3 to 8.9 ps                8.8 to 22.8 ps                85.5 to 71.0 ps
+slow corner
+Scan flops and chains                    4,629 to 4,635, five of 579   4,629 to 4,635, five of 579   3,837 to 3,841, seven of 480
+                                         and three of 580              and three of 580              and one of 481
+Clock gates                              100 to 117                    100 to 117                    85 to 98
+=======================================  ============================  ============================  ============================
+
+The insertion delay of vex_sg13g2 grows by about 0.2 ns at the slow corner, because its clock tree is now built from cells of drive 2 to 8 without the drive-16 trunk cells, which saves 0.19 mW. The 1 GHz grade's tree is clustered more coarsely and arrives 45 ps earlier. The timing views must be read again, and the chip's tree balanced to the new latencies, which the hand-off SDC files give for each corner (Views). The scan chains are one flop longer, so the chip's test controller must shift the new lengths. Full-load power is the sign-off command's at the typical corner over the workload run's window, and idle and partial load are the own power-ratio script's, all on the layouts of the record run of release 2.1, which the release run rebuilt with the same final DEFs (run records Release 2.1 on each level).
+
 Changes from release 1.1
 ------------------------
 
@@ -29,55 +54,55 @@ Independent multiply-accumulates and dot products keep their rates, and a scalar
 Figures of the signed-off layouts
 ---------------------------------
 
-The layouts are those of release 2.0, which gave SIGNOFF PASS in the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit e10dd45, with vex_asap7 at two multiplier slices and vex_sg13g2 at one (runs/README.rst). The ASAP7 layouts are those of the record run of 101583f, with the same final DEFs. The figures below are from the record run and its own scripts on the ASAP7 levels, from the release run on vex_sg13g2, whose post-route repair changed the clock of one port register after the record, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
+The layouts are those of release 2.1, which gave SIGNOFF PASS in the record run, ``make signoff SIGNOFF_FLAGS=--record`` at commit f6d692e, and in the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 0c3c116, which rebuilt the same final DEFs (runs/README.rst), with vex_asap7 at two multiplier slices and vex_sg13g2 at one. The figures below are from the record run and its own scripts, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
 
 =============================================  ==========================  ==========================  ===================================
 Figure                                         vex_asap7                   vex_sg13g2                  Run and source
 =============================================  ==========================  ==========================  ===================================
-Setup slack, slow corner, func                 +44.4 ps                    +0.348 ns                   sign-off slack
-Hold slack, fast corner, func and shift        +10.9 ps                    +0.021 ns                   sign-off slack
-Clock insertion delay, mean at the registers   243 ps (slow)               1.164 ns (slow)             sign-off clocks
-Clock skew over all registers                  30.6 ps                     274 ps                      sign-off clocks
-Port registers from their mean arrival,        17.3 ps / 9.6 ps            85.5 ps / 49.9 ps           own clock-tree script
+Setup slack, slow corner, func                 +18.0 ps                    +0.052 ns                   sign-off slack
+Hold slack, fast corner, func and shift        +10.1 ps                    +0.080 ns                   sign-off slack
+Clock insertion delay, mean at the registers   248 ps (slow)               1.371 ns (slow)             sign-off clocks
+Clock skew over all registers                  18.4 ps                     194 ps                      sign-off clocks
+Port registers from their mean arrival,        8.9 ps / 6.8 ps             71.0 ps / 34.6 ps           own clock-tree script
 slow / fast corner
-Static drop, worst rail                        0.76% (5.35 mV)             0.16% (1.87 mV)             sign-off ir
-Share of the 3% drop limit used by the block   25%                         5%                          from the line above
-Full-load power, typical corner                7.28 mW                     36.48 mW                    own power-ratio script
-Idle power over full load                      12.9% (0.94 mW)             10.2% (3.73 mW)             own power-ratio script
-Partial-load power over full load              28.0% (2.04 mW)             27.5% (10.02 mW)            own power-ratio script
-Scan chains                                    5 of 579, 3 of 578 flops    5 of 480, 3 of 479          layout log, scan stitching
-Cell area (without fill), placed cells         4,333 um2, 29,226           550,199 um2, 35,918         sign-off size
+Static drop, worst rail                        0.60% (4.17 mV)             0.15% (1.79 mV)             sign-off ir
+Share of the 3% drop limit used by the block   20%                         5%                          from the line above
+Full-load power, typical corner                6.49 mW                     32.36 mW                    own power-ratio script
+Idle power over full load                      14.5% (0.94 mW)             8.6% (2.78 mW)              own power-ratio script
+Partial-load power over full load              28.5% (1.85 mW)             25.2% (8.15 mW)             own power-ratio script
+Scan chains                                    5 of 579, 3 of 580 flops    7 of 480, 1 of 481          layout log, scan stitching
+Cell area (without fill), placed cells         4,253 um2, 29,468           542,145 um2, 36,798         sign-off size
 =============================================  ==========================  ==========================  ===================================
 
-The sign-off power figure of the same layouts at the typical corner is 7.29 mW and 36.81 mW (sign-off power). The chip's own grid must keep its drop within the rest of the 3% limit on each rail, since the two drops add. The feed points of the block's figure are the crossings of the chip's grid with the block's top straps (Supply, below).
+The sign-off power figure of the same layouts at the typical corner is 6.49 mW and 32.42 mW (sign-off power), against 7.29 mW and 36.81 mW in release 2.0.
 
 The 1 GHz grade
 ---------------
 
-``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay is longer than that of ``vex_asap7``, by 10, 7 and 6 ps on the maximum clock tree path at the slow, typical and fast corners (release 2.0), its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
+``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay differs from that of ``vex_asap7``, shorter by 24, 14 and 7 ps on the maximum clock tree path at the slow, typical and fast corners in release 2.1 (it was longer by 10, 7 and 6 ps in release 2.0), its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
 
-The figures are from the revision 2.0 record run of commit 101583f and its own scripts, whose layout the release run of e10dd45 rebuilt with the same final DEF, unless another source is named.
+The figures are from the record run of release 2.1 at commit f6d692e and its own scripts, whose layout the release run of 0c3c116 rebuilt with the same final DEF, unless another source is named.
 
 =============================================  ==========================  ===================================
 Figure                                         vex_asap7_1ghz              Run and source
 =============================================  ==========================  ===================================
 Functional clock                               1 GHz (1,000 ps)            locked limits
-Setup slack, slow corner, func                 +34.6 ps                    sign-off slack
-Hold slack, fast corner, func and shift        +10.4 ps                    sign-off slack
-Insertion delay, slow corner                   225 to 259 ps               Liberty model, clock tree paths
-Insertion delay, typical corner                159 to 184 ps               Liberty model, clock tree paths
-Insertion delay, fast corner                   120 to 142 ps               Liberty model, clock tree paths
-Port registers from their mean arrival,        8.8 ps / 7.8 ps / 7.4 ps    own clock-tree script
+Setup slack, slow corner, func                 +22.0 ps                    sign-off slack
+Hold slack, fast corner, func and shift        +10.1 ps                    sign-off slack
+Insertion delay, slow corner                   169 to 233 ps               Liberty model, clock tree paths
+Insertion delay, typical corner                125 to 168 ps               Liberty model, clock tree paths
+Insertion delay, fast corner                   98 to 134 ps                Liberty model, clock tree paths
+Port registers from their mean arrival,        22.8 / 11.6 / 11.4 ps       own clock-tree script
 slow / typical / fast corner
-Clock skew over all registers, slow corner     16.0 ps                     sign-off clocks
-Full-load power, typical corner                8.34 mW                     own power-ratio script
-Idle power over full load                      14.2% (1.19 mW)             own power-ratio script
-Partial-load power over full load              29.4% (2.45 mW)             own power-ratio script
-Vt mix of the final netlist (regular, low,     78.5%, 12.5%, 9.0%          own Vt-mix script
+Clock skew over all registers, slow corner     34.2 ps                     sign-off clocks
+Full-load power, typical corner                7.13 mW (sign-off 7.14)     own power-ratio script
+Idle power over full load                      11.5% (0.82 mW)             own power-ratio script
+Partial-load power over full load              26.4% (1.88 mW)             own power-ratio script
+Vt mix of the final netlist (regular, low,     81.4%, 12.0%, 6.6%          own Vt-mix script
 super-low)
 Flops behind clock gates                       97.8%                       own gated-flops script
-Static drop, worst rail                        0.69% (4.84 mV) on VDD      sign-off ir
-Cell area (without fill), placed cells         4,373 um2, 29,609           sign-off size
+Static drop, worst rail                        0.70% (4.91 mV)             sign-off ir
+Cell area (without fill), placed cells         4,303 um2, 29,904           sign-off size
 =============================================  ==========================  ===================================
 
 The port budgets keep their shares of the period, so at 1 GHz they are as below, counted from the mean clock arrival at the block's registers (Port timing).
@@ -162,7 +187,7 @@ The static drop limit of 3% a rail is shared between the chip and the block, sin
 Clock and reset
 ---------------
 
-``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 100 clock gates on ASAP7 (two multiplier slices) and 85 on IHP, and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
+``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 117 clock gates on ASAP7 (two multiplier slices) and 98 on IHP, and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
 
 ===================================  =======================  ===========================
 Figure                               vex_asap7                vex_sg13g2
@@ -230,7 +255,7 @@ The port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of the mean, so t
 Scan
 ----
 
-The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On both ASAP7 levels the chains hold 4,629 scan flops, five of 579 and three of 578, and on IHP 3,837, five of 480 and three of 479. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 318 buffers and inverters on vex_asap7, 323 on vex_asap7_1ghz and 775 on IHP, counted by the final report's scan-enable check. The chain figures are from the scan stitching step of the layout log of the release 2.0 run.
+The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On both ASAP7 levels the chains hold 4,635 scan flops, five of 579 and three of 580, and on IHP 3,841, seven of 480 and one of 481. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 319 buffers and inverters on vex_asap7, 340 on vex_asap7_1ghz and 792 on IHP, with hold repair's delay cells, counted by the final report's scan-enable check. The chain figures are from the scan stitching step of the layout log of the release 2.1 record run.
 
 Scan shift leaves every flop with shifted data, ``reset_q``, the ready flops and the TCM request register among them, so the chip's test controller must reset the block before functional use (interface description, Reset after scan shift). It must hold ``rst_n`` low at the first edge after ``scan_en`` falls for the last time and at the three edges after it, and it must keep the TCM from accepting a request from the first shift edge up to and including the second edge after the last shift. Shift edges do not count towards these four, since in shift ``reset_q`` and the ready flops load the chain and not ``rst_n``. Until that reset the block's outputs are not specified, and the core must ignore them. At the capture edges of a scan test ``rst_n`` may take either value.
 
@@ -271,7 +296,7 @@ A second check (``scripts/check_views_sdc.tcl``) reads each SDC file in a fresh 
 
 ``make check-views-bad-input`` removes ``mul_ready`` from the slow model (``tests/cases/liberty_drop_port.tcl``), then inserts a ``source`` of a file that does not exist into a copy of ``vex_asap7_func_SS.sdc`` (``tests/cases/sdc_source_missing.tcl``), and last compares the abstract of ``vex_asap7_1ghz`` with a copy of the ``vex_asap7`` abstract in which one pin is moved three tracks (``tests/cases/lef_pin_moved.py``). It passes only when each check fails on its bad input.
 
-Every level passed the check on the views of the release 2.0 run's layouts (commit e10dd45), whose figures the table gives.
+Every level passed the check on the views of the release 2.1 record run's layouts (commit f6d692e), whose figures the table gives.
 
 ========================================  =============  ============  ==============
 Read back                                 vex_asap7      vex_sg13g2    vex_asap7_1ghz
@@ -280,7 +305,7 @@ Port bits (netlist, LEF, Liberty, SPEF)   420            420           420
 Inputs with setup and hold arcs           213            213           213
 Outputs with clock-to-output arcs         179            179           179
 Inputs read by no cell                    27             27            27
-Nets in each SPEF                         30,877         36,123        31,243
+Nets in each SPEF                         31,127         37,006        31,526
 LEF abstract equal to vex_asap7's                                      yes
 ========================================  =============  ============  ==============
 
