@@ -70,6 +70,13 @@ clock tree trial (power_analysis)     8cb65fd         vex_sg13g2  sign-off power
 main sign-off (post_route_corners)    8fd7523         vex_asap7   whole sign-off      +44.4 ps  0         +10.9 ps  0         0    4,333       SIGNOFF PASS, DEF 540939a
 main sign-off (post_route_corners)    8fd7523         1 GHz       whole sign-off      +34.6 ps  0         +10.4 ps  0         0    4,373       SIGNOFF PASS, DEF 34e0dce
 main sign-off (post_route_corners)    8fd7523         vex_sg13g2  whole sign-off      +348 ps   0         +83.2 ps  0         0    551,160     SIGNOFF PASS, 36.88 mW
+2.1 closure (release21_*)             548a898         vex_asap7   sign-off power      +18.0 ps  0         +10.1 ps  0                          6.485 mW, goal 6.56
+2.1 closure (release21_*)             548a898         1 GHz       sign-off power      +22.0 ps  0         +10.1 ps  0                          7.143 mW, goal 7.52
+2.1 closure (release21_*)             548a898         vex_sg13g2  sign-off power      +54.7 ps  0         +89.8 ps  0                          32.604 mW, goal 33.8
+IHP tree (release21_vex_sg13g2)       548a898 + tree  vex_sg13g2  sign-off power      +51.7 ps  0         +80.3 ps  0                          32.419 mW, ports 71.0 ps
+2.1 record run (signoff_vex_*)        f6d692e         vex_asap7   whole sign-off      +18.0 ps  0         +10.1 ps  0         0    4,253       SIGNOFF PASS, 6.485 mW
+2.1 record run (signoff_vex_*)        f6d692e         1 GHz       whole sign-off      +22.0 ps  0         +10.1 ps  0         0    4,303       SIGNOFF PASS, 7.143 mW
+2.1 record run (signoff_vex_*)        f6d692e         vex_sg13g2  whole sign-off      +51.7 ps  0         +80.3 ps  0         0    542,145     SIGNOFF PASS, 32.419 mW
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -143,6 +150,18 @@ checks, and every own script passed, with idle and partial load at 12.9% and 28.
 stopped once while other jobs filled the machine's memory and restarted on the same clone;
 it took 89 minutes after the restart. The record file was not renewed, and every figure lay
 within it.
+
+The 2.1 closure rows are the first layout of revision 2.1 (RTL b01c5f7) with the flow means
+of 548a898, judged by the sign-off command's power, slack, clocks, routing and size checks
+alone; each level met its power goal at the first attempt. The IHP tree row rebuilt
+vex_sg13g2 with the clock tree of cells of drive 2 to 8 (design review row H4) on its own
+branch: the path from ``tcm_req_ready`` kept +356 ps at the slow corner on sign-off's
+extraction and the port registers 71.0 ps of their mean, so the tree was taken (f6d692e).
+The 2.1 record run, ``make signoff SIGNOFF_FLAGS=--record`` in the working checkout at
+f6d692e, gave SIGNOFF PASS on all three levels with their goals, wrote runs/signoff.csv
+(0c3c116) and passed every own script (signoff_vex_*.txt). Its final DEFs have the SHA-1
+cb744ff, c6f9ad8 and 17261d4. The run records release21_vex_asap7, release21_vex_asap7_1ghz
+and release21_vex_sg13g2 hold its figures against release 2.0.
 
 The G4 rows are a power trial of release 2.1 on the release 2.0 RTL (design review row G4),
 built through the clock tree alone, with the flow's own timing of that stage before any later
