@@ -258,6 +258,41 @@ clock-tree run found 0.23 mW of vex_asap7's idle power in hold-buffer chains on 
 ``tcm_rsp_data``, ``issue_op`` and ``issue_scalar`` inputs, which the bench toggles while the
 block is idle.
 
+Release 2.1
+-----------
+
+The trace was run again on the layouts of the release 2.1 record run (f6d692e), with every
+means built, by ``make power-analysis-<level>``; the outputs stand beside this file as
+``power_analysis_rev21_<level>.txt``, and the run records ``release21_<level>.rst`` give the
+before and after tables of each level by group and unit. Full load at sign-off came to
+6.485, 7.143 and 32.419 mW, 11.1%, 14.5% and 11.9% below release 2.0, against the reachable
+6.39, 7.22 and 33.27 mW estimated above and the corrected 6.45, 7.30 and 33.75 mW of the plan.
+
+==============================================  =====  ==============  ==============  ==============
+Gating candidates, D = Q a cycle (mW)           flops  vex_asap7       vex_asap7_1ghz  vex_sg13g2
+==============================================  =====  ==============  ==============  ==============
+constant fields of the slots' read registers    116    108.6 to 21.6   108.6 to 21.6   108.6 to 21.6
+                                                       (0.184, 0.037)  (0.210, 0.040)  (1.320, 0.275)
+constant side-band bits of the lanes            104    49.6 to 7.4     49.6 to 7.4     49.6 to 7.4
+                                                       (0.084, 0.013)  (0.096, 0.014)  (0.604, 0.094)
+scoreboard owner stages                         96     91.9 to 20.1    91.9 to 20.1    91.9 to 20.1
+                                                       (0.156, 0.035)  (0.177, 0.037)  (1.120, 0.256)
+scoreboard pending bits                         32     30.0 to 6.1     30.0 to 6.1     30.0 to 6.1
+                                                       (0.051, 0.010)  (0.058, 0.011)  (0.365, 0.077)
+completion data of the tracker                  288    56.0 to 40.0    56.0 to 40.0    56.0 to 40.0
+                                                       (0.095, 0.069)  (0.108, 0.074)  (0.682, 0.509)
+all enabled register edges                             965 to 734      965 to 734      935 to 705
+                                                       (1.138, 0.870)  (1.266, 0.968)  (9.016, 7.152)
+==============================================  =====  ==============  ==============  ==============
+
+The first-beat gate now loads the slots' operation fields once per operation, and the lanes'
+side-band stages keep only their 4 beat bits on every beat (the trace's candidate group after
+the change holds the 32, 32 and 16 flops of the beat fields, so its flop count differs from
+the row's). The owner stages and pending bits fell by four fifths, as design review row H1's
+gate for each register allows, and the tracker's data by the 29% of its done-marking edges
+that row H2 expected; the rest of its edges are needed loads. Of the logic that switched for nothing, the scalar multiply, the memory
+unit and the accumulator read path lost 68%, 27% and 87% of their power on vex_asap7.
+
 Not run
 -------
 
