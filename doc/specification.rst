@@ -163,6 +163,8 @@ The RTL was first frozen at commit af5236d with one slice on both levels. It is 
 
 Revision 2.0 lifted the freeze for two changes alone, the registered reset with the readies low in the resetting cycle and the forward for chained multiply-accumulates with the pending-bit ownership that it needs (design review rows E1, E2 and F1 to F5). Every bench run passes on it at both slice counts in both simulators, and the RTL is frozen again at commit 20db361. Every level is rebuilt from it in the outline and with the pins of release 1.1, and the starting utilization on that outline is reported (floorplan document, Outline).
 
+Revision 2.1 lifted the freeze for power alone: gates of their own for each slot's operation fields and the lanes' constant side-band bits, for each vector register's scoreboard records and for the tracker's done-marking loads, and holds at zero on the accumulator read adder, slice 1's operand selects, the accumulator's compressors outside dot beats, the load path while no read is outstanding and the scalar multiplier's operands (design review rows G4, G5, H1 and H2). Every output is kept in every cycle, every bench run passes on it at both slice counts in both simulators, and the RTL is frozen again at commit b01c5f7. Every level is rebuilt from it in the outline and with the pins and abstract of release 2.0.
+
 ==============  ==========  ==================  ==========================
 Level           MUL_SLICES  Die W x H (um)      die_area_um2
 ==============  ==========  ==================  ==========================

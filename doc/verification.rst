@@ -120,12 +120,12 @@ The sign-off command measures coverage and mutants on each level with that level
 ==============  =================  ==================  ================  ===================
 Level           Lines              Branches            Mutants, all      Mutants, control
 ==============  =================  ==================  ================  ===================
-vex_asap7       100% (737 of 737)  100% (283 of 283)   30 of 30          18 of 20
-vex_sg13g2      100% (694 of 694)  100% (272 of 272)   30 of 30          20 of 20
-vex_asap7_1ghz  100% (737 of 737)  100% (283 of 283)   30 of 30          18 of 20
+vex_asap7       100% (745 of 745)  100% (283 of 283)   30 of 30          17 of 20
+vex_sg13g2      100% (703 of 703)  100% (272 of 272)   30 of 30          19 of 20
+vex_asap7_1ghz  100% (745 of 745)  100% (283 of 283)   30 of 30          17 of 20
 ==============  =================  ==================  ================  ===================
 
-The figures are those of the revision 2.0 record run (commit 101583f). The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic. On vex_sg13g2 two control mutants of the draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them. On vex_asap7 and vex_asap7_1ghz, which have the same RTL and slice count, two control mutants survive, 97 and 100 (96 and 99 in the draws of release 1.1, the same two places). Each only loads slice 1's input or stage registers in cycles in which nothing reads them, since slice 1's result reaches the banks, the bypass, the result register or the accumulator only for a valid multiply beat in its last stage. No test can tell them apart from the design if that reading holds, so no test was added.
+The figures are those of the release 2.1 record run (commit f6d692e); revision 2.0 had 18, 20 and 18 of 20 control mutants caught. The bars are 90% of lines and branches, 26 of 30 mutants and 14 of 20 in control logic. On vex_sg13g2 two control mutants of the draw changed no output, and the sign-off prover proved both equivalent, so the draw replaced them. On vex_asap7 and vex_asap7_1ghz, which have the same RTL and slice count, two control mutants survive from revision 2.0, 97 and 101 in the draw of release 2.1 (97 and 100 in that of revision 2.0, 96 and 99 in that of release 1.1, the same two places). Each only loads slice 1's input or stage registers in cycles in which nothing reads them, since slice 1's result reaches the banks, the bypass, the result register or the accumulator only for a valid multiply beat in its last stage. No test can tell them apart from the design if that reading holds, so no test was added.
 
 The sign-off prover did not settle them in its time, and further tries with open tools did not either. The equivalence tool in its sequential mode, from a four-cycle reset with scan_en at 0, gave no answer in 600 s. A sequential equivalence of the flattened RTL and the mutant from an all-zero start (abc's dsec on AIGER files) was stopped after 900 s with no verdict, although it found the difference of a copy with slice 0's product enable stuck at 0 in 452 s. Signal correspondence matched about 190 of 4,607 register pairs, and a bounded search found no output difference within 10 cycles from the all-zero start, which does not cover the seven cycles of a multiply-accumulate after reset. The two mutants therefore stand as survivors whose equivalence is argued, not proved.
 
