@@ -167,6 +167,6 @@ The bench checks the outputs of the table in the interface description (Reset af
 
 ``make scan-exit-bad-input`` runs the vex_asap7 netlist with ``+reset_from=2``, which holds ``rst_n`` high at F1 and low from F2 to F5. The target passes only when the bench fails on the outputs after F1.
 
-The bench passed on the release 2.0 netlists of all three levels (final databases, 4,629 scan flops on the ASAP7 levels and 3,837 on vex_sg13g2), each round taking 1,228 to 1,454 cycles, with 278 to 293 completions, 213 to 265 scalar results and 182 to 200 TCM requests checked on a level. The RTL of release 2.1 has not yet been built to a stitched netlist, so the bench has not run on it.
+The bench passed on the release 2.0 netlists of all three levels (final databases, 4,629 scan flops on the ASAP7 levels and 3,837 on vex_sg13g2), each round taking 1,228 to 1,454 cycles, with 278 to 293 completions, 213 to 265 scalar results and 182 to 200 TCM requests checked on a level. On the release 2.1 layouts of the record run (commit f6d692e; 4,635 scan flops on the ASAP7 levels and 3,841 on vex_sg13g2) it passed on every level, with 279, 279 and 298 completions, 196, 196 and 208 scalar results and 194, 194 and 186 TCM requests checked on vex_asap7, vex_asap7_1ghz and vex_sg13g2, and the late reset failed as it must.
 
 The bench is not an extra bench of the sign-off command. In the RTL the scan ports reach only the clock gates' test enables and ``scan_out`` is tied low, so its shift phase would hold no state and its fill check would fail, and what is left (a reset followed by traffic) is covered by the bench's reset run.
