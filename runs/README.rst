@@ -77,6 +77,9 @@ IHP tree (release21_vex_sg13g2)       548a898 + tree  vex_sg13g2  sign-off power
 2.1 record run (signoff_vex_*)        f6d692e         vex_asap7   whole sign-off      +18.0 ps  0         +10.1 ps  0         0    4,253       SIGNOFF PASS, 6.485 mW
 2.1 record run (signoff_vex_*)        f6d692e         1 GHz       whole sign-off      +22.0 ps  0         +10.1 ps  0         0    4,303       SIGNOFF PASS, 7.143 mW
 2.1 record run (signoff_vex_*)        f6d692e         vex_sg13g2  whole sign-off      +51.7 ps  0         +80.3 ps  0         0    542,145     SIGNOFF PASS, 32.419 mW
+release 2.1 (release_vex_asap7)       0c3c116         vex_asap7   release sign-off    +18.0 ps  0         +10.1 ps  0         0    4,253       SIGNOFF PASS, DEF cb744ff
+release 2.1 (release_vex_asap7_1ghz)  0c3c116         1 GHz       release sign-off    +22.0 ps  0         +10.1 ps  0         0    4,303       SIGNOFF PASS, DEF c6f9ad8
+release 2.1 (release_vex_sg13g2)      0c3c116         vex_sg13g2  release sign-off    +51.7 ps  0         +80.3 ps  0         0    542,145     SIGNOFF PASS, DEF 17261d4
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -161,7 +164,12 @@ The 2.1 record run, ``make signoff SIGNOFF_FLAGS=--record`` in the working check
 f6d692e, gave SIGNOFF PASS on all three levels with their goals, wrote runs/signoff.csv
 (0c3c116) and passed every own script (signoff_vex_*.txt). Its final DEFs have the SHA-1
 cb744ff, c6f9ad8 and 17261d4. The run records release21_vex_asap7, release21_vex_asap7_1ghz
-and release21_vex_sg13g2 hold its figures against release 2.0.
+and release21_vex_sg13g2 hold its figures against release 2.0. The release run of 0c3c116 for release
+2.1, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty HOME, rebuilt all
+three levels with the record's final DEFs, met the recorded figures on each (the record check
+passed 24 of 24 items), gave SIGNOFF PASS on all three under the release bars and passed every
+own script, each bad input failing as it must, in 95 minutes (release_vex_*.txt, which replace
+those of release 2.0).
 
 The G4 rows are a power trial of release 2.1 on the release 2.0 RTL (design review row G4),
 built through the clock tree alone, with the flow's own timing of that stage before any later
