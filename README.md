@@ -68,6 +68,7 @@ Release 2.1 is commit 0c3c116. Later commits change documents, run records, pict
 - Release run: as above, SIGNOFF PASS on vex_asap7 (29 checks passed), vex_asap7_1ghz (29) and vex_sg13g2 (30), and every own script passed (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt).
 - Revision 2.1 of the RTL, frozen at b01c5f7, with the power means of the plan and the review (doc/specification.rst, RTL freeze; doc/design_review.rst, rows G4, G5 and H1 to H4).
 - Every level is rebuilt in the outline and with the pins of release 1.1 and 2.0, held by the floorplan check to the release tables, and each LEF abstract is read back equal to that of release 2.0.
+- The bench passed 12 of 12 runs on every level in the four-state simulator at 04ca03a (the RTL of b01c5f7), and in Verilator in the record and release runs.
 - CI, `.ci/run` in a fresh clone of f2b6fde with an empty HOME, passed in 10.9 minutes.
 
 ## Release 2.0
