@@ -102,3 +102,15 @@ Not done
   stage's own.
 - The final RTL was not laid out. Idle and partial load, the 1 GHz families, the scan hops,
   electrical checks, DRC, LVS and IR drop were not run on the routed levels.
+
+Later
+-----
+
+The two open items above were closed on the frozen RTL of revision 2.1. The scan stitch now
+removes the inverter pairs that placement puts ahead of the clock gates' test enables, as it
+removes the port's buffers, so every gate joins the scan_en tree at a fanout of 16 (df40f61),
+and ``make final-vex_asap7`` passes its final report. The post-route stage gives each leaf of
+port registers that come earlier than its window before the mean one buffer of delay
+(3399194, 548a898), which brought the IHP window inside 100 ps. With that, the IHP tree of
+drive 2 to 8 met the conditions of design review row H4 on the frozen RTL and was taken
+(f6d692e); the run records of release 2.1 give the figures of every level.
