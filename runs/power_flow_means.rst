@@ -56,14 +56,14 @@ On vex_sg13g2 both trees were routed with downsizing. The path from ``tcm_req_re
 after the edge against a register mean of 1.35 ns, as in the release tree. The tree fails the
 port-register window instead, as does the release tree on this layout:
 
-==========================  ============  ==========  ==========  ===========  ==============
-vex_sg13g2, with downsizing  Sign-off      Setup,      Hold,       Insertion    Port registers
-                             power (mW)    slow (ps)   fast (ps)   delay, slow  from the mean,
-                                                                   (ps)         slow / fast (ps)
-==========================  ============  ==========  ==========  ===========  ==============
-release 2.0 tree             34.241        +51.6       +77.6       1,088.8      107.2 / 51.9
-trial tree                   34.088        +51.1       +81.2       1,288.4      103.5 / 48.1
-==========================  ============  ==========  ==========  ===========  ==============
+===========================  ==========  =========  =========  ===========  ================
+vex_sg13g2, with downsizing  Sign-off    Setup,     Hold,      Insertion    Port registers
+                             power (mW)  slow (ps)  fast (ps)  delay, slow  from the mean,
+                                                               (ps)         slow / fast (ps)
+===========================  ==========  =========  =========  ===========  ================
+release 2.0 tree             34.241      +51.6      +77.6      1,088.8      107.2 / 51.9
+trial tree                   34.088      +51.1      +81.2      1,288.4      103.5 / 48.1
+===========================  ==========  =========  =========  ===========  ================
 
 The registers that miss are early ones (``u_memory.outstanding_q[0]`` at 981.7 ps in the release
 tree, ``u_mul.scalar_valid_q`` at 1,184.8 ps in the trial tree). The post-route stage only
