@@ -73,19 +73,19 @@ The faults of four review findings are kept as patches in tests/faults/ and list
 =============================================================  ==========  ==========================================
 Fault (patch in tests/faults/)                                 Levels      Runs that failed
 =============================================================  ==========  ==========================================
-the ready flops load ``reset_q`` in place of ``rst_n``, as     all         all twelve, each first with ``mul_ready = 0
-every other flop does (E1, e1_ready_flops_on_reset_q)                      out of reset`` since both readies rise a
+the ready flops load ``reset_q`` in place of ``rst_n``, as     all         all twelve, each first with "mul_ready = 0
+every other flop does (E1, e1_ready_flops_on_reset_q)                      out of reset" since both readies rise a
                                                                            cycle late, and the reset run also with
-                                                                           ``mul_ready = 1 in a cycle whose closing
-                                                                           edge resets the block``
+                                                                           "mul_ready = 1 in a cycle whose closing
+                                                                           edge resets the block"
 a claim at IS leaves the bit with an older multiply owner in   two slices  workload, random seeds 1 to 3, ordering
 flight, whose write then releases it (F1,                                  (stored data and an accumulator read
 f1_claim_keeps_older_owner)                                                wrong)
 a mac issues with its writer in M1 or M2 at one slice, where   one slice   random seed 2 (an accumulator read
 no forward is built (F2, f2_one_slice_early_mac)                           wrong), ordering (stored data wrong)
-a mac no longer issues with the writer of its addend in M2,    two slices  ordering, ``a scalar request 3 cycles
+a mac no longer issues with the writer of its addend in M2,    two slices  ordering, "a scalar request 3 cycles
 so the addend's load point at the end of M2 is never used                  into a chain of macs cost the chain 11
-(F5, f5_no_m2_addend_load)                                                 cycles``
+(F5, f5_no_m2_addend_load)                                                 cycles"
 =============================================================  ==========  ==========================================
 
 The F5 fault leaves every value right, so only the cost check of the ordering run sees it. A scalar request holds back a beat of slot 0 for a cycle. Where that beat adds to the result of slot 1, it then meets its writer in M2 and waits one cycle more, for M3. A request 6 to 15 cycles into the chain costs the chain 2 cycles. A request 3 to 5 cycles in puts the two slots in a step in which every later mac meets its writer in M2, and costs 11 cycles against the chain's 35. The release 1.1 RTL passes the same check, since its chain runs at one mac every four cycles and absorbs a held beat.
