@@ -4,6 +4,8 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_asap7, routed](runs/vex_asap7_final.png) ![vex_asap7_1ghz, routed](runs/vex_asap7_1ghz_final.png)
 
+![vex_sg13g2, routed](runs/vex_sg13g2_final.png)
+
 All three levels are **signed off and released as 2.1**, built from revision 2.1 of the RTL, frozen at b01c5f7, and each meets its locked full-load power goal: 6.49 mW on vex_asap7 (at most 6.56), 7.14 mW on vex_asap7_1ghz (at most 7.52) and 32.42 mW on vex_sg13g2 (at most 33.8), against 7.29, 8.36 and 36.81 mW in release 2.0. Release 2.1 is commit 0c3c116. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record run, `make signoff SIGNOFF_FLAGS=--record` at f6d692e (SHA-1 cb744ff, c6f9ad8 and 17261d4), gave SIGNOFF PASS on each under the release bars with its figures within the record, and passed every own script with each bad input failing as it must, in 95 minutes (runs/release_vex_*.txt, runs/README.rst). The function, ports, outline, pins and LEF abstract are those of release 2.0; what the chip sees change is its clock insertion delay, its power and one more flop in each scan chain (doc/integration.rst, Changes from release 2.0). CI (`.ci/run`) passed in fresh clones of f2b6fde and 690f92d in 10.9 and 10.1 minutes.
 
 ## Release 2.1: power recovery
