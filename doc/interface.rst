@@ -129,11 +129,25 @@ Function  Name    Effect
 ========  ======  ====================================================================================
 0         write   width 1 to 3 sets the default width; saturate 1 or 2 sets the default saturation;
                   a field of 0 (or saturate 3) leaves that default as it was
-1         read    completion_data = {29'b0, default saturate, default width code}, where the width
-                  code is 1, 2 or 3 for 8, 16 or 32 bits
+1         read    completion_data is the configuration word below
 ========  ======  ====================================================================================
 
 A configuration write applies to every operation issued after it and to none issued before it.
+
+The configuration word that a read returns:
+
+=======  ================  =====================================================================
+Bits     Field             Value
+=======  ================  =====================================================================
+[31:24]  reserved          0
+[23:16]  status            0 in revision 2.2; reserved for a status that a metal-only change adds
+[15:8]   revision          0x22 in revision 2.2: the major release in [15:12], the minor in [11:8]
+[7:3]    reserved          0
+[2]      default saturate  1 for signed saturation, 0 for wrapping
+[1:0]    default width     1, 2 or 3 for 8, 16 or 32 bits
+=======  ================  =====================================================================
+
+The revision and status bits are drawn from tie cells in the layout, so that a change in the metal layers alone can set them. Software tells one revision of the block from another by the revision field.
 
 Issue port
 ----------
