@@ -2,6 +2,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
+# The build reads the flow scripts, the kits and a Python with the layout viewer's module
+# from the environment, and stops here if one is missing, rather than deep in a run.
+ENVIRONMENT := FLOW_HOME PDK_ROOT PYTHON_EXE
+$(foreach variable,$(ENVIRONMENT),$(if $(value $(variable)),,$(error $(variable) is not set. \
+  The build needs FLOW_HOME (OpenROAD-flow-scripts' flow folder), PDK_ROOT (the folder that \
+  holds asap7 and ihp-sg13g2) and PYTHON_EXE (a Python with the klayout module); see the README)))
+
 LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 BUILD := build
 

@@ -119,6 +119,16 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
 Build output goes to `build/`, which is never committed.
 
+The build reads three variables from the environment and stops at its start, with a message that names the one missing, when any is unset:
+
+| Variable | What it names |
+|---|---|
+| `FLOW_HOME` | OpenROAD-flow-scripts' `flow` folder, whose Makefile, scripts and platforms the layout uses |
+| `PDK_ROOT` | the folder of the kits, holding `asap7` and `ihp-sg13g2` (the IHP cell models of the netlist simulations come from there) |
+| `PYTHON_EXE` | a Python with the `klayout` module, for the DRC windows and the unit pictures |
+
+With these, `PATH` to the installed tools and a writable `HOME`, a fresh clone builds and signs off with no other set-up.
+
 ## Documents
 
 - doc/specification.rst: the design, units, pipeline, rules, the slice count per level and the RTL freeze
