@@ -11,6 +11,8 @@ kit_vex_asap7 := asap7
 kit_vex_sg13g2 := sg13g2
 kit_vex_asap7_1ghz := asap7
 level_kit = $(kit_$(1))
+# the wrappers of kit cells, each kit's in its own folder, users last
+kit_rtl = $(addprefix rtl/$(1)/,vex_clock_gate.sv vex_tie_pair.sv vex_spare_logic.sv vex_spare_register.sv vex_spares.sv)
 # A stamp's date moves only when the content of its inputs changes, so that a fresh
 # checkout over a kept build folder redoes only the stages whose inputs differ.
 stamp = $(shell mkdir -p $(dir $(1)); \
@@ -93,17 +95,18 @@ BENCH_THREADS := 4
 bench_sources = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 bench_runs = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print("\n".join(a.replace(" ", "%20") for a in d["bench"]["plusargs"]))')
 bench_period = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(d["clocks"][0]["period_ns"])')
-bench_gate_model_vex_asap7 := sim/cells/ICGx1_ASAP7_75t_R.v
-bench_gate_model_vex_sg13g2 := sim/cells/sg13g2_slgcp_1.v
-bench_gate_model_vex_asap7_1ghz := $(bench_gate_model_vex_asap7)
+# models of the kit cells that the RTL instantiates
+bench_cell_models_vex_asap7 := $(sort $(wildcard sim/cells/*_ASAP7_75t_R.v))
+bench_cell_models_vex_sg13g2 := $(sort $(wildcard sim/cells/sg13g2_*.v))
+bench_cell_models_vex_asap7_1ghz := $(bench_cell_models_vex_asap7)
 
 define bench_level
-$(BENCH_DIR)/$(1)/Vvex_tb: $(call stamp,$(BENCH_DIR)/$(1)/inputs.sha,$(call bench_sources,$(1)) $(bench_gate_model_$(1)) designs/$(1).json)
+$(BENCH_DIR)/$(1)/Vvex_tb: $(call stamp,$(BENCH_DIR)/$(1)/inputs.sha,$(call bench_sources,$(1)) $(bench_cell_models_$(1)) designs/$(1).json)
 	rm -rf $(BENCH_DIR)/$(1)/obj
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  +define+VEX_MUL_SLICES=$(call mul_slices,$(1)) \
 	  --top-module vex_tb -Mdir $(BENCH_DIR)/$(1)/obj -o ../Vvex_tb \
-	  $(call bench_sources,$(1)) $(bench_gate_model_$(1)) > $(BENCH_DIR)/$(1)/build.log 2>&1 \
+	  $(call bench_sources,$(1)) $(bench_cell_models_$(1)) > $(BENCH_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/$(1)/build.log; exit 1; }
 
 .PHONY: bench-$(1)
@@ -116,7 +119,7 @@ $(foreach level,$(LEVELS),$(eval $(call bench_level,$(level))))
 .PHONY: bench
 bench: $(addprefix bench-,$(LEVELS))
 
-lint_sources = $(filter-out tb/%,$(call bench_sources,$(1))) $(bench_gate_model_$(1))
+lint_sources = $(filter-out tb/%,$(call bench_sources,$(1))) $(bench_cell_models_$(1))
 
 .PHONY: lint illegal-slices
 lint:

@@ -3,6 +3,10 @@
   "files": [
     "rtl/vex_pkg.sv",
     "rtl/sg13g2/vex_clock_gate.sv",
+    "rtl/sg13g2/vex_tie_pair.sv",
+    "rtl/sg13g2/vex_spare_logic.sv",
+    "rtl/sg13g2/vex_spare_register.sv",
+    "rtl/sg13g2/vex_spares.sv",
     "rtl/vex_carry_save_adder.sv",
     "rtl/vex_beat_alu.sv",
     "rtl/vex_beat_bank.sv",

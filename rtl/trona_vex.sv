@@ -451,6 +451,12 @@ module trona_vex #(
     .completion_data    (completion_data)
   );
 
+  // spare cells for metal-only changes
+  vex_spares u_spares (
+    .clk     (clk),
+    .scan_en (scan_en)
+  );
+
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
 

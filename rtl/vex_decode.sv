@@ -71,6 +71,8 @@ module vex_decode
   logic        head_store;
   logic        config_op;
   logic        take;
+  logic [23:8] config_tie;
+  (* keep *) logic [23:8] config_fields;
 
   // field split of the head entry
   assign head_class = head_op[1:0];
@@ -168,9 +170,96 @@ module vex_decode
   assign op_mask = mask_q;
   assign op_scalar = scalar_q;
 
+  // configuration word bits [23:8], revision 0x22 and status 0x00
+  // each bit has its own tie pair, so that a metal change moves one connection; the kept wire
+  // holds one AND gate a bit, which synthesis would otherwise merge into the tracker's entry loads
+  // verilator lint_off PINCONNECTEMPTY
+  vex_tie_pair u_config_tie_8 (
+    .high (),
+    .low  (config_tie[8])
+  );
+
+  vex_tie_pair u_config_tie_9 (
+    .high (config_tie[9]),
+    .low  ()
+  );
+
+  vex_tie_pair u_config_tie_10 (
+    .high (),
+    .low  (config_tie[10])
+  );
+
+  vex_tie_pair u_config_tie_11 (
+    .high (),
+    .low  (config_tie[11])
+  );
+
+  vex_tie_pair u_config_tie_12 (
+    .high (),
+    .low  (config_tie[12])
+  );
+
+  vex_tie_pair u_config_tie_13 (
+    .high (config_tie[13]),
+    .low  ()
+  );
+
+  vex_tie_pair u_config_tie_14 (
+    .high (),
+    .low  (config_tie[14])
+  );
+
+  vex_tie_pair u_config_tie_15 (
+    .high (),
+    .low  (config_tie[15])
+  );
+
+  vex_tie_pair u_config_tie_16 (
+    .high (),
+    .low  (config_tie[16])
+  );
+
+  vex_tie_pair u_config_tie_17 (
+    .high (),
+    .low  (config_tie[17])
+  );
+
+  vex_tie_pair u_config_tie_18 (
+    .high (),
+    .low  (config_tie[18])
+  );
+
+  vex_tie_pair u_config_tie_19 (
+    .high (),
+    .low  (config_tie[19])
+  );
+
+  vex_tie_pair u_config_tie_20 (
+    .high (),
+    .low  (config_tie[20])
+  );
+
+  vex_tie_pair u_config_tie_21 (
+    .high (),
+    .low  (config_tie[21])
+  );
+
+  vex_tie_pair u_config_tie_22 (
+    .high (),
+    .low  (config_tie[22])
+  );
+
+  vex_tie_pair u_config_tie_23 (
+    .high (),
+    .low  (config_tie[23])
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  assign config_fields = config_tie & {16{config_read_q}};
+
   // tracker entry, done at once for a configuration operation
   assign tracker_alloc = take;
   assign tracker_alloc_done = config_op;
-  assign tracker_alloc_data = config_read_q ? {29'd0, default_saturate_q, default_width_q} : 32'd0;
+  assign tracker_alloc_data = {8'd0, config_fields, config_read_q ? {5'd0, default_saturate_q, default_width_q} : 8'd0};
 
 endmodule

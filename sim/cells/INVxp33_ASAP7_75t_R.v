@@ -1,0 +1,8 @@
+module INVxp33_ASAP7_75t_R (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule

@@ -1,0 +1,9 @@
+module NOR2xp33_ASAP7_75t_R (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = ~(A | B);
+
+endmodule
