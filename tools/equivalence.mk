@@ -20,7 +20,7 @@ eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck$(if $(REFERENCE
 # REFERENCE_COMMIT names a commit whose RTL is the reference instead of the working tree's,
 # so that the netlist of changed RTL is held to that commit's function at every port.
 eqcheck_reference_rtl = $(if $(REFERENCE_COMMIT),$$$$(ls $(call eqcheck_dir,$(1))/rtl/*.sv) \
-	$(call eqcheck_dir,$(1))/rtl/$(call synth_kit,$(1))/vex_clock_gate.sv,$(call synth_rtl,$(1)))
+	$$$$(ls $(call eqcheck_dir,$(1))/rtl/$(call synth_kit,$(1))/*.sv),$(call synth_rtl,$(1)))
 eqcheck_results = $(or $(EQCHECK_RESULTS),build/$(1)/orfs/results/$(eqcheck_platform_$(1))/$(1)/base)
 
 # The newest database of the flow up to placement is proved, or the synthesized netlist

@@ -12,14 +12,14 @@ sg13g2_cell_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 reset_x_cells_vex_asap7 := $(asap7_cell_models) $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
 reset_x_cells_vex_sg13g2 := $(sg13g2_cell_dir)/sg13g2_udp.v $(sg13g2_cell_dir)/sg13g2_stdcell.v
-reset_x_gate_vex_asap7 := rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v
-reset_x_gate_vex_sg13g2 := rtl/sg13g2/vex_clock_gate.sv sim/cells/sg13g2_slgcp_1.v
+reset_x_kit_vex_asap7 = $(call kit_rtl,asap7) $(bench_cell_models_vex_asap7)
+reset_x_kit_vex_sg13g2 = $(call kit_rtl,sg13g2) $(bench_cell_models_vex_sg13g2)
 reset_x_latency_vex_asap7 := 1
 reset_x_latency_vex_sg13g2 := 2
 
 # the 1 GHz grade runs on the cells and settings of the 900 MHz level
 reset_x_cells_vex_asap7_1ghz = $(reset_x_cells_vex_asap7)
-reset_x_gate_vex_asap7_1ghz = $(reset_x_gate_vex_asap7)
+reset_x_kit_vex_asap7_1ghz = $(reset_x_kit_vex_asap7)
 reset_x_latency_vex_asap7_1ghz = $(reset_x_latency_vex_asap7)
 
 # RESET_X_NETLIST points the netlist runs at another synthesis output
@@ -47,7 +47,7 @@ $(RESET_X_DIR)/cells/asap7_%.v: $(asap7_cell_models)
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(asap7_cell_models) > $@
 
 $(addprefix reset-x-rtl-,$(RESET_X_LEVELS)): reset-x-rtl-%:
-	@$(call reset_x_run,$*,tb/vex_reset_x_tb.sv $(sort $(wildcard rtl/*.sv)) $(reset_x_gate_$*),$(RESET_X_DIR)/rtl-$*.log)
+	@$(call reset_x_run,$*,tb/vex_reset_x_tb.sv $(sort $(wildcard rtl/*.sv)) $(reset_x_kit_$*),$(RESET_X_DIR)/rtl-$*.log)
 
 reset-x-netlist-vex_asap7 reset-x-netlist-vex_asap7_1ghz: $(RESET_X_DIR)/cells/asap7_L.v $(RESET_X_DIR)/cells/asap7_SL.v
 
@@ -62,7 +62,7 @@ reset-x-lost-reset:
 	cp -r rtl $(RESET_X_DIR)/lost-reset/
 	patch -s -p1 -d $(RESET_X_DIR)/lost-reset < tests/cases/reset_x_lost_reset.patch
 	@( $(call reset_x_run,vex_asap7,tb/vex_reset_x_tb.sv $(addprefix $(RESET_X_DIR)/lost-reset/,$(sort $(wildcard rtl/*.sv))) \
-	  $(RESET_X_DIR)/lost-reset/rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v,$(RESET_X_DIR)/lost-reset.log) ) \
+	  $(addprefix $(RESET_X_DIR)/lost-reset/,$(call kit_rtl,asap7)) $(bench_cell_models_vex_asap7),$(RESET_X_DIR)/lost-reset.log) ) \
 	  && { echo "the reset X check passed a design with a lost reset"; exit 1; } \
 	  || grep -q 'RESET X FAIL' $(RESET_X_DIR)/lost-reset.log \
 	  || { echo "the reset X check ended without its verdict"; exit 1; }
@@ -172,9 +172,7 @@ scan-exit-bad-input:
 # every run of the testbench in the four-state simulator, which exits 0 on a mismatch,
 # so each run's last line decides
 BENCH_4STATE_DIR := build/bench_4state
-bench_4state_gate_vex_asap7 := rtl/asap7/vex_clock_gate.sv sim/cells/ICGx1_ASAP7_75t_R.v
-bench_4state_gate_vex_sg13g2 := rtl/sg13g2/vex_clock_gate.sv sim/cells/sg13g2_slgcp_1.v
-bench_4state_gate_vex_asap7_1ghz = $(bench_4state_gate_vex_asap7)
+bench_4state_kit = $(call kit_rtl,$(call level_kit,$(1))) $(bench_cell_models_$(1))
 
 .PHONY: bench-4state $(addprefix bench-4state-,$(RESET_X_LEVELS))
 bench-4state: $(addprefix bench-4state-,$(RESET_X_LEVELS))
@@ -185,7 +183,7 @@ $(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
 	for run in $(call bench_runs,$*); do \
 	  args=$${run//%20/ }; \
 	  log=$(BENCH_4STATE_DIR)/$*/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
-	  $(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$*) tb/vex_model.sv tb/vex_tb.sv $(sort $(wildcard rtl/*.sv)) $(bench_4state_gate_$*) \
+	  $(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$*) tb/vex_model.sv tb/vex_tb.sv $(sort $(wildcard rtl/*.sv)) $(call bench_4state_kit,$*) \
 	    --top vex_tb $$args +period_ns=$(call bench_period,$*) > $$log 2>&1; \
 	  if grep -q "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $$args"; \

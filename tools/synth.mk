@@ -7,7 +7,7 @@ SYNTH_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 synth_slices = $(or $(MUL_SLICES),$(call mul_slices,$(1)))
 synth_dir = build/$(1)/synth$(if $(filter-out $(call mul_slices,$(1)),$(call synth_slices,$(1))),-mul$(call synth_slices,$(1)))
 synth_kit = $(call level_kit,$(1))
-synth_rtl = $(sort $(wildcard rtl/*.sv)) rtl/$(call synth_kit,$(1))/vex_clock_gate.sv
+synth_rtl = $(sort $(wildcard rtl/*.sv)) $(call kit_rtl,$(call synth_kit,$(1)))
 
 define synth_level
 $(call synth_dir,$(1))/$(1).v: $(call stamp,$(call synth_dir,$(1))/inputs.sha,$(call synth_rtl,$(1)) constraints/$(1)_func.sdc designs/$(1).json tools/synth.tcl tools/synth.mk)

@@ -71,6 +71,29 @@ if {[llength $clock_gates] == 0} {
 }
 set_dont_touch $clock_gates
 
+# spare cells and tie pairs, kept by name
+# Their outputs are open or come from tie cells, so synthesis would remove the spares and fold
+# the ties into constants. Every one is held, and counted apart from the design's own cells.
+set spare_cells [get_cells -hierarchical -quiet -filter "full_name =~ u_spares.*"]
+if {[llength $spare_cells] == 0} {
+  error "no spare cell found under u_spares"
+}
+set tie_pair_cells [get_cells -hierarchical -quiet -filter "ref_name =~ TIEHI* || ref_name =~ TIELO* || ref_name =~ sg13g2_tie*"]
+if {[llength $tie_pair_cells] == 0} {
+  error "no tie-pair cell found"
+}
+set config_ties [get_cells -hierarchical -quiet -filter "full_name =~ u_decode.u_config_tie_*"]
+if {[llength $config_ties] != 32} {
+  error "[llength $config_ties] cells of the configuration tie pairs, not 32"
+}
+set_dont_touch $spare_cells
+set_dont_touch $tie_pair_cells
+
+set kept_names {}
+foreach cell [concat $spare_cells $tie_pair_cells] {
+  dict set kept_names [get_full_name $cell] 1
+}
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 file mkdir $out_dir
@@ -86,7 +109,8 @@ set lib_list [open $out_dir/liberty.txt w]
 puts $lib_list [join $libs \n]
 close $lib_list
 
-# cell counts
+# cell counts, the design's own apart from the spares and tie pairs
+# The areas count every cell, since the spares are placed too.
 set cells 0
 set logic_cells 0
 set area 0.0
@@ -96,19 +120,37 @@ set gates 0
 set slvt 0
 set buffers 0
 set ties 0
+set spare_cells 0
+set spare_flops 0
+set spare_gates 0
+set spare_area 0.0
+set tie_pair_cells 0
+set found_names {}
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]
   set lib_cell [get_lib_cells $master]
   set cell_area [get_property $lib_cell area]
-  incr cells
+  set name [get_full_name $cell]
+  set kept [dict exists $kept_names $name]
   set area [expr {$area + $cell_area}]
 
-  if {[get_property $lib_cell is_buffer]} {
-    incr buffers
-  } elseif {[regexp $tie_pattern $master]} {
-    incr ties
+  if {$kept} {
+    dict set found_names $name 1
+    if {[regexp $tie_pattern $master]} {
+      incr tie_pair_cells
+    } else {
+      incr spare_cells
+      set spare_area [expr {$spare_area + $cell_area}]
+    }
   } else {
-    incr logic_cells
+    incr cells
+    if {[get_property $lib_cell is_buffer]} {
+      incr buffers
+    } elseif {[regexp $tie_pattern $master]} {
+      incr ties
+    } else {
+      incr logic_cells
+    }
   }
 
   if {$slvt_pattern ne "" && [regexp $slvt_pattern $master]} {
@@ -116,11 +158,19 @@ foreach cell [get_cells -hierarchical *] {
   }
 
   if {[regexp $gate_pattern $master]} {
-    incr gates
+    if {$kept} {
+      incr spare_gates
+    } else {
+      incr gates
+    }
   }
 
   if {[regexp $flop_pattern $master]} {
-    incr flops
+    if {$kept} {
+      incr spare_flops
+    } else {
+      incr flops
+    }
     set twin $master
     foreach {from to} $twin_map {
       if {[regsub $from $master $to twin]} {
@@ -129,11 +179,21 @@ foreach cell [get_cells -hierarchical *] {
     }
     set twin_cell [get_lib_cells -quiet $twin]
     if {$twin eq $master || [llength $twin_cell] == 0} {
-      error "flop $master of [get_full_name $cell] has no scan twin"
+      error "flop $master of $name has no scan twin"
     }
     set cell_area [get_property $twin_cell area]
   }
   set scan_area [expr {$scan_area + $cell_area}]
+}
+
+set lost {}
+foreach name [dict keys $kept_names] {
+  if {![dict exists $found_names $name]} {
+    lappend lost $name
+  }
+}
+if {[llength $lost] > 0} {
+  error "[llength $lost] kept cells missing from the netlist, first [lindex $lost 0]"
 }
 
 set report [open $out_dir/counts.txt w]
@@ -149,6 +209,11 @@ puts $report [format "%-22s %d" flops $flops]
 puts $report [format "%-22s %d" clock_gates $gates]
 if {$slvt_pattern ne ""} {
   puts $report [format "%-22s %d" slvt_cells $slvt]
-  puts $report [format "%-22s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
+  puts $report [format "%-22s %.1f" slvt_pct [expr {100.0 * $slvt / ($cells + $spare_cells + $tie_pair_cells)}]]
 }
+puts $report [format "%-22s %d" spare_cells $spare_cells]
+puts $report [format "%-22s %d" spare_flops $spare_flops]
+puts $report [format "%-22s %d" spare_clock_gates $spare_gates]
+puts $report [format "%-22s %.1f" spare_area_um2 $spare_area]
+puts $report [format "%-22s %d" tie_pairs [expr {$tie_pair_cells / 2}]]
 close $report
