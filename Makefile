@@ -41,6 +41,7 @@ help:
 	@echo "make bench              every run of the testbench in Verilator"
 	@echo "make lint               Verilator lint of the RTL of every level, warnings printed"
 	@echo "make synth              synthesis of every level"
+	@echo "make config-gates       spare cells, configuration tie pairs and their AND gates in each synthesized netlist"
 	@echo "make place              layout of every level through placement"
 	@echo "make placed-units       placed cells of every level coloured by unit"
 	@echo "make equivalence        equivalence of the placed netlists with the RTL"
@@ -137,6 +138,28 @@ illegal-slices:
 
 .PHONY: synth place equivalence
 synth: $(addprefix synth-,$(LEVELS))
+
+# every spare cell, both ties of every configuration pair and one AND gate with config_read_q
+# for each configuration bit, in each synthesized netlist
+CONFIG_GATES_DIR := $(BUILD)/config_gates
+CONFIG_GATES_BAD_BIT := 13
+
+.PHONY: config-gates config-gates-bad-input $(addprefix config-gates-,$(LEVELS))
+config-gates: $(addprefix config-gates-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval config-gates-$(level): $(BUILD)/$(level)/synth/$(level).v))
+$(addprefix config-gates-,$(LEVELS)): config-gates-%:
+	python3 scripts/config_gates.py --kit $(call level_kit,$*) $(BUILD)/$*/synth/$*.v
+
+# the ASAP7 netlist with one bit's gate removed and its tie on the gate's output must fail
+config-gates-bad-input: $(BUILD)/vex_asap7/synth/vex_asap7.v
+	mkdir -p $(CONFIG_GATES_DIR)
+	python3 tests/cases/config_gate_removed.py $< $(CONFIG_GATES_DIR)/gate_removed.v $(CONFIG_GATES_BAD_BIT)
+	@( python3 scripts/config_gates.py --kit asap7 $(CONFIG_GATES_DIR)/gate_removed.v > $(CONFIG_GATES_DIR)/gate_removed.log 2>&1 ) \
+	  && { cat $(CONFIG_GATES_DIR)/gate_removed.log; echo "the configuration gate check passed a bit without its gate"; exit 1; } \
+	  || grep '^FAIL bit $(CONFIG_GATES_BAD_BIT):' $(CONFIG_GATES_DIR)/gate_removed.log \
+	  || { cat $(CONFIG_GATES_DIR)/gate_removed.log; echo "the configuration gate check did not fail on bit $(CONFIG_GATES_BAD_BIT)"; exit 1; }
+	@echo "the configuration gate check failed on bit $(CONFIG_GATES_BAD_BIT) without its gate, as it must"
 place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
