@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5, a functional reading of release 1.1 against the requirements added E1 and E2, whose plan for revision 2.0 was read once more for F1 to F5, and a reading of release 2.0 added E3 and E4, with G1 to G5 from the plan for release 2.1 (power recovery) and H1 to H4 from its goals and means. No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them. Those of E1, F1, F2 and F5 stand as patches in ``tests/faults/`` that the sign-off command's faults check plants, and the bench catches each on every level that lists it. The other findings were not tried that way.
+The plan was read against the requirements by reviewers with no part in it, each hunting one kind of failure (ordinary operation, limits with errors and mode changes, the budgets). Every finding was shown with a failing case and accepted, and the plan was fixed before the RTL was written. A second reading of the plan added the cases S1 to S3, a reading of the change to two multiplier slices on ASAP7 added C1 to C3, a reading of the plan for the 1 GHz grade of ASAP7 added D1 to D5, a functional reading of release 1.1 against the requirements added E1 and E2, whose plan for revision 2.0 was read once more for F1 to F5, and a reading of release 2.0 added E3 and E4, with G1 to G5 from the plan for release 2.1 (power recovery) and H1 to H4 from its goals and means, and J1 to J4 from the plan for release 2.2 (a base ready for metal-only changes). No requirement was eased. The last column names the bench run, assertion or flow run that covers each finding. Every bench run named there passes at the commit that the README names. The faults of R3, R4, R10, R11, R14, S1, S2 and S3 were put back by hand into copies of the RTL, and a bench run caught each of them. Those of E1, F1, F2 and F5 stand as patches in ``tests/faults/`` that the sign-off command's faults check plants, and the bench catches each on every level that lists it. The other findings were not tried that way.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,23 @@ The plan was read against the requirements by reviewers with no part in it, each
      - medium
      - The tree is taken on IHP when, with downsizing applied, the path from ``tcm_req_ready`` keeps the post-route stage's 50 ps margin at sign-off's slow corner with corner parasitics and the port registers stay inside 100 ps. The post-route stage also delays a leaf of port registers that arrive earlier than its window before the mean.
      - sign-off slack of the path from ``tcm_req_ready`` on the closed vex_sg13g2 layout and the clock-tree script's window (run record Release 2.1 on vex_sg13g2)
+   * - J1
+     - Synthesis keeps the spares only by a dont-touch mark that its netlist does not carry. The floorplan step's dead-logic removal then deletes every spare gate, every spare flop (whose scan output is open until the stitch) and then every spare clock gate, and on IHP the unused tie of each revision pair. The tie repair next rebuilds each used tie under a new name and place, so no spare reaches placement, and a later change would need a new cell, which frozen base layers refuse.
+     - high
+     - A hook ahead of the floorplan marks the spare and tie-pair instances dont-touch by name, and the floorplan hook clears the mark once the logic groups are fixed, before the power grid, the scan stitch and the tree. The floorplan check counts the spare cells and tie pairs of the placed design against the RTL's. The trial of release 2.2 uses a spare flop, its clock gate and a logic gate as well as ties.
+     - the floorplan check in CI with its bad inputs (a spare group dropped, a group moved into the notch); the trial's frozen and equivalence runs on every level (run record Metal-only change trial of release 2.2)
+   * - J2
+     - In the planned change the flag is a named spare flop that the metal change loads. An RTL patch that adds a new flag register instead leaves the spare flop tied and gated off, so matched by name the spare flop loads the flag in the layout and holds in the patched RTL, the new register has no partner, and equivalence fails although the silicon is right.
+     - medium
+     - Every input of a spare wrapper is a port tied at the instance, and a tie pair gives both outputs, so the RTL patch makes exactly the metal change's connections on the same named cells.
+     - the trial of release 2.2: its RTL patch and its netlist proved equal on every level (run record Metal-only change trial of release 2.2)
+   * - J3
+     - vex_asap7 had 0.075 mW of headroom under its goal (6.485 against 6.56 mW). Each spare clock gate is one more sink of the tree in every cycle, and in release 2.1 the trunk above the gates grew by 0.156 mW with 17 more gates. Eight to twelve register groups on a grid would cost more than the headroom.
+     - medium
+     - Register groups stand only beside the decode, the sequencer, the tracker and the memory unit on ASAP7 (six on IHP), and all the spares together may cost at most 25 uW of full-load power on vex_asap7, measured on a clocked trial before their number is frozen. Reach is stated as Manhattan wire length.
+     - the clocked trial's power against release 2.1 on the same flow, and sign-off power on the closed layouts (run record Release 2.2 on vex_asap7)
+   * - J4
+     - A metal change's detailed route on a routed ASAP7 block of this size can stop on a pin without an access point (DRT-1231) on nets that were not touched, so the trial, and a later change, could stop there.
+     - low
+     - The change stage destroys those nets' wires too and routes again. Only routing and via layers change, so the frozen check still holds.
+     - the trial of release 2.2 on both ASAP7 levels (run record Metal-only change trial of release 2.2)
