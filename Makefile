@@ -64,10 +64,11 @@ help:
 
 FIRST_FLAG_DIR := $(BUILD)/first_flag/proof
 
-$(FIRST_FLAG_DIR)/rtl/vex_mul_unit.sv: rtl/*.sv tests/cases/first_flag_shadow.patch formal/ungate_clocks.py
+$(FIRST_FLAG_DIR)/rtl/vex_mul_unit.sv: rtl/*.sv rtl/sg13g2/*.sv formal/first_flag.sby tests/cases/first_flag_shadow.patch formal/ungate_clocks.py
 	rm -rf $(FIRST_FLAG_DIR)
-	mkdir -p $(FIRST_FLAG_DIR)
+	mkdir -p $(FIRST_FLAG_DIR)/sim
 	cp -r rtl $(FIRST_FLAG_DIR)/
+	cp -r sim/cells $(FIRST_FLAG_DIR)/sim/
 	patch -s -p1 -d $(FIRST_FLAG_DIR) < tests/cases/first_flag_shadow.patch
 	python3 formal/ungate_clocks.py $(FIRST_FLAG_DIR)/rtl/*.sv
 	cp formal/first_flag.sby $(FIRST_FLAG_DIR)/
