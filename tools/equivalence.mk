@@ -15,7 +15,8 @@ eqcheck_ignored_vex_asap7_1ghz = $(eqcheck_ignored_vex_asap7)
 eqcheck_ignored_vex_sg13g2 := 'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8'
 
 # The checker refuses paths through links, and build/ is one.
-eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck$(if $(REFERENCE_COMMIT),-$(REFERENCE_COMMIT))
+# EQCHECK_TAG keeps the runs of one reference apart.
+eqcheck_dir = $(abspath $(shell readlink -f build))/$(1)/eqcheck$(if $(REFERENCE_COMMIT),-$(REFERENCE_COMMIT))$(if $(EQCHECK_TAG),-$(EQCHECK_TAG))
 
 # REFERENCE_COMMIT names a commit whose RTL is the reference instead of the working tree's,
 # so that the netlist of changed RTL is held to that commit's function at every port.
@@ -98,3 +99,42 @@ equivalence-reference-bad-input: build/vex_asap7/synth/vex_asap7.v
 	  || grep -q 'eqcheck: exit 1 ' $(EQCHECK_BAD_DIR)/equivalence.log \
 	  || { tail $(EQCHECK_BAD_DIR)/equivalence.log; echo "the equivalence did not find the difference"; exit 1; }
 	@echo "the equivalence against $(EQCHECK_BAD_REFERENCE) failed on the swapped read halves, as it must"
+
+# With the sixteen configuration bits held at zero, the RTL must act as release 2.1's at every
+# port. A copy of the RTL takes the proof model of the tie pair from formal/<kit>, whose outputs
+# are both low, and its netlist is proved against the RTL of CONFIG_ZERO_REFERENCE: vex_asap7
+# at two slices and vex_sg13g2 at one.
+CONFIG_ZERO_DIR := build/eqcheck_config_zero
+CONFIG_ZERO_REFERENCE := b01c5f7
+CONFIG_ZERO_LEVELS := vex_asap7 vex_sg13g2
+CONFIG_ZERO_BAD_PATCH := tests/cases/config_bit_9_high.patch
+
+# Synthesizes level $(1) from the copy in $(2), with patch $(3) applied if given.
+config_zero_synth = rm -rf $(2); \
+	mkdir -p $(2)/synth; \
+	cp -r rtl $(2)/; \
+	cp formal/$(call synth_kit,$(1))/vex_tie_pair.sv $(2)/rtl/$(call synth_kit,$(1))/vex_tie_pair.sv; \
+	$(if $(3),patch -s -p1 -d $(2) < $(3);) \
+	SYNTH_LEVEL=$(1) SYNTH_KIT=$(call synth_kit,$(1)) SYNTH_OUT=$(2)/synth SYNTH_SDC=constraints/$(1)_func.sdc \
+	  SYNTH_RTL="$(addprefix $(2)/,$(call synth_rtl,$(1)))" SYNTH_THREADS=$(EQCHECK_THREADS) \
+	  MUL_SLICES=$(call mul_slices,$(1)) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth/synth.log 2>&1 || { tail $(2)/synth/synth.log; exit 1; }
+
+.PHONY: equivalence-config-zero equivalence-config-zero-bad-input $(addprefix equivalence-config-zero-,$(CONFIG_ZERO_LEVELS))
+equivalence-config-zero: $(addprefix equivalence-config-zero-,$(CONFIG_ZERO_LEVELS))
+
+$(foreach level,$(CONFIG_ZERO_LEVELS),$(eval equivalence-config-zero-$(level): build/$(level)/synth/$(level).v))
+$(addprefix equivalence-config-zero-,$(CONFIG_ZERO_LEVELS)): equivalence-config-zero-%:
+	$(call config_zero_synth,$*,$(CONFIG_ZERO_DIR)/$*)
+	$(MAKE) --no-print-directory equivalence-$* REFERENCE_COMMIT=$(CONFIG_ZERO_REFERENCE) EQCHECK_TAG=config-zero \
+	  EQCHECK_NETLIST=$(CONFIG_ZERO_DIR)/$*/synth/$*.v
+
+# the copy with bit 9 left at its tie-high value must fail
+equivalence-config-zero-bad-input: build/vex_asap7/synth/vex_asap7.v
+	$(call config_zero_synth,vex_asap7,$(CONFIG_ZERO_DIR)/bad-input,$(CONFIG_ZERO_BAD_PATCH))
+	@( $(MAKE) --no-print-directory equivalence-vex_asap7 REFERENCE_COMMIT=$(CONFIG_ZERO_REFERENCE) EQCHECK_TAG=config-zero-bad-input \
+	  EQCHECK_NETLIST=$(CONFIG_ZERO_DIR)/bad-input/synth/vex_asap7.v > $(CONFIG_ZERO_DIR)/bad-input/equivalence.log 2>&1 ) \
+	  && { echo "the equivalence passed a configuration bit left at its tie-high value"; exit 1; } \
+	  || grep -q 'eqcheck: exit 1 ' $(CONFIG_ZERO_DIR)/bad-input/equivalence.log \
+	  || { tail $(CONFIG_ZERO_DIR)/bad-input/equivalence.log; echo "the equivalence did not find the difference"; exit 1; }
+	@echo "the equivalence against $(CONFIG_ZERO_REFERENCE) failed on bit 9 at its tie-high value, as it must"
