@@ -35,6 +35,10 @@ Memory unit           vex_memory_unit           four-entry request buffer, two-e
                                                 outstanding-read count
 Completion tracker    vex_completion_tracker    eight entries in issue order, registered completion port
 Clock gate            vex_clock_gate            the kit's integrated clock gate
+Tie pair              vex_tie_pair              a tie-high and a tie-low cell, both outputs as ports
+Spare cells           vex_spares                logic and register groups of spare cells
+Spare logic group     vex_spare_logic           one group of spare gates, every pin a port
+Spare register group  vex_spare_register        four spare flops behind a clock gate of their own
 ====================  ========================  ==========================================================
 
 Pipeline
@@ -156,6 +160,43 @@ Register groups are clocked through ``vex_clock_gate``, whose body is the kit's 
 
 Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after global placement and balanced to one flop. The scan ports stand in the RTL with ``scan_out`` tied low until insertion, and ``scan_en`` is buffered as a tree.
 
+Spare cells and configuration word
+----------------------------------
+
+Revision 2.2 prepares the base layers for changes in the metal layers alone. Spare cells and tie cells are instantiated in the RTL through kit wrappers beside the clock-gate wrapper (``rtl/asap7``, ``rtl/sg13g2``), so that the netlist stays equal to the RTL and a later patch of the RTL can make exactly the connections that a metal change makes, on the same named cells. Synthesis keeps every one of them under its name, and counts them apart from the design's own cells.
+
+===================  ========================  ====================  ============================
+Wrapper              Instance                  ASAP7 cell            IHP cell
+===================  ========================  ====================  ============================
+vex_tie_pair         u_high, u_low             TIEHIx1, TIELOx1      sg13g2_tiehi, sg13g2_tielo
+vex_spare_logic      u_nand2_0, u_nand2_1      NAND2xp33             sg13g2_nand2_1
+vex_spare_logic      u_nor2_0, u_nor2_1        NOR2xp33              sg13g2_nor2_1
+vex_spare_logic      u_inv_0, u_inv_1          INVxp33               sg13g2_inv_1
+vex_spare_logic      u_and2                    AND2x2                sg13g2_and2_1
+vex_spare_logic      u_or2                     OR2x2                 sg13g2_or2_1
+vex_spare_logic      u_xor2                    XOR2xp5               sg13g2_xor2_1
+vex_spare_logic      u_aoi22                   AOI22xp33             sg13g2_a22oi_1
+vex_spare_logic      u_oai21                   OAI21xp33             sg13g2_o21ai_1
+vex_spare_logic      u_mux                     AO22x1                sg13g2_mux2_1
+vex_spare_logic      u_buf                     BUFx4                 sg13g2_buf_4
+vex_spare_register   u_gate (vex_clock_gate)   ICGx1                 sg13g2_slgcp_1
+vex_spare_register   u_flop_0 to u_flop_3      DFFHQNx1              sg13g2_dfrbpq_1
+===================  ========================  ====================  ============================
+
+The ASAP7 cells are the regular-Vt ones (``_ASAP7_75t_R``). Every gate takes the kit's smallest drive but the buffer, which takes a middle drive.
+
+``vex_spares`` is instantiated once, as ``u_spares`` in ``trona_vex``, and holds the groups of its kit. The logic groups stand in a generate loop, ``logic_group[i]``, each with its own tie pair ``u_tie``, and every input of a group is on that pair's low output while every output is open. Their number is the localparam ``LOGIC_GROUPS`` of each kit's ``vex_spares.sv``, set to match the grid on which the flow places them. Each register group stands beside one unit and is named by it, and has its own tie pair ``u_register_<unit>_tie``, whose low output holds the gate's enable and the data input of every flop. The gate's test enable is ``scan_en``, so the flops join the scan chains and shift in test, and hold in functional use. On IHP every flop's ``reset_n`` is on the pair's high output. ASAP7 has no two-input mux cell, so its logic group takes the and-or cell AO22x1 in place of one, and its plain flop has only an inverted output, so the ``q`` port of its register group carries QN.
+
+==============  ============  =========================================  ===========  =========
+Kit             Logic groups  Register groups                            Spare cells  Tie pairs
+==============  ============  =========================================  ===========  =========
+ASAP7           20            decode, sequencer, tracker, memory         280          40
+IHP             38            decode, sequencer, tracker, memory,        524          60
+                              multiplier, alu
+==============  ============  =========================================  ===========  =========
+
+The tie pairs include the sixteen of the configuration word. Bits [23:8] of the word that a configuration read returns come from the decode's tie pairs ``u_config_tie_8`` to ``u_config_tie_23``, one for each bit and named by it. Each bit is connected to the high or the low output for revision 0x22 and status 0x00 (interface description, Configuration), so bits 9 and 13 are on a high output. The decode ANDs each bit with ``config_read_q`` on a kept wire, so the netlist holds one AND gate for each bit, and the tracker's entries carry bits [23:8]. A metal change moves one tie connection to change one bit. ``make config-gates`` holds each synthesized netlist to the RTL's spare cells by name and kit cell, to both ties of every configuration pair and to one AND gate on each bit's tie and ``config_read_q``.
+
 RTL freeze
 ----------
 
@@ -164,6 +205,8 @@ The RTL was first frozen at commit af5236d with one slice on both levels. It is 
 Revision 2.0 lifted the freeze for two changes alone, the registered reset with the readies low in the resetting cycle and the forward for chained multiply-accumulates with the pending-bit ownership that it needs (design review rows E1, E2 and F1 to F5). Every bench run passes on it at both slice counts in both simulators, and the RTL is frozen again at commit 20db361. Every level is rebuilt from it in the outline and with the pins of release 1.1, and the starting utilization on that outline is reported (floorplan document, Outline).
 
 Revision 2.1 lifted the freeze for power alone: gates of their own for each slot's operation fields and the lanes' constant side-band bits, for each vector register's scoreboard records and for the tracker's done-marking loads, and holds at zero on the accumulator read adder, slice 1's operand selects, the accumulator's compressors outside dot beats, the load path while no read is outstanding and the scalar multiplier's operands (design review rows G4, G5, H1 and H2). Every output is kept in every cycle, every bench run passes on it at both slice counts in both simulators, and the RTL is frozen again at commit b01c5f7. Every level is rebuilt from it in the outline and with the pins and abstract of release 2.0.
+
+Revision 2.2 lifts the freeze for the configuration word's revision and status bits and for the spare cells alone (Spare cells and configuration word). Bits [23:8] of a configuration read's ``completion_data`` are the one change seen at the ports. With those bits held at zero the RTL is proved equal to that of revision 2.1 at every port at one and two slices (runs/equivalence_rev22.rst).
 
 ==============  ==========  ==================  ==========================
 Level           MUL_SLICES  Die W x H (um)      die_area_um2
