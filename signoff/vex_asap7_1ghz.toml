@@ -25,6 +25,11 @@ what = "unread_input"
 names = ["issue_op[37]", "issue_op[38]", "issue_op[39]", "issue_op[40]", "issue_op[41]", "issue_op[42]", "issue_op[43]", "issue_op[44]", "issue_op[45]", "issue_op[46]", "issue_op[47]", "issue_op[48]", "issue_op[49]", "issue_op[50]", "issue_op[51]", "issue_op[52]", "issue_op[53]", "issue_op[54]", "issue_op[55]", "issue_op[56]", "issue_op[57]", "issue_op[58]", "issue_op[59]", "issue_op[60]", "issue_op[61]", "issue_op[62]", "issue_op[63]"]
 reason = "bits [63:37] of the operation encoding are reserved and ignored, as the interface description states"
 
+[[extra_bench]]
+top = "vex_config_tb"
+files = ["tb/vex_config_tb.sv"]
+plusargs = ["+seed=1 +tcm_latency=1", "+seed=2 +tcm_latency=2", "+seed=3 +tcm_latency=3"]
+
 [[fault]]
 name = "e1_ready_flops_on_reset_q"
 patch = "tests/faults/e1_ready_flops_on_reset_q.patch"
