@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
+# one level of each multiplier slice count, for benches that do not depend on the period
+CONFIG_BENCH_LEVELS := vex_asap7 vex_sg13g2
 BUILD := build
 
 # the kit of each level: vex_asap7_1ghz is the 1 GHz grade of vex_asap7, on the same kit,
@@ -129,6 +131,75 @@ illegal-slices:
 	  $(call lint_sources,vex_asap7) > $(BUILD)/illegal_slices.log 2>&1
 	grep 'only 1 or 2 slices are built' $(BUILD)/illegal_slices.log
 	@echo "elaboration stopped at three slices, as it must"
+
+# configuration word bench, with the runs that the level's sign-off configuration lists
+
+CONFIG_BENCH_DIR := $(BUILD)/config_bench
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+config_bench_runs = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+	print("\n".join(run.replace(" ", "%20") for bench in config.get("extra_bench", []) if bench["top"] == "vex_config_tb" \
+	for run in bench["plusargs"]))' signoff/$(1).toml)
+config_bench_cells_vex_asap7 := $(sort $(wildcard sim/cells/*_ASAP7_75t_R.v))
+config_bench_cells_vex_sg13g2 := $(sort $(wildcard sim/cells/sg13g2_*.v))
+
+# Runs every configuration bench run of level $(1) with command $(2), logs in $(3). A run
+# passes when its last line, the simulator's report and warnings aside, is BENCH PASS.
+config_bench_check = mkdir -p $(3); \
+	passed=0; failed=0; \
+	for run in $(call config_bench_runs,$(1)); do \
+	  args=$${run//%20/ }; \
+	  log=$(3)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  timeout 120 $(2) $$args +period_ns=$(call bench_period,$(1)) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- \|: warning:' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$args  $$log"; grep -m 3 '^ERROR' $$log; \
+	  fi; \
+	done; \
+	echo "$(1) configuration bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
+# Builds the configuration bench of level $(1) from the RTL files $(2) into folder $(3).
+config_bench_build = rm -rf $(3)/obj; \
+	mkdir -p $(3); \
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  +define+VEX_MUL_SLICES=$(call mul_slices,$(1)) \
+	  --top-module vex_config_tb -Mdir $(3)/obj -o ../Vvex_config_tb \
+	  $(2) tb/vex_config_tb.sv $(config_bench_cells_$(1)) > $(3)/build.log 2>&1 \
+	  || { tail -30 $(3)/build.log; exit 1; }
+
+define config_bench_level
+$(CONFIG_BENCH_DIR)/$(1)/Vvex_config_tb: $(call stamp,$(CONFIG_BENCH_DIR)/$(1)/inputs.sha,$(call design_files,$(1)) tb/vex_config_tb.sv $(config_bench_cells_$(1)) designs/$(1).json)
+	$$(call config_bench_build,$(1),$(call design_files,$(1)),$(CONFIG_BENCH_DIR)/$(1))
+
+.PHONY: config-bench-verilator-$(1)
+config-bench-verilator-$(1): $(CONFIG_BENCH_DIR)/$(1)/Vvex_config_tb
+	@$$(call config_bench_check,$(1),$(CONFIG_BENCH_DIR)/$(1)/Vvex_config_tb,$(CONFIG_BENCH_DIR)/$(1)/runs)
+endef
+
+$(foreach level,$(CONFIG_BENCH_LEVELS),$(eval $(call config_bench_level,$(level))))
+
+# A copy of the RTL whose revision reads 0x21 must fail every run on the revision.
+CONFIG_BENCH_BAD_DIR := $(CONFIG_BENCH_DIR)/bad-input
+
+.PHONY: config-bench-verilator config-bench-bad-input
+config-bench-verilator: $(addprefix config-bench-verilator-,$(CONFIG_BENCH_LEVELS))
+
+config-bench-bad-input:
+	rm -rf $(CONFIG_BENCH_BAD_DIR)
+	mkdir -p $(CONFIG_BENCH_BAD_DIR)
+	cp -r rtl $(CONFIG_BENCH_BAD_DIR)/
+	patch -s -p1 -d $(CONFIG_BENCH_BAD_DIR) < tests/cases/config_revision_21.patch
+	@$(call config_bench_build,vex_asap7,$(addprefix $(CONFIG_BENCH_BAD_DIR)/,$(call design_files,vex_asap7)),$(CONFIG_BENCH_BAD_DIR))
+	@( $(call config_bench_check,vex_asap7,$(CONFIG_BENCH_BAD_DIR)/Vvex_config_tb,$(CONFIG_BENCH_BAD_DIR)/runs) ) \
+	  > $(CONFIG_BENCH_BAD_DIR)/runs.log; \
+	  cat $(CONFIG_BENCH_BAD_DIR)/runs.log; \
+	  grep -q 'configuration bench: 0 passed' $(CONFIG_BENCH_BAD_DIR)/runs.log \
+	  || { echo "the configuration bench passed a run on a revision of 0x21"; exit 1; }
+	@for log in $(CONFIG_BENCH_BAD_DIR)/runs/*.log; do \
+	  grep -q 'revision 21, expected 22' $$log || { echo "$$log does not fail on the revision"; exit 1; }; \
+	done
+	@echo "the configuration bench failed on a revision of 0x21, as it must"
 
 # implementation
 
