@@ -196,6 +196,16 @@ $(addprefix bench-4state-,$(RESET_X_LEVELS)): bench-4state-%:
 	echo "$* four-state bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
+# the configuration word bench in the four-state simulator, on one level of each slice count
+CONFIG_BENCH_4STATE_DIR := build/config_bench_4state
+
+.PHONY: config-bench-4state $(addprefix config-bench-4state-,$(CONFIG_BENCH_LEVELS))
+config-bench-4state: $(addprefix config-bench-4state-,$(CONFIG_BENCH_LEVELS))
+
+$(addprefix config-bench-4state-,$(CONFIG_BENCH_LEVELS)): config-bench-4state-%:
+	@$(call config_bench_check,$*,$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$*) $(call design_files,$*) \
+	  tb/vex_config_tb.sv $(config_bench_cells_$*) --top vex_config_tb,$(CONFIG_BENCH_4STATE_DIR)/$*)
+
 # standard-cell power of the idle and partial-load windows over the full-load window
 POWER_LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 POWER_RUNS := workload idle partial
