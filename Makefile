@@ -51,6 +51,8 @@ help:
 	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
 	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
+	@echo "make config-bench       the configuration word bench at one and two slices, in both simulators"
+	@echo "make config-bench-bad-input  the configuration word bench on a revision of 0x21, which must fail"
 	@echo "make first-flag-proof   proof that lane 0's first flag stuck at 1 changes no operation field"
 	@echo "make views              hand-off views of every level from the routed layouts"
 	@echo "make release-pins-<level>, make release-abstract-<level>  tables of the released pins and abstract"
@@ -182,7 +184,8 @@ $(foreach level,$(CONFIG_BENCH_LEVELS),$(eval $(call config_bench_level,$(level)
 # A copy of the RTL whose revision reads 0x21 must fail every run on the revision.
 CONFIG_BENCH_BAD_DIR := $(CONFIG_BENCH_DIR)/bad-input
 
-.PHONY: config-bench-verilator config-bench-bad-input
+.PHONY: config-bench config-bench-verilator config-bench-bad-input
+config-bench: config-bench-verilator config-bench-4state
 config-bench-verilator: $(addprefix config-bench-verilator-,$(CONFIG_BENCH_LEVELS))
 
 config-bench-bad-input:
