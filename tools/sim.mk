@@ -101,14 +101,14 @@ scan_shift_netlist = mkdir -p $(dir $(2)); \
 	  $(SCAN_SHIFT_PNR) -no_init -exit tools/eqcheck/netlist.tcl > $(2).log 2>&1 \
 	  || { tail -n 10 $(2).log; exit 1; }
 
-# Runs the bench for level $(1) on netlist $(2), with the log in $(3), prints the chain
-# lines and the verdict, and keeps the simulator's exit status.
+# Runs the bench for level $(1) on netlist $(2), with the log in $(3) and plusargs $(4),
+# prints the chain lines and the verdict, and keeps the simulator's exit status.
 scan_shift_run = mkdir -p $(dir $(3)); \
 	scan_flops=$$(grep -cE '$(scan_shift_scan_flop)' $(2)); \
 	plain_flops=$$(grep -cE '$(scan_shift_plain_flop)' $(2)); \
 	start=$$(date +%s); \
 	$(SIM_TOOL) sim $(SIM_FLAGS) $(call sim_defines,$(1)) -nospecify tb/vex_scan_tb.sv $(2) $(scan_shift_cells_$(1)) --top vex_scan_tb \
-	  +scan_flops=$$scan_flops +plain_flops=$$plain_flops > $(3) 2>&1; \
+	  +scan_flops=$$scan_flops +plain_flops=$$plain_flops $(4) > $(3) 2>&1; \
 	status=$$?; \
 	grep -v ': warning:' $(3) | tail -n 25; \
 	echo "scan shift $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -125,7 +125,8 @@ $(addprefix scan-shift-,$(SCAN_SHIFT_LEVELS)): scan-shift-%:
 	@$(call scan_shift_netlist,$*,$(SCAN_SHIFT_DIR)/$*/placed.v)
 	@$(call scan_shift_run,$*,$(SCAN_SHIFT_DIR)/$*/placed.v,$(SCAN_SHIFT_DIR)/$*/scan_shift.log)
 
-# A copy of the ASAP7 netlist with one chain cut must fail on that chain alone.
+# A copy of the ASAP7 netlist with one chain cut must fail on that chain alone, and the
+# netlist itself with rst_n high at F1 and low from F2, one edge late, on the outputs after F1.
 scan-shift-bad-input:
 	@$(call scan_shift_netlist,vex_asap7,$(SCAN_SHIFT_DIR)/bad-input/placed.v)
 	python3 tests/cases/scan_break_chain.py $(SCAN_SHIFT_DIR)/bad-input/placed.v \
@@ -136,6 +137,13 @@ scan-shift-bad-input:
 	       && test "$$(grep -E '^chain [0-7]: .*FAIL$$' $(SCAN_SHIFT_DIR)/bad-input/scan_shift.log | cut -d: -f1)" = "chain $(SCAN_SHIFT_BROKEN_CHAIN)"; } \
 	  || { echo "the scan shift check did not fail on chain $(SCAN_SHIFT_BROKEN_CHAIN) alone"; exit 1; }
 	@echo "the scan shift check failed on the broken chain, as it must"
+	@( $(call scan_shift_run,vex_asap7,$(SCAN_SHIFT_DIR)/bad-input/placed.v,$(SCAN_SHIFT_DIR)/bad-input/late_reset.log,+reset_from=2) ) \
+	  && { echo "the scan shift check passed a reset that starts after F1"; exit 1; } \
+	  || { grep -q 'SCAN SHIFT FAIL' $(SCAN_SHIFT_DIR)/bad-input/late_reset.log \
+	       && grep -q '^after scan: .* after F1$$' $(SCAN_SHIFT_DIR)/bad-input/late_reset.log \
+	       && ! grep -qE '^chain [0-7]: .*FAIL$$' $(SCAN_SHIFT_DIR)/bad-input/late_reset.log; } \
+	  || { echo "the scan shift check did not fail on the outputs after F1 alone"; exit 1; }
+	@echo "the scan shift check failed on the late reset, as it must"
 
 SCAN_EXIT_DIR := build/scan_exit
 
