@@ -211,8 +211,8 @@ module vex_config_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("config: %0d slices, TCM latency %0d, %0d operations, %0d completions, %0d configuration reads checked",
-             MUL_SLICES, tcm_latency, accepted_ops, completions, reads_checked);
+    $display("config: %0d slices, TCM latency %0d, %0d cycles, %0d operations, %0d completions, %0d configuration reads checked",
+             MUL_SLICES, tcm_latency, cycle, accepted_ops, completions, reads_checked);
     $display("config: %0d reads in the first cycle after reset, %0d resets in mid-traffic (%0d with a read in flight, %0d with a write taken at E0)",
              first_reads, reset_cases, resets_read_in_flight, resets_write_at_e0);
     if (errors == 0)
