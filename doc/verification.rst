@@ -112,6 +112,43 @@ completion data held   9                       ``completion_data = 168742cb whil
 
 The first fault hangs the dependent operation at issue, and the bench's hang check (no completion for 2,000 cycles with operations outstanding) ends the run. No new bench was needed for these cases.
 
+Configuration word
+------------------
+
+The configuration word of revision 2.2 has a bench of its own, tb/vex_config_tb.sv (top ``vex_config_tb``), since the main bench is locked with its stimulus. It instantiates ``trona_vex`` once as ``dut`` with the main bench's port list and checks every completion against the interface description alone. A configuration read must return the whole word {8'h00, status 0x00, revision 0x22, 5'b0, default saturate, default width code}, with the defaults that the writes accepted before it leave, every other operation must complete with zero, and ``completion_data`` must be zero in every cycle in which ``completion_valid`` is low. The readies and valids of the reset table are checked around every reset. Every field that a configuration operation does not use is filled at random.
+
+====================  ==========================================================================
+Case                  Content
+====================  ==========================================================================
+after reset           a read in the first cycle after the power-up reset
+after writes          every width code (0 to 3) with every saturate code (0 to 3), written and
+                      read back, twice in random order, so that width 0 and saturate 0 and 3
+                      leave a default as it was; back-to-back writes and reads
+between operations    120 ALU, multiply, dot-product, load and store operations with writes and
+                      reads among them, issued back to back
+reset in mid-traffic  twelve resets of 4 to 7 edges, each with defaults other than the reset
+                      values, operations and usually a read in flight behind two loads, and a
+                      configuration write taken at E0; a read offered in the first cycle after
+                      ER must be taken and return 0x00002203, and no operation from before the
+                      reset may complete after E1
+====================  ==========================================================================
+
+A run fails unless it met every write code, a read in the first cycle after each reset, operations in flight and changed defaults at every reset, and a read in flight and a write taken at E0 at one reset or more. The TCM answers each read after a fixed latency, 1, 2 or 3 cycles in the three runs (``+seed=1 +tcm_latency=1`` to ``+seed=3 +tcm_latency=3``), and drops its ready in one cycle of five. A run takes 1,230 to 1,550 cycles and checks 128 to 143 configuration reads, and it has a watchdog. The bench reads ``VEX_MUL_SLICES`` only to print it, so it runs unchanged at one and two slices.
+
+Each level's sign-off configuration lists the bench as an extra bench, so its runs count for coverage and mutants, though not at a release. ``make config-bench`` runs it on vex_asap7 (two slices) and vex_sg13g2 (one slice) in Verilator and in the four-state simulator. ``make config-bench-bad-input`` applies tests/cases/config_revision_21.patch to a copy of the RTL, which connects bits 8 and 9 of the word to the other output of their tie pairs so that the revision reads 0x21, and passes only when every run fails on the revision.
+
+=====================================  ===================================================================
+RTL                                    Result
+=====================================  ===================================================================
+revision 2.2 (e33e7b5)                 3 of 3 runs pass at each slice count, in Verilator and in the
+                                       four-state simulator; the sign-off coverage of vex_sg13g2 ran
+                                       them as an extra bench
+revision 2.2, revision field 0x21      every run fails (``make config-bench-bad-input``), first with "word
+                                       00002103, expected 00002203; revision 21, expected 22", in Verilator
+                                       and in the four-state simulator
+release 2.1                            every run fails on ``revision 00, expected 22``
+=====================================  ===================================================================
+
 Coverage and mutants
 --------------------
 

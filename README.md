@@ -107,6 +107,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make ci` | the test command, run by `.ci/run` on every landing: sign-off of the lock, design, bench, coverage and mutants on all three levels side by side, the stop at an illegal slice count, synthesis, layout through placement, equivalence of the placed netlists with the RTL, the floorplan check with its bad inputs, and the early sign-off of the constraints |
 | `make signoff` | all three levels from the RTL to GDS with the post-route repair, the whole sign-off command on the three side by side (`SIGNOFF_FLAGS=--record` or `--release`), and the own scripts |
 | `make bench`, `make bench-4state` | every testbench run in Verilator, or in the four-state simulator |
+| `make config-bench`, `make config-bench-bad-input` | the configuration word bench at one and two slices in Verilator and in the four-state simulator; the same bench on a copy of the RTL whose revision reads 0x21, which must fail |
 | `make synth`, `make place`, `make final-vex_asap7` | synthesis, layout through placement, layout to GDS with the post-route repair |
 | `make views` | the hand-off views of every level, read back |
 | `make placed-units`, `make drc-windows` | the placed cells coloured by unit; further draws of the ASAP7 deck's windows on both ASAP7 levels |
