@@ -191,7 +191,7 @@ The plan was read against the requirements by reviewers with no part in it, each
      - After scan shift every flop holds shifted data, ``reset_q``, the ready flops and the TCM request register among them. Before the first functional edge ``tcm_req_valid`` and ``tcm_req_write`` can be high with any address, data and byte enables, and that edge resets the block only if a 0 was shifted into ``reset_q``. The interface description said nothing about leaving shift.
      - medium
      - The interface description (Reset after scan shift) states that outputs are not specified during shift or until the block has been reset after it, that ``rst_n`` must be low at the first functional edge after ``scan_en`` falls and at the three after it, that the TCM must accept nothing up to the block's reset, and that shift edges do not count, since the scan path bypasses the reset in the data input. The integration notes repeat it for the chip's test controller.
-     - the scan shift check's sequence, held against the rule: it relies on no shift edge, but holds ``tcm_req_ready`` high through shift and its capture edge, so it stands in ``tb/pending`` (the bench is locked)
+     - the scan shift check (``make scan-shift``): ``tcm_req_ready`` low through shift, capture and F2, ``rst_n`` low at F1 to F4, the outputs after each edge and a first access after reset, with a late reset as its bad input; the scan exit bench with checked traffic after the reset
    * - E4
      - The integration notes' table of changes from release 1.1 said that a TCM request waiting at reset was withdrawn in 1.1, while a request taken at the resetting edge was performed then too, one edge earlier.
      - low

@@ -189,11 +189,15 @@ The targets that the sign-off command does not measure have scripts of their own
 Scan shift
 ~~~~~~~~~~
 
-The scan shift check (tb/vex_scan_tb.sv, ``make scan-shift``) holds ``rst_n`` high from start to end. It loads the chains, lowers ``scan_en`` for one capture edge, shifts the captured image out behind a second sequence and stops in shift. It never lowers ``rst_n``, so it relies on no shift edge counting towards a reset, and it never leaves scan for functional use, so the reset that the interface description requires after scan shift (Reset, Reset after scan shift) is not exercised by it. Its capture edge samples ``rst_n`` high, which that rule allows at a capture edge of a scan test.
+The scan shift check (tb/vex_scan_tb.sv, ``make scan-shift``) runs on the stitched netlist of every level. It loads the chains with ``rst_n`` high, lowers ``scan_en`` for one capture edge and shifts the captured image out behind a second sequence, so every chain is flushed. ``tcm_req_ready`` is low from the first shift edge, as the interface description requires (Reset, Reset after scan shift). The check never lowers ``rst_n`` in shift, so it relies on no shift edge counting towards a reset, and its capture edge samples ``rst_n`` high, which the rule allows at a capture edge of a scan test.
 
-The check breaks the rule in one place. It holds ``tcm_req_ready`` high from the first shift edge through the capture edge, where the chip must keep the TCM from accepting, so every edge at which the shifted ``tcm_req_valid`` is high is an accepted request, and the captured image of the request register follows from it. The check is locked and stays as it is, and the item stands in tb/pending under ``scan-shift``.
+After the last shift edge ``scan_en`` falls, ``rst_n`` is low at F1 to F4 and high at ER (F5), and ``tcm_req_ready`` stays low up to and including F2. The core keeps offering a transfer on both ports throughout. The outputs after each edge are compared with the rule's table: both readies low after F1, every valid and ready low with every data field zero after F2, F3 and F4, and both readies high after ER with the other outputs still quiet. In the first cycle after ER the core offers a configuration read and a scalar MULH, and then an accumulator read. The configuration read must return the reset defaults (0x03 in bits [7:0]) with bits [31:24] zero, the accumulator read must return zero, the scalar result must come exactly 7 cycles after its request, and no TCM request may appear. The revision and status fields are printed and not judged, because the release 2.1 netlists read zero there. The configuration bench checks them on the RTL.
 
-The bench's reset run shifts three edges inside an eight-cycle reset and holds ``rst_n`` low at the four edges after the last shift edge, as the rule requires. Its TCM model drives ``tcm_req_ready`` at random in those cycles too, so it may accept a request made of shifted bits during the shift or at the first two edges after it, and the model takes the TCM's contents over at the resetting edge. This is the same departure from the rule, and the bench is locked too.
+The chain lengths are measured by the walking one and the scan flops are counted in the netlist, as before, so the spare flops that join the chains in release 2.2 need no change to the check. ``make scan-shift-bad-input`` runs two bad inputs on the vex_asap7 netlist. A copy in which the scan input of the middle flop of chain 3 is tied low must fail on that chain alone, and the netlist itself with ``+reset_from=2`` (``rst_n`` high at F1 and low from F2 to F5) must fail on the outputs after F1 and on no chain.
+
+On the final databases of the release 2.1 record run (4,635 scan flops on the ASAP7 levels and 3,841 on vex_sg13g2, chains of 579 to 580 and 480 to 481 flops) the check passed on every level, and both bad inputs failed as they must. The late reset failed with ``issue_ready 1, mul_ready 1 after F1``. No stitched netlist of release 2.2 was built yet, so none was run.
+
+The bench's reset run shifts three edges inside an eight-cycle reset and holds ``rst_n`` low at the four edges after the last shift edge, as the rule requires. Its TCM model drives ``tcm_req_ready`` at random in those cycles too, so it may accept a request made of shifted bits during the shift or at the first two edges after it, and the model takes the TCM's contents over at the resetting edge. This departs from the rule's hold of the TCM, and the bench is locked.
 
 Leaving scan shift
 ~~~~~~~~~~~~~~~~~~

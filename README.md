@@ -54,7 +54,6 @@ Open, or weaker than it looks:
 - Control mutants fell to 17 of 20 at two slices (18 in release 2.0) and 19 of 20 at one slice (20): lane 0's first flag stuck at 1 survives, since it only reloads operation fields with the values they hold. An open-tool proof (`make first-flag-proof`) shows that no operation field differs in any cycle from a zero start, with `scan_en` low; no test can catch it (doc/verification.rst). The two older survivors at two slices stay as argued in release 2.0.
 - The 1 GHz grade's port registers spread 22.8 ps from their mean at the slow corner against 25 ps (8.8 ps in release 2.0), since its leaves now take clusters of up to 40 sinks. vex_asap7's setup slack is +18.0 ps (+44.4 ps in release 2.0) after downsizing, by design.
 - The power goals hold with thin margins on vex_asap7 (6.49 against 6.56 mW, 1.1%); idle power there did not fall, so its idle share rose to 14.5%. The port-driven savings depend on what the core and the TCM drive on idle ports, which the bench changes at random.
-- The scan shift check holds `tcm_req_ready` high through shift and capture, where the interface description requires the TCM held until the block is reset after shift. The bench is locked, so the item stands in tb/pending; the scan exit bench follows the rule and passes on every level.
 - The scan-enable check in the layout's final report counted a hold delay cell as an enable pin and left its 16 loads uncounted on vex_asap7_1ghz; 438d5ff, after the release, counts delay cells as buffers, and the fixed check reaches all 4,752 pins of the released layout through 340 buffers with no net over the fanout limit.
 - ASAP7 DRC: the sign-off deck runs on sampled 10 um windows, one draw in each run; the ten-draw coverage of 93 of 96 windows was measured on release 2.0 and not repeated for 2.1. Some 20,000 markers a draw lie in rules that stock blocks break too, and ASAP7 has no antenna rules.
 - The F5 fault is caught only by the ordering run's cost check, at two slices.
