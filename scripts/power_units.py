@@ -28,6 +28,7 @@ gate_test_pins = {"SE", "SCE"}
 
 # units of the registers, first match wins
 register_units = [
+    ("spare cells", r"^u_spares\."),
     ("reset", r"^reset_q\b"),
     ("bank words", r"^u_bank\d\."),
     ("slot 0 registers", r"^u_sequencer\.g_slot\[0\]\."),
@@ -45,6 +46,7 @@ register_units = [
     ("completion tracker", r"^u_tracker\."),
 ]
 register_units = [(unit, re.compile(pattern)) for unit, pattern in register_units]
+spare_instance = re.compile(r"^u_spares\.")
 
 port_units = [
     ("issue buffer", r"^issue_"),
@@ -271,6 +273,10 @@ class Netlist:
         self.sinks = {}
         self.sources = {}
         for instance, kind in self.kind.items():
+            # the spares, their gates and ties are a unit of their own
+            if spare_instance.match(instance):
+                self.shares[instance] = {"spare cells": 1.0}
+                continue
             if kind == "register" or kind == "gate":
                 self.shares[instance] = {"clock network" if kind == "gate" else self.unit[instance]: 1.0}
                 continue
