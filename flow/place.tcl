@@ -158,4 +158,59 @@ global_placement -skip_initial_place -timing_driven -routability_driven \
   {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
+# Each spare register group moves to the middle of its unit's named cells, ahead of the
+# scan stitch, and the detailed placement legalizes it there.
+source [file join [file dirname [info script]] spare_cells.tcl]
+set units [spare_units]
+set register_groups {}
+set unit_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [spare_group $name] kind owner
+  if {$kind eq "register"} {
+    dict lappend register_groups $owner $inst
+    continue
+  }
+  if {$kind ne ""} continue
+  dict for {unit pattern} $units {
+    if {[regexp $pattern $name]} {
+      dict lappend unit_cells $unit $inst
+      break
+    }
+  }
+}
+dict for {unit group} $register_groups {
+  if {![dict exists $unit_cells $unit]} {
+    error "spare register group of $unit: no cell of the unit carries its name"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst [dict get $unit_cells $unit] {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength [dict get $unit_cells $unit]]
+  lassign [into_core [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y
+  foreach inst $group {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  puts [format "spare register group of %-10s %d cells to the middle of %d unit cells, %.1f %.1f um" $unit \
+    [llength $group] $count [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+
 source [file join [file dirname [info script]] scan stitch.tcl]
+
+# The repair steps after this one merge tie cells and rebuild those with many loads, so the
+# logic groups and every tie pair are held as dont_touch again from here on. The register
+# groups' flops and gates stay free, since the tree builder stops on a dont_touch sink.
+set held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[lindex [spare_group $name] 0] eq "logic" || [tie_pair_cell $name]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "spare marks: $held logic group and tie pair cells dont_touch again"

@@ -22,7 +22,16 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/notch.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/keep_spares.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/spares.tcl
+
+# spare groups: a logic group within SPARE_REACH um of every register and each register
+# group within SPARE_REGISTER_REACH um of its unit, both as Manhattan wire length
+export SPARE_REACH = 15
+export SPARE_REGISTER_REACH = 30
+# The platform's tap step puts a tap every 25 um along alternate rows, and spare groups
+# keep clear of those columns.
+export SPARE_TAP_DISTANCE = 25
 export PDN_TCL = $(PROJECT_ROOT)/flow/vex_asap7/pdn.tcl
 
 # placement

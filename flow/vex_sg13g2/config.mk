@@ -27,7 +27,13 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/vex_sg13g2/fastroute.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/swap.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/keep_spares.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/spares.tcl
+
+# spare groups: a logic group within SPARE_REACH um of every register and each register
+# group within SPARE_REGISTER_REACH um of its unit, both as Manhattan wire length
+export SPARE_REACH = 120
+export SPARE_REGISTER_REACH = 240
 export PDN_TCL = $(PROJECT_ROOT)/flow/vex_sg13g2/pdn.tcl
 
 # placement
