@@ -205,7 +205,8 @@ $(addprefix release-abstract-,$(LEVELS)): release-abstract-%:
 # the 1 GHz grade is held equal to the outline, pins and keep-outs of vex_asap7
 check_floorplan_reference_vex_asap7_1ghz := $(BUILD)/vex_asap7/placed.def
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
-	CHECK_COUNTS=$(BUILD)/$(1)/synth/counts.txt CHECK_REFERENCE_DEF=$(check_floorplan_reference_$(1)) \
+	CHECK_COUNTS=$(BUILD)/$(1)/synth/counts.txt CHECK_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	CHECK_REFERENCE_DEF=$(check_floorplan_reference_$(1)) \
 	CHECK_RELEASE_PINS=$(call release_table,$(1),pins) CHECK_RELEASE_ABSTRACT=$(call release_table,$(1),abstract) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -238,6 +239,16 @@ check-floorplan-bad-input: $(addprefix $(BUILD)/,$(addsuffix /placed.def,$(LEVEL
 	! $(call check_floorplan,vex_asap7,$(BUILD)/check_bad/notch_into_halo.def) | tee $(BUILD)/check_bad/notch_into_halo.log
 	grep '^FAIL notch_halo ' $(BUILD)/check_bad/notch_into_halo.log
 	@echo "the floorplan check failed on rows grown into the spare around the TCM array, as it must"
+	python3 tests/cases/spare_group_removed.py $(BUILD)/vex_asap7/placed.def $(BUILD)/check_bad/spare_group_removed.def
+	! $(call check_floorplan,vex_asap7,$(BUILD)/check_bad/spare_group_removed.def) | tee $(BUILD)/check_bad/spare_group_removed.log
+	grep '^FAIL spare_logic ' $(BUILD)/check_bad/spare_group_removed.log
+	grep '^FAIL tie_pairs ' $(BUILD)/check_bad/spare_group_removed.log
+	grep '^FAIL spare_groups ' $(BUILD)/check_bad/spare_group_removed.log
+	@echo "the floorplan check failed on a placed layout without one spare logic group, as it must"
+	python3 tests/cases/spare_group_in_notch.py $(BUILD)/vex_sg13g2/placed.def $(BUILD)/check_bad/spare_group_in_notch.def
+	! $(call check_floorplan,vex_sg13g2,$(BUILD)/check_bad/spare_group_in_notch.def) | tee $(BUILD)/check_bad/spare_group_in_notch.log
+	grep '^FAIL spare_notch ' $(BUILD)/check_bad/spare_group_in_notch.log
+	@echo "the floorplan check failed on a spare logic group moved into the notch, as it must"
 
 # placed cells coloured by unit
 unit_picture_lef_vex_asap7 = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

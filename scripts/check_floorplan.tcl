@@ -393,8 +393,8 @@ foreach inst [$block getInsts] {
 result supply_pins [expr {[llength $unconnected] == 0}] \
   "[llength $unconnected] supply pins off their supply net [lrange $unconnected 0 3]"
 
-# routing layers in the flow settings
-proc routing_settings {file settings} {
+# routing layers and spare reach in the flow settings
+proc flow_settings {file settings} {
   set channel [open $file]
   set lines [split [read $channel] \n]
   close $channel
@@ -404,8 +404,8 @@ proc routing_settings {file settings} {
       if {[string first {$(} $path] >= 0} {
         error "cannot follow include $path"
       }
-      set settings [routing_settings $path $settings]
-    } elseif {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*(\??=)\s*(\S+)} $line -> key operator value]} {
+      set settings [flow_settings $path $settings]
+    } elseif {[regexp {^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|SPARE_REACH|SPARE_REGISTER_REACH)\s*(\??=)\s*(\S+)} $line -> key operator value]} {
       if {$operator eq "=" || ![dict exists $settings $key]} {
         dict set settings $key $value
       }
@@ -414,7 +414,7 @@ proc routing_settings {file settings} {
   return $settings
 }
 
-if {[catch {routing_settings $config_file {}} settings]} {
+if {[catch {flow_settings $config_file {}} settings]} {
   result routing_layers 0 "cannot read $config_file: $settings"
 } else {
   set top_signal_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
@@ -666,6 +666,17 @@ foreach inst $scan_flops {
 }
 result scan_enable [expr {$enable_faults == 0 && [llength $scan_flops] > 0}] \
   "$enable_faults scan flops not driven from scan_en through buffers $example"
+
+# spare cells
+set kit [expr {$level eq "vex_sg13g2" ? "sg13g2" : "asap7"}]
+if {![info exists ::env(CHECK_NETLIST)]} {
+  result spare_netlist 0 "CHECK_NETLIST is not set"
+} elseif {[catch {dict get $settings SPARE_REACH} spare_reach] || [catch {dict get $settings SPARE_REGISTER_REACH} register_reach]} {
+  result spare_reach 0 "$config_file sets no SPARE_REACH and SPARE_REGISTER_REACH"
+} else {
+  set netlist_file $::env(CHECK_NETLIST)
+  source [file join [file dirname [info script]] spare_checks.tcl]
+}
 
 # equality with the reference level
 proc box_microns {box} {
