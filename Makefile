@@ -409,10 +409,16 @@ vt-swap-trial-vex_asap7 vt-swap-trial-vex_asap7_1ghz: vt-swap-trial-%: asap7-gat
 	  || { tail -n 5 $(POWER_ANALYSIS_DIR)/$*/vt_swap.log; exit 1; }
 	grep '^vt swap' $(POWER_ANALYSIS_DIR)/$*/vt_swap.log
 
-# gating and Vt mix of the routed layout
+# gating, Vt mix and spare cells of the routed layout, the spares held to the netlist's
+# cells and to the reach in the level's flow settings
+spare_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(if $(filter vex_asap7_1ghz,$(1)),vex_asap7,$(1))/config.mk)
+
 .PHONY: final-mix $(addprefix final-mix-,$(LEVELS))
 final-mix: $(addprefix final-mix-,$(LEVELS))
 $(addprefix final-mix-,$(LEVELS)): final-mix-%:
+	SPARE_LEVEL=$* SPARE_DEF=$(BUILD)/$*/final.def SPARE_NETLIST=$(BUILD)/$*/synth/$*.v \
+	  SPARE_REACH=$(call spare_setting,$*,SPARE_REACH) SPARE_REGISTER_REACH=$(call spare_setting,$*,SPARE_REGISTER_REACH) \
+	  openroad -no_init -exit scripts/spare_cells.tcl
 	DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" LIBERTY="$$(cat $(BUILD)/$*/synth/liberty.txt)" \
 	  openroad -no_init -exit scripts/gated_flops.tcl
 	DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" LIBERTY="$$(cat $(BUILD)/$*/synth/liberty.txt)" \
