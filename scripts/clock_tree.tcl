@@ -96,13 +96,26 @@ proc statistics {values} {
   list [lindex $sorted 0] $mean [lindex $sorted end]
 }
 
-# every register clock pin
+# every register clock pin, the spare flops apart from the design's own
 if {[catch {
   set register_of {}
   set arrivals {}
+  set spare_arrivals {}
+  set spare_flops 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+
+    # A spare gate's functional enable is tied low, so in this mode its flops see no edge.
+    if {[string match u_spares.* $name]} {
+      incr spare_flops
+      set late [get_property $pin arrival_max_rise]
+      if {[string is double -strict $late] && abs($late) < 1e6} {
+        lappend spare_arrivals [arrival $pin]
+      }
+      continue
+    }
     set time [arrival $pin]
-    dict set register_of [get_full_name [get_cells -of_objects $pin]] $time
+    dict set register_of $name $time
     lappend arrivals $time
   }
 } message]} {
@@ -116,6 +129,13 @@ puts ""
 puts [format "insertion delay over %d registers: min %.1f ps, mean %.1f ps, max %.1f ps" \
   [llength $arrivals] [expr {$first * 1e3}] [expr {$mean * 1e3}] [expr {$last * 1e3}]]
 puts [format "global skew: %.1f ps" [expr {($last - $first) * 1e3}]]
+if {[llength $spare_arrivals]} {
+  lassign [statistics $spare_arrivals] spare_first spare_mean spare_last
+  puts [format "spare flops, counted apart: %d, insertion delay min %.1f ps, mean %.1f ps, max %.1f ps" \
+    $spare_flops [expr {$spare_first * 1e3}] [expr {$spare_mean * 1e3}] [expr {$spare_last * 1e3}]]
+} else {
+  puts "spare flops, counted apart: $spare_flops, no clock edge behind their gates, whose enables are tied low"
+}
 
 # Port registers take data from an input or drive an output through logic. scan_en is
 # left out because case analysis holds it in this mode, and it reaches every flop.

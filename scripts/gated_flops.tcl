@@ -69,18 +69,22 @@ proc clock_source {net} {
   return $result
 }
 
-# every flop by the source of its clock
+# every flop by the source of its clock, the spare flops apart from the design's own
 array set count {gated 0 always_enabled 0 direct 0 other 0}
+array set spare_count {gated 0 always_enabled 0 direct 0 other 0}
 set flops 0
+set spare_flops 0
 if {[catch {
   foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-    incr flops
     set net [get_nets -quiet -of_objects $clock_pin]
-    if {$net eq ""} {
-      incr count(other)
-      continue
+    set source [expr {$net eq "" ? "other" : [clock_source $net]}]
+    if {[string match u_spares.* [get_full_name [get_cells -of_objects $clock_pin]]]} {
+      incr spare_flops
+      incr spare_count($source)
+    } else {
+      incr flops
+      incr count($source)
     }
-    incr count([clock_source $net])
   }
 } message]} {
   fail "tracing the clocks: $message"
@@ -97,6 +101,7 @@ puts [format "%-36s %6d  (counted as not gated)" "behind an always-enabled gate 
 puts [format "%-36s %6d" "clocked straight from a port" $count(direct)]
 puts [format "%-36s %6d" "clocked from other logic" $count(other)]
 puts [format "%-36s %6.1f%%" "share gated" $share]
+puts [format "%-36s %6d  (%d behind their own gates)" "spare flops, counted apart" $spare_flops $spare_count(gated)]
 
 set verdict [expr {$share >= $target_pct ? "PASS" : "FAIL"}]
 puts [format "gated flops: %s %.1f%% of %d flops behind clock gates (target at least %.0f%%)" \

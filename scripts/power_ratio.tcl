@@ -86,6 +86,9 @@ if {[array size net_by_name] == 0} {
   fail "the design has no nets"
 }
 
+# spare cells, whose power is given apart and stays in the totals
+set spare_cells [get_cells -quiet u_spares.*]
+
 # leaf pins that carry power, and the clock network below each clock gate
 proc is_gate_cell {master} {
   regexp {^ICGx[0-9p]+(DC)?_ASAP7_75t_(R|L|SL)$|^sg13g2_s?lgcp_[0-9]+$} $master
@@ -261,6 +264,10 @@ foreach window $windows {
   }
 
   set figures [sta::design_power [sta::cmd_scene]]
+  set power($window,spares) 0.0
+  foreach cell $spare_cells {
+    set power($window,spares) [expr {$power($window,spares) + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3] * 1e3}]
+  }
 
   # each instance's power of the window, for the analysis by unit
   if {$instance_dir ne ""} {
@@ -294,6 +301,8 @@ foreach window $windows {
     $power($window,clock) $annotated_pct($window) $gated_rate($window)]
 }
 puts "gated clk: mean toggle rate of the gated clock nets over that of the clock"
+puts [format "spare cells, counted apart: %d, %s" [llength $spare_cells] \
+  [join [lmap window $windows {format "%s %.4f mW" $window $power($window,spares)}] ", "]]
 puts ""
 
 if {[llength $misses] > 0} {

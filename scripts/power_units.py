@@ -28,6 +28,7 @@ gate_test_pins = {"SE", "SCE"}
 
 # units of the registers, first match wins
 register_units = [
+    ("spare cells", r"^u_spares\."),
     ("reset", r"^reset_q\b"),
     ("bank words", r"^u_bank\d\."),
     ("slot 0 registers", r"^u_sequencer\.g_slot\[0\]\."),
@@ -271,6 +272,9 @@ class Netlist:
         self.sinks = {}
         self.sources = {}
         for instance, kind in self.kind.items():
+            if instance.startswith("u_spares."):
+                self.shares[instance] = {"spare cells": 1.0}
+                continue
             if kind == "register" or kind == "gate":
                 self.shares[instance] = {"clock network" if kind == "gate" else self.unit[instance]: 1.0}
                 continue
