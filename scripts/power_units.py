@@ -46,7 +46,6 @@ register_units = [
     ("completion tracker", r"^u_tracker\."),
 ]
 register_units = [(unit, re.compile(pattern)) for unit, pattern in register_units]
-spare_instance = re.compile(r"^u_spares\.")
 
 port_units = [
     ("issue buffer", r"^issue_"),
@@ -273,8 +272,7 @@ class Netlist:
         self.sinks = {}
         self.sources = {}
         for instance, kind in self.kind.items():
-            # the spares, their gates and ties are a unit of their own
-            if spare_instance.match(instance):
+            if instance.startswith("u_spares."):
                 self.shares[instance] = {"spare cells": 1.0}
                 continue
             if kind == "register" or kind == "gate":
