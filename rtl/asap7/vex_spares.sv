@@ -7,7 +7,7 @@ module vex_spares (
   // verilator lint_off PINCONNECTEMPTY
 
   // set by the flow's spare grid
-  localparam int LOGIC_GROUPS = 20;
+  localparam int LOGIC_GROUPS = 33;
 
   // logic groups
   for (genvar i = 0; i < LOGIC_GROUPS; i++) begin : logic_group

@@ -7,15 +7,34 @@ module vex_spares (
   // verilator lint_off PINCONNECTEMPTY
 
   // set by the flow's spare grid
-  localparam int LOGIC_GROUPS = 38;
+  localparam int LOGIC_GROUPS = 61;
 
   // logic groups
   for (genvar i = 0; i < LOGIC_GROUPS; i++) begin : logic_group
+    // the kit's fanout limit of 8 holds on tie nets too, so the 27 inputs share four ties
     logic low;
+    logic second_low;
+    logic third_low;
+    logic fourth_low;
 
     vex_tie_pair u_tie (
       .high (),
       .low  (low)
+    );
+
+    vex_tie_pair u_second_tie (
+      .high (),
+      .low  (second_low)
+    );
+
+    vex_tie_pair u_third_tie (
+      .high (),
+      .low  (third_low)
+    );
+
+    vex_tie_pair u_fourth_tie (
+      .high (),
+      .low  (fourth_low)
     );
 
     vex_spare_logic u_logic (
@@ -31,33 +50,33 @@ module vex_spares (
       .nor2_1_a   (low),
       .nor2_1_b   (low),
       .nor2_1_y   (),
-      .inv_0_a    (low),
+      .inv_0_a    (second_low),
       .inv_0_y    (),
-      .inv_1_a    (low),
+      .inv_1_a    (second_low),
       .inv_1_y    (),
-      .and2_a     (low),
-      .and2_b     (low),
+      .and2_a     (second_low),
+      .and2_b     (second_low),
       .and2_y     (),
-      .or2_a      (low),
-      .or2_b      (low),
+      .or2_a      (second_low),
+      .or2_b      (second_low),
       .or2_y      (),
-      .xor2_a     (low),
-      .xor2_b     (low),
+      .xor2_a     (second_low),
+      .xor2_b     (second_low),
       .xor2_y     (),
-      .aoi22_a1   (low),
-      .aoi22_a2   (low),
-      .aoi22_b1   (low),
-      .aoi22_b2   (low),
+      .aoi22_a1   (third_low),
+      .aoi22_a2   (third_low),
+      .aoi22_b1   (third_low),
+      .aoi22_b2   (third_low),
       .aoi22_y    (),
-      .oai21_a1   (low),
-      .oai21_a2   (low),
-      .oai21_b    (low),
+      .oai21_a1   (third_low),
+      .oai21_a2   (third_low),
+      .oai21_b    (third_low),
       .oai21_y    (),
-      .mux_a0     (low),
-      .mux_a1     (low),
-      .mux_select (low),
+      .mux_a0     (fourth_low),
+      .mux_a1     (fourth_low),
+      .mux_select (fourth_low),
       .mux_y      (),
-      .buf_a      (low),
+      .buf_a      (third_low),
       .buf_y      ()
     );
   end
