@@ -7,7 +7,7 @@ module vex_spares (
   // verilator lint_off PINCONNECTEMPTY
 
   // set by the flow's spare grid
-  localparam int LOGIC_GROUPS = 61;
+  localparam int LOGIC_GROUPS = 68;
 
   // logic groups
   for (genvar i = 0; i < LOGIC_GROUPS; i++) begin : logic_group
