@@ -549,6 +549,8 @@ signoff:
 	$(MAKE) family-paths-placed-vex_asap7_1ghz family-paths-routed-vex_asap7_1ghz family-paths-bad-input
 	$(MAKE) first-flag-proof first-flag-proof-bad-input first-beat-miter first-beat-miter-bad-input
 	$(MAKE) power-ratio
+	$(MAKE) config-gates config-gates-bad-input config-bench config-bench-bad-input
+	$(MAKE) equivalence-config-zero equivalence-config-zero-bad-input
 	$(MAKE) views check-views-bad-input
 	$(foreach level,$(LEVELS),grep -H '^SIGNOFF' $(BUILD)/signoff_$(level).log &&) true
 	$(foreach level,$(LEVELS),grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$(level).log &&) true
