@@ -11,6 +11,13 @@ set_timing_derate -late -net_delay 1.05
 # scan_en is held high for the whole shift, so the functional data inputs of the flops are left to the functional mode.
 set_case_analysis 1 [get_ports scan_en]
 
+# The spare register groups' clock gates have their functional enable tied low, and the timer
+# then takes their gated clock as a constant, in shift too, where the test enable opens the
+# gate, so the spare flops and the scan inputs that they drive would go untimed. The gated
+# clock is held unknown, so that the spare flops are timed as clocked in every mode, which in
+# functional use, where they hold, is only pessimistic.
+set_logic_dc [get_pins u_spares.u_register_*.u_gate.u_icg/GCLK]
+
 # port drive and load (ps, fF)
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -13,5 +13,11 @@ set_timing_derate -late -net_delay 1.05
 # cells. scan_en is left free, so that scan_en and scan_in keep their setup and hold arcs.
 # Port delays are left out, since the model's arcs do not depend on them.
 
+# The spare register groups' clock gates have their functional enable tied low, and the timer
+# then takes their gated clock as a constant, in shift too, where the test enable opens the
+# gate, so a chain's arcs through the spare flops would go missing. The gated clock is held
+# unknown, so that the spare flops are timed as clocked.
+set_logic_dc [get_pins u_spares.u_register_*.u_gate.u_icg/GCLK]
+
 # port load (pF)
 set_load 0.015 [all_outputs]
