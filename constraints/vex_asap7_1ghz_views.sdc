@@ -19,5 +19,11 @@ set_timing_derate -late -net_delay 1.05
 # unknown, so that the spare flops are timed as clocked.
 set_logic_dc [get_pins u_spares.u_register_*.u_gate.u_icg/GCLK]
 
+# The configuration word's revision and status bits come from tie pairs, which the timer takes
+# as constants, so the paths through their AND gates into the tracker would be neither timed
+# nor repaired, and a metal-only change that moves a bit onto a spare flop would find them
+# slow. The tie outputs are held unknown, so that those paths are timed as live.
+set_logic_dc [get_pins u_decode.u_config_tie_*.u_*/*]
+
 # port load (fF)
 set_load 4 [all_outputs]
