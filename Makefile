@@ -32,6 +32,7 @@ include tools/orfs.mk
 include tools/equivalence.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/metal.mk
 
 .PHONY: help
 help:
@@ -51,6 +52,8 @@ help:
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
 	@echo "make first-flag-proof   proof that lane 0's first flag stuck at 1 changes no operation field"
 	@echo "make views              hand-off views of every level from the routed layouts"
+	@echo "make metal-CHANGE-LEVEL metal-only change eco/CHANGE_LEVEL.txt on the level's released layout, with its views"
+	@echo "make metal-synth-CHANGE-LEVEL  the RTL with eco/CHANGE_KIT.patch, synthesized for the change's sign-off"
 	@echo "make release-pins-<level>, make release-abstract-<level>  tables of the released pins and abstract"
 	@echo "make family-paths-placed-vex_asap7_1ghz  closure families of the 1 GHz grade, placed, propagated clocks"
 	@echo "make family-paths-routed-vex_asap7_1ghz  the same on the routed layout with the sign-off extraction"
