@@ -2,6 +2,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
+# The build reads the flow scripts, the kits and a Python with the layout viewer's module
+# from the environment, and stops here if one is missing, rather than deep in a run.
+ENVIRONMENT := FLOW_HOME PDK_ROOT PYTHON_EXE
+$(foreach variable,$(ENVIRONMENT),$(if $(value $(variable)),,$(error $(variable) is not set. \
+  The build needs FLOW_HOME (OpenROAD-flow-scripts' flow folder), PDK_ROOT (the folder that \
+  holds asap7 and ihp-sg13g2) and PYTHON_EXE (a Python with the klayout module); see the README)))
+
 LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
 BUILD := build
 
@@ -11,6 +18,8 @@ kit_vex_asap7 := asap7
 kit_vex_sg13g2 := sg13g2
 kit_vex_asap7_1ghz := asap7
 level_kit = $(kit_$(1))
+# the wrappers of kit cells, each kit's in its own folder, users last
+kit_rtl = $(addprefix rtl/$(1)/,vex_clock_gate.sv vex_tie_pair.sv vex_spare_logic.sv vex_spare_register.sv vex_spares.sv)
 # A stamp's date moves only when the content of its inputs changes, so that a fresh
 # checkout over a kept build folder redoes only the stages whose inputs differ.
 stamp = $(shell mkdir -p $(dir $(1)); \
@@ -40,6 +49,7 @@ help:
 	@echo "make bench              every run of the testbench in Verilator"
 	@echo "make lint               Verilator lint of the RTL of every level, warnings printed"
 	@echo "make synth              synthesis of every level"
+	@echo "make config-gates       spare cells, configuration tie pairs and their AND gates in each synthesized netlist"
 	@echo "make place              layout of every level through placement"
 	@echo "make placed-units       placed cells of every level coloured by unit"
 	@echo "make equivalence        equivalence of the placed netlists with the RTL"
@@ -96,17 +106,18 @@ BENCH_THREADS := 4
 bench_sources = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 bench_runs = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print("\n".join(a.replace(" ", "%20") for a in d["bench"]["plusargs"]))')
 bench_period = $(shell python3 -c 'import json; d = json.load(open("designs/$(1).json")); print(d["clocks"][0]["period_ns"])')
-bench_gate_model_vex_asap7 := sim/cells/ICGx1_ASAP7_75t_R.v
-bench_gate_model_vex_sg13g2 := sim/cells/sg13g2_slgcp_1.v
-bench_gate_model_vex_asap7_1ghz := $(bench_gate_model_vex_asap7)
+# models of the kit cells that the RTL instantiates
+bench_cell_models_vex_asap7 := $(sort $(wildcard sim/cells/*_ASAP7_75t_R.v))
+bench_cell_models_vex_sg13g2 := $(sort $(wildcard sim/cells/sg13g2_*.v))
+bench_cell_models_vex_asap7_1ghz := $(bench_cell_models_vex_asap7)
 
 define bench_level
-$(BENCH_DIR)/$(1)/Vvex_tb: $(call stamp,$(BENCH_DIR)/$(1)/inputs.sha,$(call bench_sources,$(1)) $(bench_gate_model_$(1)) designs/$(1).json)
+$(BENCH_DIR)/$(1)/Vvex_tb: $(call stamp,$(BENCH_DIR)/$(1)/inputs.sha,$(call bench_sources,$(1)) $(bench_cell_models_$(1)) designs/$(1).json)
 	rm -rf $(BENCH_DIR)/$(1)/obj
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  +define+VEX_MUL_SLICES=$(call mul_slices,$(1)) \
 	  --top-module vex_tb -Mdir $(BENCH_DIR)/$(1)/obj -o ../Vvex_tb \
-	  $(call bench_sources,$(1)) $(bench_gate_model_$(1)) > $(BENCH_DIR)/$(1)/build.log 2>&1 \
+	  $(call bench_sources,$(1)) $(bench_cell_models_$(1)) > $(BENCH_DIR)/$(1)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/$(1)/build.log; exit 1; }
 
 .PHONY: bench-$(1)
@@ -119,7 +130,7 @@ $(foreach level,$(LEVELS),$(eval $(call bench_level,$(level))))
 .PHONY: bench
 bench: $(addprefix bench-,$(LEVELS))
 
-lint_sources = $(filter-out tb/%,$(call bench_sources,$(1))) $(bench_gate_model_$(1))
+lint_sources = $(filter-out tb/%,$(call bench_sources,$(1))) $(bench_cell_models_$(1))
 
 .PHONY: lint illegal-slices
 lint:
@@ -137,6 +148,28 @@ illegal-slices:
 
 .PHONY: synth place equivalence
 synth: $(addprefix synth-,$(LEVELS))
+
+# every spare cell, both ties of every configuration pair and one AND gate with config_read_q
+# for each configuration bit, in each synthesized netlist
+CONFIG_GATES_DIR := $(BUILD)/config_gates
+CONFIG_GATES_BAD_BIT := 13
+
+.PHONY: config-gates config-gates-bad-input $(addprefix config-gates-,$(LEVELS))
+config-gates: $(addprefix config-gates-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval config-gates-$(level): $(BUILD)/$(level)/synth/$(level).v))
+$(addprefix config-gates-,$(LEVELS)): config-gates-%:
+	python3 scripts/config_gates.py --kit $(call level_kit,$*) $(BUILD)/$*/synth/$*.v
+
+# the ASAP7 netlist with one bit's gate removed and its tie on the gate's output must fail
+config-gates-bad-input: $(BUILD)/vex_asap7/synth/vex_asap7.v
+	mkdir -p $(CONFIG_GATES_DIR)
+	python3 tests/cases/config_gate_removed.py $< $(CONFIG_GATES_DIR)/gate_removed.v $(CONFIG_GATES_BAD_BIT)
+	@( python3 scripts/config_gates.py --kit asap7 $(CONFIG_GATES_DIR)/gate_removed.v > $(CONFIG_GATES_DIR)/gate_removed.log 2>&1 ) \
+	  && { cat $(CONFIG_GATES_DIR)/gate_removed.log; echo "the configuration gate check passed a bit without its gate"; exit 1; } \
+	  || grep '^FAIL bit $(CONFIG_GATES_BAD_BIT):' $(CONFIG_GATES_DIR)/gate_removed.log \
+	  || { cat $(CONFIG_GATES_DIR)/gate_removed.log; echo "the configuration gate check did not fail on bit $(CONFIG_GATES_BAD_BIT)"; exit 1; }
+	@echo "the configuration gate check failed on bit $(CONFIG_GATES_BAD_BIT) without its gate, as it must"
 place: $(addprefix placed-def-,$(LEVELS)) $(addprefix placed-png-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
