@@ -70,6 +70,7 @@ build/$(1)/metal_%/synth/$(1).v: eco/%_$(call level_kit,$(1)).patch $(call synth
 	  || { rm -f $$@; tail -20 build/$(1)/metal_$$*/synth/synth.log; exit 1; }
 	@cat build/$(1)/metal_$$*/synth/counts.txt
 
+.PRECIOUS: build/$(1)/metal_%/synth/$(1).v
 metal-synth-%-$(1): build/$(1)/metal_%/synth/$(1).v
 	@true
 endef
