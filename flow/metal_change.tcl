@@ -54,13 +54,35 @@ proc net_name {net} {
   expr {$net eq "NULL" ? "no net" : [$net getName]}
 }
 
+# The flow holds the spare cells and ties as dont_touch, which refuses a new connection
+# (ODB-0370), so the mark is taken off the cell and its nets for the move and put back.
+proc reconnect {iterm net} {
+  set former [$iterm getNet]
+  set held {}
+  foreach object [list [$iterm getInst] $former $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$former ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
 # An open pin that a change joins gets a net of its own.
 proc net_of {iterm} {
   global touched
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] [regsub -all {[^A-Za-z0-9]+} [pin_name $iterm] _]_metal]
-    $iterm connect $net
+    reconnect $iterm $net
     dict set touched [$net getName] $net
     say "[pin_name $iterm]: open, now on [$net getName]"
   }
@@ -73,13 +95,11 @@ proc move_pin {iterm net} {
   if {$former eq $net} {
     fail "[pin_name $iterm] is already on [net_name $net]"
   }
-  if {$former ne "NULL"} {
-    $iterm disconnect
-    dict set touched [$former getName] $former
-  }
-  if {$net ne "NULL"} {
-    $iterm connect $net
-    dict set touched [$net getName] $net
+  reconnect $iterm $net
+  foreach changed [list $former $net] {
+    if {$changed ne "NULL"} {
+      dict set touched [$changed getName] $changed
+    }
   }
   say "[pin_name $iterm]: [net_name $former] to [net_name $net]"
 }
