@@ -10,6 +10,8 @@ $(foreach variable,$(ENVIRONMENT),$(if $(value $(variable)),,$(error $(variable)
   holds asap7 and ihp-sg13g2) and PYTHON_EXE (a Python with the klayout module); see the README)))
 
 LEVELS := vex_asap7 vex_sg13g2 vex_asap7_1ghz
+# one level of each multiplier slice count, for benches that do not depend on the period
+CONFIG_BENCH_LEVELS := vex_asap7 vex_sg13g2
 BUILD := build
 
 # the kit of each level: vex_asap7_1ghz is the 1 GHz grade of vex_asap7, on the same kit,
@@ -60,6 +62,8 @@ help:
 	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
 	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
+	@echo "make config-bench       the configuration word bench at one and two slices, in both simulators"
+	@echo "make config-bench-bad-input  the configuration word bench on a revision of 0x21, which must fail"
 	@echo "make first-flag-proof   proof that lane 0's first flag stuck at 1 changes no operation field"
 	@echo "make views              hand-off views of every level from the routed layouts"
 	@echo "make metal-CHANGE-LEVEL metal-only change eco/CHANGE_LEVEL.txt on the level's released layout, with its views"
@@ -74,10 +78,11 @@ help:
 
 FIRST_FLAG_DIR := $(BUILD)/first_flag/proof
 
-$(FIRST_FLAG_DIR)/rtl/vex_mul_unit.sv: rtl/*.sv tests/cases/first_flag_shadow.patch formal/ungate_clocks.py
+$(FIRST_FLAG_DIR)/rtl/vex_mul_unit.sv: rtl/*.sv rtl/sg13g2/*.sv formal/first_flag.sby tests/cases/first_flag_shadow.patch formal/ungate_clocks.py
 	rm -rf $(FIRST_FLAG_DIR)
-	mkdir -p $(FIRST_FLAG_DIR)
+	mkdir -p $(FIRST_FLAG_DIR)/sim
 	cp -r rtl $(FIRST_FLAG_DIR)/
+	cp -r sim/cells $(FIRST_FLAG_DIR)/sim/
 	patch -s -p1 -d $(FIRST_FLAG_DIR) < tests/cases/first_flag_shadow.patch
 	python3 formal/ungate_clocks.py $(FIRST_FLAG_DIR)/rtl/*.sv
 	cp formal/first_flag.sby $(FIRST_FLAG_DIR)/
@@ -143,6 +148,76 @@ illegal-slices:
 	  $(call lint_sources,vex_asap7) > $(BUILD)/illegal_slices.log 2>&1
 	grep 'only 1 or 2 slices are built' $(BUILD)/illegal_slices.log
 	@echo "elaboration stopped at three slices, as it must"
+
+# configuration word bench, with the runs that the level's sign-off configuration lists
+
+CONFIG_BENCH_DIR := $(BUILD)/config_bench
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+config_bench_runs = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+	print("\n".join(run.replace(" ", "%20") for bench in config.get("extra_bench", []) if bench["top"] == "vex_config_tb" \
+	for run in bench["plusargs"]))' signoff/$(1).toml)
+config_bench_cells_vex_asap7 := $(sort $(wildcard sim/cells/*_ASAP7_75t_R.v))
+config_bench_cells_vex_sg13g2 := $(sort $(wildcard sim/cells/sg13g2_*.v))
+
+# Runs every configuration bench run of level $(1) with command $(2), logs in $(3). A run
+# passes when its last line, the simulator's report and warnings aside, is BENCH PASS.
+config_bench_check = mkdir -p $(3); \
+	passed=0; failed=0; \
+	for run in $(call config_bench_runs,$(1)); do \
+	  args=$${run//%20/ }; \
+	  log=$(3)/$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  timeout 120 $(2) $$args +period_ns=$(call bench_period,$(1)) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- \|: warning:' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$args"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$args  $$log"; grep -m 3 '^ERROR' $$log; \
+	  fi; \
+	done; \
+	echo "$(1) configuration bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
+# Builds the configuration bench of level $(1) from the RTL files $(2) into folder $(3).
+config_bench_build = rm -rf $(3)/obj; \
+	mkdir -p $(3); \
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  +define+VEX_MUL_SLICES=$(call mul_slices,$(1)) \
+	  --top-module vex_config_tb -Mdir $(3)/obj -o ../Vvex_config_tb \
+	  $(2) tb/vex_config_tb.sv $(config_bench_cells_$(1)) > $(3)/build.log 2>&1 \
+	  || { tail -30 $(3)/build.log; exit 1; }
+
+define config_bench_level
+$(CONFIG_BENCH_DIR)/$(1)/Vvex_config_tb: $(call stamp,$(CONFIG_BENCH_DIR)/$(1)/inputs.sha,$(call design_files,$(1)) tb/vex_config_tb.sv $(config_bench_cells_$(1)) designs/$(1).json)
+	$$(call config_bench_build,$(1),$(call design_files,$(1)),$(CONFIG_BENCH_DIR)/$(1))
+
+.PHONY: config-bench-verilator-$(1)
+config-bench-verilator-$(1): $(CONFIG_BENCH_DIR)/$(1)/Vvex_config_tb
+	@$$(call config_bench_check,$(1),$(CONFIG_BENCH_DIR)/$(1)/Vvex_config_tb,$(CONFIG_BENCH_DIR)/$(1)/runs)
+endef
+
+$(foreach level,$(CONFIG_BENCH_LEVELS),$(eval $(call config_bench_level,$(level))))
+
+# A copy of the RTL whose revision reads 0x21 must fail every run on the revision.
+CONFIG_BENCH_BAD_DIR := $(CONFIG_BENCH_DIR)/bad-input
+
+.PHONY: config-bench config-bench-verilator config-bench-bad-input
+config-bench: config-bench-verilator config-bench-4state
+config-bench-verilator: $(addprefix config-bench-verilator-,$(CONFIG_BENCH_LEVELS))
+
+config-bench-bad-input:
+	rm -rf $(CONFIG_BENCH_BAD_DIR)
+	mkdir -p $(CONFIG_BENCH_BAD_DIR)
+	cp -r rtl $(CONFIG_BENCH_BAD_DIR)/
+	patch -s -p1 -d $(CONFIG_BENCH_BAD_DIR) < tests/cases/config_revision_21.patch
+	@$(call config_bench_build,vex_asap7,$(addprefix $(CONFIG_BENCH_BAD_DIR)/,$(call design_files,vex_asap7)),$(CONFIG_BENCH_BAD_DIR))
+	@( $(call config_bench_check,vex_asap7,$(CONFIG_BENCH_BAD_DIR)/Vvex_config_tb,$(CONFIG_BENCH_BAD_DIR)/runs) ) \
+	  > $(CONFIG_BENCH_BAD_DIR)/runs.log; \
+	  cat $(CONFIG_BENCH_BAD_DIR)/runs.log; \
+	  grep -q 'configuration bench: 0 passed' $(CONFIG_BENCH_BAD_DIR)/runs.log \
+	  || { echo "the configuration bench passed a run on a revision of 0x21"; exit 1; }
+	@for log in $(CONFIG_BENCH_BAD_DIR)/runs/*.log; do \
+	  grep -q 'revision 21, expected 22' $$log || { echo "$$log does not fail on the revision"; exit 1; }; \
+	done
+	@echo "the configuration bench failed on a revision of 0x21, as it must"
 
 # implementation
 
@@ -241,7 +316,8 @@ $(addprefix release-abstract-,$(LEVELS)): release-abstract-%:
 # the 1 GHz grade is held equal to the outline, pins and keep-outs of vex_asap7
 check_floorplan_reference_vex_asap7_1ghz := $(BUILD)/vex_asap7/placed.def
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
-	CHECK_COUNTS=$(BUILD)/$(1)/synth/counts.txt CHECK_REFERENCE_DEF=$(check_floorplan_reference_$(1)) \
+	CHECK_COUNTS=$(BUILD)/$(1)/synth/counts.txt CHECK_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	CHECK_REFERENCE_DEF=$(check_floorplan_reference_$(1)) \
 	CHECK_RELEASE_PINS=$(call release_table,$(1),pins) CHECK_RELEASE_ABSTRACT=$(call release_table,$(1),abstract) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -274,6 +350,16 @@ check-floorplan-bad-input: $(addprefix $(BUILD)/,$(addsuffix /placed.def,$(LEVEL
 	! $(call check_floorplan,vex_asap7,$(BUILD)/check_bad/notch_into_halo.def) | tee $(BUILD)/check_bad/notch_into_halo.log
 	grep '^FAIL notch_halo ' $(BUILD)/check_bad/notch_into_halo.log
 	@echo "the floorplan check failed on rows grown into the spare around the TCM array, as it must"
+	python3 tests/cases/spare_group_removed.py $(BUILD)/vex_asap7/placed.def $(BUILD)/check_bad/spare_group_removed.def
+	! $(call check_floorplan,vex_asap7,$(BUILD)/check_bad/spare_group_removed.def) | tee $(BUILD)/check_bad/spare_group_removed.log
+	grep '^FAIL spare_logic ' $(BUILD)/check_bad/spare_group_removed.log
+	grep '^FAIL tie_pairs ' $(BUILD)/check_bad/spare_group_removed.log
+	grep '^FAIL spare_groups ' $(BUILD)/check_bad/spare_group_removed.log
+	@echo "the floorplan check failed on a placed layout without one spare logic group, as it must"
+	python3 tests/cases/spare_group_in_notch.py $(BUILD)/vex_sg13g2/placed.def $(BUILD)/check_bad/spare_group_in_notch.def
+	! $(call check_floorplan,vex_sg13g2,$(BUILD)/check_bad/spare_group_in_notch.def) | tee $(BUILD)/check_bad/spare_group_in_notch.log
+	grep '^FAIL spare_notch ' $(BUILD)/check_bad/spare_group_in_notch.log
+	@echo "the floorplan check failed on a spare logic group moved into the notch, as it must"
 
 # placed cells coloured by unit
 unit_picture_lef_vex_asap7 = $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -434,10 +520,16 @@ vt-swap-trial-vex_asap7 vt-swap-trial-vex_asap7_1ghz: vt-swap-trial-%: asap7-gat
 	  || { tail -n 5 $(POWER_ANALYSIS_DIR)/$*/vt_swap.log; exit 1; }
 	grep '^vt swap' $(POWER_ANALYSIS_DIR)/$*/vt_swap.log
 
-# gating and Vt mix of the routed layout
+# gating, Vt mix and spare cells of the routed layout, the spares held to the netlist's
+# cells and to the reach in the level's flow settings
+spare_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(if $(filter vex_asap7_1ghz,$(1)),vex_asap7,$(1))/config.mk)
+
 .PHONY: final-mix $(addprefix final-mix-,$(LEVELS))
 final-mix: $(addprefix final-mix-,$(LEVELS))
 $(addprefix final-mix-,$(LEVELS)): final-mix-%:
+	SPARE_LEVEL=$* SPARE_DEF=$(BUILD)/$*/final.def SPARE_NETLIST=$(BUILD)/$*/synth/$*.v \
+	  SPARE_REACH=$(call spare_setting,$*,SPARE_REACH) SPARE_REGISTER_REACH=$(call spare_setting,$*,SPARE_REGISTER_REACH) \
+	  openroad -no_init -exit scripts/spare_cells.tcl
 	DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" LIBERTY="$$(cat $(BUILD)/$*/synth/liberty.txt)" \
 	  openroad -no_init -exit scripts/gated_flops.tcl
 	DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" LIBERTY="$$(cat $(BUILD)/$*/synth/liberty.txt)" \
