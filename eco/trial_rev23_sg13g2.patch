@@ -1,5 +1,5 @@
 diff --git a/rtl/sg13g2/vex_spares.sv b/rtl/sg13g2/vex_spares.sv
-index bbc5242..c27bc39 100644
+index 3ace04a..ab94f53 100644
 --- a/rtl/sg13g2/vex_spares.sv
 +++ b/rtl/sg13g2/vex_spares.sv
 @@ -1,6 +1,8 @@
@@ -15,28 +15,28 @@ index bbc5242..c27bc39 100644
    // every spare output is open until a metal change takes it
 @@ -9,6 +11,11 @@ module vex_spares (
    // set by the flow's spare grid
-   localparam int LOGIC_GROUPS = 61;
+   localparam int LOGIC_GROUPS = 68;
  
 +  // the logic group nearest the decode's register group inverts rst_n for that group's gate
-+  localparam int RESET_GROUP = 10;
++  localparam int RESET_GROUP = 6;
 +
 +  logic [LOGIC_GROUPS-1:0] inverter_0_y;
 +
    // logic groups
    for (genvar i = 0; i < LOGIC_GROUPS; i++) begin : logic_group
-     logic low;
-@@ -31,8 +38,8 @@ module vex_spares (
+     // the kit's fanout limit of 8 holds on tie nets too, so the 27 inputs share four ties
+@@ -50,8 +57,8 @@ module vex_spares (
        .nor2_1_a   (low),
        .nor2_1_b   (low),
        .nor2_1_y   (),
--      .inv_0_a    (low),
+-      .inv_0_a    (second_low),
 -      .inv_0_y    (),
-+      .inv_0_a    (i == RESET_GROUP ? rst_n : low),
++      .inv_0_a    (i == RESET_GROUP ? rst_n : second_low),
 +      .inv_0_y    (inverter_0_y[i]),
-       .inv_1_a    (low),
+       .inv_1_a    (second_low),
        .inv_1_y    (),
-       .and2_a     (low),
-@@ -73,11 +80,11 @@ module vex_spares (
+       .and2_a     (second_low),
+@@ -92,11 +99,11 @@ module vex_spares (
  
    vex_spare_register u_register_decode (
      .clk         (clk),
