@@ -80,6 +80,9 @@ IHP tree (release21_vex_sg13g2)       548a898 + tree  vex_sg13g2  sign-off power
 release 2.1 (release_vex_asap7)       0c3c116         vex_asap7   release sign-off    +18.0 ps  0         +10.1 ps  0         0    4,253       SIGNOFF PASS, DEF cb744ff
 release 2.1 (release_vex_asap7_1ghz)  0c3c116         1 GHz       release sign-off    +22.0 ps  0         +10.1 ps  0         0    4,303       SIGNOFF PASS, DEF c6f9ad8
 release 2.1 (release_vex_sg13g2)      0c3c116         vex_sg13g2  release sign-off    +51.7 ps  0         +80.3 ps  0         0    542,145     SIGNOFF PASS, DEF 17261d4
+metal trial (metal_trial_rev22)       bc9dde9         vex_asap7   metal change        +15.9 ps  0         +9.9 ps             0                FAIL: constrained (3)
+metal trial (metal_trial_rev22)       bc9dde9         1 GHz       metal change        +21.1 ps  0         +10.9 ps            0                FAIL: constrained (3)
+metal trial (metal_trial_rev22)       bc9dde9         vex_sg13g2  metal change        -277 ps   -0.55 ns  +73.4 ps            0                FAIL: slack, constrained (6)
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
