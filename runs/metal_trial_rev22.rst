@@ -58,7 +58,8 @@ was written against. The RTL patches make the same connections on the same named
 ``rst_n`` and the group's outputs as new ports of ``vex_spares`` and status bit 0 as a new
 input of ``vex_decode``.
 
-The stage's summary on vex_asap7::
+The stage's summary on vex_asap7, where ``_30190_`` and ``_30289_`` are the AND gates of bits
+8 and 16::
 
     _30190_/A: _07501_ to _27156_
     _30289_/A: _07611_ to _04771_
@@ -68,6 +69,22 @@ The stage's summary on vex_asap7::
     5 changes, 9 nets touched: _04771_ _06237_ _07501_ _07611_ _26875_ _27020_ _27155_ _27156_ net3099
     routed in 1 rounds, 9 nets routed again
     cells added 0, removed 0, moved or resized 0
+
+On vex_asap7_1ghz and vex_sg13g2 the stage routed in one round too, and added, removed and
+moved no cell::
+
+    _31514_/A: _08627_ to _27395_
+    _31595_/A: _08716_ to _04771_
+    u_spares.u_register_decode.u_flop_0/D: _06395_ to _27394_
+    u_spares.u_register_decode.u_gate.u_icg/ENA: _06395_ to _27259_
+    u_spares.logic_group\[1\].u_logic.u_inv_0/A: _27114_ to net138
+    5 changes, 9 nets touched: _04771_ _06395_ _08627_ _08716_ _27114_ _27259_ _27394_ _27395_ net138
+
+    _36431_/B: _08496_ to _27230_
+    _36538_/B: _08603_ to _00107_
+    u_spares.u_register_decode.u_gate.u_icg/GATE: _07153_ to _26827_
+    u_spares.logic_group\[6\].u_logic.u_inv_0/A: _26413_ to net4000
+    4 changes, 8 nets touched: _00107_ _07153_ _08496_ _08603_ _26413_ _26827_ _27230_ net4000
 
 Layouts
 -------
