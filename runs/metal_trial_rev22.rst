@@ -156,12 +156,15 @@ tracker endpoints keep at least +62.7 ps after the change. A first build of the 
 before IHP's logic groups took four tie pairs each, met setup here at +65.4 ps, so the slack
 of these paths is whatever a layout happens to give.
 
-No metal-only repair of 277 ps is in reach of the spare cells. Every configuration bit that a
-later change may turn on must be closed in the release 2.2 layouts as if it switched. The
-timer has no command that clears a tie cell's constant, so the flow must time these gates
-another way while it repairs, for instance with each configuration gate's tie input moved
-onto a temporary input port during the repairs and moved back before the final database. The
-same holds for release 2.3, whose flag reaches the tracker through bit 16's gate.
+No metal-only repair of 277 ps is in reach of the spare cells, so every configuration bit that
+a later change may turn on must be closed in the release 2.2 layouts as if it switched. The
+timer holds a tie cell's output unknown under ``set_logic_dc``, as the constraints now hold the
+spare groups' gated clocks. With the 32 outputs of the configuration tie pairs held so
+(``set_logic_dc [get_pins -hierarchical u_decode.u_config_tie_*.u_*/L_*]`` on IHP, ``/H`` and
+``/L`` on ASAP7), the start layout of vex_sg13g2 shows the same path at -0.28 ns, with one
+STA-1521 warning for each pin. That line in each level's flow and sign-off constraints would
+have the flow close these paths and sign-off judge them. The same holds for release 2.3, whose
+flag reaches the tracker through bit 16's gate.
 
 Unconstrained endpoints
 -----------------------
@@ -175,8 +178,8 @@ behind the group's clock gate, whose enable is tied low, in neither mode. On vex
     u_tracker.g_entry[7].data_q[9]$_DFFE_PP_/SI
 
 The trial removes one of these endpoints on every level, the one after the decode's group,
-whose gate now opens in reset. The others stand in the release 2.2 layouts until the flow or
-the sign-off configuration deals with them.
+whose gate now opens in reset. The constraints of f13b4a2, which came after the trial's
+layouts, hold the spare groups' gated clocks unknown for this, and were not tried here.
 
 Development on release 2.1
 --------------------------
