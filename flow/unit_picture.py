@@ -13,6 +13,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 units = [
+    ("spare cells and tie pairs", r"^u_spares[./]|u_config_tie_", 0x000000),
     ("bank 0 to 3", r"^u_bank[0-3][./]", 0x1f77b4),
     ("ALU slot 0", r"^(u_alu0[./]|u_sequencer[./]g_slot\\?\[0\\?\][./](operand|ex)_)", 0xff7f0e),
     ("ALU slot 1", r"^(u_alu1[./]|u_sequencer[./]g_slot\\?\[1\\?\][./](operand|ex)_)", 0xffbb78),
