@@ -21,8 +21,11 @@ set_logic_dc [get_pins u_spares.u_register_*.u_gate.u_icg/GCLK]
 # The configuration word's revision and status bits come from tie pairs, which the timer takes
 # as constants, so the paths through their AND gates into the tracker would be neither timed
 # nor repaired, and a metal-only change that moves a bit onto a spare flop would find them
-# slow. The tie outputs are held unknown, so that those paths are timed as live.
+# slow. The tie outputs and the gate inputs that they drive are held unknown, so that those
+# paths are timed as live; the router's timer takes the value of the driving tie unless the
+# loads are held too.
 set_logic_dc [get_pins u_decode.u_config_tie_*.u_*/*]
+set_logic_dc [get_pins -of_objects [get_nets -of_objects [get_pins u_decode.u_config_tie_*.u_*/*]] -filter "direction == input"]
 
 # port drive and load (ns, pF)
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

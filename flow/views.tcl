@@ -117,9 +117,12 @@ foreach sdc $::env(VIEWS_MODE_SDC) {
   set handoff {}
   set handoff_clock ""
   set replay [interp create -safe]
-  foreach query {get_ports get_clocks all_inputs all_outputs} {
+  foreach query {get_ports get_clocks get_pins get_nets all_inputs all_outputs} {
     $replay alias $query query_text $query
   }
+  # Unknown values held on inner pins, for the spares and the configuration ties, serve the
+  # block's own timing and stay out of the hand-off, which constrains the ports.
+  $replay alias set_logic_dc list
   foreach command {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell set_load set_input_delay set_output_delay} {
     $replay alias $command record $command
   }
