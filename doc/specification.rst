@@ -185,13 +185,13 @@ vex_spare_register   u_flop_0 to u_flop_3      DFFHQNx1              sg13g2_dfrb
 
 The ASAP7 cells are the regular-Vt ones (``_ASAP7_75t_R``). Every gate takes the kit's smallest drive but the buffer, which takes a middle drive.
 
-``vex_spares`` is instantiated once, as ``u_spares`` in ``trona_vex``, and holds the groups of its kit. The logic groups stand in a generate loop, ``logic_group[i]``, each with its own tie pair ``u_tie``, and every input of a group is on that pair's low output while every output is open. Their number is the localparam ``LOGIC_GROUPS`` of each kit's ``vex_spares.sv``, set to match the grid on which the flow places them. Each register group stands beside one unit and is named by it, and has its own tie pair ``u_register_<unit>_tie``, whose low output holds the gate's enable and the data input of every flop. The gate's test enable is ``scan_en``, so the flops join the scan chains and shift in test, and hold in functional use. On IHP every flop's ``reset_n`` is on the pair's high output. ASAP7 has no two-input mux cell, so its logic group takes the and-or cell AO22x1 in place of one, and its plain flop has only an inverted output, so the ``q`` port of its register group carries QN.
+``vex_spares`` is instantiated once, as ``u_spares`` in ``trona_vex``, and holds the groups of its kit. The logic groups stand in a generate loop, ``logic_group[i]``, each with its own tie pair ``u_tie``, and every input of a group is on that pair's low output while every output is open. On IHP, whose cells may drive eight inputs at most, tie nets included, a group has four tie pairs (``u_tie``, ``u_second_tie``, ``u_third_tie`` and ``u_fourth_tie``) that share its 27 inputs. Their number is the localparam ``LOGIC_GROUPS`` of each kit's ``vex_spares.sv``, set to match the grid on which the flow places them. Each register group stands beside one unit and is named by it, and has its own tie pair ``u_register_<unit>_tie``, whose low output holds the gate's enable and the data input of every flop. The gate's test enable is ``scan_en``, so the flops join the scan chains and shift in test, and hold in functional use. On IHP every flop's ``reset_n`` is on the pair's high output. ASAP7 has no two-input mux cell, so its logic group takes the and-or cell AO22x1 in place of one, and its plain flop has only an inverted output, so the ``q`` port of its register group carries QN.
 
 ==============  ============  =========================================  ===========  =========
 Kit             Logic groups  Register groups                            Spare cells  Tie pairs
 ==============  ============  =========================================  ===========  =========
-ASAP7           20            decode, sequencer, tracker, memory         280          40
-IHP             38            decode, sequencer, tracker, memory,        524          60
+ASAP7           33            decode, sequencer, tracker, memory         449          53
+IHP             68            decode, sequencer, tracker, memory,        914          294
                               multiplier, alu
 ==============  ============  =========================================  ===========  =========
 
@@ -206,7 +206,7 @@ Revision 2.0 lifted the freeze for two changes alone, the registered reset with 
 
 Revision 2.1 lifted the freeze for power alone: gates of their own for each slot's operation fields and the lanes' constant side-band bits, for each vector register's scoreboard records and for the tracker's done-marking loads, and holds at zero on the accumulator read adder, slice 1's operand selects, the accumulator's compressors outside dot beats, the load path while no read is outstanding and the scalar multiplier's operands (design review rows G4, G5, H1 and H2). Every output is kept in every cycle, every bench run passes on it at both slice counts in both simulators, and the RTL is frozen again at commit b01c5f7. Every level is rebuilt from it in the outline and with the pins and abstract of release 2.0.
 
-Revision 2.2 lifts the freeze for the configuration word's revision and status bits and for the spare cells alone (Spare cells and configuration word). Bits [23:8] of a configuration read's ``completion_data`` are the one change seen at the ports. With those bits held at zero the RTL is proved equal to that of revision 2.1 at every port at one and two slices (runs/equivalence_rev22.rst).
+Revision 2.2 lifts the freeze for the configuration word's revision and status bits and for the spare cells alone (Spare cells and configuration word). Bits [23:8] of a configuration read's ``completion_data`` are the one change seen at the ports. With those bits held at zero the RTL is proved equal to that of revision 2.1 at every port at one and two slices (runs/equivalence_rev22.rst). Every bench run passes on it at both slice counts in both simulators, with the configuration bench beside the locked one, and the RTL is frozen again at commit 02b3b8e, which sets the logic groups to the counts of each kit's grid (33 on ASAP7, 68 on IHP, design review rows J1 to J3). Every level is rebuilt from it in the outline and with the pins and abstract of release 2.1.
 
 ==============  ==========  ==================  ==========================
 Level           MUL_SLICES  Die W x H (um)      die_area_um2
