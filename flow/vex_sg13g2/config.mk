@@ -62,9 +62,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # 8% higher on short nets
 export EXTRACTION_EXE = openroad
 
-# post-route repair: port registers more than 80 ps after their mean get a buffer from
-# their gate, inside the 100 ps window of the clock plan
-export PORT_CLOCK_WINDOW = 0.08
+# post-route repair: port registers more than 90 ps after their mean get a buffer from
+# their gate, inside the 100 ps window of the clock plan. At 80 ps eight registers of one
+# load entry, 81 ps late, each got a buffer on the single-drive gate's output, which then
+# drove nine pins, one over the kit's limit, and came 387 ps late with its whole tree.
+export PORT_CLOCK_WINDOW = 0.09
 export PORT_CLOCK_BUFFER = sg13g2_buf_4
 
 # final
