@@ -7,4 +7,4 @@ connect u_spares.u_register_decode.u_flop_0/D to u_spares.u_register_decode_tie.
 
 # the flop's gate opens in reset, through the nearest group's inverter on the buffered rst_n
 connect u_spares.u_register_decode.u_gate.u_icg/ENA to u_spares.logic_group[1].u_logic.u_inv_0/Y
-connect u_spares.logic_group[1].u_logic.u_inv_0/A to hold3456/Y
+connect u_spares.logic_group[1].u_logic.u_inv_0/A to input138/Y
