@@ -3,6 +3,65 @@ Trona-VEX integration notes
 
 Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. ASAP7 also has a 1 GHz grade, ``vex_asap7_1ghz``, which replaces ``vex_asap7`` in the same chip floorplan (The 1 GHz grade, below). The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
 
+Changes from release 2.1
+------------------------
+
+Release 2.2 is built from revision 2.2 of the RTL and replaces release 2.1 in the same chip floorplan. Its base layers are ready for a change in the metal layers alone: the block holds spare cells, and a configuration read returns the block's revision, so that software can tell one revision from another. The outline, pins, supply pins and obstructions of every level are those of release 2.1, and each LEF abstract equals that of release 2.1 (and of releases 2.0 and 1.1), which the read-back of the views checks. Every port behaves as in release 2.1 in every cycle, apart from the configuration word.
+
+=======================================  ============================  ============================  ============================
+Item                                     vex_asap7                     vex_asap7_1ghz                vex_sg13g2
+=======================================  ============================  ============================  ============================
+Ports, outline, pins, LEF                unchanged                     unchanged                     unchanged
+Configuration read, bits [23:8]          0 to revision 0x22 and        0 to revision 0x22 and        0 to revision 0x22 and
+                                         status 0x00                   status 0x00                   status 0x00
+Full-load power, sign-off                6.485 to 6.480 mW             7.143 to 7.166 mW             32.419 to 32.130 mW
+Idle power, own power-ratio script       0.943 to 0.920 mW             0.82 to 0.85 mW               2.777 to 2.873 mW
+Partial load, own power-ratio script     1.853 to 1.838 mW             1.88 to 1.91 mW               8.153 to 8.224 mW
+Mean clock arrival at the registers,     247.9 to 281.2 ps             225.9 to 235.9 ps             1.371 to 1.453 ns
+slow corner
+Mean clock arrival at the registers,     133.8 to 148.3 ps             122.1 to 126.2 ps             0.561 to 0.585 ns
+fast corner
+Port registers from their mean arrival,  8.9 to 12.1 ps                22.8 to 16.1 ps               71.0 to 90.4 ps
+slow corner
+Scan flops                               4,635 to 4,651                4,635 to 4,651                3,841 to 3,865
+Clock gates                              117 to 121                    117 to 121                    98 to 104
+Placed cells, fill aside                 29,468 to 29,830, of which    29,904 to 30,404, of which    36,798 to 37,953, of which
+                                         555 spare and tie cells       555 spare and tie cells       1,502 spare and tie cells
+=======================================  ============================  ============================  ============================
+
+The configuration word now carries the revision, 0x22, in bits [15:8], and a status byte in bits [23:16] that reads zero (interface description, Configuration functions). Software that compared the whole word of a configuration read against the defaults alone must mask bits [23:8]. The other figures move with the layout, which is rebuilt around the fixed spare groups: the clock tree now has the spare clock gates among its sinks and routes round the groups, and the mean insertion delay at the slow corner grows by 33 ps on vex_asap7, 10 ps on vex_asap7_1ghz and 82 ps on vex_sg13g2. The timing views must be read again and the chip's tree balanced to the new latencies, which the hand-off SDC files give for each corner (Views). Each scan chain holds two or three more flops, since the spare flops join the chains by location, so the chip's test controller must shift the new lengths (Scan). Full-load power is the sign-off command's at the typical corner over the workload run's window, and idle and partial load are the own power-ratio script's, all on the layouts of the record run of release 2.2 (run records Release 2.2 on each level).
+
+Spare cells and metal-only changes
+----------------------------------
+
+Every bit of the configuration word's bits [23:8] comes from a tie pair of its own, a tie-high and a tie-low cell side by side in the decode (``u_decode.u_config_tie_8`` to ``u_config_tie_23``, named by the bit), through an AND gate with the decoded read. A change in the metal layers moves the gate's input from one tie of the pair to the other, or to a spare flop for a status bit.
+
+The spare cells stand in two kinds of group, each behind a kit wrapper in the RTL, so that they are kept by synthesis and found by name in the layout. Every input of a spare cell is tied low at its group's tie pair and every output is open.
+
+================  ==================================================  ==================================================
+Group             ASAP7                                               IHP SG13G2
+================  ==================================================  ==================================================
+Logic group       two NAND2xp33, two NOR2xp33, two INVxp33,           two nand2_1, two nor2_1, two inv_1, and2_1, or2_1,
+                  AND2x2, OR2x2, XOR2xp5, AOI22xp33, OAI21xp33,       xor2_1, a22oi_1, o21ai_1, mux2_1, buf_4, and four
+                  AO22x1 (the kit has no two-input mux), BUFx4,       tie pairs, since the kit's fanout limit of 8 holds
+                  and one tie pair                                    on tie nets too
+Register group    four scan flops behind a clock gate of their own,   the same, with each flop's reset input tied high
+                  functional enable tied low, test enable on
+                  ``scan_en``, and one tie pair
+Logic groups      33, fixed on a checkerboard grid across the L       68, fixed on a checkerboard grid across the L
+Register groups   4: beside the decode, the sequencer, the tracker    6: the same and beside the multiplier and the ALUs
+                  and the memory unit
+Reach             every register within 15 um of every cell of a      every register within 120 um of every cell of a
+                  logic group (Manhattan), worst 12.69 um              logic group (Manhattan), worst 85.68 um
+Cells             429 logic, 16 flops, 4 clock gates and 53 tie       884 logic, 24 flops, 6 clock gates and 294 tie
+                  pairs (555 cells with the configuration ties),      pairs (1,502 cells), 4.0% of the placed cells
+                  1.9% of the placed cells
+================  ==================================================  ==================================================
+
+Both ASAP7 levels have the same groups in the same places. The grid's pitch follows from the reach: a checkerboard lattice leaves no point farther than the mean of its two pitches from a lattice point, and the outer rows and columns stand on the core's edge, so a group counts from its farthest cell. With the register groups this comes to 1.9% of the placed cells on ASAP7 and 4% on IHP, more than the 1% that was planned, because the planned figure left out the L's edges and IHP's four ties a group. The spares themselves draw 1.3 uW of vex_asap7's full-load power, almost all of it in their four clock gates' clock pins, and 20.5 uW of vex_sg13g2's, from the sign-off command's power of each instance; the tree buffers that drive their gates are counted with the clock network. The spare flops are in the scan chains by location like every other flop, so they shift in test and hold in functional use, and a change that takes one finds it scanned already.
+
+A change in the metal layers alone is made by the change stage, ``make metal-CHANGE-LEVEL``, from a list in ``eco/CHANGE_LEVEL.txt`` of pins to move by instance and pin. It starts from the level's final database, moves the pins, destroys the wires of every net that it touched, routes them again incrementally and in detail, and writes the result as a flow variant of its own with its GDS and views under ``build/LEVEL/metal_CHANGE``, so that the released database is never overwritten. It fails if a cell is added, removed, moved or resized. Where the detailed router stops on a pin without an access point (DRT-1231) on a net that was not touched, the stage destroys that net's wires too and routes again. The RTL side of the same change is a patch in ``eco/``, which ``make metal-synth-CHANGE-LEVEL`` applies to a copy of the RTL and synthesizes, and each level's change has a sign-off configuration of its own, ``signoff/LEVEL_metal_trial.toml``, which includes the level's locked limits, proves the change's netlist equal to the patched RTL and keeps the released layout's ports, pins, outline, cells and supply layers by its frozen table. Release 2.2 was tried so on every level, moving the revision to 0x23 and taking status bit 0 from a spare flop that reset clears (run record Metal-only change trial of release 2.2). That trial is not released.
+
 Changes from release 2.0
 ------------------------
 
@@ -54,55 +113,54 @@ Independent multiply-accumulates and dot products keep their rates, and a scalar
 Figures of the signed-off layouts
 ---------------------------------
 
-The layouts are those of release 2.1, which gave SIGNOFF PASS in the record run, ``make signoff SIGNOFF_FLAGS=--record`` at commit f6d692e, and in the release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 0c3c116, which rebuilt the same final DEFs (runs/README.rst), with vex_asap7 at two multiplier slices and vex_sg13g2 at one. The figures below are from the record run and its own scripts, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
+The layouts are those of release 2.2, whose record at commit 2d9f338 passed the sign-off command's checks of the recorded figures and whose release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 2d9f338, rebuilt the same final DEFs and gave SIGNOFF PASS (runs/README.rst), with vex_asap7 at two multiplier slices and vex_sg13g2 at one. The figures below are from the release run's sign-off reports and own scripts, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
 
 =============================================  ==========================  ==========================  ===================================
 Figure                                         vex_asap7                   vex_sg13g2                  Run and source
 =============================================  ==========================  ==========================  ===================================
-Setup slack, slow corner, func                 +18.0 ps                    +0.052 ns                   sign-off slack
-Hold slack, fast corner, func and shift        +10.1 ps                    +0.080 ns                   sign-off slack
-Clock insertion delay, mean at the registers   248 ps (slow)               1.371 ns (slow)             sign-off clocks
-Clock skew over all registers                  18.4 ps                     194 ps                      sign-off clocks
-Port registers from their mean arrival,        8.9 ps / 6.8 ps             71.0 ps / 34.6 ps           own clock-tree script
+Setup slack, slow corner, func                 +16.4 ps                    +0.052 ns                   sign-off slack
+Hold slack, fast corner, func and shift        +10.8 ps                    +0.103 ns                   sign-off slack
+Clock insertion delay, mean at the registers   281 ps (slow)               1.453 ns (slow)             sign-off clocks
+Clock skew over all registers                  21.8 ps                     239 ps                      sign-off clocks
+Port registers from their mean arrival,        12.1 ps / 5.1 ps            90.4 ps / 46.7 ps           own clock-tree script
 slow / fast corner
-Static drop, worst rail                        0.60% (4.17 mV)             0.15% (1.79 mV)             sign-off ir
-Share of the 3% drop limit used by the block   20%                         5%                          from the line above
-Full-load power, typical corner                6.49 mW                     32.36 mW                    own power-ratio script
-Idle power over full load                      14.5% (0.94 mW)             8.6% (2.78 mW)              own power-ratio script
-Partial-load power over full load              28.5% (1.85 mW)             25.2% (8.15 mW)             own power-ratio script
-Scan chains                                    5 of 579, 3 of 580 flops    7 of 480, 1 of 481          layout log, scan stitching
-Cell area (without fill), placed cells         4,253 um2, 29,468           542,145 um2, 36,798         sign-off size
+Static drop, worst rail                        0.58% (4.09 mV)             0.13% (1.62 mV)             sign-off ir
+Share of the 3% drop limit used by the block   19%                         4%                          from the line above
+Full-load power, typical corner                6.49 mW                     32.07 mW                    own power-ratio script
+Idle power over full load                      14.2% (0.92 mW)             9.0% (2.87 mW)              own power-ratio script
+Partial-load power over full load              28.3% (1.84 mW)             25.6% (8.22 mW)             own power-ratio script
+Scan chains                                    5 of 581, 3 of 582 flops    7 of 483, 1 of 484          layout log, scan stitching
+Cell area (without fill), placed cells         4,299 um2, 29,830           553,795 um2, 37,953         sign-off size
 =============================================  ==========================  ==========================  ===================================
 
-The sign-off power figure of the same layouts at the typical corner is 6.49 mW and 32.42 mW (sign-off power), against 7.29 mW and 36.81 mW in release 2.0.
+The sign-off power figure of the same layouts at the typical corner is 6.480 mW and 32.130 mW (sign-off power), against 6.485 mW and 32.419 mW in release 2.1. The placed cells include 555 and 1,502 spare and tie-pair cells.
 
 The 1 GHz grade
 ---------------
 
-``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay differs from that of ``vex_asap7``, shorter by 24, 14 and 7 ps on the maximum clock tree path at the slow, typical and fast corners in release 2.1 (it was longer by 10, 7 and 6 ps in release 2.0), its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
+``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay differs from that of ``vex_asap7``, shorter by 45 ps and 22 ps at the mean of its registers at the slow and fast corners in release 2.2, its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
 
-The figures are from the record run of release 2.1 at commit f6d692e and its own scripts, whose layout the release run of 0c3c116 rebuilt with the same final DEF, unless another source is named.
+The figures are from the release run of release 2.2 at commit 2d9f338 and its own scripts, unless another source is named.
 
 =============================================  ==========================  ===================================
 Figure                                         vex_asap7_1ghz              Run and source
 =============================================  ==========================  ===================================
 Functional clock                               1 GHz (1,000 ps)            locked limits
-Setup slack, slow corner, func                 +22.0 ps                    sign-off slack
-Hold slack, fast corner, func and shift        +10.1 ps                    sign-off slack
-Insertion delay, slow corner                   169 to 233 ps               Liberty model, clock tree paths
-Insertion delay, typical corner                125 to 168 ps               Liberty model, clock tree paths
-Insertion delay, fast corner                   98 to 134 ps                Liberty model, clock tree paths
-Port registers from their mean arrival,        22.8 / 11.6 / 11.4 ps       own clock-tree script
+Setup slack, slow corner, func                 +19.0 ps                    sign-off slack
+Hold slack, fast corner, func and shift        +9.9 ps                     sign-off slack
+Insertion delay, mean at the registers         236 ps (slow), 126 ps       sign-off clocks
+                                               (fast)
+Port registers from their mean arrival,        16.1 / 11.8 / 9.7 ps        own clock-tree script
 slow / typical / fast corner
-Clock skew over all registers, slow corner     34.2 ps                     sign-off clocks
-Full-load power, typical corner                7.13 mW (sign-off 7.14)     own power-ratio script
-Idle power over full load                      11.5% (0.82 mW)             own power-ratio script
-Partial-load power over full load              26.4% (1.88 mW)             own power-ratio script
-Vt mix of the final netlist (regular, low,     81.4%, 12.0%, 6.6%          own Vt-mix script
+Clock skew over all registers, slow corner     35.6 ps                     sign-off clocks
+Full-load power, typical corner                7.15 mW (sign-off 7.17)     own power-ratio script
+Idle power over full load                      11.9% (0.85 mW)             own power-ratio script
+Partial-load power over full load              26.7% (1.91 mW)             own power-ratio script
+Vt mix of the final netlist (regular, low,     81.8%, 10.9%, 7.3%          own Vt-mix script
 super-low)
 Flops behind clock gates                       97.8%                       own gated-flops script
-Static drop, worst rail                        0.70% (4.91 mV)             sign-off ir
-Cell area (without fill), placed cells         4,303 um2, 29,904           sign-off size
+Static drop, worst rail                        0.58% (4.04 mV)             sign-off ir
+Cell area (without fill), placed cells         4,350 um2, 30,404           sign-off size
 =============================================  ==========================  ===================================
 
 The port budgets keep their shares of the period, so at 1 GHz they are as below, counted from the mean clock arrival at the block's registers (Port timing).
@@ -255,7 +313,7 @@ The port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of the mean, so t
 Scan
 ----
 
-The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On both ASAP7 levels the chains hold 4,635 scan flops, five of 579 and three of 580, and on IHP 3,841, seven of 480 and one of 481. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, of 319 buffers and inverters on vex_asap7, 340 on vex_asap7_1ghz and 792 on IHP, with hold repair's delay cells, counted by the final report's scan-enable check. The chain figures are from the scan stitching step of the layout log of the release 2.1 record run.
+The block has full scan with eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location. On both ASAP7 levels the chains hold 4,651 scan flops, five of 581 and three of 582, and on IHP 3,865, seven of 483 and one of 484, the spare flops among them. Each ``scan_out`` bit leaves the chain at the polarity with which the bit entered ``scan_in``. On ASAP7 the scan flop has only an inverted output, so the bits alternate along a chain, and the stitching puts an inverter at the output port of each chain that needs one. ``scan_en`` is held high for the whole shift and low in functional use, and it also drives the test enable of every clock gate, so the chip must tie or drive it low outside test. It reaches every flop and clock gate through a buffer tree inside the block, built at the scan stitch with 321 buffers on both ASAP7 levels and 569 on IHP, to which hold repair later adds delay cells. The chain figures are from the scan stitching step of the layout log of the release 2.2 release run.
 
 Scan shift leaves every flop with shifted data, ``reset_q``, the ready flops and the TCM request register among them, so the chip's test controller must reset the block before functional use (interface description, Reset after scan shift). It must hold ``rst_n`` low at the first edge after ``scan_en`` falls for the last time and at the three edges after it, and it must keep the TCM from accepting a request from the first shift edge up to and including the second edge after the last shift. Shift edges do not count towards these four, since in shift ``reset_q`` and the ready flops load the chain and not ``rst_n``. Until that reset the block's outputs are not specified, and the core must ignore them. At the capture edges of a scan test ``rst_n`` may take either value.
 

@@ -83,6 +83,19 @@ release 2.1 (release_vex_sg13g2)      0c3c116         vex_sg13g2  release sign-o
 metal trial (metal_trial_rev22)       bc9dde9         vex_asap7   metal change        +15.9 ps  0         +9.9 ps             0                FAIL: constrained (3)
 metal trial (metal_trial_rev22)       bc9dde9         1 GHz       metal change        +21.1 ps  0         +10.9 ps            0                FAIL: constrained (3)
 metal trial (metal_trial_rev22)       bc9dde9         vex_sg13g2  metal change        -277 ps   -0.55 ns  +73.4 ps            0                FAIL: slack, constrained (6)
+2.2 first spares (release22_*)        6305ee1         vex_asap7   sign-off timing     +15.9 ps  0         +9.9 ps                  4,299       passed, 6.349 mW
+2.2 first spares (release22_*)        6305ee1         vex_sg13g2  sign-off timing     +52.7 ps  0         +73.4 ps                             FAIL: constrained (7)
+2.2 tie holds (release22_*)           12d0b4e         vex_sg13g2  sign-off timing     -156 ps                                                  FAIL: slack
+2.2 tie loads held (release22_*)      ecb015c         vex_sg13g2  sign-off timing                                                              FAIL: electrical, clocks
+2.2 record (release22_vex_*)          2d9f338         vex_asap7   record checks       +16.4 ps  0         +10.8 ps  0         0    4,299       passed, 6.480 mW
+2.2 record (release22_vex_*)          2d9f338         1 GHz       record checks       +19.0 ps  0         +9.9 ps   0         0    4,350       passed, 7.166 mW
+2.2 record (release22_vex_*)          2d9f338         vex_sg13g2  record checks       +52.3 ps  0         +103 ps   0         0    553,795     passed, 32.130 mW
+release 2.2 (release_vex_asap7)       2d9f338         vex_asap7   release sign-off    +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS, DEF 913e5cf
+release 2.2 (release_vex_asap7_1ghz)  2d9f338         1 GHz       release sign-off    +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS, DEF aadab57
+release 2.2 (release_vex_sg13g2)      2d9f338         vex_sg13g2  release sign-off    +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS, DEF 91cbbe4
+metal trial 2 (metal_trial_rev22)     2d9f338         vex_asap7   metal change        +16.4 ps  0         +10.8 ps            0                PASS: frozen, equiv, timing, drc
+metal trial 2 (metal_trial_rev22)     2d9f338         1 GHz       metal change        +19.0 ps  0         +9.9 ps             0                PASS: frozen, equiv, timing, drc
+metal trial 2 (metal_trial_rev22)     2d9f338         vex_sg13g2  metal change        +52.3 ps  0         +103 ps             0                PASS: frozen, equiv, timing, drc
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -181,3 +194,20 @@ every case the worst path lies outside the accumulator read path that the trial 
 record gives the 1 GHz families at placement, the power after the clock tree against release
 2.0 and the equivalence proofs against e10dd45.
 
+The 2.2 rows are release 2.2 (RTL 02b3b8e, a base ready for metal-only changes). The first
+layouts with spares, judged by the sign-off command's power, slack, electrical and clocks checks
+(vex_asap7, 6.349 mW) and by a whole run that was stopped (vex_sg13g2), showed the constrained
+check failing on the scan inputs after the spare flops; f13b4a2 holds the spare gates' clocks
+unknown. The metal trial on those layouts (the first metal trial rows) then showed the tracker
+paths behind the configuration ties untimed; 12d0b4e holds the tie outputs unknown, and the
+vex_sg13g2 layout missed setup by 156 ps on those paths, because the router's timer still took
+the tie's value on the loads; ecb015c holds the loads too, and vex_sg13g2 then broke the fanout
+limit and the port-register window at one load entry's gate, which the post-route stage had
+loaded with eight buffers; 8d2ff02 moves that stage's trigger from 80 to 90 ps (release22_*).
+The record, ``signoff run --record --only`` on the checks that give the recorded figures at
+2d9f338, passed on every level and wrote runs/signoff.csv. The release run of 2d9f338, ``make
+signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty HOME, rebuilt the record's final
+DEFs and gave SIGNOFF PASS on vex_asap7 and vex_sg13g2; its vex_asap7_1ghz sign-off was killed by
+the out-of-memory killer while other runs shared the machine, and run again alone in the same
+clone with ``--release``, it gave SIGNOFF PASS (release_vex_*.txt, which replace those of
+release 2.1). The second metal trial rows are the trial on those layouts (metal_trial_rev22).

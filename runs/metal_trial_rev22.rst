@@ -86,10 +86,51 @@ moved no cell::
     u_spares.logic_group\[6\].u_logic.u_inv_0/A: _26413_ to net4000
     4 changes, 8 nets touched: _00107_ _07153_ _08496_ _08603_ _26413_ _26827_ _27230_ net4000
 
-Layouts
--------
+Trial on the release 2.2 layouts
+--------------------------------
 
-Release 2.2 had no released layout when the trial ran. Each level was built at 9542206, which
+The trial ran again on the layouts of the release, built in the working checkout at the inputs
+of 2d9f338 (the final DEFs that the release run rebuilt, SHA-1 913e5cf, aadab57 and 91cbbe4), with
+the constraints that the first trial called for: the spare groups' gated clocks and the
+configuration ties and their loads held unknown. Each level ran as::
+
+    make metal-trial_rev23-LEVEL metal-synth-trial_rev23-LEVEL
+    signoff run signoff/LEVEL_metal_trial.toml -j 2 --only frozen,equiv,slack,constrained,exceptions,drc
+
+The first vex_asap7 run took ``rst_n`` from ``hold3456``, the name that an earlier layout gave the
+buffer behind the port; in this layout that cell drives another net, and the equivalence check
+failed on the four flops of the decode's spare group (``4 of 4651 registers' next states differ``).
+The list now names ``input138``, the buffer behind ``rst_n`` in this layout, and the run passed.
+
+===========================  ======================  ======================  ======================
+Figure or check              vex_asap7               vex_asap7_1ghz          vex_sg13g2
+===========================  ======================  ======================  ======================
+Changes, nets touched        5, 9                    5, 9                    4, 8
+Routing rounds               1                       1                       1
+frozen                       PASS                    PASS                    PASS
+cells added, removed,        0, 0, 0, 0              0, 0, 0, 0              0, 0, 0, 0
+resized, moved
+nets_rerouted                9                       9                       9
+equiv                        PASS                    PASS                    PASS
+Setup slack, slow corner,    +16.4 / +16.4 ps        +19.0 / +19.0 ps        +52.3 / +52.3 ps
+release / trial
+Hold slack, fast corner,     +10.8 / +10.8 ps        +9.9 / +9.9 ps          +102.9 / +102.9 ps
+release / trial
+slack, constrained,          PASS                    PASS                    PASS
+exceptions
+drc                          PASS (36 of 121         PASS (36 of 121         PASS (density not
+                             windows)                windows)                checked)
+===========================  ======================  ======================  ======================
+
+With the configuration ties held unknown the release layouts already close the tracker paths
+that a moved bit turns on, so the trial's setup on vex_sg13g2 is that of the release. The trial
+was not simulated, and its routing, antenna, LVS, power and IR checks were not run. The router
+never stopped with DRT-1231, so the stage's handling of that message stays unexercised.
+
+First trial: layouts
+--------------------
+
+Release 2.2 had no released layout when the first trial ran. Each level was built at 9542206, which
 holds main at 02b3b8e (the RTL with 33 logic groups on ASAP7 and 68 on IHP, and the flow's
 spare grid), with ``make synth`` and ``make final-LEVEL`` on 4 threads, and the three levels
 side by side took 5.7 minutes. The start of each frozen check is that build's
@@ -99,8 +140,8 @@ side by side took 5.7 minutes. The start of each frozen check is that build's
     make metal-synth-trial_rev23-LEVEL metal-trial_rev23-LEVEL
     signoff run signoff/LEVEL_metal_trial.toml -j 4 --only frozen,equiv,timing,drc --out build/so_trial_LEVEL
 
-Results
--------
+First trial: results
+--------------------
 
 ===========================  ======================  ======================  ======================
 Figure or check              vex_asap7               vex_asap7_1ghz          vex_sg13g2
@@ -137,8 +178,8 @@ unpatched RTL fails on exactly the registers that the change reaches::
     u_spares.u_register_decode.u_flop_2, u_spares.u_register_decode.u_flop_3,
     u_tracker.g_entry[0].data_q[16] and 15 more
 
-Setup on vex_sg13g2
--------------------
+First trial: setup on vex_sg13g2
+--------------------------------
 
 The trial misses setup on vex_sg13g2 by 277 ps, on the two tracker bits that the change turns
 on::
@@ -166,8 +207,8 @@ STA-1521 warning for each pin. That line in each level's flow and sign-off const
 have the flow close these paths and sign-off judge them. The same holds for release 2.3, whose
 flag reaches the tracker through bit 16's gate.
 
-Unconstrained endpoints
------------------------
+First trial: unconstrained endpoints
+------------------------------------
 
 Every level's start already fails ``constrained``. The scan input that follows the last flop
 of a spare register group in its chain is timed in no mode, because the timer clocks the flops
