@@ -163,6 +163,9 @@ foreach sdc $::env(VIEWS_MODE_SDC) {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    # The spare flops see no clock edge without the inner holds that the hand-off leaves out,
+    # and their arrival reads infinite.
+    if {abs($early) > 1e6 || abs($late) > 1e6} continue
     set sum_early [expr {$sum_early + $early}]
     set sum_late [expr {$sum_late + $late}]
     incr counted
