@@ -6,9 +6,87 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_sg13g2, routed](runs/vex_sg13g2_final.png)
 
-All three levels are **signed off and released as 2.1**, built from revision 2.1 of the RTL, frozen at b01c5f7, and each meets its locked full-load power goal: 6.49 mW on vex_asap7 (at most 6.56), 7.14 mW on vex_asap7_1ghz (at most 7.52) and 32.42 mW on vex_sg13g2 (at most 33.8), against 7.29, 8.36 and 36.81 mW in release 2.0. Release 2.1 is commit 0c3c116. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record run, `make signoff SIGNOFF_FLAGS=--record` at f6d692e (SHA-1 cb744ff, c6f9ad8 and 17261d4), gave SIGNOFF PASS on each under the release bars with its figures within the record, and passed every own script with each bad input failing as it must, in 95 minutes (runs/release_vex_*.txt, runs/README.rst). The function, ports, outline, pins and LEF abstract are those of release 2.0; what the chip sees change is its clock insertion delay, its power and one more flop in each scan chain (doc/integration.rst, Changes from release 2.0). CI (`.ci/run`) passed in fresh clones of f2b6fde and 690f92d in 10.9 and 10.1 minutes.
+Release 2.2 is commit 2d9f338, built from revision 2.2 of the RTL, frozen at 02b3b8e, and each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record (SHA-1 913e5cf, aadab57 and 91cbbe4), and gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks) and vex_sg13g2 (30), each within the record. Its vex_asap7_1ghz sign-off was killed by the machine's out-of-memory killer in mid-run, while other runs shared the machine, and was run again alone in the same clone with `--release`, where it gave SIGNOFF PASS (29 checks) within the record. Every own script of the release run passed, each bad input failing as it must, up to the views: there the read-back of vex_asap7's views found its LEF abstract equal to release 2.1's and its Liberty and SPEF whole, but its hand-off SDC files stated a clock latency of inf, because the spare flops read an infinite clock arrival once the hand-off leaves out the inner holds of the constraints, and `make views` stopped before the other two levels. cadff71, after the release, takes the mean over the registers with a finite arrival (with it, `make views` and `make check-views-bad-input` on the release layouts in the working checkout passed: each LEF abstract is read back equal to release 2.1's and the 1 GHz abstract to vex_asap7's, every hand-off SDC reads back with its port delays, and the bad input fails as it must). The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word; what the chip sees change is that word, the clock insertion delay, a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). What follows Release 2.2 below is history.
 
-## Release 2.1: power recovery
+## Release 2.2: a base ready for metal-only changes
+
+Release 2.1 could take a late fix only in a full respin. Release 2.2 keeps its function, ports, outline, pins and LEF abstract, and makes the base layers ready for a change in the metal layers alone (doc/integration.rst, Spare cells and metal-only changes):
+
+- Configuration word: a configuration read returns the revision, 0x22, in bits [15:8] and a status byte, zero, in bits [23:16]. Each of the sixteen bits comes from a tie pair of its own beside the clock-gate wrapper in each kit, through an AND gate with the decoded read that the netlist keeps (`make config-gates`). With the sixteen bits held at zero the RTL is proved equal to release 2.1's at every port at one and two slices (runs/equivalence_rev22.rst). A new bench file, tb/vex_config_tb.sv, reads the word after reset, after writes and after resets in mid-traffic, at both slice counts in Verilator and the four-state simulator (`make config-bench`).
+- Spare cells: logic groups (two NAND2, two NOR2, two inverters, AND2, OR2, XOR2, AOI22, OAI21, a mux or ASAP7's AO22, a middle-drive buffer and their tie pairs) fixed on a checkerboard grid across the L, 33 on ASAP7 and 68 on IHP, so that every register is within 15 um or 120 um of every cell of a group, and register groups of four scan flops behind a clock gate of their own beside the decode, the sequencer, the tracker and the memory unit (and the multiplier and the ALUs on IHP). Kit wrappers in the RTL take every input as a port tied at the instance, so that an RTL patch makes the same connections as a metal change on the same named cells. A hook ahead of the floorplan keeps them through the floorplan step, and the floorplan check in CI counts them and measures their reach, failing on a dropped group and on a group in the notch (review rows J1 to J3).
+- Metal-only change stage: `make metal-CHANGE-LEVEL` moves pins by instance and pin on a level's final database, routes the touched nets again and writes a variant of its own with its GDS and views, never over the released database; each level has a sign-off configuration for a change with its locked limits and a frozen table (J4). Its trial moved the revision to 0x23 and took status bit 0 from a spare flop that reset clears through a spare inverter and its clock gate, with an RTL patch in `eco/` that makes the same connections (runs/metal_trial_rev22.rst). The trial is not released.
+- The scan shift check now leaves scan as the interface description's rule says, holding the TCM, resetting the block at F1 to F4 and running a first access, so its pending row is gone (review row E3).
+- `make` stops at its start with a plain message when FLOW_HOME, PDK_ROOT or PYTHON_EXE is unset (Using it, below).
+
+## Targets and results
+
+The table gives release 2.2, from the record at 2d9f338 and the release run of 2d9f338, which rebuilt the record's final DEFs, with the own scripts of the release run; release 2.1's figures are in parentheses where they changed.
+
+| Target | Bound | vex_asap7 (900 MHz, 2 slices) | vex_asap7_1ghz (1 GHz, 2 slices) | vex_sg13g2 (180 MHz, 1 slice) | Source |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run again in the clone) | SIGNOFF PASS | runs/release_vex_*.txt |
+| Full-load power, typical corner | 6.56 / 7.52 / 33.8 mW | 6.480 mW (6.485) | 7.166 mW (7.143) | 32.130 mW (32.419) | sign-off power, locked goal |
+| Setup slack, slow corner, func / shift | at least 0 | +16.4 ps / +4.72 ns (+18.0 ps) | +19.0 ps / +4.72 ns (+22.0 ps) | +52.3 ps / +18.87 ns (+51.7 ps) | sign-off slack |
+| Hold slack, fast corner, both modes | at least 0, and release 2.1's margin | +10.8 ps (+10.1) | +9.9 ps (+10.1) | +102.9 ps (+80.3) | sign-off slack |
+| Independent ALU operations | at most 2 cycles each | 1.99 | 1.99 | 1.99 | bench run workload |
+| Multiply-accumulates: worst of a chain into one vd, independent ones and dot products (two slices); of a chain and dot products (one slice) | at most 4 cycles each (2 at two slices) | 2.00 | 2.00 | 4.00 | bench run workload |
+| ALU operations overlapped with multiply-accumulates | at most 4 cycles each | 4.00 | 4.00 | 4.00 | bench run workload |
+| Idle power over full load | at most 20% (ASAP7) / 15% (IHP) | 14.2% (14.5%) | 11.9% (11.5%) | 9.0% (8.6%) | own power-ratio script |
+| Partial-load power over full load | at most 40% | 28.3% (28.5%) | 26.7% (26.4%) | 25.6% (25.2%) | own power-ratio script |
+| Static IR drop per rail | at most 3% | 0.58% (4.09 mV) | 0.58% (4.04 mV) | 0.13% (1.62 mV) | sign-off ir, feed points at the chip grid |
+| Flops behind clock gates with a functional enable | at least 90% | 97.8% | 97.8% | 98.0% | own gated-flops script, spares apart |
+| SLVT share of cells, final netlist | at most 25% | 3.3% (2.9%) | 7.3% (6.6%) | | own Vt-mix script, spares apart |
+| Port registers from the mean clock arrival, slow / fast | 25 ps (ASAP7) / 100 ps (IHP) | 12.1 / 5.1 ps (8.9 / 6.8) | 16.1 / 9.7 ps (22.8 / 11.4) | 90.4 / 46.7 ps (71.0 / 34.6) | own clock-tree script |
+| Cells synthesized (planned / ceiling) | 24,000 / 48,000 and 30,000 / 60,000 | 26,116 (25,397) | 26,342 (25,849) | 31,940 (30,446) | sign-off figures |
+| Spare and tie-pair cells, share of the placed cells | about 1% | 555, 1.9% | 555, 1.8% | 1,502, 4.0% | floorplan check, sign-off placement |
+| Worst register to every cell of a logic group, Manhattan | 15 um (ASAP7) / 120 um (IHP) | 12.69 um | 12.69 um | 85.68 um | floorplan check |
+| Die, locked outline | | 102.06 x 102.06 um | 102.06 x 102.06 um | 1,699.20 x 756.00 um | sign-off goals |
+| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, routing |
+| Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 | 30 of 30 / 17 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
+| Metal-only trial: frozen, equivalence, timing, DRC | pass | pass | pass | pass | runs/metal_trial_rev22.rst |
+
+## What is closed and what is open
+
+Closed: the specification with its interface description (with the configuration word of revision 2.2 and the rule for leaving scan shift), floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1 to E4, F1 to F5, G1 to G5, H1 to H4 and J1 to J4); revision 2.2 of the RTL, frozen at 02b3b8e, with the configuration word from tie pairs and the spare groups, proved equal to release 2.1 at every port with the sixteen bits held at zero at both slice counts, the locked bench (twelve runs) and the configuration bench at both slice counts in Verilator and the four-state simulator, 100% line and branch coverage, and mutants at release 2.1's counts; the spares kept through the floorplan, fixed on their grid, counted and measured by the floorplan check with its two new bad inputs, and counted apart by every own script that counts cells, flops, gates or Vt; the metal-only change stage with a sign-off configuration for each level, tried on every level; every level rebuilt in its locked outline with the pins and abstract of release 2.1 and signed off under its power goal; the scan shift check on the rule for leaving scan shift, with tb/pending gone; the build's environment check.
+
+Open, or weaker than it looks:
+
+- The release run of 2d9f338 did not end cleanly. `make signoff` stopped at the views of vex_asap7, whose hand-off SDC files stated a clock latency of inf, because the spare flops read an infinite clock arrival there; the views of the other two levels and the views' bad input were not reached. cadff71, after the release, fixes the mean (with it, `make views` and `make check-views-bad-input` on the release layouts in the working checkout passed: each LEF abstract is read back equal to release 2.1's and the 1 GHz abstract to vex_asap7's, every hand-off SDC reads back with its port delays, and the bad input fails as it must). Its vex_asap7_1ghz sign-off was killed by the out-of-memory killer while other runs shared the machine, and was run again alone in the same clone, where it gave SIGNOFF PASS. A clean release run of one commit with all three levels and every own script is still to be made.
+- The spares come to 1.9% of the placed cells on ASAP7 (555 of 29,830, configuration ties included) and 4.0% on IHP (1,502 of 37,953), where the plan expected about 1% (some 300 and 500 cells). The reach binds: a group counts from its farthest cell, and a checkerboard grid leaves the L's edges to cover. A search over lattice pitches and offsets found no grid with fewer than 30 points on ASAP7, where the flow's grid has 33, or 61 on IHP with one tie pair a group. IHP's groups carry four tie pairs each, because the kit's fanout limit of 8 holds on tie nets, which the plan's one tie a group would break, and the wider groups take its grid to 68 points.
+- The structure check lists no spare output or unused tie, because it reports none of them (open outputs and unread tie outputs are not among its findings), and an allow entry that matches nothing fails the check. So signoff/ has no allow entry for the spares, as the plan asked.
+- Three holds in every level's constraints stand for what the timer can't see (constraints/<level>_*.sdc, each with its reason): the spare register groups' gated clocks, which the timer takes as constant with the functional enable tied low even in shift, where the test enable opens the gate; and the configuration ties' outputs and their loads, which the timer takes as constants, so that the paths through the configuration AND gates, which a metal change turns on, are timed and repaired as live. The router's timer takes the tie's value on the loads unless they are held too. Each hold prints one STA-1521 warning a pin.
+- Setup after downsizing fell on the ASAP7 levels, to +16.4 ps from +18.0 ps (vex_asap7) and to +19.0 ps from +22.0 ps (vex_asap7_1ghz), and hold on vex_asap7_1ghz to +9.9 ps from +10.1 ps. The post-route stage recovers power down to the flow's 10 ps setup margin and repairs hold to its 10 ps margin on its own extraction, so the sign-off figures land a few ps either side of release 2.1's as the layout moves; nothing there was tuned for release 2.2. vex_asap7's hold rose to +10.8 ps and vex_sg13g2's to +102.9 ps.
+- The mean clock insertion delay grew by 33 ps on vex_asap7 (248 to 281 ps at the slow corner), 10 ps on vex_asap7_1ghz and 82 ps on vex_sg13g2, and vex_sg13g2's skew over all registers from 194 to 239 ps, with the tree rebuilt round the fixed groups and the spare gates among its sinks; the cause in the tree builder was not traced further. The chip must balance to the new latencies.
+- On vex_sg13g2 the post-route stage now feeds a port register from its gate only past 90 ps after the mean (80 ps before): at 80 ps, eight registers of one load entry 81 ps late each got a buffer on the single-drive gate, which then broke the fanout limit and came 387 ps late with its whole tree.
+- The power goals hold with thin margins on vex_asap7 (6.480 against 6.56 mW, 1.2%) and vex_asap7_1ghz (7.166 against 7.52 mW).
+- The metal-only stage's handling of DRT-1231 was never exercised, because the router that the flow uses has no separate pin access step and ended with violations instead, which the stage handles the same way. The trial's change lists name the buffer behind the `rst_n` port (`input138`, `input4000`), which is the layout's own name and held only for the layout that the list was written against; the first vex_asap7 trial named one of an earlier layout, and the equivalence check failed on the decode's spare flops until the list was corrected. The trial was not simulated, and its routing, antenna, LVS, power and IR checks were not run.
+- The configuration bench is an extra bench of each sign-off configuration, so it counts for coverage and mutants but not at a release; the locked bench checks configuration reads against the reference model, which returns the revision, and `make signoff` runs the configuration bench and its bad input.
+- The record of release 2.2 was taken with `signoff run --record --only` on the checks that give the recorded figures (bench, size, placement, slack, power, routing, constrained, exceptions, clocks, electrical, sdc), not with a whole `make signoff SIGNOFF_FLAGS=--record`, which the session's time did not allow after the last layout change; the release run then ran every check.
+- Control mutants stay at 17 of 20 at two slices and 19 of 20 at one, with the survivors of release 2.1 (lane 0's first flag stuck at 1, proved harmless by `make first-flag-proof`, and two older ones at two slices). The first-beat gate (G5) of release 2.1 is still not proved equal to release 2.0's RTL; a bounded miter holds for 12 cycles from reset (runs/equivalence_rev21.rst).
+- The port registers of vex_sg13g2 spread 90.4 ps from the mean of all registers at the slow corner, against 100 ps (71.0 ps in release 2.1), and those of vex_asap7 12.1 ps (8.9 ps): the tree is rebuilt round the spare groups, and on IHP the post-route stage now leaves registers up to 90 ps late. The 1 GHz grade's fell to 16.1 ps from 22.8 ps.
+- ASAP7 DRC: the sign-off deck runs on sampled 10 um windows, one draw in each run; the ten-draw window coverage was not repeated for release 2.2. Each ASAP7 draw took 20 to 55 minutes on the shared machine, twenty draws did not fit in the session, and the draws that were started were stopped to keep memory for the release run; release 2.0's coverage of 93 of 96 windows with shapes is the last measured. Some 20,000 markers a draw lie in rules that stock blocks break too, and ASAP7 has no antenna rules.
+- The IHP deck's density rules were not run, since the block carries no metal fill, and the release run left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells.
+- The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
+- The IR-drop feed points assume chip grids at the block's own strap pitch; the chip's real bump or strap plan may differ.
+- The Liberty views carry no power data, their IHP slow and fast corners scale the typical extraction by 12%, and the hand-off SDC latencies are the block's own mean register arrivals until the chip's tree stands (doc/integration.rst). The hand-off SDC files leave out the inner holds of the constraints above.
+
+
+## Release 2.2
+
+Release 2.2 is commit 2d9f338.
+
+- Release run: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 2d9f338 with an empty HOME and only PATH, HOME, FLOW_HOME, PDK_ROOT, PYTHON_EXE and TERM set. It rebuilt all three levels with the record's final DEFs and gave SIGNOFF PASS on vex_asap7 (29 checks passed) and vex_sg13g2 (30), the record check passing on each. Its vex_asap7_1ghz sign-off was killed by the out-of-memory killer after its routing check, while the metal trials and other runs shared the machine; run again alone in the same clone with `signoff run signoff/vex_asap7_1ghz.toml --release`, it gave SIGNOFF PASS (29 checks passed) with the record check passing. `make signoff` itself ended with an error at the views of vex_asap7 (above), after every other own script had passed (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt).
+- Record: `signoff run signoff/<level>.toml --record --only bench,size,placement,slack,power,routing,constrained,exceptions,clocks,electrical,sdc` on each level at 2d9f338, each passing; runs/signoff.csv. The run records release22_vex_asap7, release22_vex_asap7_1ghz and release22_vex_sg13g2 give its figures against release 2.1.
+- Revision 2.2 of the RTL, frozen at 02b3b8e (doc/specification.rst, RTL freeze; doc/design_review.rst, rows J1 to J4).
+- Every level is rebuilt in its locked outline with the pins of release 1.1, 2.0 and 2.1, held by the floorplan check to the release tables, and each LEF abstract is read back equal to release 2.1's (and the 1 GHz abstract to vex_asap7's) by the views check, in the release run for vex_asap7 and, after cadff71, in the working checkout for all three.
+- Clocked trial of the spares' cost (review row J3): on vex_asap7 the spares draw 1.3 uW at full load in the sign-off command's power of each instance, almost all of it in the four spare gates' clock pins, against the 25 uW allowed, and the whole level draws 6.480 mW against release 2.1's 6.485 mW on the same flow, so the register groups stayed at four (runs/release22_vex_asap7.rst).
+- Metal-only trial on every level, on the release layouts: frozen, equivalence, timing (slack, constrained, exceptions) and DRC passed (runs/metal_trial_rev22.rst). Not released.
+- CI, `.ci/run` in a fresh clone of 2d9f338 with an empty HOME, passed in 15 minutes, while the release run's own scripts shared the machine.
+
+Release 2.1 is commit 0c3c116, and it still builds from that commit. Its report excerpts in runs/ were replaced by those of release 2.2 and stand in the history at that commit; its rows stay in runs/README.rst.
+
+## Release 2.1: power recovery (history)
 
 The power analysis of release 2.0 (runs/power_analysis.rst) measured where full load goes, and the goals locked from it are a tenth below release 2.0 on the ASAP7 levels and 8.2% below on vex_sg13g2. Release 2.1 builds the means that the analysis estimated, each in its own commit:
 
@@ -17,50 +95,6 @@ The power analysis of release 2.0 (runs/power_analysis.rst) measured where full 
 - Every output is kept in every cycle. The bench passes at both slice counts in Verilator and in the four-state simulator, coverage stays at 100% of lines and branches, and each means is proved equal to its parent at one and two slices, except the first-beat gate against release 2.0, which the equivalence checker does not decide; a bounded miter holds it for 12 cycles from reset (runs/equivalence_rev21.rst). Slice 1's operand hold at two slices is proved only through the merged tip against both branch tips.
 - The trace after the change (runs/power_analysis.rst, Release 2.1) and the before and after tables of each level (runs/release21_vex_asap7.rst, runs/release21_vex_asap7_1ghz.rst, runs/release21_vex_sg13g2.rst) show where the saving came from.
 - Leaving scan shift (review row E3): the scan exit bench (`make scan-exit`) shifts every chain, holds the TCM, resets the block as the interface description's rule says and runs traffic checked against the model from the first cycle after the reset, on the stitched netlist of every level; it passed on the release 2.1 layouts and fails with the reset one edge late.
-
-## Targets and results
-
-The table gives release 2.1, from the record run at f6d692e and its own scripts, which the release run of 0c3c116 rebuilt with the same final DEFs; release 2.0's figures are in parentheses where they changed.
-
-| Target | Bound | vex_asap7 (900 MHz, 2 slices) | vex_asap7_1ghz (1 GHz, 2 slices) | vex_sg13g2 (180 MHz, 1 slice) | Source |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/signoff_vex_*.txt, runs/release_vex_*.txt |
-| Full-load power, typical corner | 6.56 / 7.52 / 33.8 mW | 6.49 mW (7.29) | 7.14 mW (8.36) | 32.42 mW (36.81) | sign-off power, locked goal |
-| Setup slack, slow corner, func / shift | at least 0 | +18.0 ps / +4.73 ns (+44.4 ps) | +22.0 ps / +4.74 ns (+34.6 ps) | +51.7 ps / +18.90 ns (+348 ps) | sign-off slack |
-| Hold slack, fast corner, both modes | at least 0, and release 2.0's margin | +10.1 ps (+10.9) | +10.1 ps (+10.4) | +80.3 ps (+21.4) | sign-off slack |
-| Independent ALU operations | at most 2 cycles each | 1.99 | 1.99 | 1.99 | bench run workload |
-| Multiply-accumulates: worst of a chain into one vd, independent ones and dot products (two slices); of a chain and dot products (one slice) | at most 4 cycles each (2 at two slices) | 2.00 | 2.00 | 4.00 | bench run workload |
-| ALU operations overlapped with multiply-accumulates | at most 4 cycles each | 4.00 | 4.00 | 4.00 | bench run workload |
-| Idle power over full load | at most 20% (ASAP7) / 15% (IHP) | 14.5% (12.9%) | 11.5% (14.2%) | 8.6% (10.2%) | own power-ratio script |
-| Partial-load power over full load | at most 40% | 28.5% (28.0%) | 26.4% (29.4%) | 25.2% (27.5%) | own power-ratio script |
-| Static IR drop per rail | at most 3% | 0.60% (4.17 mV) | 0.70% (4.91 mV) | 0.15% (1.79 mV) | sign-off ir, feed points at the chip grid |
-| Flops behind clock gates with a functional enable | at least 90% | 97.8% | 97.8% | 98.0% | own gated-flops script |
-| SLVT share of cells, final netlist | at most 25% | 2.9% (5.1%) | 6.6% (9.0%) | | own Vt-mix script |
-| Port registers from the mean clock arrival, slow / fast | 25 ps (ASAP7) / 100 ps (IHP) | 8.9 / 6.8 ps (17.3 / 9.6) | 22.8 / 11.4 ps (8.8 / 7.4) | 71.0 / 34.6 ps (85.5 / 49.9) | own clock-tree script |
-| Cells synthesized (planned / ceiling) | 24,000 / 48,000 and 30,000 / 60,000 | 25,397 | 25,849 | 30,446 | sign-off figures |
-| Die, locked outline | | 102.06 x 102.06 um | 102.06 x 102.06 um | 1,699.20 x 756.00 um | sign-off goals |
-| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, routing |
-| Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 (18) | 30 of 30 / 17 of 20 (18) | 30 of 30 / 19 of 20 (20) | sign-off mutants |
-
-## What is closed and what is open
-
-Closed: the specification with its interface description (with the rule for leaving scan shift, review row E3), floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1 to E4, F1 to F5, G1 to G5 and H1 to H4); the power analysis of release 2.0 and every means of release 2.1 built, each level under its locked power goal at SIGNOFF PASS; revision 2.1 of the RTL, frozen at b01c5f7, with the bench (twelve locked runs, in Verilator and the four-state simulator at both slice counts), 100% line and branch coverage, the equivalence chain and the first-flag proof; the review faults E1, F1, F2 and F5 planted by the sign-off command's faults check, each caught on every level that lists it; synthesis, layout to GDS with the post-route repair and downsizing, and sign-off of all three levels in the outline and with the pins of release 1.1 and 2.0; the 1 GHz closure families after placement and after routing; the hand-off views with their read-back checks, every abstract equal to that of release 2.0 and the 1 GHz abstract equal to that of vex_asap7, and the IHP SPEF from sign-off's extraction; the own scripts for the floorplan and scan targets, reset X, scan shift, scan exit, power ratios, gated flops, Vt mix, clock tree, the risk paths by name and the 1 GHz families, each failing on its bad input.
-
-Open, or weaker than it looks:
-
-- Hold at the fast corner fell below release 2.0's margin on the ASAP7 levels, to +10.1 ps from +10.9 ps (vex_asap7) and +10.4 ps (vex_asap7_1ghz), on scan-chain and slot-register hops. The post-route stage repairs hold to the flow's 10 ps margin and, after downsizing, pads only ends that miss it, so the margin above 10 ps that release 2.0 had by chance is gone. vex_sg13g2 rose to +80.3 ps (runs/release21_vex_asap7.rst).
-- The first-beat gate (G5) is not proved equal to release 2.0's RTL: the equivalence checker gives no answer with or without the reset named, and a bounded miter holds only for 12 cycles from reset with the slices cut out (runs/equivalence_rev21.rst). The bench, coverage and mutants stand for it. Slice 1's operand hold alone is also undecided at two slices, and is proved only within the merged tip against the register-gate branch.
-- Control mutants fell to 17 of 20 at two slices (18 in release 2.0) and 19 of 20 at one slice (20): lane 0's first flag stuck at 1 survives, since it only reloads operation fields with the values they hold. An open-tool proof (`make first-flag-proof`) shows that no operation field differs in any cycle from a zero start, with `scan_en` low; no test can catch it (doc/verification.rst). The two older survivors at two slices stay as argued in release 2.0.
-- The 1 GHz grade's port registers spread 22.8 ps from their mean at the slow corner against 25 ps (8.8 ps in release 2.0), since its leaves now take clusters of up to 40 sinks. vex_asap7's setup slack is +18.0 ps (+44.4 ps in release 2.0) after downsizing, by design.
-- The power goals hold with thin margins on vex_asap7 (6.49 against 6.56 mW, 1.1%); idle power there did not fall, so its idle share rose to 14.5%. The port-driven savings depend on what the core and the TCM drive on idle ports, which the bench changes at random.
-- The scan-enable check in the layout's final report counted a hold delay cell as an enable pin and left its 16 loads uncounted on vex_asap7_1ghz; 438d5ff, after the release, counts delay cells as buffers, and the fixed check reaches all 4,752 pins of the released layout through 340 buffers with no net over the fanout limit.
-- ASAP7 DRC: the sign-off deck runs on sampled 10 um windows, one draw in each run; the ten-draw coverage of 93 of 96 windows was measured on release 2.0 and not repeated for 2.1. Some 20,000 markers a draw lie in rules that stock blocks break too, and ASAP7 has no antenna rules.
-- The F5 fault is caught only by the ordering run's cost check, at two slices.
-- The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
-- The IHP deck's density rules were not run, since the block carries no metal fill, and the release run left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells.
-- The IR-drop feed points assume chip grids at the block's own strap pitch; the chip's real bump or strap plan may differ.
-- The Liberty views carry no power data, their IHP slow and fast corners scale the typical extraction by 12%, and the hand-off SDC latencies are the block's own mean register arrivals until the chip's tree stands (doc/integration.rst).
 
 ## Release 2.1
 
@@ -113,6 +147,8 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make family-paths-routed-vex_asap7_1ghz`, `make setup-families-vex_asap7` | the 1 GHz closure families timed by name; the 900 MHz endpoints that a shorter period would fail |
 | `make power-analysis-vex_asap7`, `make vt-swap-trial-vex_asap7`, `make power-analysis-bad-input` | power of a routed level by group, unit and tree level with the per-cycle trace of the workload; the slow-corner leakage after a Vt swap by slack; the broken inputs of those scripts |
 | `make equivalence-vex_asap7 REFERENCE_COMMIT=e10dd45` | the placed netlist proved against the RTL of another commit, for an RTL change that must keep every output |
+| `make config-gates`, `make config-bench`, `make equivalence-config-zero` | the spare cells, tie pairs and configuration AND gates in each synthesized netlist; the configuration word bench at one and two slices in both simulators; the RTL with the sixteen configuration bits held at zero proved against release 2.1 (each with a `-bad-input` target) |
+| `make metal-trial_rev23-vex_asap7`, `make metal-synth-trial_rev23-vex_asap7` | the metal-only change stage with the change list `eco/trial_rev23_vex_asap7.txt` on the level's final database, and the RTL with `eco/trial_rev23_asap7.patch` synthesized for the change's sign-off configuration `signoff/vex_asap7_metal_trial.toml` |
 | `make scan-exit`, `make first-flag-proof` | the scan exit bench on every level's stitched netlist with its bad input; the open-tool proof that the first-flag survivor changes no operation field |
 | `make first-beat-miter`, `make first-beat-miter-bad-input` | a bounded check from reset of the first-beat gate's RTL against release 2.0, the one link that the equivalence checker does not decide ("Equivalence chain of release 2.1"); a bounded result, not a proof |
 | `signoff run signoff/vex_asap7.toml --only faults --out build/signoff/vex_asap7.faults` | the review faults of tests/faults/ planted one by one, each of which the bench must catch |
