@@ -44,6 +44,7 @@ include tools/equivalence.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/metal.mk
+include tools/clock_trial.mk
 
 .PHONY: help
 help:
@@ -61,6 +62,7 @@ help:
 	@echo "make own-checks         own scripts: reset X, scan shift, scan exit, gated flops, Vt mix"
 	@echo "make signoff            every level to GDS, the sign-off command and the own scripts"
 	@echo "make drc-windows        further draws of the ASAP7 deck's windows on the final GDS"
+	@echo "make clock-trial-LEVEL  the tree step again without the spare clock gates, beside the level's own tree"
 	@echo "make bench-4state       every run of the testbench in the four-state simulator"
 	@echo "make config-bench       the configuration word bench at one and two slices, in both simulators"
 	@echo "make config-bench-bad-input  the configuration word bench on a revision of 0x21, which must fail"
@@ -429,6 +431,7 @@ clock_tree_liberty_vex_asap7_1ghz = $(call clock_tree_liberty_vex_asap7,$(1))
 .PHONY: clock-tree $(addprefix clock-tree-,$(LEVELS))
 clock-tree: $(addprefix clock-tree-,$(LEVELS))
 clock-tree-vex_asap7 clock-tree-vex_asap7_1ghz: asap7-gate-liberty
+clock-trial-vex_asap7 clock-trial-vex_asap7_1ghz: asap7-gate-liberty
 $(addprefix clock-tree-,$(LEVELS)): clock-tree-%:
 	$(foreach corner,$(clock_tree_corners_$*),\
 	  LEVEL=$* CORNER=$(corner) DEF=$(BUILD)/$*/final.def LEF="$(clock_tree_lef_$*)" \
