@@ -90,12 +90,19 @@ metal trial (metal_trial_rev22)       bc9dde9         vex_sg13g2  metal change  
 2.2 record (release22_vex_*)          2d9f338         vex_asap7   record checks       +16.4 ps  0         +10.8 ps  0         0    4,299       passed, 6.480 mW
 2.2 record (release22_vex_*)          2d9f338         1 GHz       record checks       +19.0 ps  0         +9.9 ps   0         0    4,350       passed, 7.166 mW
 2.2 record (release22_vex_*)          2d9f338         vex_sg13g2  record checks       +52.3 ps  0         +103 ps   0         0    553,795     passed, 32.130 mW
-release 2.2 (release_vex_asap7)       2d9f338         vex_asap7   release sign-off    +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS, DEF 913e5cf
-release 2.2 (release_vex_asap7_1ghz)  2d9f338         1 GHz       release sign-off    +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS, DEF aadab57
-release 2.2 (release_vex_sg13g2)      2d9f338         vex_sg13g2  release sign-off    +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS, DEF 91cbbe4
+release 2.2 run 1 (README)            2d9f338         vex_asap7   release sign-off    +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS, DEF 913e5cf
+release 2.2 run 1 (README)            2d9f338         1 GHz       release sign-off    +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS run again, DEF aadab57
+release 2.2 run 1 (README)            2d9f338         vex_sg13g2  release sign-off    +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS, DEF 91cbbe4
 metal trial 2 (metal_trial_rev22)     2d9f338         vex_asap7   metal change        +16.4 ps  0         +10.8 ps            0                PASS: frozen, equiv, timing, drc
 metal trial 2 (metal_trial_rev22)     2d9f338         1 GHz       metal change        +19.0 ps  0         +9.9 ps             0                PASS: frozen, equiv, timing, drc
 metal trial 2 (metal_trial_rev22)     2d9f338         vex_sg13g2  metal change        +52.3 ps  0         +103 ps             0                PASS: frozen, equiv, timing, drc
+release 2.2 (release_vex_asap7)       1e51b24         vex_asap7   release sign-off    +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS, DEF 913e5cf
+release 2.2 (release_vex_asap7_1ghz)  1e51b24         1 GHz       release sign-off    +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS, DEF aadab57
+release 2.2 (release_vex_sg13g2)      1e51b24         vex_sg13g2  release sign-off    +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS, DEF 91cbbe4
+DRC window draws (drc_windows)        1e51b24         vex_asap7   drc, 10 draws                                               0                93 of 96 windows with shapes
+DRC window draws (drc_windows)        1e51b24         1 GHz       drc, 10 draws                                               0                92 of 96 windows with shapes
+clock trial (clock_trial)             740538e         vex_asap7   clock tree                                                                   spare gates: +40.5 ps mean
+clock trial (clock_trial)             740538e         vex_sg13g2  clock tree                                                                   spare gates: +183 ps mean
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -209,5 +216,13 @@ The record, ``signoff run --record --only`` on the checks that give the recorded
 signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty HOME, rebuilt the record's final
 DEFs and gave SIGNOFF PASS on vex_asap7 and vex_sg13g2; its vex_asap7_1ghz sign-off was killed by
 the out-of-memory killer while other runs shared the machine, and run again alone in the same
-clone with ``--release``, it gave SIGNOFF PASS (release_vex_*.txt, which replace those of
-release 2.1). The second metal trial rows are the trial on those layouts (metal_trial_rev22).
+clone with ``--release``, it gave SIGNOFF PASS, and ``make signoff`` stopped at the views; its
+excerpts stand in the history at 1e51b24. The second metal trial rows are the trial on those
+layouts (metal_trial_rev22). The release run of 1e51b24, whose only change to the build after
+2d9f338 is cadff71's views fix, ran in a fresh clone with an empty HOME, alone on the machine up to the
+end of its sign-off runs; the DRC window draws, a rebuild of release 2.1 and the 1 GHz power
+analysis ran beside its own scripts. It rebuilt the same final DEFs, gave SIGNOFF PASS on all three
+levels with the record check passing, and passed every own script, each bad input failing as
+it must, in 99 minutes (release_vex_*.txt and release_own_scripts.txt, which replace those of
+2d9f338). The DRC window draws of both ASAP7 levels read that run's layouts, and the clock
+trial its placed databases (clock_trial).

@@ -152,3 +152,71 @@ the 93 checked windows lies outside the notch::
 The item is closed for both ASAP7 levels of release 2.0, at 96.9% of the windows that hold
 the block's shapes. The three windows left outside the notch were never checked, and some
 20,000 stock markers a draw are not judged, as above.
+
+Release 2.2 layouts
+-------------------
+
+The final GDS of the release 2.2 vex_asap7 (final DEF SHA-1 913e5cf, built by the record at
+2d9f338 and again by the release runs of 2d9f338 and 1e51b24) was drawn with the default draw
+of the release run of 1e51b24 and nine further seeds, each ``signoff run signoff/vex_asap7.toml
+--only drc --seed N -j 2`` in the clone of that release run, on its layout, as ``make
+drc-windows`` runs them. Seven draws ran side by side at a time, the first seven beside the
+release run's own scripts, and each took 23 to 26 minutes. ``drc_violations`` is the
+sign-off command's count of markers in the rules that it judges.
+
+=====  ========  ================  ===========================  ==========
+Seed   Verdict   Judged markers    Stock markers (rules)        Windows
+                                                                so far
+=====  ========  ================  ===========================  ==========
+0      PASS      0                 21,043 (14)                  36
+1      PASS      0                 22,438 (13)                  61
+2      PASS      0                 21,845 (13)                  73
+3      PASS      0                 20,474 (14)                  77
+4      PASS      0                 20,521 (13)                  81
+5      PASS      0                 20,716 (14)                  83
+6      PASS      0                 20,846 (13)                  86
+7      PASS      0                 20,965 (14)                  89
+8      PASS      0                 22,379 (13)                  93
+9      PASS      0                 22,315 (13)                  93
+=====  ========  ================  ===========================  ==========
+
+Every draw passed. Together they checked 93 of the 96 windows that hold the block's shapes
+(96.9%), which meets the 95% asked for, and 93 of all 121 (76.9%). Seed 4's 36 window files
+fell on 35 grid squares, two of them on one square, so it added one square fewer than it
+drew. The three windows left outside the notch lie in the last column on the east edge and
+at the notch's southwest corner::
+
+  drc windows: 93 of 121 windows checked (76.9%)
+  drc windows: not checked (column, row from the southwest): 6,5 6,6 6,7 6,8 6,9 6,10 7,6 7,7 7,8 7,9 7,10 8,6 8,7 8,8 8,9 8,10 9,6 9,7 9,8 9,9 9,10 10,0 10,4 10,6 10,7 10,8 10,9 10,10
+
+The final GDS of the release 2.2 vex_asap7_1ghz (final DEF SHA-1 aadab57, the same in the
+record and both release runs) was drawn in the same way, with each draw taking 24 to 29
+minutes.
+
+=====  ========  ================  ===========================  ==========
+Seed   Verdict   Judged markers    Stock markers (rules)        Windows
+                                                                so far
+=====  ========  ================  ===========================  ==========
+0      PASS      0                 22,010 (15)                  36
+1      PASS      0                 22,441 (15)                  60
+2      PASS      0                 22,122 (13)                  72
+3      PASS      0                 20,324 (15)                  76
+4      PASS      0                 21,007 (14)                  81
+5      PASS      0                 22,021 (14)                  84
+6      PASS      0                 21,745 (15)                  86
+7      PASS      0                 21,078 (15)                  89
+8      PASS      0                 21,847 (14)                  92
+9      PASS      0                 22,649 (13)                  92
+=====  ========  ================  ===========================  ==========
+
+Every draw passed. Together they checked 92 of the 96 windows that hold the block's shapes
+(95.8%), which meets the 95% asked for with one window to spare, and 92 of all 121 (76.0%).
+None of the 25 windows in the notch was drawn, and four outside it were not drawn in ten
+runs::
+
+  drc windows: 92 of 121 windows checked (76.0%)
+  drc windows: not checked (column, row from the southwest): 1,3 5,7 6,5 6,6 6,7 6,8 6,9 6,10 7,6 7,7 7,8 7,9 7,10 8,6 8,7 8,8 8,9 8,10 9,6 9,7 9,8 9,9 9,10 10,0 10,6 10,7 10,8 10,9 10,10
+
+The item is closed for both ASAP7 levels of release 2.2, at 96.9% and 95.8% of the windows
+that hold the block's shapes. The windows listed above outside the notch were never
+checked, and some 20,000 stock markers a draw are not judged, as above.
