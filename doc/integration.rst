@@ -113,7 +113,7 @@ Independent multiply-accumulates and dot products keep their rates, and a scalar
 Figures of the signed-off layouts
 ---------------------------------
 
-The layouts are those of release 2.2, whose record at commit 2d9f338 passed the sign-off command's checks of the recorded figures and whose release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 2d9f338, rebuilt the same final DEFs and gave SIGNOFF PASS (runs/README.rst), with vex_asap7 at two multiplier slices and vex_sg13g2 at one. The figures below are from the release run's sign-off reports and own scripts, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
+The layouts are those of release 2.2, whose record at commit 2d9f338 passed the sign-off command's checks of the recorded figures and whose release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 1e51b24, rebuilt the same final DEFs, gave SIGNOFF PASS on every level and passed every own script (runs/README.rst), with vex_asap7 at two multiplier slices and vex_sg13g2 at one. The figures below are from the release run's sign-off reports and own scripts, and from the hand-off views written from those routed databases (``build/<level>/views``) and the layout configuration (``flow/<level>/config.mk``), unless another source is named.
 
 =============================================  ==========================  ==========================  ===================================
 Figure                                         vex_asap7                   vex_sg13g2                  Run and source
@@ -140,7 +140,7 @@ The 1 GHz grade
 
 ``vex_asap7_1ghz`` is built from the same RTL with two multiplier slices, for a functional clock of 1 GHz. Its outline, notch, rows, pins (edge, order, layer and position), supply pins and obstructions are those of ``vex_asap7``, and its LEF abstract equals that of ``vex_asap7`` in size, in the direction, use and shapes of every pin and in every obstruction, which the read-back of its views shows (``make views-vex_asap7_1ghz``). It drops into the place of ``vex_asap7`` with no change to the chip floorplan, its pin access or its power grid. The chip's timing must change with it: the block's clock insertion delay differs from that of ``vex_asap7``, shorter by 45 ps and 22 ps at the mean of its registers at the slow and fast corners in release 2.2, its Liberty models and SPEF files are its own, and every port budget scales with the shorter period.
 
-The figures are from the release run of release 2.2 at commit 2d9f338 and its own scripts, unless another source is named.
+The figures are from the record of release 2.2 at commit 2d9f338 and the release run of 1e51b24, which rebuilt the same layout, with its own scripts, unless another source is named.
 
 =============================================  ==========================  ===================================
 Figure                                         vex_asap7_1ghz              Run and source
@@ -245,7 +245,7 @@ The static drop limit of 3% a rail is shared between the chip and the block, sin
 Clock and reset
 ---------------
 
-``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 117 clock gates on ASAP7 (two multiplier slices) and 98 on IHP, and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
+``clk`` is the block's only clock and is shared with the scalar core. Inside the block it feeds 121 clock gates on ASAP7 (two multiplier slices) and 104 on IHP, four and six of them the spare register groups' gates, and a balanced tree below them. The chip must deliver it at the frequencies below and balance its own registers that talk to the block against the block's insertion delay, which the Liberty models give as their minimum and maximum clock tree path (taken here at zero slew on clk).
 
 ===================================  =======================  ===========================
 Figure                               vex_asap7                vex_sg13g2
@@ -253,12 +253,12 @@ Figure                               vex_asap7                vex_sg13g2
 Functional clock                     900 MHz (1,111 ps)       180 MHz (5.555 ns)
 Scan shift clock                     100 MHz (10 ns)          25 MHz (40 ns)
 Setup / hold uncertainty             35 / 10 ps               170 / 50 ps
-Insertion delay, slow corner         200 to 249 ps            0.943 to 1.213 ns
-Insertion delay, typical corner      142 to 177 ps            0.597 to 0.766 ns
-Insertion delay, fast corner         110 to 136 ps            0.405 to 0.515 ns
+Insertion delay, slow corner         231 to 269 ps            1.248 to 1.487 ns
+Insertion delay, typical corner      165 to 191 ps            0.773 to 0.921 ns
+Insertion delay, fast corner         127 to 147 ps            0.509 to 0.603 ns
 ===================================  =======================  ===========================
 
-The insertion delays are the rising-edge minimum and maximum clock tree paths of the Liberty models at zero input slew.
+The insertion delays are the rising-edge minimum and maximum clock tree paths of the Liberty models at zero input slew, from the views that ``make views`` wrote in the release run of 1e51b24 (this table last gave the release 2.0 views: 200 to 249 ps and 0.943 to 1.213 ns at the slow corner; release 2.1's views were not entered here). They grew because the tree step builds a weaker top with the spare clock gates among its sinks; run on the same placement without them, it built a tree shorter than release 2.1's (runs/clock_trial.rst).
 
 ``rst_n`` is a synchronous, active-low reset with no synchronizer inside the block. The chip must drive it from a flop on ``clk`` (the output of its reset synchronizer for this clock domain), and it is timed like the other west inputs, at 45% of the period. Inside the block it reaches only the reset register ``reset_q`` and the two ready flops, and the block is reset from ``reset_q``, one edge after the first edge that samples ``rst_n`` low. The table gives the ports around that edge (E0), the first resetting edge (E1) and the first edge that samples ``rst_n`` high (ER).
 

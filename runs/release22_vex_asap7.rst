@@ -5,7 +5,7 @@ Release 2.2 of vex_asap7 is the RTL of revision 2.2 (frozen at 02b3b8e, two mult
 laid out with the flow of 2d9f338. The record, ``signoff run --record`` at 2d9f338 on the
 checks that give the recorded figures, passed each of them with full-load power at 6.480 mW
 against the locked goal of 6.56 mW and release 2.1's 6.485 mW, and the release run of 2d9f338
-rebuilt the same final DEF (SHA-1 913e5cf) and gave SIGNOFF PASS under the release bars. Release 2.1 is the release run
+rebuilt the same final DEF (SHA-1 913e5cf) and gave SIGNOFF PASS under the release bars. The clean release run of 1e51b24, with the same build but for the views' fix, rebuilt the same final DEF again and gave SIGNOFF PASS with every own script passing (runs/README.rst). Release 2.1 is the release run
 of 0c3c116 (final DEF cb744ff).
 
 The layout holds 33 logic groups on a checkerboard grid of 12.24 by 12.32 um pitch and four
@@ -174,5 +174,8 @@ Notes
   layout moves. Hold rose from +10.1 to +10.8 ps.
 - The mean clock arrival grew from 247.9 to 281.2 ps at the slow corner and the skew over all
   registers from 18.4 to 21.8 ps, with four more gates among the sinks and the fixed groups in
-  the rows. The tree builder's choices behind the 33 ps were not traced further.
-- The ten-draw DRC window coverage was not repeated (README, What is closed and what is open).
+  the rows. A clock trial on this layout's placement traced the growth to the four spare
+  gates among the sinks: without them the tree step's tree came out 40.5 ps shorter in the
+  mean, shorter than release 2.1's (clock_trial). Why the tree step builds a weaker root with
+  them is not in its report.
+- Ten DRC window draws on this layout checked 93 of the 96 windows with shapes (drc_windows).

@@ -7,7 +7,7 @@ spare grid and register groups of vex_asap7. The record, ``signoff run --record`
 the checks that give the recorded figures, passed each of them with full-load power at 7.166 mW
 against the locked goal of 7.52 mW and release 2.1's 7.143 mW, and the release run of 2d9f338
 rebuilt the same final DEF (SHA-1 aadab57) and gave SIGNOFF PASS under the release bars, run again alone in the same clone after
-the out-of-memory killer had stopped the first run of this level's sign-off. Release 2.1 is the release run
+the out-of-memory killer had stopped the first run of this level's sign-off. The clean release run of 1e51b24, with the same build but for the views' fix, rebuilt the same final DEF again and gave SIGNOFF PASS with every own script passing (runs/README.rst). Release 2.1 is the release run
 of 0c3c116 (final DEF c6f9ad8).
 
 The spares are those of vex_asap7: 449 spare cells and 53 tie pairs, 555 cells with the
@@ -99,6 +99,7 @@ Notes
   the margin would cost hold buffers against a goal that the level meets by 0.35 mW, and it
   was not tried.
 - The mean clock arrival grew from 225.9 to 235.9 ps at the slow corner.
-- The power analysis of this level was stopped to free memory for the release run, so its
-  unit tables are not given; the sign-off groups are in the first table.
-- The ten-draw DRC window coverage was not repeated (README, What is closed and what is open).
+- The power analysis of this level was stopped to free memory for the release run of 2d9f338.
+  It was made later on the layout of the release run of 1e51b24, the same final DEF
+  (power_analysis_rev22_vex_asap7_1ghz.txt): the spares draw 1 uW of the 7.166 mW.
+- Ten DRC window draws on this layout checked 92 of the 96 windows with shapes (drc_windows).

@@ -5,7 +5,7 @@ Release 2.2 of vex_sg13g2 is the RTL of revision 2.2 (frozen at 02b3b8e, one mul
 laid out with the flow of 2d9f338. The record, ``signoff run --record`` at 2d9f338 on the checks
 that give the recorded figures, passed each of them with full-load power at 32.130 mW against
 the locked goal of 33.8 mW and release 2.1's 32.419 mW, and the release run of 2d9f338 rebuilt
-the same final DEF (SHA-1 91cbbe4) and gave SIGNOFF PASS under the release bars. Release 2.1 is
+the same final DEF (SHA-1 91cbbe4) and gave SIGNOFF PASS under the release bars. The clean release run of 1e51b24, with the same build but for the views' fix, rebuilt the same final DEF again and gave SIGNOFF PASS with every own script passing (runs/README.rst). Release 2.1 is
 the release run of 0c3c116 (final DEF 17261d4).
 
 The layout holds 68 logic groups on a checkerboard grid of 92.22 by 90.25 um pitch and six
@@ -170,6 +170,8 @@ Notes
 - Setup rose from +51.7 to +52.3 ps and hold from +80.3 to +102.9 ps.
 - The mean clock arrival grew from 1.371 to 1.453 ns at the slow corner and the skew over all
   registers from 194 to 239 ps, with six more gates among the sinks and the fixed groups in the
-  rows; the tree builder's choices behind it were not traced further.
+  rows. A clock trial on this layout's placement traced the growth to the six spare gates
+  among the sinks: without them the tree step's tree came out 183 ps shorter in the mean,
+  shorter than release 2.1's (clock_trial).
 - The IHP deck's density rules were not run, and the release run left out the extra rules as
   the sign-off command does for a release of over 10,000 cells.

@@ -6,7 +6,7 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_sg13g2, routed](runs/vex_sg13g2_final.png)
 
-Release 2.2 is commit 2d9f338, built from revision 2.2 of the RTL, frozen at 02b3b8e, and each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record (SHA-1 913e5cf, aadab57 and 91cbbe4), and gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks) and vex_sg13g2 (30), each within the record. Its vex_asap7_1ghz sign-off was killed by the machine's out-of-memory killer in mid-run, while other runs shared the machine, and was run again alone in the same clone with `--release`, where it gave SIGNOFF PASS (29 checks) within the record. Every own script of the release run passed, each bad input failing as it must, up to the views: there the read-back of vex_asap7's views found its LEF abstract equal to release 2.1's and its Liberty and SPEF whole, but its hand-off SDC files stated a clock latency of inf, because the spare flops read an infinite clock arrival once the hand-off leaves out the inner holds of the constraints, and `make views` stopped before the other two levels. cadff71, after the release, takes the mean over the registers with a finite arrival (with it, `make views` and `make check-views-bad-input` on the release layouts in the working checkout passed: each LEF abstract is read back equal to release 2.1's and the 1 GHz abstract to vex_asap7's, every hand-off SDC reads back with its port delays, and the bad input fails as it must). The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word; what the chip sees change is that word, the clock insertion delay, a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). What follows Release 2.2 below is history.
+Release 2.2 is commit 1e51b24, built from revision 2.2 of the RTL, frozen at 02b3b8e. Each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record at 2d9f338 (SHA-1 913e5cf, aadab57 and 91cbbe4). It gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), each within the record, and every own script passed, each bad input failing as it must, in 99 minutes (runs/release_vex_*.txt, runs/release_own_scripts.txt). 2d9f338 was the first candidate: its release run did not end cleanly (Release 2.2, below), and cadff71 fixed the views' hand-off latency, the only change to the build between the two. The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word. What the chip sees change is that word, the clock insertion delay (longer because of the spare clock gates, runs/clock_trial.rst), a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). The figures below come from the record at 2d9f338 and the release run of 1e51b24, with the later records named where they are used. What follows Release 2.2 below is history.
 
 ## Release 2.2: a base ready for metal-only changes
 
@@ -20,11 +20,11 @@ Release 2.1 could take a late fix only in a full respin. Release 2.2 keeps its f
 
 ## Targets and results
 
-The table gives release 2.2, from the record at 2d9f338 and the release run of 2d9f338, which rebuilt the record's final DEFs, with the own scripts of the release run; release 2.1's figures are in parentheses where they changed.
+The table gives release 2.2, from the record at 2d9f338 and the release run of 1e51b24, which rebuilt the record's final DEFs, with the own scripts of that release run; release 2.1's figures are in parentheses where they changed.
 
 | Target | Bound | vex_asap7 (900 MHz, 2 slices) | vex_asap7_1ghz (1 GHz, 2 slices) | vex_sg13g2 (180 MHz, 1 slice) | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run again in the clone) | SIGNOFF PASS | runs/release_vex_*.txt |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/release_vex_*.txt |
 | Full-load power, typical corner | 6.56 / 7.52 / 33.8 mW | 6.480 mW (6.485) | 7.166 mW (7.143) | 32.130 mW (32.419) | sign-off power, locked goal |
 | Setup slack, slow corner, func / shift | at least 0 | +16.4 ps / +4.72 ns (+18.0 ps) | +19.0 ps / +4.72 ns (+22.0 ps) | +52.3 ps / +18.87 ns (+51.7 ps) | sign-off slack |
 | Hold slack, fast corner, both modes | at least 0, and release 2.1's margin | +10.8 ps (+10.1) | +9.9 ps (+10.1) | +102.9 ps (+80.3) | sign-off slack |
@@ -42,22 +42,22 @@ The table gives release 2.2, from the record at 2d9f338 and the release run of 2
 | Worst register to every cell of a logic group, Manhattan | 15 um (ASAP7) / 120 um (IHP) | 12.69 um | 12.69 um | 85.68 um | floorplan check |
 | Die, locked outline | | 102.06 x 102.06 um | 102.06 x 102.06 um | 1,699.20 x 756.00 um | sign-off goals |
 | DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, routing |
+| ASAP7 DRC windows with shapes checked over ten draws | at least 95% | 93 of 96 (96.9%) | 92 of 96 (95.8%) | the whole die each run | runs/drc_windows.rst |
 | Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 | 30 of 30 / 17 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
 | Metal-only trial: frozen, equivalence, timing, DRC | pass | pass | pass | pass | runs/metal_trial_rev22.rst |
 
 ## What is closed and what is open
 
-Closed: the specification with its interface description (with the configuration word of revision 2.2 and the rule for leaving scan shift), floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1 to E4, F1 to F5, G1 to G5, H1 to H4 and J1 to J4); revision 2.2 of the RTL, frozen at 02b3b8e, with the configuration word from tie pairs and the spare groups, proved equal to release 2.1 at every port with the sixteen bits held at zero at both slice counts, the locked bench (twelve runs) and the configuration bench at both slice counts in Verilator and the four-state simulator, 100% line and branch coverage, and mutants at release 2.1's counts; the spares kept through the floorplan, fixed on their grid, counted and measured by the floorplan check with its two new bad inputs, and counted apart by every own script that counts cells, flops, gates or Vt; the metal-only change stage with a sign-off configuration for each level, tried on every level; every level rebuilt in its locked outline with the pins and abstract of release 2.1 and signed off under its power goal; the scan shift check on the rule for leaving scan shift, with tb/pending gone; the build's environment check.
+Closed: the specification with its interface description (with the configuration word of revision 2.2 and the rule for leaving scan shift), floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1 to E4, F1 to F5, G1 to G5, H1 to H4 and J1 to J4); revision 2.2 of the RTL, frozen at 02b3b8e, with the configuration word from tie pairs and the spare groups, proved equal to release 2.1 at every port with the sixteen bits held at zero at both slice counts, the locked bench (twelve runs) and the configuration bench at both slice counts in Verilator and the four-state simulator, 100% line and branch coverage, and mutants at release 2.1's counts; the spares kept through the floorplan, fixed on their grid, counted and measured by the floorplan check with its two new bad inputs, and counted apart by every own script that counts cells, flops, gates or Vt; the metal-only change stage with a sign-off configuration for each level, tried on every level; every level rebuilt in its locked outline with the pins and abstract of release 2.1 and signed off under its power goal; the scan shift check on the rule for leaving scan shift, with tb/pending gone; the build's environment check; a clean release run of one commit (1e51b24) with SIGNOFF PASS on all three levels and every own script passing; the ten-draw ASAP7 DRC window coverage on both ASAP7 levels (93 and 92 of the 96 windows with shapes, against 95%; runs/drc_windows.rst); the cause of the longer insertion delay, traced by a clock trial to the spare clock gates among the tree's sinks (runs/clock_trial.rst).
 
 Open, or weaker than it looks:
 
-- The release run of 2d9f338 did not end cleanly. `make signoff` stopped at the views of vex_asap7, whose hand-off SDC files stated a clock latency of inf, because the spare flops read an infinite clock arrival there; the views of the other two levels and the views' bad input were not reached. cadff71, after the release, fixes the mean (with it, `make views` and `make check-views-bad-input` on the release layouts in the working checkout passed: each LEF abstract is read back equal to release 2.1's and the 1 GHz abstract to vex_asap7's, every hand-off SDC reads back with its port delays, and the bad input fails as it must). Its vex_asap7_1ghz sign-off was killed by the out-of-memory killer while other runs shared the machine, and was run again alone in the same clone, where it gave SIGNOFF PASS. A clean release run of one commit with all three levels and every own script is still to be made.
 - The spares come to 1.9% of the placed cells on ASAP7 (555 of 29,830, configuration ties included) and 4.0% on IHP (1,502 of 37,953), where the plan expected about 1% (some 300 and 500 cells). The reach binds: a group counts from its farthest cell, and a checkerboard grid leaves the L's edges to cover. A search over lattice pitches and offsets found no grid with fewer than 30 points on ASAP7, where the flow's grid has 33, or 61 on IHP with one tie pair a group. IHP's groups carry four tie pairs each, because the kit's fanout limit of 8 holds on tie nets, which the plan's one tie a group would break, and the wider groups take its grid to 68 points.
 - The structure check lists no spare output or unused tie, because it reports none of them (open outputs and unread tie outputs are not among its findings), and an allow entry that matches nothing fails the check. So signoff/ has no allow entry for the spares, as the plan asked.
 - Three holds in every level's constraints stand for what the timer can't see (constraints/<level>_*.sdc, each with its reason): the spare register groups' gated clocks, which the timer takes as constant with the functional enable tied low even in shift, where the test enable opens the gate; and the configuration ties' outputs and their loads, which the timer takes as constants, so that the paths through the configuration AND gates, which a metal change turns on, are timed and repaired as live. The router's timer takes the tie's value on the loads unless they are held too. Each hold prints one STA-1521 warning a pin.
 - Setup after downsizing fell on the ASAP7 levels, to +16.4 ps from +18.0 ps (vex_asap7) and to +19.0 ps from +22.0 ps (vex_asap7_1ghz), and hold on vex_asap7_1ghz to +9.9 ps from +10.1 ps. The post-route stage recovers power down to the flow's 10 ps setup margin and repairs hold to its 10 ps margin on its own extraction, so the sign-off figures land a few ps either side of release 2.1's as the layout moves; nothing there was tuned for release 2.2. vex_asap7's hold rose to +10.8 ps and vex_sg13g2's to +102.9 ps.
-- The mean clock insertion delay grew by 33 ps on vex_asap7 (248 to 281 ps at the slow corner), 10 ps on vex_asap7_1ghz and 82 ps on vex_sg13g2, and vex_sg13g2's skew over all registers from 194 to 239 ps, with the tree rebuilt round the fixed groups and the spare gates among its sinks; the cause in the tree builder was not traced further. The chip must balance to the new latencies.
+- The mean clock insertion delay grew by 33 ps on vex_asap7 (248 to 281 ps at the slow corner), 10 ps on vex_asap7_1ghz and 82 ps on vex_sg13g2, and vex_sg13g2's skew over all registers grew from 194 to 239 ps. A clock trial (`make clock-trial-<level>`, runs/clock_trial.rst) ran the flow's tree step again on each release layout's placed database with the spare register groups' clock gates taken off the clock. With the same placement, the tree came out 40.5 ps shorter in the mean on vex_asap7 and 183 ps shorter on vex_sg13g2, shorter than release 2.1's on both. With the spare gates among its sinks, the tree step builds a weaker root with an extra trunk level on vex_asap7, and a single-fanout root inverter at the west edge on vex_sg13g2. Release 2.2 keeps its tree, and the chip must balance to the new latencies. Hanging the spare gates on the tree after it is built was not tried, since it changes the base layers and needs a whole sign-off. The 1 GHz grade was not tried.
 - On vex_sg13g2 the post-route stage now feeds a port register from its gate only past 90 ps after the mean (80 ps before): at 80 ps, eight registers of one load entry 81 ps late each got a buffer on the single-drive gate, which then broke the fanout limit and came 387 ps late with its whole tree.
 - The power goals hold with thin margins on vex_asap7 (6.480 against 6.56 mW, 1.2%) and vex_asap7_1ghz (7.166 against 7.52 mW).
 - The metal-only stage's handling of DRT-1231 was never exercised, because the router that the flow uses has no separate pin access step and ended with violations instead, which the stage handles the same way. The trial's change lists name the buffer behind the `rst_n` port (`input138`, `input4000`), which is the layout's own name and held only for the layout that the list was written against; the first vex_asap7 trial named one of an earlier layout, and the equivalence check failed on the decode's spare flops until the list was corrected. The trial was not simulated, and its routing, antenna, LVS, power and IR checks were not run.
@@ -65,7 +65,7 @@ Open, or weaker than it looks:
 - The record of release 2.2 was taken with `signoff run --record --only` on the checks that give the recorded figures (bench, size, placement, slack, power, routing, constrained, exceptions, clocks, electrical, sdc), not with a whole `make signoff SIGNOFF_FLAGS=--record`, which the session's time did not allow after the last layout change; the release run then ran every check.
 - Control mutants stay at 17 of 20 at two slices and 19 of 20 at one, with the survivors of release 2.1 (lane 0's first flag stuck at 1, proved harmless by `make first-flag-proof`, and two older ones at two slices). The first-beat gate (G5) of release 2.1 is still not proved equal to release 2.0's RTL; a bounded miter holds for 12 cycles from reset (runs/equivalence_rev21.rst).
 - The port registers of vex_sg13g2 spread 90.4 ps from the mean of all registers at the slow corner, against 100 ps (71.0 ps in release 2.1), and those of vex_asap7 12.1 ps (8.9 ps): the tree is rebuilt round the spare groups, and on IHP the post-route stage now leaves registers up to 90 ps late. The 1 GHz grade's fell to 16.1 ps from 22.8 ps.
-- ASAP7 DRC: the sign-off deck runs on sampled 10 um windows, one draw in each run; the ten-draw window coverage was not repeated for release 2.2. Each ASAP7 draw took 20 to 55 minutes on the shared machine, twenty draws did not fit in the session, and the draws that were started were stopped to keep memory for the release run; release 2.0's coverage of 93 of 96 windows with shapes is the last measured. Some 20,000 markers a draw lie in rules that stock blocks break too, and ASAP7 has no antenna rules.
+- ASAP7 DRC runs on sampled 10 um windows, one draw a run. Ten draws of each release 2.2 ASAP7 layout checked 93 (vex_asap7) and 92 (vex_asap7_1ghz) of the 96 windows that hold the block's shapes, so three and four such windows were never checked (runs/drc_windows.rst). Some 20,000 markers a draw lie in rules that stock blocks break too, and the sign-off command does not judge them. ASAP7 has no antenna rules.
 - The IHP deck's density rules were not run, since the block carries no metal fill, and the release run left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells.
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
 - The IR-drop feed points assume chip grids at the block's own strap pitch; the chip's real bump or strap plan may differ.
@@ -74,15 +74,18 @@ Open, or weaker than it looks:
 
 ## Release 2.2
 
-Release 2.2 is commit 2d9f338.
+Release 2.2 is commit 1e51b24. Between the first candidate, 2d9f338, and 1e51b24 the build changed only in cadff71 (the views' hand-off latency); the other commits are records and documents.
 
-- Release run: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 2d9f338 with an empty HOME and only PATH, HOME, FLOW_HOME, PDK_ROOT, PYTHON_EXE and TERM set. It rebuilt all three levels with the record's final DEFs and gave SIGNOFF PASS on vex_asap7 (29 checks passed) and vex_sg13g2 (30), the record check passing on each. Its vex_asap7_1ghz sign-off was killed by the out-of-memory killer after its routing check, while the metal trials and other runs shared the machine; run again alone in the same clone with `signoff run signoff/vex_asap7_1ghz.toml --release`, it gave SIGNOFF PASS (29 checks passed) with the record check passing. `make signoff` itself ended with an error at the views of vex_asap7 (above), after every other own script had passed (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt).
-- Record: `signoff run signoff/<level>.toml --record --only bench,size,placement,slack,power,routing,constrained,exceptions,clocks,electrical,sdc` on each level at 2d9f338, each passing; runs/signoff.csv. The run records release22_vex_asap7, release22_vex_asap7_1ghz and release22_vex_sg13g2 give its figures against release 2.1.
+- Release run: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 1e51b24 with an empty HOME and only PATH, HOME, FLOW_HOME, PDK_ROOT, PYTHON_EXE and TERM set, alone on the machine up to the end of its sign-off runs. It rebuilt all three levels with the record's final DEFs (913e5cf, aadab57, 91cbbe4). It gave SIGNOFF PASS on vex_asap7 (29 checks passed), vex_asap7_1ghz (29) and vex_sg13g2 (30), the record check passing 24 of 24 items on each. Every own script passed, each bad input failing as it must, the views of all three levels included, and the run took 99 minutes (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt, runs/release_own_scripts.txt).
+- The release run of 2d9f338 did not end cleanly. Its vex_asap7_1ghz sign-off was killed by the out-of-memory killer while the metal trials and other runs shared the machine, and passed when run again alone in the same clone. `make signoff` then stopped at the views of vex_asap7, whose hand-off SDC files stated a clock latency of inf: the spare flops read an infinite clock arrival once the hand-off leaves out the inner holds. cadff71 takes the mean over the registers with a finite arrival. That run's excerpts stand in the history at 1e51b24.
+- Record: `signoff run signoff/<level>.toml --record --only bench,size,placement,slack,power,routing,constrained,exceptions,clocks,electrical,sdc` on each level at 2d9f338, each passing; runs/signoff.csv. The run records release22_vex_asap7, release22_vex_asap7_1ghz and release22_vex_sg13g2 give its figures against release 2.1, and the power analyses runs/power_analysis_rev22_*.txt give the power by group and unit, with the spares as a unit of their own.
 - Revision 2.2 of the RTL, frozen at 02b3b8e (doc/specification.rst, RTL freeze; doc/design_review.rst, rows J1 to J4).
-- Every level is rebuilt in its locked outline with the pins of release 1.1, 2.0 and 2.1, held by the floorplan check to the release tables, and each LEF abstract is read back equal to release 2.1's (and the 1 GHz abstract to vex_asap7's) by the views check, in the release run for vex_asap7 and, after cadff71, in the working checkout for all three.
-- Clocked trial of the spares' cost (review row J3): on vex_asap7 the spares draw 1.3 uW at full load in the sign-off command's power of each instance, almost all of it in the four spare gates' clock pins, against the 25 uW allowed, and the whole level draws 6.480 mW against release 2.1's 6.485 mW on the same flow, so the register groups stayed at four (runs/release22_vex_asap7.rst).
+- Every level is rebuilt in its locked outline with the pins of release 1.1, 2.0 and 2.1, held by the floorplan check to the release tables. In the release run the views check read each LEF abstract back equal to release 2.1's, and the 1 GHz abstract equal to vex_asap7's.
+- ASAP7 DRC windows: ten draws on each ASAP7 layout of the release run checked 93 and 92 of the 96 windows that hold shapes, every draw passing (runs/drc_windows.rst).
+- Clocked trial of the spares' cost (review row J3): on vex_asap7 the spares draw 1.3 uW at full load in the sign-off command's power of each instance, almost all of it in the four spare gates' clock pins, against the 25 uW allowed. The whole level draws 6.480 mW against release 2.1's 6.485 mW on the same flow, so the register groups stayed at four (runs/release22_vex_asap7.rst). On vex_asap7_1ghz the spares draw 1 uW (runs/power_analysis_rev22_vex_asap7_1ghz.txt).
+- Clock trial (runs/clock_trial.rst): the longer insertion delay comes from the spare clock gates among the tree's sinks.
 - Metal-only trial on every level, on the release layouts: frozen, equivalence, timing (slack, constrained, exceptions) and DRC passed (runs/metal_trial_rev22.rst). Not released.
-- CI, `.ci/run` in a fresh clone of 2d9f338 with an empty HOME, passed in 15 minutes, while the release run's own scripts shared the machine.
+- CI, `.ci/run` in a fresh clone with an empty HOME, passed at 2d9f338 in 15 minutes; its run at the last commit of this work is given in the run table's notes (runs/README.rst).
 
 Release 2.1 is commit 0c3c116, and it still builds from that commit. Its report excerpts in runs/ were replaced by those of release 2.2 and stand in the history at that commit; its rows stay in runs/README.rst.
 
