@@ -103,6 +103,9 @@ DRC window draws (drc_windows)        1e51b24         vex_asap7   drc, 10 draws 
 DRC window draws (drc_windows)        1e51b24         1 GHz       drc, 10 draws                                               0                92 of 96 windows with shapes
 clock trial (clock_trial)             740538e         vex_asap7   clock tree                                                                   spare gates: +40.5 ps mean
 clock trial (clock_trial)             740538e         vex_sg13g2  clock tree                                                                   spare gates: +183 ps mean
+whole record (signoff_vex_*)          3bbd87a         vex_asap7   whole sign-off      +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS, same figures
+whole record (signoff_vex_*)          3bbd87a         1 GHz       whole sign-off      +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS, same figures
+whole record (signoff_vex_*)          3bbd87a         vex_sg13g2  whole sign-off      +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS, extra DRC rules
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -225,4 +228,10 @@ analysis ran beside its own scripts. It rebuilt the same final DEFs, gave SIGNOF
 levels with the record check passing, and passed every own script, each bad input failing as
 it must, in 99 minutes (release_vex_*.txt and release_own_scripts.txt, which replace those of
 2d9f338). The DRC window draws of both ASAP7 levels read that run's layouts, and the clock
-trial its placed databases (clock_trial).
+trial its placed databases (clock_trial). The whole record rows are ``make signoff
+SIGNOFF_FLAGS=--record`` at 3bbd87a in the working checkout, after the release run: it rebuilt
+the same final DEFs, every sign-off check passed, runs/signoff.csv was rewritten with the same
+figures, and vex_sg13g2's DRC check ran the kit's extra rules, which a release leaves out
+(signoff_vex_*.txt, which replace the record excerpts of 2d9f338). Its own scripts were
+stopped at the clock-tree script, after the floorplan, reset X, scan shift and scan exit checks
+had passed with their bad inputs.

@@ -174,4 +174,5 @@ Notes
   among the sinks: without them the tree step's tree came out 183 ps shorter in the mean,
   shorter than release 2.1's (clock_trial).
 - The IHP deck's density rules were not run, and the release run left out the extra rules as
-  the sign-off command does for a release of over 10,000 cells.
+  the sign-off command does for a release of over 10,000 cells. The whole record run at 3bbd87a
+  ran them on the same final DEF, and its DRC check passed (signoff_vex_sg13g2.txt).

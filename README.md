@@ -62,11 +62,11 @@ Open, or weaker than it looks:
 - The power goals hold with thin margins on vex_asap7 (6.480 against 6.56 mW, 1.2%) and vex_asap7_1ghz (7.166 against 7.52 mW).
 - The metal-only stage's handling of DRT-1231 was never exercised, because the router that the flow uses has no separate pin access step and ended with violations instead, which the stage handles the same way. The trial's change lists name the buffer behind the `rst_n` port (`input138`, `input4000`), which is the layout's own name and held only for the layout that the list was written against; the first vex_asap7 trial named one of an earlier layout, and the equivalence check failed on the decode's spare flops until the list was corrected. The trial was not simulated, and its routing, antenna, LVS, power and IR checks were not run.
 - The configuration bench is an extra bench of each sign-off configuration, so it counts for coverage and mutants but not at a release; the locked bench checks configuration reads against the reference model, which returns the revision, and `make signoff` runs the configuration bench and its bad input.
-- The record of release 2.2 was taken with `signoff run --record --only` on the checks that give the recorded figures (bench, size, placement, slack, power, routing, constrained, exceptions, clocks, electrical, sdc), not with a whole `make signoff SIGNOFF_FLAGS=--record`, which the session's time did not allow after the last layout change; the release run then ran every check.
+- The record of release 2.2 was taken with `signoff run --record --only` on the checks that give the recorded figures, at 2d9f338. A whole `make signoff SIGNOFF_FLAGS=--record` at 3bbd87a, after the release run, rebuilt the same final DEFs. Its three sign-off runs passed every check (28, 28 and 29; the record check does not apply while recording) and rewrote runs/signoff.csv with the same figures (runs/signoff_vex_*.txt). Its own scripts were stopped at the clock-tree script, to land between runs, after the floorplan, reset X, scan shift and scan exit checks had passed with their bad inputs; those of the release run of 1e51b24 all passed.
 - Control mutants stay at 17 of 20 at two slices and 19 of 20 at one, with the survivors of release 2.1 (lane 0's first flag stuck at 1, proved harmless by `make first-flag-proof`, and two older ones at two slices). The first-beat gate (G5) of release 2.1 is still not proved equal to release 2.0's RTL; a bounded miter holds for 12 cycles from reset (runs/equivalence_rev21.rst).
 - The port registers of vex_sg13g2 spread 90.4 ps from the mean of all registers at the slow corner, against 100 ps (71.0 ps in release 2.1), and those of vex_asap7 12.1 ps (8.9 ps): the tree is rebuilt round the spare groups, and on IHP the post-route stage now leaves registers up to 90 ps late. The 1 GHz grade's fell to 16.1 ps from 22.8 ps.
 - ASAP7 DRC runs on sampled 10 um windows, one draw a run. Ten draws of each release 2.2 ASAP7 layout checked 93 (vex_asap7) and 92 (vex_asap7_1ghz) of the 96 windows that hold the block's shapes, so three and four such windows were never checked (runs/drc_windows.rst). Some 20,000 markers a draw lie in rules that stock blocks break too, and the sign-off command does not judge them. ASAP7 has no antenna rules.
-- The IHP deck's density rules were not run, since the block carries no metal fill, and the release run left out IHP's extra rules as the sign-off command does for a release of over 10,000 cells.
+- The IHP deck's density rules were not run, since the block carries no metal fill. The release run left out IHP's extra rules, as the sign-off command does for a release of over 10,000 cells. The whole record run at 3bbd87a ran them on the same layout, and its DRC check passed in 76 minutes (runs/signoff_vex_sg13g2.txt).
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
 - The IR-drop feed points assume chip grids at the block's own strap pitch; the chip's real bump or strap plan may differ.
 - The Liberty views carry no power data, their IHP slow and fast corners scale the typical extraction by 12%, and the hand-off SDC latencies are the block's own mean register arrivals until the chip's tree stands (doc/integration.rst). The hand-off SDC files leave out the inner holds of the constraints above.
