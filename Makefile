@@ -396,7 +396,38 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/placed.def
 .PHONY: signoff-function $(addprefix signoff-function-,$(LEVELS))
 signoff-function: $(addprefix signoff-function-,$(LEVELS))
 $(addprefix signoff-function-,$(LEVELS)): signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$*.function
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$*.function \
+	  2>&1 | tee $(BUILD)/signoff/$*.function.log
+
+# While signoff/pending holds a level's mutants:run row (a fault of the sign-off command's
+# mutants check, at times failing to start a bench with "Text file busy"), a function run
+# that the row left open has its mutants check run once more, alone, and CI fails unless it
+# passes. One level at a time, after the function runs.
+.PHONY: mutants-again mutants-again-bad-input $(addprefix mutants-again-,$(LEVELS))
+mutants-again: $(addprefix mutants-again-,$(LEVELS))
+$(addprefix mutants-again-,$(LEVELS)): mutants-again-%:
+	bash scripts/mutants_again.sh $* $(BUILD)/signoff/$*.function.log $(BUILD)/signoff/$*.mutants
+
+# each bad log must fail without starting a run
+mutants-again-bad-input:
+	mkdir -p $(BUILD)/check_bad
+	rm -rf $(BUILD)/check_bad/no_verdict $(BUILD)/check_bad/other_open $(BUILD)/check_bad/other_level
+	printf 'PASS  mutants      2 of 2 items passed, 335 s\n' > $(BUILD)/check_bad/no_verdict.log
+	! bash scripts/mutants_again.sh vex_asap7 $(BUILD)/check_bad/no_verdict.log $(BUILD)/check_bad/no_verdict \
+	  | tee $(BUILD)/check_bad/no_verdict.out
+	grep -q 'no passing verdict line' $(BUILD)/check_bad/no_verdict.out
+	printf 'SIGNOFF PARTIAL vex_asap7 (not signed off): 3 passed; open: bench, mutants; not run: size\n' \
+	  > $(BUILD)/check_bad/other_open.log
+	! bash scripts/mutants_again.sh vex_asap7 $(BUILD)/check_bad/other_open.log $(BUILD)/check_bad/other_open \
+	  | tee $(BUILD)/check_bad/other_open.out
+	grep -q 'checks open other than mutants' $(BUILD)/check_bad/other_open.out
+	printf 'SIGNOFF PARTIAL vex_sg13g2 (not signed off): 5 passed; not run: size\n' > $(BUILD)/check_bad/other_level.log
+	! bash scripts/mutants_again.sh vex_asap7 $(BUILD)/check_bad/other_level.log $(BUILD)/check_bad/other_level \
+	  | tee $(BUILD)/check_bad/other_level.out
+	grep -q 'no passing verdict line' $(BUILD)/check_bad/other_level.out
+	test ! -e $(BUILD)/check_bad/no_verdict -a ! -e $(BUILD)/check_bad/other_open -a ! -e $(BUILD)/check_bad/other_level
+	@echo "the mutants stand-in failed on a log with no verdict line, on one with another check open and on another level's log, as it must"
 
 # own checks
 
@@ -584,13 +615,14 @@ $(addprefix drc-windows-,$(DRC_LEVELS)): drc-windows-%:
 .PHONY: ci
 ci:
 	$(MAKE) -j 3 signoff-function
+	$(MAKE) mutants-again mutants-again-bad-input
 	$(MAKE) illegal-slices
 	$(MAKE) -j 3 synth
 	$(MAKE) -j 3 place
 	$(MAKE) -j 3 equivalence
 	$(MAKE) check-floorplan check-floorplan-bad-input
 	$(MAKE) -j 3 early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # setup endpoints of a routed level that a shorter period by MARGIN (ns) would fail, by family,
 # at the slow corner with the sign-off extraction in SIGNOFF_OUT

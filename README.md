@@ -53,6 +53,7 @@ Closed: the specification with its interface description (with the configuration
 
 Open, or weaker than it looks:
 
+- signoff/pending holds one row a level, `<level>:mutants:run`, for a fault of the sign-off command itself (reason 'tool:'). CI at 0ef7091 failed because vex_sg13g2's mutants check (signoff 1.6d) ended in error before any mutant ran: a bench run did not start, "prlimit: failed to execute .../mutants/bench0/test=idle.sh: Text file busy". The check writes each run's time-limit script and starts it at once while its other runs start side by side, and the project's files had not changed since the CI run that passed at 7ac5c4a. While the rows stand, a function run that hits the fault ends with the mutants check open rather than failed, and `make ci` then runs that level's mutants check once more, alone, and fails unless it passes (scripts/mutants_again.sh, seen failing on three bad logs by `make mutants-again-bad-input`). No own mutant check was written. A release run still fails on the fault, since a release leaves nothing open, and is then run again. Where nothing fails under a row, the sign-off command prints a note and passes.
 - The spares come to 1.9% of the placed cells on ASAP7 (555 of 29,830, configuration ties included) and 4.0% on IHP (1,502 of 37,953), where the plan expected about 1% (some 300 and 500 cells). The reach binds: a group counts from its farthest cell, and a checkerboard grid leaves the L's edges to cover. A search over lattice pitches and offsets found no grid with fewer than 30 points on ASAP7, where the flow's grid has 33, or 61 on IHP with one tie pair a group. IHP's groups carry four tie pairs each, because the kit's fanout limit of 8 holds on tie nets, which the plan's one tie a group would break, and the wider groups take its grid to 68 points.
 - The structure check lists no spare output or unused tie, because it reports none of them (open outputs and unread tie outputs are not among its findings), and an allow entry that matches nothing fails the check. So signoff/ has no allow entry for the spares, as the plan asked.
 - Three holds in every level's constraints stand for what the timer can't see (constraints/<level>_*.sdc, each with its reason): the spare register groups' gated clocks, which the timer takes as constant with the functional enable tied low even in shift, where the test enable opens the gate; and the configuration ties' outputs and their loads, which the timer takes as constants, so that the paths through the configuration AND gates, which a metal change turns on, are timed and repaired as live. The router's timer takes the tie's value on the loads unless they are held too. Each hold prints one STA-1521 warning a pin.
@@ -140,7 +141,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: sign-off of the lock, design, bench, coverage and mutants on all three levels side by side, the stop at an illegal slice count, synthesis, layout through placement, equivalence of the placed netlists with the RTL, the floorplan check with its bad inputs, and the early sign-off of the constraints |
+| `make ci` | the test command, run by `.ci/run` on every landing: sign-off of the lock, design, bench, coverage and mutants on all three levels side by side, a mutants check that the sign-off command's fault left open run once more alone (`make mutants-again`, with `make mutants-again-bad-input`), the stop at an illegal slice count, synthesis, layout through placement, equivalence of the placed netlists with the RTL, the floorplan check with its bad inputs, and the early sign-off of the constraints |
 | `make signoff` | all three levels from the RTL to GDS with the post-route repair, the whole sign-off command on the three side by side (`SIGNOFF_FLAGS=--record` or `--release`), and the own scripts |
 | `make bench`, `make bench-4state` | every testbench run in Verilator, or in the four-state simulator |
 | `make config-bench`, `make config-bench-bad-input` | the configuration word bench at one and two slices in Verilator and in the four-state simulator; the same bench on a copy of the RTL whose revision reads 0x21, which must fail |
