@@ -186,7 +186,7 @@ Mutants check that does not start
 
 In CI at 0ef7091 the mutants check of vex_sg13g2 ended in error before any mutant ran: one bench run did not start, with "prlimit: failed to execute .../mutants/bench0/test=idle.sh: Text file busy". The check writes a time-limit script for each run and starts it at once, while the check's other runs start side by side, and the bench and configuration were the same as in the CI run that passed before. This is a fault of the sign-off command, so it stands in signoff/pending as one 'tool:' row a level (``<level>:mutants:run``). Under the row, a run that hits it ends with the mutants check open. ``make ci`` then runs that level's mutants check once more, alone, with its own output folder, and fails unless it passes (scripts/mutants_again.sh, ``make mutants-again``). The script reads the verdict line of the function run and fails on a missing verdict line, another level's verdict line, a failed run or any other open check. ``make mutants-again-bad-input`` gives it three such logs, each of which must fail without starting a run. No own mutant check was written: the stand-in is the same check run again. A release run leaves nothing open, so the fault still fails it.
 
-The fault was not seen again here. Six attempts at 9c8aea5 ran the function checks of the three levels side by side as CI does, each stopped after 300 s; by then vex_sg13g2 had started every run of both its benches twice each time, and the ASAP7 levels only the three runs of the configuration bench. On a log that named the mutants check of vex_sg13g2 as open, the script ran the check again alone, which passed in 164 s, and the script passed.
+The fault was not seen again here. Six attempts at 9c8aea5 ran the function checks of the three levels side by side as CI does, each stopped after 300 s; by then vex_sg13g2 had started every run of both its benches through its time-limit script each time, and the ASAP7 levels only the three runs of the configuration bench. On a log that named the mutants check of vex_sg13g2 as open, the script ran the check again alone, which passed in 164 s, and the script passed.
 
 Own checks
 ----------
