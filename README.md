@@ -86,7 +86,7 @@ Release 2.2 is commit 1e51b24. Between the first candidate, 2d9f338, and 1e51b24
 - Clocked trial of the spares' cost (review row J3): on vex_asap7 the spares draw 1.3 uW at full load in the sign-off command's power of each instance, almost all of it in the four spare gates' clock pins, against the 25 uW allowed. The whole level draws 6.480 mW against release 2.1's 6.485 mW on the same flow, so the register groups stayed at four (runs/release22_vex_asap7.rst). On vex_asap7_1ghz the spares draw 1 uW (runs/power_analysis_rev22_vex_asap7_1ghz.txt).
 - Clock trial (runs/clock_trial.rst): the longer insertion delay comes from the spare clock gates among the tree's sinks.
 - Metal-only trial on every level, on the release layouts: frozen, equivalence, timing (slack, constrained, exceptions) and DRC passed (runs/metal_trial_rev22.rst). Not released.
-- CI, `.ci/run` in a fresh clone with an empty HOME, passed at 2d9f338 in 15 minutes, and at 7ac5c4a, the commit of these records, in 17 minutes with nothing else on the machine.
+- CI, `.ci/run` in a fresh clone with an empty HOME, passed at 2d9f338 in 15 minutes, and at 7ac5c4a, the commit of these records, in 17 minutes with nothing else on the machine. The project's CI failed at 0ef7091 on the sign-off command's mutants start fault (see the open list above). With the 'tool:' rows and the stand-in, `.ci/run` in a fresh clone of 04232c6 with an empty HOME passed in 18 minutes; no function run hit the fault, so the stand-in had nothing to run again, and its three bad logs failed as they must.
 
 Release 2.1 is commit 0c3c116, and it still builds from that commit. Its report excerpts in runs/ were replaced by those of release 2.2 and stand in the history at that commit; its rows stay in runs/README.rst.
 
