@@ -276,10 +276,12 @@ after ER               ``issue_ready`` and ``mul_ready`` high; a transfer is acc
 
 A completion or scalar result in the cycle between E0 and E1 belongs to an operation accepted before reset, and the core, reset by the same controller, must ignore it. A write that the TCM accepts at E1 lands in the TCM. ``rst_n`` must be held low for at least four cycles of ``clk``: the last read is accepted at E1, and with the slowest TCM read (three cycles) its data returns by E4, which is a resetting edge when ``rst_n`` was sampled low at E0 to E3. The vector registers are not reset (interface description, Reset).
 
+From power-up until E1 of the first reset the outputs are not specified, and the TCM request register holds its power-up value, so ``tcm_req_valid`` can be high with a write to any address. The chip must keep the TCM from accepting a request up to and including that E1.
+
 TCM
 ---
 
-The block needs no setting for the TCM's latency, because it counts its outstanding reads and keeps load-buffer space for each, and it takes a response in any cycle. The chip must configure its TCM to return read data with the latency below, after the edge that accepted the read. These are the latencies that the block's budgets and its reset rule are built on (floorplan document, Budgets).
+The block needs no setting for the TCM's latency, because it counts its outstanding reads and keeps load-buffer space for each, and it takes a response in any cycle. The TCMs below return read data with the latency given, counted from the edge that accepted the read. The block's budgets and its reset rule are built on these latencies (floorplan document, Budgets).
 
 =================================  ======================
 TCM                                Read latency (cycles)
@@ -289,7 +291,7 @@ IHP, RM_IHPSG13_1P_1024x64         2
 IHP, RM_IHPSG13_1P_2048x64         3
 =================================  ======================
 
-A latency longer than three cycles breaks the four-cycle reset rule.
+With a longer latency, ``rst_n`` must be held low until every read accepted before the reset has been answered.
 
 Port timing
 -----------

@@ -152,7 +152,7 @@ The revision and status bits are drawn from tie cells in the layout, so that a c
 Issue port
 ----------
 
-``issue_ready`` comes from a flop. It is high when the two-entry issue buffer can take an operation at the next edge and the last edge sampled ``rst_n`` high. The core may hold ``issue_valid`` high with the same operation for any number of cycles until it is taken. Operations are executed in the order in which they are accepted, with the results that a strictly sequential execution would give. The block keeps the scoreboard and every ordering rule itself, so the core never needs to space dependent operations.
+``issue_ready`` comes from a flop. It is high when the two-entry issue buffer can take an operation at the next edge and the last edge sampled ``rst_n`` high. The core may hold ``issue_valid`` high with the same operation for any number of cycles until it is taken. It may also lower ``issue_valid``, or change ``issue_op`` and ``issue_scalar``, before the operation is taken, since the block takes only the values at the accepting edge. Operations are executed in the order in which they are accepted, with the results that a strictly sequential execution would give. The block keeps the scoreboard and every ordering rule itself, so the core never needs to space dependent operations.
 
 Completion port
 ---------------
@@ -193,11 +193,11 @@ While ``mul_result_valid`` is low, ``mul_result`` is zero.
 TCM port
 --------
 
-A load sends two reads and a store two writes, in this order: address bits [31:3] of the operation's address with beats 0 and 1, then that address plus one (modulo 2^29) with beats 2 and 3. Beat 0 is carried on bits [31:0] of the 64-bit word. Requests leave in the order in which the memory operations were accepted, with a load's and a store's requests never interleaved with another operation's. A read has ``tcm_req_be`` = 8'hFF and ``tcm_req_wdata`` = 0. A store has ``tcm_req_be`` = 8'hFF, and a masked store takes ``tcm_req_be`` from mask bits [7:0] for its first write and [15:8] for its second.
+A load sends two reads and a store two writes, in this order: address bits [31:3] of the operation's address with beats 0 and 1, then that address plus one (modulo 2^29) with beats 2 and 3. Beat 0 is carried on bits [31:0] of the 64-bit word. Requests leave in the order in which the memory operations were accepted, with a load's and a store's requests never interleaved with another operation's. A read has ``tcm_req_be`` = 8'hFF and ``tcm_req_wdata`` = 0. A store has ``tcm_req_be`` = 8'hFF, and a masked store takes ``tcm_req_be`` from mask bits [7:0] for its first write and [15:8] for its second. The two writes of a store or masked store carry all eight bytes of their two beats of vd in ``tcm_req_wdata``, whatever the byte enables.
 
 Once ``tcm_req_valid`` is high, it and every request field hold until the edge at which ``tcm_req_ready`` is high. ``tcm_req_ready`` is the one input that acts in its own cycle. While ``tcm_req_valid`` is low, ``tcm_req_write``, ``tcm_req_addr``, ``tcm_req_wdata`` and ``tcm_req_be`` are zero.
 
-The TCM performs accepted requests in order and returns the data of each read with ``tcm_rsp_valid``, in order, one or more cycles after it accepted the read. It sends no response to a write. The block can take a response in every cycle, and keeps load-buffer space for every read that it has sent. A response that arrives while no read is outstanding is ignored. On IHP SG13G2 the TCM returns data two cycles after acceptance (three with a 2048x64 SRAM), and on ASAP7 one cycle after.
+The TCM performs accepted requests in order and returns the data of each read with ``tcm_rsp_valid``, in order, one or more cycles after it accepted the read. It sends no response to a write. The block can take a response in every cycle, and keeps load-buffer space for every read that it has sent. A response that arrives while no read is outstanding is ignored. Any read latency works in functional use, but the minimum reset length (Reset) assumes at most three cycles. On IHP SG13G2 the TCM returns data two cycles after acceptance (three with a 2048x64 SRAM), and on ASAP7 one cycle after.
 
 Requests that meet
 ------------------
@@ -224,6 +224,8 @@ one cycle                                                they target different r
 
 Outputs in every cycle
 ----------------------
+
+The table holds in functional use. From the first shift edge of a scan test until the block has been reset after it, Reset after scan shift applies instead.
 
 ======================  ==============================================================================
 Output                  Value
@@ -261,6 +263,8 @@ after ER                          1                      0 until a new completio
                                                          result
 ================================  =====================  ==============================  ===============================
 
+From power-up until the first edge that resets the block (E1), the outputs are not specified, and the chip must keep the TCM from accepting a request up to and including that edge.
+
 In the cycle between E0 and E1 the block runs as in normal operation, except that it accepts no operation and no scalar request. A completion or a scalar result that falls in that cycle is given with its data, although the operation or request behind it is then lost to the reset. A TCM request can be offered or held in that cycle, and a request that the TCM accepts at E1 is performed: a write lands in the TCM, and a read's data is ignored when it returns. A request that is still waiting after E1 is withdrawn, and ``tcm_req_ready`` has no effect on the block from E1 on. A TCM response at E1 is lost with the load that it belongs to.
 
 An operation or scalar request offered in the cycle after ER is accepted. ``rst_n`` must be held low for at least four cycles, so that it is sampled low at E0 to E3 and ER is E4 at the earliest. The last read that the TCM can accept is accepted at E1, and the slowest TCM read (three cycles, IHP with a 2048x64 SRAM) returns its data at E4 at the latest. Every response to a read accepted before reset therefore arrives at an edge that resets the block, and is ignored.
@@ -270,7 +274,7 @@ After reset, ``acc`` is zero, the defaults are 32-bit and wrapping, and the vect
 Reset after scan shift
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In scan shift every flop loads its neighbour in the chain, so when ``scan_en`` falls, ``reset_q``, the two ready flops and the TCM request register hold shifted data like every other flop. The outputs are not specified while ``scan_en`` is high, nor after it falls until the block has been reset. ``issue_ready`` and ``mul_ready`` can then be high, and ``tcm_req_valid`` and ``tcm_req_write`` can be high with any address, data and byte enables. The capture edges of a scan test, at which ``scan_en`` is low between two shifts, belong to the test, and ``rst_n`` may take either value there.
+In scan shift every flop loads its neighbour in the chain, so when ``scan_en`` falls, ``reset_q``, the two ready flops and the TCM request register hold shifted data like every other flop. The outputs other than ``scan_out`` are not specified while ``scan_en`` is high, nor after it falls until the block has been reset. ``issue_ready`` and ``mul_ready`` can then be high, and ``tcm_req_valid`` and ``tcm_req_write`` can be high with any address, data and byte enables. The capture edges of a scan test, at which ``scan_en`` is low between two shifts, belong to the test, and ``rst_n`` may take either value there.
 
 Shift edges do not count towards the minimum reset. While ``scan_en`` is high every scan flop takes its scan input, so ``reset_q`` and the ready flops load their neighbours in the chain and not ``rst_n``, and the synchronous reset, which acts through the data inputs, resets nothing. Before the block is used after a scan test, ``rst_n`` must therefore be low at F1, the first edge after the last fall of ``scan_en``, and at the three edges after it. F1 then acts as E0 above and F2 as E1.
 
