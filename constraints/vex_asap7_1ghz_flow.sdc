@@ -9,7 +9,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan_en is left free here, so that placement and repair see the shift paths beside the
-# functional ones. The sign-off modes hold it by case analysis.
+# functional ones. Sign-off holds it low by case analysis in the functional mode only.
 
 # The spare register groups' clock gates have their functional enable tied low, and the timer
 # then takes their gated clock as a constant, in shift too, where the test enable opens the

@@ -8,8 +8,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# scan_en is held high for the whole shift, so the functional data inputs of the flops are left to the functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its paths into the scan enables and the clock
+# gates' test enables are timed against its budget below, at the shift and capture edges
+# alike. The functional paths are timed here at the shift period too.
 
 # The spare register groups' clock gates have their functional enable tied low, and the timer
 # then takes their gated clock as a constant, in shift too, where the test enable opens the
