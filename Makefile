@@ -429,6 +429,25 @@ mutants-again-bad-input:
 	test ! -e $(BUILD)/check_bad/no_verdict -a ! -e $(BUILD)/check_bad/other_open -a ! -e $(BUILD)/check_bad/other_level
 	@echo "the mutants stand-in failed on a log with no verdict line, on one with another check open and on another level's log, as it must"
 
+# scan_en must be timed for setup and hold at every corner of some mode, read from the slack
+# lists of each level's sign-off run
+.PHONY: scan-enable-paths scan-enable-paths-bad-input $(addprefix scan-enable-paths-,$(LEVELS))
+scan-enable-paths: $(addprefix scan-enable-paths-,$(LEVELS))
+$(addprefix scan-enable-paths-,$(LEVELS)): scan-enable-paths-%:
+	$(PYTHON_EXE) scripts/port_paths.py scan_en $(or $(SIGNOFF_OUT),$(BUILD)/signoff/$*)
+
+# the slack lists of vex_asap7's run without the endpoints from scan_en must fail
+scan-enable-paths-bad-input:
+	rm -rf $(BUILD)/scan_enable_bad
+	cd $(or $(SIGNOFF_OUT),$(BUILD)/signoff/vex_asap7) && for session in timing/*/*/sta.tsv; do \
+	  mkdir -p $(CURDIR)/$(BUILD)/scan_enable_bad/$$(dirname $$session); \
+	  awk -F'\t' '!($$1 == "slack" && $$7 == "scan_en")' $$session > $(CURDIR)/$(BUILD)/scan_enable_bad/$$session; \
+	done
+	test -n "$$(ls $(BUILD)/scan_enable_bad/timing/shift/*/sta.tsv)"
+	! $(PYTHON_EXE) scripts/port_paths.py scan_en $(BUILD)/scan_enable_bad > $(BUILD)/scan_enable_bad/check.log 2>&1
+	grep '^port-paths: FAIL: no mode times scan_en' $(BUILD)/scan_enable_bad/check.log
+	@echo "the scan_en paths check failed on slack lists without scan_en, as it must"
+
 # own checks
 
 .PHONY: own-checks gated-flops vt-mix
@@ -581,6 +600,7 @@ signoff:
 	$(MAKE) -j 3 $(addprefix final-,$(LEVELS))
 	$(MAKE) -j 3 place
 	-$(MAKE) -j 3 $(addprefix signoff-run-,$(LEVELS))
+	$(MAKE) scan-enable-paths scan-enable-paths-bad-input
 	$(MAKE) check-floorplan check-floorplan-bad-input reset-x scan-shift scan-exit clock-tree final-mix
 	$(MAKE) $(addprefix named-paths-,$(LEVELS))
 	$(MAKE) family-paths-placed-vex_asap7_1ghz family-paths-routed-vex_asap7_1ghz family-paths-bad-input
