@@ -308,9 +308,9 @@ tcm_*                         notch        444.4 ps / 2.222 ns  444.4 ps / 2.222
 scan_en, scan_in, scan_out    south        388.9 ps / 1.944 ns  388.9 ps / 1.944 ns  35% in, 35% out
 ============================  ===========  ===================  ===================  ======================
 
-The delays are given at the functional period. In the shift mode the same shares apply to the shift period. The minimum input and output delays are zero, so every hold check counts from the mean arrival too. The SDC of each mode sets these budgets and holds ``scan_en`` by case analysis.
+The delays are given at the functional period. In the shift mode the same shares apply to the shift period. The minimum input and output delays are zero, so every hold check counts from the mean arrival too. The SDC of each mode sets these budgets. The functional SDC holds ``scan_en`` low by case analysis. The shift SDC times it like ``scan_in``, from the port through the block's buffer tree into the scan enable of every scan flop and the test enable of every clock gate, so the chip must deliver ``scan_en`` within its budget at every shift and capture edge of a scan test.
 
-The port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of the mean, so the chip can time the block from the Liberty models as given. The block's own arcs carry its 5% early and late derates, and the chip should not derate the block's cell again.
+The port registers of the functional mode arrive within 25 ps (ASAP7) or 100 ps (IHP) of the mean, so the chip can time the block from the Liberty models as given. In the shift mode every scan flop is a port register through ``scan_en``, and sign-off holds them to 5% (ASAP7) or 2% (IHP) of the shift period from the mean. The block's own arcs carry its 5% early and late derates, and the chip should not derate the block's cell again.
 
 Scan
 ----
@@ -346,7 +346,7 @@ SDC, shift, fast        vex_asap7_shift_FF.sdc              vex_sg13g2_shift_fas
 
 The netlist leaves out the cells with no signal pin (taps, fill and decap cells) and has no supply connections. The Liberty library of each model is named after the level and the corner (for example ``vex_asap7_SS``), and its cell is ``trona_vex``. ASAP7 times are in ps and capacitances in fF, IHP times in ns and capacitances in pF.
 
-There is one SDC file for each mode and corner. Each is written in the same session as the Liberty model of its corner from the mode's constraint file (``constraints/<level>_func.sdc`` or ``constraints/<level>_shift.sdc``), whose clock, uncertainties, derates, case analysis on ``scan_en``, driving cell and load it keeps as they stand. The port delays are written as numbers, with the shares of the period given under Port timing, against a virtual clock ``clk_virtual`` of the mode's period, which carries the same uncertainties as ``clk``. The files source nothing and name no file.
+There is one SDC file for each mode and corner. Each is written in the same session as the Liberty model of its corner from the mode's constraint file (``constraints/<level>_func.sdc`` or ``constraints/<level>_shift.sdc``), whose clock, uncertainties, derates, driving cell and load it keeps as they stand, with the functional mode's case analysis on ``scan_en``. The shift files leave ``scan_en`` free, so a chip-level run with them times ``scan_en`` into the block on the Liberty model's setup and hold arcs. The port delays are written as numbers, with the shares of the period given under Port timing, against a virtual clock ``clk_virtual`` of the mode's period, which carries the same uncertainties as ``clk``. The files source nothing and name no file.
 
 The early and late source latencies of ``clk_virtual`` are the mean early and the mean late clock arrival at the block's registers in the routed layout at that corner, over every rising-edge flop. They are measured with propagated clocks on the corner's SPEF and cell Liberty alone, under the mode's case analysis and driving cell and the 5% derates. Sign-off counts the budgets from one register whose arrival lies nearest the mean and takes its early and late arrivals for the hold and setup checks, so the two agree to within the spread of that register from the mean. The latency is set with ``-source`` because a chip flow that propagates every clock drops the network latency of a virtual clock. Once the chip's clock tree stands, the chip must replace the latencies in each file by its own figures, the mean early and late clock arrival at its registers on the far side of the ports, counted from the same edge at the block's ``clk`` pin. The latencies that were written are printed in the log of each corner (``build/<level>/views/<level>_<corner>.log``).
 

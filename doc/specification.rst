@@ -151,12 +151,14 @@ Mode   ASAP7 period     IHP period     scan_en  Setup / hold unc.   Setup / hold
                                                 ASAP7               IHP
 =====  ===============  =============  =======  ==================  ==================
 func   1.111 ns         5.555 ns       0        35 / 10 ps          170 / 50 ps
-shift  10 ns            40 ns          1        35 / 10 ps          170 / 50 ps
+shift  10 ns            40 ns          timed    35 / 10 ps          170 / 50 ps
 =====  ===============  =============  =======  ==================  ==================
+
+The functional mode holds ``scan_en`` low. The shift mode covers the shift and capture edges of a scan test and times ``scan_en`` as an input, through its buffer tree into every scan enable and clock-gate test enable, along with every other path at the shift period.
 
 Derates of 5% early and late apply to cells and nets. Port delays count from the mean clock arrival at the registers: inputs of the issue, completion and scalar-multiply groups and ``rst_n`` arrive at 45% of the period (``rst_n`` ends at ``reset_q`` and the two ready flops) and their outputs are required at 50%; the TCM port takes 40% each way; the scan ports 35%. Every input is driven by BUFx4_ASAP7_75t_R or sg13g2_buf_4, and every output drives 4 fF (ASAP7) or 15 fF (IHP).
 
-Register groups are clocked through ``vex_clock_gate``, whose body is the kit's integrated clock gate (ICGx1_ASAP7_75t_R, sg13g2_slgcp_1) with its test enable on ``scan_en``. Gates are placed for each bank word (eight registers by four banks), the slots' operand and operation registers, each multiplier stage, the accumulator, the issue, load and request buffers and the completion tracker. Every register on a port path sits behind exactly one gate, the free-running ones behind an always-enabled gate, so that the port registers arrive within 25 ps (ASAP7) or 100 ps (IHP) of their mean.
+Register groups are clocked through ``vex_clock_gate``, whose body is the kit's integrated clock gate (ICGx1_ASAP7_75t_R, sg13g2_slgcp_1) with its test enable on ``scan_en``. Gates are placed for each bank word (eight registers by four banks), the slots' operand and operation registers, each multiplier stage, the accumulator, the issue, load and request buffers and the completion tracker. Every register on a port path sits behind exactly one gate, the free-running ones behind an always-enabled gate, so that the port registers of the functional mode arrive within 25 ps (ASAP7) or 100 ps (IHP) of their mean.
 
 Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after global placement and balanced to one flop. The scan ports stand in the RTL with ``scan_out`` tied low until insertion, and ``scan_en`` is buffered as a tree.
 

@@ -191,7 +191,7 @@ The fault was not seen again here. Six attempts at 9c8aea5 ran the function chec
 Own checks
 ----------
 
-The targets that the sign-off command does not measure have scripts of their own, listed with their commands in scripts/README.rst: the floorplan and scan targets, a four-state simulation in which no output is unknown after reset, a scan shift through every chain, a reset after scan shift followed by checked traffic, the share of flops behind clock gates, the SLVT share, the timing of the risk paths by name, and on the 1 GHz grade the timing of the closure families with propagated clocks. Each was seen to fail on a kept bad input.
+The targets that the sign-off command does not measure have scripts of their own, listed with their commands in scripts/README.rst: the floorplan and scan targets, a four-state simulation in which no output is unknown after reset, a scan shift through every chain, a reset after scan shift followed by checked traffic, the share of flops behind clock gates, the SLVT share, the timing of the risk paths by name, setup and hold paths from ``scan_en`` at every corner of the shift mode in each sign-off run's slack lists, and on the 1 GHz grade the timing of the closure families with propagated clocks. Each was seen to fail on a kept bad input.
 
 Scan shift
 ~~~~~~~~~~

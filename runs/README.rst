@@ -106,6 +106,15 @@ clock trial (clock_trial)             740538e         vex_sg13g2  clock tree    
 whole record (signoff_vex_*)          3bbd87a         vex_asap7   whole sign-off      +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS, same figures
 whole record (signoff_vex_*)          3bbd87a         1 GHz       whole sign-off      +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS, same figures
 whole record (signoff_vex_*)          3bbd87a         vex_sg13g2  whole sign-off      +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS, extra DRC rules
+scan_en before (scan_enable_timing)   7bbcdeb         vex_asap7   sign-off timing     +16.4 ps  0         +10.8 ps                             passed, scan_en untimed
+scan_en before (scan_enable_timing)   7bbcdeb         1 GHz       sign-off timing     +19.0 ps  0         +9.9 ps                              passed, scan_en untimed
+scan_en before (scan_enable_timing)   7bbcdeb         vex_sg13g2  sign-off timing     +52.3 ps  0         +103 ps                              passed, scan_en untimed
+scan_en after (scan_enable_timing)    8f2b0e1         vex_asap7   sign-off timing     +16.4 ps  0         +10.8 ps                             passed, scan_en hold +89.1 ps
+scan_en after (scan_enable_timing)    8f2b0e1         1 GHz       sign-off timing     +19.0 ps  0         +9.9 ps                              passed, scan_en hold +99.4 ps
+scan_en after (scan_enable_timing)    8f2b0e1         vex_sg13g2  sign-off timing     +52.3 ps  0         +103 ps                              passed, scan_en hold +330 ps
+scan_en record (signoff_vex_*)        61a461a         vex_asap7   whole sign-off      +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS
+scan_en record (signoff_vex_*)        61a461a         1 GHz       whole sign-off      +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS
+scan_en record (signoff_vex_*)        61a461a         vex_sg13g2  whole sign-off      +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -235,3 +244,11 @@ figures, and vex_sg13g2's DRC check ran the kit's extra rules, which a release l
 (signoff_vex_*.txt, which replace the record excerpts of 2d9f338). Its own scripts were
 stopped at the clock-tree script, after the floorplan, reset X, scan shift and scan exit checks
 had passed with their bad inputs.
+
+The scan_en rows are sign-off's timing checks (``signoff run --only timing``) on the layouts
+rebuilt at 7bbcdeb, which are those of release 2.2, with the shift constraints of 7bbcdeb,
+which held ``scan_en`` at 1, and of 8f2b0e1, which leave it free (scan_enable_timing). The
+record rows are ``make signoff SIGNOFF_FLAGS=--record`` at 61a461a in the working checkout:
+every sign-off check passed on every level, runs/signoff.csv took the new timed endpoints and
+exceptions, and the own scripts ran after it (signoff_vex_*.txt, which replace those of
+3bbd87a).

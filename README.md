@@ -8,6 +8,16 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 Release 2.2 is commit 1e51b24, built from revision 2.2 of the RTL, frozen at 02b3b8e. Each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record at 2d9f338 (SHA-1 913e5cf, aadab57 and 91cbbe4). It gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), each within the record, and every own script passed, each bad input failing as it must, in 99 minutes (runs/release_vex_*.txt, runs/release_own_scripts.txt). 2d9f338 was the first candidate: its release run did not end cleanly (Release 2.2, below), and cadff71 fixed the views' hand-off latency, the only change to the build between the two. The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word. What the chip sees change is that word, the clock insertion delay (longer because of the spare clock gates, runs/clock_trial.rst), a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). The figures below come from the record at 2d9f338 and the release run of 1e51b24, with the later records named where they are used. What follows Release 2.2 below is history.
 
+After release 2.2 the shift mode of every level was found to leave `scan_en` untimed, and it now times it (Timing of scan_en, below). The layouts and RTL are those of release 2.2. The hand-off SDC files of the shift mode from release 2.2 held `scan_en` at 1 and must be replaced by those that `make views` builds from 8f2b0e1 on.
+
+## Timing of scan_en
+
+Up to 7bbcdeb the functional constraints of every level held `scan_en` at 0 by case analysis and the shift constraints held it at 1, so sign-off timed no path from the port, in either mode or at any corner, and its 35% input budget applied to nothing (runs/scan_enable_timing.rst). 8f2b0e1 leaves `scan_en` free in the shift mode of every level, the 1 GHz grade included, so sign-off times it against its budget into the scan enable of every scan flop and the test enable of every clock gate, at the slow, typical and fast corners with its own extraction and 5% derates. The hand-off SDC files of the shift mode follow. The flow's constraints always left `scan_en` free, so the layouts did not change, and no path from it needed repair.
+
+- Sign-off's timing checks on the rebuilt release 2.2 layouts passed before and after the change on every level. Before, no endpoint in sign-off's slack lists started at `scan_en`; after, 4,772 on each ASAP7 level and 3,969 on IHP do, with worst hold at the fast corner of +89.1 ps (vex_asap7), +99.4 ps (vex_asap7_1ghz) and +330.2 ps (vex_sg13g2), and setup of +5.86 ns and more at the slow corner.
+- `make signoff` now fails unless each level's sign-off run times `scan_en` for setup and hold at every corner of some mode (scripts/port_paths.py, `make scan-enable-paths`), and the check fails on a copy of the slack lists without those endpoints (`make scan-enable-paths-bad-input`).
+- `make signoff SIGNOFF_FLAGS=--record` at 61a461a, on layouts that the flow had built in the same checkout from the inputs of 8f2b0e1 with the final DEFs of release 2.2, gave SIGNOFF PASS on vex_asap7 (28 checks), vex_asap7_1ghz (28) and vex_sg13g2 (29). It rewrote runs/signoff.csv, where only the timed endpoints (19,112 to 23,884 on ASAP7, 15,940 to 19,909 on IHP) and the exceptions (8 to 7) changed (runs/signoff_vex_*.txt).
+
 ## Release 2.2: a base ready for metal-only changes
 
 Release 2.1 could take a late fix only in a full respin. Release 2.2 keeps its function, ports, outline, pins and LEF abstract, and makes the base layers ready for a change in the metal layers alone (doc/integration.rst, Spare cells and metal-only changes):
@@ -20,7 +30,7 @@ Release 2.1 could take a late fix only in a full respin. Release 2.2 keeps its f
 
 ## Targets and results
 
-The table gives release 2.2, from the record at 2d9f338 and the release run of 1e51b24, which rebuilt the record's final DEFs, with the own scripts of that release run; release 2.1's figures are in parentheses where they changed.
+The table gives release 2.2, from the record at 2d9f338 and the release run of 1e51b24, which rebuilt the record's final DEFs, with the own scripts of that release run; release 2.1's figures are in parentheses where they changed. The `scan_en` row and the mutants come from the record at 61a461a, with release 2.2's mutants in parentheses.
 
 | Target | Bound | vex_asap7 (900 MHz, 2 slices) | vex_asap7_1ghz (1 GHz, 2 slices) | vex_sg13g2 (180 MHz, 1 slice) | Source |
 |---|---|---|---|---|---|
@@ -28,6 +38,7 @@ The table gives release 2.2, from the record at 2d9f338 and the release run of 1
 | Full-load power, typical corner | 6.56 / 7.52 / 33.8 mW | 6.480 mW (6.485) | 7.166 mW (7.143) | 32.130 mW (32.419) | sign-off power, locked goal |
 | Setup slack, slow corner, func / shift | at least 0 | +16.4 ps / +4.72 ns (+18.0 ps) | +19.0 ps / +4.72 ns (+22.0 ps) | +52.3 ps / +18.87 ns (+51.7 ps) | sign-off slack |
 | Hold slack, fast corner, both modes | at least 0, and release 2.1's margin | +10.8 ps (+10.1) | +9.9 ps (+10.1) | +102.9 ps (+80.3) | sign-off slack |
+| Paths from `scan_en` into every scan enable and clock-gate test enable, shift mode: worst hold at the fast corner / setup at the slow corner | timed at every corner, at least 0 | +89.1 ps / +5.859 ns (not timed) | +99.4 ps / +5.888 ns (not timed) | +330.2 ps / +22.706 ns (not timed) | sign-off slack lists, own port-paths script |
 | Independent ALU operations | at most 2 cycles each | 1.99 | 1.99 | 1.99 | bench run workload |
 | Multiply-accumulates: worst of a chain into one vd, independent ones and dot products (two slices); of a chain and dot products (one slice) | at most 4 cycles each (2 at two slices) | 2.00 | 2.00 | 4.00 | bench run workload |
 | ALU operations overlapped with multiply-accumulates | at most 4 cycles each | 4.00 | 4.00 | 4.00 | bench run workload |
@@ -44,12 +55,12 @@ The table gives release 2.2, from the record at 2d9f338 and the release run of 1
 | DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | sign-off drc, lvs, routing |
 | ASAP7 DRC windows with shapes checked over ten draws | at least 95% | 93 of 96 (96.9%) | 92 of 96 (95.8%) | the whole die each run | runs/drc_windows.rst |
 | Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-off coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20 | 30 of 30 / 17 of 20 | 30 of 30 / 19 of 20 | sign-off mutants |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 (17) | 30 of 30 / 18 of 20 (17) | 30 of 30 / 19 of 20 | sign-off mutants |
 | Metal-only trial: frozen, equivalence, timing, DRC | pass | pass | pass | pass | runs/metal_trial_rev22.rst |
 
 ## What is closed and what is open
 
-Closed: the specification with its interface description (with the configuration word of revision 2.2 and the rule for leaving scan shift), floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1 to E4, F1 to F5, G1 to G5, H1 to H4 and J1 to J4); revision 2.2 of the RTL, frozen at 02b3b8e, with the configuration word from tie pairs and the spare groups, proved equal to release 2.1 at every port with the sixteen bits held at zero at both slice counts, the locked bench (twelve runs) and the configuration bench at both slice counts in Verilator and the four-state simulator, 100% line and branch coverage, and mutants at release 2.1's counts; the spares kept through the floorplan, fixed on their grid, counted and measured by the floorplan check with its two new bad inputs, and counted apart by every own script that counts cells, flops, gates or Vt; the metal-only change stage with a sign-off configuration for each level, tried on every level; every level rebuilt in its locked outline with the pins and abstract of release 2.1 and signed off under its power goal; the scan shift check on the rule for leaving scan shift, with tb/pending gone; the build's environment check; a clean release run of one commit (1e51b24) with SIGNOFF PASS on all three levels and every own script passing; the ten-draw ASAP7 DRC window coverage on both ASAP7 levels (93 and 92 of the 96 windows with shapes, against 95%; runs/drc_windows.rst); the cause of the longer insertion delay, traced by a clock trial to the spare clock gates among the tree's sinks (runs/clock_trial.rst).
+Closed: the specification with its interface description (with the configuration word of revision 2.2 and the rule for leaving scan shift), floorplan document, integration notes and review table (R1 to R17, S1 to S3, C1 to C3, D1 to D5, E1 to E4, F1 to F5, G1 to G5, H1 to H4 and J1 to J4); revision 2.2 of the RTL, frozen at 02b3b8e, with the configuration word from tie pairs and the spare groups, proved equal to release 2.1 at every port with the sixteen bits held at zero at both slice counts, the locked bench (twelve runs) and the configuration bench at both slice counts in Verilator and the four-state simulator, 100% line and branch coverage, and mutants at release 2.1's counts; the spares kept through the floorplan, fixed on their grid, counted and measured by the floorplan check with its two new bad inputs, and counted apart by every own script that counts cells, flops, gates or Vt; the metal-only change stage with a sign-off configuration for each level, tried on every level; every level rebuilt in its locked outline with the pins and abstract of release 2.1 and signed off under its power goal; the scan shift check on the rule for leaving scan shift, with tb/pending gone; the build's environment check; a clean release run of one commit (1e51b24) with SIGNOFF PASS on all three levels and every own script passing; the ten-draw ASAP7 DRC window coverage on both ASAP7 levels (93 and 92 of the 96 windows with shapes, against 95%; runs/drc_windows.rst); the cause of the longer insertion delay, traced by a clock trial to the spare clock gates among the tree's sinks (runs/clock_trial.rst); `scan_en` timed for setup and hold in the shift mode of every level at every corner, with the hand-off SDC files of that mode, and held there by `make signoff` (runs/scan_enable_timing.rst).
 
 Open, or weaker than it looks:
 
@@ -64,12 +75,13 @@ Open, or weaker than it looks:
 - The metal-only stage's handling of DRT-1231 was never exercised, because the router that the flow uses has no separate pin access step and ended with violations instead, which the stage handles the same way. The trial's change lists name the buffer behind the `rst_n` port (`input138`, `input4000`), which is the layout's own name and held only for the layout that the list was written against; the first vex_asap7 trial named one of an earlier layout, and the equivalence check failed on the decode's spare flops until the list was corrected. The trial was not simulated, and its routing, antenna, LVS, power and IR checks were not run.
 - The configuration bench is an extra bench of each sign-off configuration, so it counts for coverage and mutants but not at a release; the locked bench checks configuration reads against the reference model, which returns the revision, and `make signoff` runs the configuration bench and its bad input.
 - The record of release 2.2 was taken with `signoff run --record --only` on the checks that give the recorded figures, at 2d9f338. A whole `make signoff SIGNOFF_FLAGS=--record` at 3bbd87a, after the release run, rebuilt the same final DEFs. Its three sign-off runs passed every check (28, 28 and 29; the record check does not apply while recording) and rewrote runs/signoff.csv with the same figures (runs/signoff_vex_*.txt). Its own scripts were stopped at the clock-tree script, to land between runs, after the floorplan, reset X, scan shift and scan exit checks had passed with their bad inputs; those of the release run of 1e51b24 all passed.
-- Control mutants stay at 17 of 20 at two slices and 19 of 20 at one, with the survivors of release 2.1 (lane 0's first flag stuck at 1, proved harmless by `make first-flag-proof`, and two older ones at two slices). The first-beat gate (G5) of release 2.1 is still not proved equal to release 2.0's RTL; a bounded miter holds for 12 cycles from reset (runs/equivalence_rev21.rst).
+- Control mutants were 17 of 20 at two slices and 19 of 20 at one in release 2.2, with the survivors of release 2.1 (lane 0's first flag stuck at 1, proved harmless by `make first-flag-proof`, and two older ones at two slices). In the record at 61a461a, the first run with `scan_en` free in the shift mode, the sign-off command's mutants check on both ASAP7 levels set the first-flag mutant (96) aside by its own rule, without proof, as one that changes only scan mode, and drew another, which the bench caught, so control reads 18 of 20 there. On vex_sg13g2 the same mutant (94) still survives. No test or design change was made for it, and the two older survivors stand. The first-beat gate (G5) of release 2.1 is still not proved equal to release 2.0's RTL; a bounded miter holds for 12 cycles from reset (runs/equivalence_rev21.rst).
 - The port registers of vex_sg13g2 spread 90.4 ps from the mean of all registers at the slow corner, against 100 ps (71.0 ps in release 2.1), and those of vex_asap7 12.1 ps (8.9 ps): the tree is rebuilt round the spare groups, and on IHP the post-route stage now leaves registers up to 90 ps late. The 1 GHz grade's fell to 16.1 ps from 22.8 ps.
 - ASAP7 DRC runs on sampled 10 um windows, one draw a run. Ten draws of each release 2.2 ASAP7 layout checked 93 (vex_asap7) and 92 (vex_asap7_1ghz) of the 96 windows that hold the block's shapes, so three and four such windows were never checked (runs/drc_windows.rst). Some 20,000 markers a draw lie in rules that stock blocks break too, and the sign-off command does not judge them. ASAP7 has no antenna rules.
 - The IHP deck's density rules were not run, since the block carries no metal fill. The release run left out IHP's extra rules, as the sign-off command does for a release of over 10,000 cells. The whole record run at 3bbd87a ran them on the same layout, and its DRC check passed in 76 minutes (runs/signoff_vex_sg13g2.txt).
 - The ASAP7 notch holds the chip's two-by-two fakeram7_128x64 array with 8.795 um to spare in x and 3.915 um in y on each side, less than the 10 um halo of the IHP case (doc/floorplan.rst).
 - The IR-drop feed points assume chip grids at the block's own strap pitch; the chip's real bump or strap plan may differ.
+- No chip-level timing run was made with the shift mode's new hand-off SDC files and the Liberty models. The functional mode still holds `scan_en` low, as the interface description requires it to be there.
 - The Liberty views carry no power data, their IHP slow and fast corners scale the typical extraction by 12%, and the hand-off SDC latencies are the block's own mean register arrivals until the chip's tree stands (doc/integration.rst). The hand-off SDC files leave out the inner holds of the constraints above.
 
 
@@ -153,6 +165,7 @@ The project needs the machine's installed tools: the `signoff` command (the proj
 | `make equivalence-vex_asap7 REFERENCE_COMMIT=e10dd45` | the placed netlist proved against the RTL of another commit, for an RTL change that must keep every output |
 | `make config-gates`, `make config-bench`, `make equivalence-config-zero` | the spare cells, tie pairs and configuration AND gates in each synthesized netlist; the configuration word bench at one and two slices in both simulators; the RTL with the sixteen configuration bits held at zero proved against release 2.1 (each with a `-bad-input` target) |
 | `make metal-trial_rev23-vex_asap7`, `make metal-synth-trial_rev23-vex_asap7` | the metal-only change stage with the change list `eco/trial_rev23_vex_asap7.txt` on the level's final database, and the RTL with `eco/trial_rev23_asap7.patch` synthesized for the change's sign-off configuration `signoff/vex_asap7_metal_trial.toml` |
+| `make scan-enable-paths`, `make scan-enable-paths-bad-input` | the setup and hold endpoints from `scan_en` in each level's sign-off run, which must be timed at every corner of some mode; the same on slack lists without them, which must fail |
 | `make scan-exit`, `make first-flag-proof` | the scan exit bench on every level's stitched netlist with its bad input; the open-tool proof that the first-flag survivor changes no operation field |
 | `make first-beat-miter`, `make first-beat-miter-bad-input` | a bounded check from reset of the first-beat gate's RTL against release 2.0, the one link that the equivalence checker does not decide ("Equivalence chain of release 2.1"); a bounded result, not a proof |
 | `signoff run signoff/vex_asap7.toml --only faults --out build/signoff/vex_asap7.faults` | the review faults of tests/faults/ planted one by one, each of which the bench must catch |
