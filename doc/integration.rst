@@ -3,6 +3,11 @@ Trona-VEX integration notes
 
 Trona-VEX is delivered as one hard block for each kit, ``vex_asap7`` on ASAP7 and ``vex_sg13g2`` on IHP SG13G2, both with the top module ``trona_vex``. ASAP7 also has a 1 GHz grade, ``vex_asap7_1ghz``, which replaces ``vex_asap7`` in the same chip floorplan (The 1 GHz grade, below). The block sits beside the scalar RV32 core, with its core ports on the west edge and its TCM port on the two inner edges of a notch in its northeast quarter, where the chip's data TCM SRAM is placed. The ports and their behaviour in every cycle are given in the interface description. This page gives what the chip needs to place, connect, clock and time the block.
 
+Changes from release 2.2
+------------------------
+
+Release 2.2.1 has the RTL and layouts of release 2.2, with the same final DEFs, and its views are built from them in the same way, except that the hand-off SDC files of the shift mode now time ``scan_en`` (Port timing). A chip that timed the block with the shift files of release 2.2 held ``scan_en`` constant and must take the new files.
+
 Changes from release 2.1
 ------------------------
 

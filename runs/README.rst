@@ -115,6 +115,9 @@ scan_en after (scan_enable_timing)    8f2b0e1         vex_sg13g2  sign-off timin
 scan_en record (signoff_vex_*)        61a461a         vex_asap7   whole sign-off      +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS
 scan_en record (signoff_vex_*)        61a461a         1 GHz       whole sign-off      +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS
 scan_en record (signoff_vex_*)        61a461a         vex_sg13g2  whole sign-off      +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS
+release 2.2.1 (release_vex_*)         a481c04         vex_asap7   release sign-off    +16.4 ps  0         +10.8 ps  0         0    4,299       SIGNOFF PASS, DEF 913e5cf
+release 2.2.1 (release_vex_*)         a481c04         1 GHz       release sign-off    +19.0 ps  0         +9.9 ps   0         0    4,350       SIGNOFF PASS, DEF aadab57
+release 2.2.1 (release_vex_*)         a481c04         vex_sg13g2  release sign-off    +52.3 ps  0         +103 ps   0         0    553,795     SIGNOFF PASS, DEF 91cbbe4
 ====================================  ==============  ==========  ==================  ========  ========  ========  ========  ===  ==========  ============================
 
 Route run 1 of each kit came before the fixes recorded in its routing record, which are in
@@ -252,3 +255,8 @@ record rows are ``make signoff SIGNOFF_FLAGS=--record`` at 61a461a in the workin
 every sign-off check passed on every level, runs/signoff.csv took the new timed endpoints and
 exceptions, and the own scripts ran after it (signoff_vex_*.txt, which replace those of
 3bbd87a).
+The release 2.2.1 rows are ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of a481c04
+with an empty HOME, alone on the machine: it rebuilt the final DEFs of release 2.2, gave
+SIGNOFF PASS on every level with the record check passing, and passed every own script, each
+bad input failing as it must, in 56 minutes (release_vex_*.txt and release_own_scripts.txt,
+which replace those of 1e51b24).

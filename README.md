@@ -6,9 +6,11 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_sg13g2, routed](runs/vex_sg13g2_final.png)
 
-Release 2.2 is commit 1e51b24, built from revision 2.2 of the RTL, frozen at 02b3b8e. Each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record at 2d9f338 (SHA-1 913e5cf, aadab57 and 91cbbe4). It gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), each within the record, and every own script passed, each bad input failing as it must, in 99 minutes (runs/release_vex_*.txt, runs/release_own_scripts.txt). 2d9f338 was the first candidate: its release run did not end cleanly (Release 2.2, below), and cadff71 fixed the views' hand-off latency, the only change to the build between the two. The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word. What the chip sees change is that word, the clock insertion delay (longer because of the spare clock gates, runs/clock_trial.rst), a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). The figures below come from the record at 2d9f338 and the release run of 1e51b24, with the later records named where they are used. What follows Release 2.2 below is history.
+Release 2.2.1 is commit a481c04. It has the RTL, layouts, function, pins and LEF abstract of release 2.2, and its shift mode times `scan_en`, which release 2.2 left untimed (Timing of scan_en, below). Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt the final DEFs of release 2.2 (SHA-1 913e5cf, aadab57 and 91cbbe4) and gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), the record check passing 24 of 24 items on each. Every own script passed, each bad input failing as it must, in 56 minutes (runs/release_vex_*.txt, runs/release_own_scripts.txt). For the chip, only the hand-off SDC files of the shift mode differ from release 2.2.
 
-After release 2.2 the shift mode of every level was found to leave `scan_en` untimed, and it now times it (Timing of scan_en, below). The layouts and RTL are those of release 2.2. The hand-off SDC files of the shift mode from release 2.2 held `scan_en` at 1 and must be replaced by those that `make views` builds from 8f2b0e1 on.
+Release 2.2 is commit 1e51b24, built from revision 2.2 of the RTL, frozen at 02b3b8e. Each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record at 2d9f338 (SHA-1 913e5cf, aadab57 and 91cbbe4). It gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), each within the record, and every own script passed, each bad input failing as it must, in 99 minutes (its excerpts stand in the history at 1e51b24). 2d9f338 was the first candidate: its release run did not end cleanly (Release 2.2, below), and cadff71 fixed the views' hand-off latency, the only change to the build between the two. The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word. What the chip sees change is that word, the clock insertion delay (longer because of the spare clock gates, runs/clock_trial.rst), a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). The figures below come from the record at 2d9f338 and the release run of 1e51b24, with the later records named where they are used. What follows Release 2.2 below is history.
+
+After release 2.2 the shift mode of every level was found to leave `scan_en` untimed, and it now times it (Timing of scan_en, below). The layouts and RTL are those of release 2.2. The hand-off SDC files of the shift mode from release 2.2 held `scan_en` at 1, and those of release 2.2.1 replace them.
 
 ## Timing of scan_en
 
@@ -16,6 +18,7 @@ Up to 7bbcdeb the functional constraints of every level held `scan_en` at 0 by c
 
 - Sign-off's timing checks on the rebuilt release 2.2 layouts passed before and after the change on every level. Before, no endpoint in sign-off's slack lists started at `scan_en`; after, 4,772 on each ASAP7 level and 3,969 on IHP do, with worst hold at the fast corner of +89.1 ps (vex_asap7), +99.4 ps (vex_asap7_1ghz) and +330.2 ps (vex_sg13g2), and setup of +5.86 ns and more at the slow corner.
 - `make signoff` now fails unless each level's sign-off run times `scan_en` for setup and hold at every corner of some mode (scripts/port_paths.py, `make scan-enable-paths`), and the check fails on a copy of the slack lists without those endpoints (`make scan-enable-paths-bad-input`).
+- Release 2.2.1 (a481c04) passed its release run, as given at the top, with the endpoints from `scan_en` as above on every level.
 - `make signoff SIGNOFF_FLAGS=--record` at 61a461a, on layouts that the flow had built in the same checkout from the inputs of 8f2b0e1 with the final DEFs of release 2.2, gave SIGNOFF PASS on vex_asap7 (28 checks), vex_asap7_1ghz (28) and vex_sg13g2 (29). It rewrote runs/signoff.csv, where only the timed endpoints (19,112 to 23,884 on ASAP7, 15,940 to 19,909 on IHP) and the exceptions (8 to 7) changed (runs/signoff_vex_*.txt).
 
 ## Release 2.2: a base ready for metal-only changes
@@ -30,7 +33,7 @@ Release 2.1 could take a late fix only in a full respin. Release 2.2 keeps its f
 
 ## Targets and results
 
-The table gives release 2.2, from the record at 2d9f338 and the release run of 1e51b24, which rebuilt the record's final DEFs, with the own scripts of that release run; release 2.1's figures are in parentheses where they changed. The `scan_en` row and the mutants come from the record at 61a461a, with release 2.2's mutants in parentheses.
+The table gives release 2.2.1, whose layouts and figures are those of release 2.2, from the record at 2d9f338 and the release run of 1e51b24, which rebuilt the record's final DEFs, with the own scripts of that release run; release 2.1's figures are in parentheses where they changed. The verdict, the `scan_en` row and the mutants come from the release run of a481c04, which gave the same figures as the record at 61a461a, with release 2.2's mutants in parentheses.
 
 | Target | Bound | vex_asap7 (900 MHz, 2 slices) | vex_asap7_1ghz (1 GHz, 2 slices) | vex_sg13g2 (180 MHz, 1 slice) | Source |
 |---|---|---|---|---|---|
@@ -74,7 +77,7 @@ Open, or weaker than it looks:
 - The power goals hold with thin margins on vex_asap7 (6.480 against 6.56 mW, 1.2%) and vex_asap7_1ghz (7.166 against 7.52 mW).
 - The metal-only stage's handling of DRT-1231 was never exercised, because the router that the flow uses has no separate pin access step and ended with violations instead, which the stage handles the same way. The trial's change lists name the buffer behind the `rst_n` port (`input138`, `input4000`), which is the layout's own name and held only for the layout that the list was written against; the first vex_asap7 trial named one of an earlier layout, and the equivalence check failed on the decode's spare flops until the list was corrected. The trial was not simulated, and its routing, antenna, LVS, power and IR checks were not run.
 - The configuration bench is an extra bench of each sign-off configuration, so it counts for coverage and mutants but not at a release; the locked bench checks configuration reads against the reference model, which returns the revision, and `make signoff` runs the configuration bench and its bad input.
-- The record of release 2.2 was taken with `signoff run --record --only` on the checks that give the recorded figures, at 2d9f338. A whole `make signoff SIGNOFF_FLAGS=--record` at 3bbd87a, after the release run, rebuilt the same final DEFs. Its three sign-off runs passed every check (28, 28 and 29; the record check does not apply while recording) and rewrote runs/signoff.csv with the same figures (runs/signoff_vex_*.txt). Its own scripts were stopped at the clock-tree script, to land between runs, after the floorplan, reset X, scan shift and scan exit checks had passed with their bad inputs; those of the release run of 1e51b24 all passed.
+- The record of release 2.2 was taken with `signoff run --record --only` on the checks that give the recorded figures, at 2d9f338. A whole `make signoff SIGNOFF_FLAGS=--record` at 3bbd87a, after the release run, rebuilt the same final DEFs. Its three sign-off runs passed every check (28, 28 and 29; the record check does not apply while recording) and rewrote runs/signoff.csv with the same figures (runs/signoff_vex_*.txt at 0ef7091; the record at 61a461a replaced them). Its own scripts were stopped at the clock-tree script, to land between runs, after the floorplan, reset X, scan shift and scan exit checks had passed with their bad inputs; those of the release run of 1e51b24 all passed.
 - Control mutants were 17 of 20 at two slices and 19 of 20 at one in release 2.2, with the survivors of release 2.1 (lane 0's first flag stuck at 1, proved harmless by `make first-flag-proof`, and two older ones at two slices). In the record at 61a461a, the first run with `scan_en` free in the shift mode, the sign-off command's mutants check on both ASAP7 levels set the first-flag mutant (96) aside by its own rule, without proof, as one that changes only scan mode, and drew another, which the bench caught, so control reads 18 of 20 there. On vex_sg13g2 the same mutant (94) still survives. No test or design change was made for it, and the two older survivors stand. The first-beat gate (G5) of release 2.1 is still not proved equal to release 2.0's RTL; a bounded miter holds for 12 cycles from reset (runs/equivalence_rev21.rst).
 - The port registers of vex_sg13g2 spread 90.4 ps from the mean of all registers at the slow corner, against 100 ps (71.0 ps in release 2.1), and those of vex_asap7 12.1 ps (8.9 ps): the tree is rebuilt round the spare groups, and on IHP the post-route stage now leaves registers up to 90 ps late. The 1 GHz grade's fell to 16.1 ps from 22.8 ps.
 - ASAP7 DRC runs on sampled 10 um windows, one draw a run. Ten draws of each release 2.2 ASAP7 layout checked 93 (vex_asap7) and 92 (vex_asap7_1ghz) of the 96 windows that hold the block's shapes, so three and four such windows were never checked (runs/drc_windows.rst). Some 20,000 markers a draw lie in rules that stock blocks break too, and the sign-off command does not judge them. ASAP7 has no antenna rules.
@@ -89,9 +92,9 @@ Open, or weaker than it looks:
 
 Release 2.2 is commit 1e51b24. Between the first candidate, 2d9f338, and 1e51b24 the build changed only in cadff71 (the views' hand-off latency); the other commits are records and documents.
 
-- Release run: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 1e51b24 with an empty HOME and only PATH, HOME, FLOW_HOME, PDK_ROOT, PYTHON_EXE and TERM set, alone on the machine up to the end of its sign-off runs. It rebuilt all three levels with the record's final DEFs (913e5cf, aadab57, 91cbbe4). It gave SIGNOFF PASS on vex_asap7 (29 checks passed), vex_asap7_1ghz (29) and vex_sg13g2 (30), the record check passing 24 of 24 items on each. Every own script passed, each bad input failing as it must, the views of all three levels included, and the run took 99 minutes (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt, runs/release_own_scripts.txt).
+- Release run: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 1e51b24 with an empty HOME and only PATH, HOME, FLOW_HOME, PDK_ROOT, PYTHON_EXE and TERM set, alone on the machine up to the end of its sign-off runs. It rebuilt all three levels with the record's final DEFs (913e5cf, aadab57, 91cbbe4). It gave SIGNOFF PASS on vex_asap7 (29 checks passed), vex_asap7_1ghz (29) and vex_sg13g2 (30), the record check passing 24 of 24 items on each. Every own script passed, each bad input failing as it must, the views of all three levels included, and the run took 99 minutes (runs/release_vex_asap7.txt, runs/release_vex_asap7_1ghz.txt, runs/release_vex_sg13g2.txt and runs/release_own_scripts.txt at 1e51b24, which release 2.2.1's replace).
 - The release run of 2d9f338 did not end cleanly. Its vex_asap7_1ghz sign-off was killed by the out-of-memory killer while the metal trials and other runs shared the machine, and passed when run again alone in the same clone. `make signoff` then stopped at the views of vex_asap7, whose hand-off SDC files stated a clock latency of inf: the spare flops read an infinite clock arrival once the hand-off leaves out the inner holds. cadff71 takes the mean over the registers with a finite arrival. That run's excerpts stand in the history at 1e51b24.
-- Record: `signoff run signoff/<level>.toml --record --only bench,size,placement,slack,power,routing,constrained,exceptions,clocks,electrical,sdc` on each level at 2d9f338, each passing; runs/signoff.csv. The run records release22_vex_asap7, release22_vex_asap7_1ghz and release22_vex_sg13g2 give its figures against release 2.1, and the power analyses runs/power_analysis_rev22_*.txt give the power by group and unit, with the spares as a unit of their own.
+- Record: `signoff run signoff/<level>.toml --record --only bench,size,placement,slack,power,routing,constrained,exceptions,clocks,electrical,sdc` on each level at 2d9f338, each passing; runs/signoff.csv, rewritten since by the record at 61a461a with the timed endpoints and exceptions of the shift mode. The run records release22_vex_asap7, release22_vex_asap7_1ghz and release22_vex_sg13g2 give its figures against release 2.1, and the power analyses runs/power_analysis_rev22_*.txt give the power by group and unit, with the spares as a unit of their own.
 - Revision 2.2 of the RTL, frozen at 02b3b8e (doc/specification.rst, RTL freeze; doc/design_review.rst, rows J1 to J4).
 - Every level is rebuilt in its locked outline with the pins of release 1.1, 2.0 and 2.1, held by the floorplan check to the release tables. In the release run the views check read each LEF abstract back equal to release 2.1's, and the 1 GHz abstract equal to vex_asap7's.
 - ASAP7 DRC windows: ten draws on each ASAP7 layout of the release run checked 93 and 92 of the 96 windows that hold shapes, every draw passing (runs/drc_windows.rst).
