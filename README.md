@@ -10,16 +10,9 @@ Release 2.2.1 is commit a481c04. It has the RTL, layouts, function, pins and LEF
 
 Release 2.2 is commit 1e51b24, built from revision 2.2 of the RTL, frozen at 02b3b8e. Each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record at 2d9f338 (SHA-1 913e5cf, aadab57 and 91cbbe4). It gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), each within the record, and every own script passed, each bad input failing as it must, in 99 minutes (its excerpts stand in the history at 1e51b24). 2d9f338 was the first candidate: its release run did not end cleanly (Release 2.2, below), and cadff71 fixed the views' hand-off latency, the only change to the build between the two. The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word. What the chip sees change is that word, the clock insertion delay (longer because of the spare clock gates, runs/clock_trial.rst), a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). The figures below come from the record at 2d9f338 and the release run of 1e51b24, with the later records named where they are used. What follows Release 2.2 below is history.
 
-After release 2.2 the shift mode of every level was found to leave `scan_en` untimed, and it now times it (Timing of scan_en, below). The layouts and RTL are those of release 2.2. The hand-off SDC files of the shift mode from release 2.2 held `scan_en` at 1, and those of release 2.2.1 replace them.
-
 ## Timing of scan_en
 
-Up to 7bbcdeb the functional constraints of every level held `scan_en` at 0 by case analysis and the shift constraints held it at 1, so sign-off timed no path from the port, in either mode or at any corner, and its 35% input budget applied to nothing (runs/scan_enable_timing.rst). 8f2b0e1 leaves `scan_en` free in the shift mode of every level, the 1 GHz grade included, so sign-off times it against its budget into the scan enable of every scan flop and the test enable of every clock gate, at the slow, typical and fast corners with its own extraction and 5% derates. The hand-off SDC files of the shift mode follow. The flow's constraints always left `scan_en` free, so the layouts did not change, and no path from it needed repair.
-
-- Sign-off's timing checks on the rebuilt release 2.2 layouts passed before and after the change on every level. Before, no endpoint in sign-off's slack lists started at `scan_en`; after, 4,772 on each ASAP7 level and 3,969 on IHP do, with worst hold at the fast corner of +89.1 ps (vex_asap7), +99.4 ps (vex_asap7_1ghz) and +330.2 ps (vex_sg13g2), and setup of +5.86 ns and more at the slow corner.
-- `make signoff` now fails unless each level's sign-off run times `scan_en` for setup and hold at every corner of some mode (scripts/port_paths.py, `make scan-enable-paths`), and the check fails on a copy of the slack lists without those endpoints (`make scan-enable-paths-bad-input`).
-- Release 2.2.1 (a481c04) passed its release run, as given at the top, with the endpoints from `scan_en` as above on every level.
-- `make signoff SIGNOFF_FLAGS=--record` at 61a461a, on layouts that the flow had built in the same checkout from the inputs of 8f2b0e1 with the final DEFs of release 2.2, gave SIGNOFF PASS on vex_asap7 (28 checks), vex_asap7_1ghz (28) and vex_sg13g2 (29). It rewrote runs/signoff.csv, where only the timed endpoints (19,112 to 23,884 on ASAP7, 15,940 to 19,909 on IHP) and the exceptions (8 to 7) changed (runs/signoff_vex_*.txt).
+The functional mode holds `scan_en` low by case analysis. The shift mode times it against its 35% budget, from the port into the scan enable of every scan flop and the test enable of every clock gate, at the slow, typical and fast corners with sign-off's extraction and 5% derates, and the hand-off SDC files of the shift mode keep it timed. In the release run of a481c04, 4,772 endpoints on each ASAP7 level and 3,969 on IHP start at `scan_en`, with worst hold at the fast corner of +89.1 ps (vex_asap7), +99.4 ps (vex_asap7_1ghz) and +330.2 ps (vex_sg13g2), and setup of +5.86 ns and more at the slow corner. `make signoff` fails unless each level's sign-off run times `scan_en` for setup and hold at every corner of some mode (scripts/port_paths.py, `make scan-enable-paths`, with its bad input). Release 2.2 held `scan_en` constant in both modes. runs/scan_enable_timing.rst gives the cause and the runs before and after the change, and the record at 61a461a rewrote runs/signoff.csv, in which only the timed endpoints (19,112 to 23,884 on ASAP7, 15,940 to 19,909 on IHP) and the exceptions (8 to 7) changed (runs/signoff_vex_*.txt).
 
 ## Release 2.2: a base ready for metal-only changes
 
