@@ -6,7 +6,7 @@ Trona-VEX is the beat-overlapped 128-bit vector execution block of two microcont
 
 ![vex_sg13g2, routed](runs/vex_sg13g2_final.png)
 
-Release 2.2.1 is commit a481c04. It has the RTL, layouts, function, pins and LEF abstract of release 2.2, and its shift mode times `scan_en`, which release 2.2 left untimed (Timing of scan_en, below). Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt the final DEFs of release 2.2 (SHA-1 913e5cf, aadab57 and 91cbbe4) and gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), the record check passing 24 of 24 items on each. Every own script passed, each bad input failing as it must, in 56 minutes (runs/release_vex_*.txt, runs/release_own_scripts.txt). For the chip, only the hand-off SDC files of the shift mode differ from release 2.2.
+Release 2.2.1 is commit a481c04. It has the RTL, layouts, function, pins and LEF abstract of release 2.2, and its shift mode times `scan_en`, which release 2.2 left untimed (Timing of scan_en, below). Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt the final DEFs of release 2.2 (SHA-1 913e5cf, aadab57 and 91cbbe4) and gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), the record check passing 24 of 24 items on each. Every own script passed, each bad input failing as it must, in 56 minutes (runs/release_vex_*.txt, runs/release_own_scripts.txt). CI, `.ci/run` in a fresh clone of a481c04 with an empty HOME, passed in 9 minutes. For the chip, only the hand-off SDC files of the shift mode differ from release 2.2.
 
 Release 2.2 is commit 1e51b24, built from revision 2.2 of the RTL, frozen at 02b3b8e. Each level meets its locked full-load power goal: 6.480 mW on vex_asap7 (at most 6.56), 7.166 mW on vex_asap7_1ghz (at most 7.52) and 32.130 mW on vex_sg13g2 (at most 33.8), against 6.485, 7.143 and 32.419 mW in release 2.1. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty HOME, rebuilt all three levels from synthesis to GDS with the final DEFs of the record at 2d9f338 (SHA-1 913e5cf, aadab57 and 91cbbe4). It gave SIGNOFF PASS under the release bars on vex_asap7 (29 checks), vex_asap7_1ghz (29) and vex_sg13g2 (30), each within the record, and every own script passed, each bad input failing as it must, in 99 minutes (its excerpts stand in the history at 1e51b24). 2d9f338 was the first candidate: its release run did not end cleanly (Release 2.2, below), and cadff71 fixed the views' hand-off latency, the only change to the build between the two. The function, ports, outline, pins and LEF abstract are those of release 2.1 except for the configuration word. What the chip sees change is that word, the clock insertion delay (longer because of the spare clock gates, runs/clock_trial.rst), a few more flops in each scan chain and the spare cells (doc/integration.rst, Changes from release 2.1). The figures below come from the record at 2d9f338 and the release run of 1e51b24, with the later records named where they are used. What follows Release 2.2 below is history.
 
